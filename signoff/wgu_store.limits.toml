@@ -1,0 +1,33 @@
+# ----------------------------------------------------------------------------
+# wgu_store.limits.toml
+# Specification limits of the store partition
+# ----------------------------------------------------------------------------
+
+kind  = "block"
+kit   = "asap7"
+cells = 70000
+
+[limits]
+ir_drop_pct = 0.6
+
+[routing]
+top_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x128 = 2.6
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+[[timing.clock]]
+name           = ["clk"]
+modes          = ["func"]
+period_ns      = 0.714
+uncertainty_ns = [0.010, 0.020]
+
+[[timing.clock]]
+name           = ["*"]
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.010, 0.020]
