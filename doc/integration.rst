@@ -1,0 +1,205 @@
+.. ============================================================================
+.. integration.rst
+.. Hand-off views and chip integration rules
+.. ============================================================================
+
+===========================
+Sieg-WGU Integration Notes
+===========================
+
+
+1 Design
+========
+
+Sieg-WGU is delivered as one hard macro, ``wgu_top``, of about 533 by 338 um,
+which the compute die places once per tensor tile. It contains four
+instances of the tile partition (``u_tile0`` to ``u_tile3``) and one of the
+store partition (``u_store``), each hardened on its own. Its function, ports
+and registers are specified in the Sieg-WGU Interface Specification, and its
+floorplan and budgets in the Sieg-WGU Plan.
+
+Two steppings are delivered. A1 differs from A0 only at V1 and above, so
+both share the cell layers and M1.
+
+
+2 Hand-off Views
+================
+
+The views in the following table are built by make from the routed database
+of each level, for A0 and for A1. The corners are SS (0.63 V, 100 C) for
+setup and SS and FF for hold.
+
+================ ===================================================== ================
+View             Contents                                              Levels
+================ ===================================================== ================
+GDS              layout, partitions and macros merged                  top, tile, store
+LEF              abstract with pins, blockages and supply pins          top, tile, store
+Liberty          timing model, one file per corner                     top, tile, store
+netlist          gate-level Verilog with scan chains                   top, tile, store
+SPEF             extracted parasitics, one file per corner             top, tile, store
+SDC              constraints of the ``func`` and ``shift`` modes       top, tile, store
+================ ===================================================== ================
+
+Timing and power in every view rest on the typical-only SRAM views and are
+estimates.
+
+
+3 Partition Ports
+=================
+
+Every partition has ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
+``scan_in[3:0]`` and ``scan_out[3:0]``. Every partition input and output is
+registered inside the partition at its pin, so no combinational path crosses
+a partition boundary. L is ``LANES_PER_TILE``, and a per-lane vector is
+packed as ``[L-1:0][width-1:0]``.
+
+3.1 Tile
+--------
+
+The ports of ``wgu_tile`` are listed in the following table. The lane ports
+(``col_req_*`` and ``col_rsp_*``) sit on the east edge at the north end, and
+every other pin on the north edge.
+
+=================== ===== ========= ===================================================
+Port                Dir   Width     Meaning
+=================== ===== ========= ===================================================
+``load_valid``      in    1         one 128-bit load write for this tile
+``load_target``     in    1         0 column indices, 1 row operands
+``load_lane``       in    1         local lane
+``load_addr``       in    9         indices: chunk a (entries 8a to 8a+7); row operands: {buffer, slot[7:0]}
+``load_data``       in    128       indices: entry e at [16e+15:16e]; row operands: one row
+``load_credit``     out   1         pulse for each load write retired into memory
+``row_valid``       in    1         one row command
+``row_lane``        in    1         local lane
+``row_last``        in    1         end token, no row
+``row_slot``        in    8         row slot (row / NLANES)
+``row_end``         in    16        raw row-pointer entry
+``row_credit``      out   L         pulse when a lane frees a row-queue entry
+``cfg_start``       in    1         pulse, pass begins
+``cfg_row_buffer``  in    1         row buffer, static during a pass
+``cfg_col_buffer``  in    1         column buffer, static during a pass
+``cfg_drain_start`` in    1         pulse, drain begins
+``cfg_drain_count`` in    11        accumulators per lane to read from 0 (N at size 2, 2N at size 1)
+``cfg_drain_clear`` in    1         write back +0 after each read
+``cfg_clear_start`` in    1         pulse, zero every accumulator
+``stat_pass_end``   out   L         pulse, lane retired its end token and last write
+``stat_clear_end``  out   L         pulse, lane finished a clear
+``stat_overflow``   out   L         pulse per overflow
+``stat_invalid``    out   L         pulse per invalid operation
+``stat_inexact``    out   L         pulse per inexact result
+``stat_clamp``      out   L         pulse per clamped end offset
+``col_req_valid``   out   L         one column request
+``col_req_addr``    out   L x 12    {buffer, column[10:0]}
+``col_req_credit``  in    L         store took one request of this lane from its queue
+``col_rsp_valid``   in    L         response, in request order
+``col_rsp_data``    in    L x 128   the column (8 BF16)
+``drain_valid``     out   L         one accumulator word
+``drain_data``      out   L x 32    accumulator word
+``drain_credit``    in    L         top freed a drain FIFO entry
+=================== ===== ========= ===================================================
+
+3.2 Store
+---------
+
+The ports of ``wgu_store`` are listed in the following table. The load ports,
+``clk``, ``rst_n`` and the scan ports sit on the south edge. The lane ports
+of tiles 0 and 1 sit on the west edge and those of tiles 2 and 3 on the east
+edge, in the middle band.
+
+=================== ===== ============== ==============================================
+Port                Dir   Width          Meaning
+=================== ===== ============== ==============================================
+``load_valid``      in    1              one activation beat
+``load_addr``       in    10             {buffer, beat[8:0]}, columns 4 x beat to 4 x beat + 3
+``load_data``       in    512            column j at [128j+127:128j]
+``load_credit``     out   1              pulse when all four column writes of a beat are in the banks
+``load_idle``       out   1              no load write is queued
+``col_req_valid``   in    NLANES         one request per lane
+``col_req_addr``    in    NLANES x 12    {buffer, column[10:0]}
+``col_req_credit``  out   NLANES         pulse when the lane's request leaves its queue
+``col_rsp_valid``   out   NLANES         response valid
+``col_rsp_data``    out   NLANES x 128   the column
+=================== ===== ============== ==============================================
+
+Credits start at their queue depths when reset ends. The values are given in
+the following table.
+
+======================================= ======= =========================
+Credit                                  Value   Held by
+======================================= ======= =========================
+row commands                            4       top, per lane
+column requests                         8       lane
+drain words                             8       lane
+tile load writes                        4       top, per tile
+store load beats                        4       top
+======================================= ======= =========================
+
+
+4 Clocks, Resets and Port Timing
+================================
+
+``clk`` must be a 1.4 GHz clock (0.714 ns) and ``reg_clk`` a 250 MHz clock
+(4.0 ns), with no phase relation between them. In scan shift mode both run
+at 10 ns from their own ports. Clock jitter must fit within the 20 ps setup
+and 10 ps hold uncertainty of the constraints. ``clk`` enters at the centre
+of the south edge and ``reg_clk`` on the west edge.
+
+``rst_n`` and ``reg_rst_n`` are asynchronous. They need no timing relation to
+either clock, because each is synchronized inside the block. Both clocks must
+run while either reset is asserted, and each reset must be held for the
+minimum length given in the Interface Specification, section 9. ``scan_en``
+and ``test_mode`` must be held at 0 in functional mode.
+
+The budgets at the top's ports are given in the following table. They are
+the delays that the chip's logic outside the block takes from the period.
+
+=================================== =========== ============ ============
+Ports                               Clock       Input delay  Output delay
+=================================== =========== ============ ============
+``load_*``                          clk         290 ps       290 ps
+``drain_*``                         clk         290 ps       290 ps
+register port signals               reg_clk     2.0 ns       2.0 ns
+=================================== =========== ============ ============
+
+Every input is timed as driven by a BUFx4_ASAP7_75t_R cell, and every output
+as loaded with 5 fF.
+
+
+5 South-Edge Pin Order
+======================
+
+Both wide buses take the south edge, interleaved by 32-bit word in the
+router's port order. Word w of a bus is bits [32w+31:32w]. From west to east,
+group k (k = 0 to 7) holds the words in the following table.
+
+======= ==================================================
+Group   Pins, west to east
+======= ==================================================
+k       ``load_data`` word 2k, ``load_data`` word 2k+1, ``drain_data`` word k
+======= ==================================================
+
+The stream control pins and ``clk`` sit at the centre of the edge, between
+groups 3 and 4, in the order ``load_valid``, ``load_ready``, ``load_last``,
+``clk``, ``drain_valid``, ``drain_ready``, ``drain_last`` from west to east.
+The register port, ``reg_clk``, both resets, ``scan_en``, ``test_mode`` and
+the scan ports sit on the west edge.
+
+
+6 Supply
+========
+
+The block has one supply, VDD and VSS. The top's grid runs on M7, M8 and M9,
+and the chip connects to the M9 straps through bumps at a 40 um pitch. The
+static drop allowed in the block (3% per rail, of which 2.4% at the top and
+0.6% in each partition) assumes feed points at that pitch. The macros draw
+2.6 mW per 256x128 and 1.5 mW per 256x64 with every macro active, about
+100 mW in all (estimate).
+
+
+7 Delivery Status
+=================
+
+No level has been placed, routed or signed off yet, so none of the views of
+section 2 has been produced, and the pin positions of section 5 have not been
+checked in a layout. Until sign-off passes at every level, the block is
+delivered as not signed off, with the open items listed by sign-off.

@@ -1,0 +1,432 @@
+.. ============================================================================
+.. plan.rst
+.. Specification with floorplan, clocking and budgets
+.. ============================================================================
+
+=============
+Sieg-WGU Plan
+=============
+
+
+1 Design
+========
+
+Sieg-WGU is the sparse weight-gradient unit of one tensor tile. For every
+nonzero position (r, c) of a compressed-row mask of up to 1,024 by 2,048, it
+adds the dot product of output-gradient row r and activation column c over
+eight batch samples, BF16 into FP32, to the accumulator of that position. It
+is built in ASAP7 for a 1.4 GHz core clock. What is seen at its ports and
+registers is specified in the Sieg-WGU Interface Specification.
+
+The block has three levels. The top (``wgu_top``) holds the ports, the
+register block, the row-pointer table and the pass sequencer. Four identical
+tile partitions (``wgu_tile``, instances ``u_tile0`` to ``u_tile3``) carry two
+lanes each. A lane has a walker that streams column indices, its share of the
+row-operand buffer, an eight-wide product tree and read-modify-write
+accumulators. The store partition (``wgu_store``, instance ``u_store``) keeps
+the activation columns in 16 double-buffered banks and grants lane requests
+through a 128-bit crossbar. Colliding lanes wait.
+
+The sizing parameter ``LANES_PER_TILE`` is 2 in the product, and 1 is the
+accepted fallback. The block has ``NLANES = 4 * LANES_PER_TILE`` lanes, and
+lane l is local lane ``l mod LANES_PER_TILE`` of tile ``l / LANES_PER_TILE``.
+Every formula in the documents holds at both sizes, and the RTL is also
+simulated at size 1.
+
+The A0 stepping is built first. The A1 stepping takes two metal-only changes
+on the routed A0 database: accumulate rounding moves from ties away from zero
+to round-to-nearest-even, and STATUS bit 5 records a load into the column
+buffer in use. Cell layers and M1 stay as taped out, and spare cells carry
+the new logic (section 8).
+
+
+2 Clocks, Modes and Stage Budget
+================================
+
+2.1 Clocks and corners
+----------------------
+
+The two clocks are asynchronous to each other and are given in the following
+table. Their names are the ones used by the constraints and the sign-off
+limits.
+
+=========== ============ ============ ================================
+Clock       Period       Shift mode   Drives
+=========== ============ ============ ================================
+``clk``     0.714 ns     10 ns        datapath in all three levels
+``reg_clk`` 4.0 ns       10 ns        register block in the top
+=========== ============ ============ ================================
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns
+from their own ports, ``scan_en`` and ``test_mode`` are 1, and no path
+crosses between the clocks. Setup is signed off at SS (0.63 V, 100 C) and
+hold at SS and FF, with 5% OCV. Uncertainty is 20 ps for setup and 10 ps for
+hold on every clock in both modes. The port budgets are given in the
+Sieg-WGU Integration Notes, section 4.
+
+2.2 Stage budget
+----------------
+
+The logic that fits in one ``clk`` stage at SS is derived in the following
+table. The flops and clock buffers are LVT. An SDFHx1 scan flop at SS takes
+113 ps from clock to output in RVT, 84 ps in LVT and 67 ps in SLVT, so SLVT
+flops would gain only 17 ps while counting against the 35% SLVT share. SLVT
+is used only on paths that need it.
+
+================================================ ==========
+Item                                             ps
+================================================ ==========
+clock period                                     714
+clock to output, LVT scan flop                   -84
+setup                                            -23
+setup uncertainty                                -20
+skew                                             -20
+5% OCV on data and unshared clock paths          about -100
+logic and wire                                   about 470
+================================================ ==========
+
+The OCV line takes 5% of about 2 ns: a data path of about 0.55 ns and a
+launch and a capture clock path of about 0.7 ns each, with no credit for the
+shared part of the tree. The clock insertion delay is an estimate until the
+first clock tree is built. About 470 ps is roughly 12 to 16 gate levels.
+
+2.3 Lane pipeline
+-----------------
+
+The lane pipeline is planned as in the following table. Cycle 0 is the edge
+at which a request is registered at the tile's output pin. The request and
+response legs each hold one register on each side of a partition boundary,
+and no register may be added on the path through the store.
+
+======= =================================================================
+Cycle   Stage
+======= =================================================================
+0       request register in the lane (tile output pin)
+1       store input register and request queue
+2       bank grant, which drives the SRAM address within the cycle
+3       SRAM read, data register at the bank
+4       crossbar select, store output register
+5       lane operand register (tile input pin)
+6-10    product tree (multiply, align, compress, carry-propagate)
+11-14   accumulator adder (align, add, normalize, round) and write queue
+======= =================================================================
+
+The bank grant at cycle 2 drives the SRAM address with no register between
+them, so the column arrives five cycles after the request leaves the lane,
+one under the six that the specification allows. The grant logic must end
+55 ps before the edge for the SRAM's address setup (estimate, typical-only
+view).
+
+The accumulator rounding decision is the tightest adder path in a tile and
+is the one the A1 change touches. In A0, guard, round, sticky and the
+result's least significant bit are timed logic that also feeds the inexact
+flag, and the round-or-sticky term is kept as the net ``round_or_sticky``.
+Each of them must reach the rounding register with at least 110 ps of slack
+at SS after routing, which is the delay of two spare gates (a spare OA21 at
+about 50 ps, and a NOR2 and INV at about 40 ps) and their detour.
+
+
+3 Memories
+==========
+
+All macros are the kit's ``fakeram_256x128`` (16.72 by 84 um) and
+``fakeram_256x64`` (16.72 by 42 um). Both are single-port, without a write
+mask, with every pin on the left edge on M4. They are instantiated only
+through the wrappers ``wgu_sram_256x128`` and ``wgu_sram_256x64``. The
+mapping is given in the following table, where k is the nonzero number, c
+the column and slot the row slot.
+
+=============== ========= ============ ======================================================
+Use             Macro     Count        Mapping
+=============== ========= ============ ======================================================
+row operands    256x128   2 per tile   size 2: one per lane, word {buffer, slot[6:0]}; size 1: macro slot[7], word {buffer, slot[6:0]}
+column banks    256x128   16           bank c[3:0], word {buffer, c[10:4]}
+column indices  256x64    1 per lane   word k[9:2], field k[1:0]
+accumulators    256x64    2 per lane   macro k[0], word k[8:1], half k[9]
+row pointers    256x64    1            size 2: word {lane, slot[6:2]}; size 1: word {lane[1:0], slot[7:2]}; field slot[1:0]
+=============== ========= ============ ======================================================
+
+That makes 49 macros: 8 row-operand macros, 16 banks, 8 index memories, 16
+accumulator macros and the row-pointer table. Accumulators k and k+512 share
+a word, and within a pass they are never in flight together, so the
+read-modify-write loop needs no forwarding. Reads and writes to one macro
+are scheduled by a small write queue, and lane reads go ahead of load writes.
+
+The kit's behavioural model ORs each write into the old word and gives an
+unknown output after a cycle without an enable. The project therefore
+simulates its own model of each macro (plain overwrite, read data in the
+cycle after an enabled read), and sign-off names it in the macro entries.
+Every SRAM output is registered next to its macro before any logic.
+
+SRAM timing rests on the single typical-only Liberty view with a 10% derate:
+218 ps from clock to output read as 240 ps, and 55 ps of setup and of hold.
+Every timing and power figure that depends on these views is an estimate.
+
+
+4 Floorplan
+===========
+
+4.1 Outline and partitions
+--------------------------
+
+The outline is about 533 by 338 um (1.6 to 1). The partitions are placed as
+in the following sketch, north up.
+
+::
+
+    +----+---------+---+-----------+---+---------+
+    |    | u_tile1 |   |           |   | u_tile2 |
+    | W  |  (MX)   |   |  u_store  |   |  (R180) |
+    | e  +---------+ c |           | c +---------+
+    | s  | channel | h |  banks N  | h | channel |
+    | t  +---------+ a |  and S,   | a +---------+
+    |    | u_tile0 | n |  crossbar | n | u_tile3 |
+    |    |  (R0)   |   |  between  |   |  (MY)   |
+    +----+---------+---+-----------+---+---------+
+    |            south strip (port registers)    |
+    +--------------------------------------------+
+
+The partition sizes follow from their macro area, their estimated cell area
+and the utilization targets, which count macro area. The derivation is given
+in the following table. Cell areas are estimates from the planned cell
+counts of section 9, at about 0.13 to 0.15 um² a cell.
+
+=========== ================ ============= =========== ============ ==================
+Partition   Macro area       Cell area     Target      Area needed  Outline
+=========== ================ ============= =========== ============ ==================
+tile        7,020 um²        7,500 um²     62%         23,400 um²   156 x 150 um
+store       22,470 um²       5,750 um²     56%         50,400 um²   161 x 312 um
+=========== ================ ============= =========== ============ ==================
+
+The widths add up as follows: a west column of 32 um, a tile of 156 um, a
+channel of 12 um, the store of 161 um, a channel of 12 um, a tile of 156 um
+and 4 um to the east edge, which gives 533 um. The heights add up as a south
+strip of 22 um, two tiles of 150 um with a 12 um channel between them (the
+store's 312 um) and 4 um to the north edge, which gives 338 um. Every gap
+between partitions, and between a partition and the north or east edge, is
+at most 12 um.
+
+4.2 Top regions
+---------------
+
+The top's own logic sits in two regions. The west column, about 32 um wide,
+holds the register block, the clock-domain crossings, the sequencer, the
+row-pointer macro and the reset synchronizers. The south strip, about 22 um
+tall, holds the load and drain port registers, the load decoder and the drain
+collector.
+
+The strip carries every top signal between the two tile columns, because
+the top has only M7 over a partition and M7 runs north and south. With one
+128-bit load bus per tile column, about 300 wires cross under the store. With
+the load and drain bits that run along the edge to their pin groups, they
+take about 60% of the strip's roughly 800 M4 and M6 tracks (48 nm and 64 nm
+pitch). A strip of 16 um, with all 512 load bits sent to every tile, needed
+about 660 wires against 583 tracks. The congestion map of the top's first
+global route confirms the figure.
+
+4.3 Orientation and pins
+------------------------
+
+A tile has its lane ports on its east edge at the north end, and its load,
+row, drain, configuration, status, clock and scan pins on its north edge.
+The tiles are placed as follows: ``u_tile0`` R0 in the south-west,
+``u_tile1`` MX in the north-west, ``u_tile2`` R180 in the north-east and
+``u_tile3`` MY in the south-east. Every tile's lane ports then face the
+store near the die's horizontal centre line, and both tiles of a column face
+the channel between them. The top brings each column's load bus and row
+commands to that channel on M7 over the southern tile and takes drain words
+back the same way.
+
+The store takes load beats on its south edge from the strip, and its lane
+ports sit on its west and east edges in the middle band. Its banks lie along
+its north and south edges (eight each, 134 um of its 161 um width), and the
+crossbar fills the band of about 144 um between them. Every macro's pin edge
+faces a logic region that holds its input and output registers and room for
+hold buffers. No macro is rotated.
+
+The top's pins follow the data flow. The load and drain streams and ``clk``
+take the south edge, in the order given in the Integration Notes, section 5.
+The register port, ``reg_clk``, both resets and the test ports take the west
+edge.
+
+4.4 Routing layers
+------------------
+
+Signals route on M2 to M6 in the partitions and on M2 to M7 at the top.
+Clock nets route from M4 up. M1 carries only cell pins and rails, and no
+signal or spare tie is routed on it, so that the A1 changes leave the cell
+layers and M1 as taped out.
+
+
+5 Power Grid and IR Drop
+========================
+
+The partition grids end in M6 straps, which are their supply pins. The top's
+grid adds M7, M8 and M9, and its M7 straps connect to the partitions' M6
+pins. Static drop at the top is judged from feed points on the M9 straps at
+a 40 um bump pitch, never from whole straps.
+
+The specification allows 3% of static drop on each rail. Because a cell in a
+partition sees the top's drop at the partition pins plus its own, the drops
+add, and the limit is shared as in the following table.
+
+=========== ============ =====================================================
+Level       Share        Reason
+=========== ============ =====================================================
+top         2.4%         fed from bumps through thin M9 (about 2.7% at a 50 um bump pitch, so the pitch is 40 um)
+partition   0.6%         fed from its own M6 pins (about 0.2% expected)
+=========== ============ =====================================================
+
+The macro power that the analysis uses is given in the following table, with
+every macro taken as active.
+
+=========== ====================== =========== =========== ==============
+Level       Macros                 mW each     Count       Macro mW
+=========== ====================== =========== =========== ==============
+tile        256x128                2.6         2           5.2
+tile        256x64                 1.5         6           9.0
+store       256x128                2.6         16          41.6
+top         256x64                 1.5         1           1.5
+=========== ====================== =========== =========== ==============
+
+The four tiles, the store and the top together draw about 100 mW in their
+macros. The 2.7% and 0.2% figures above are estimates.
+
+
+6 Clocking
+==========
+
+``clk`` enters at the centre of the south edge. The top's tree drives the
+port registers of the south strip through a low-skew trunk, and it drives
+each partition's clock pin early by that partition's own insertion delay, so
+that registers in every level see one arrival. SRAM clock pins may take a
+planned early skew to reduce hold buffers (section 7). Flat timing across the
+hierarchy confirms the balance.
+
+``reg_clk`` enters on the west edge and serves only the west column.
+
+Each partition re-synchronizes its ``rst_n`` input with its own reset
+synchronizer, and the top synchronizes each reset in both domains. The
+minimum reset lengths that follow are given in the Interface Specification,
+section 9.
+
+
+7 Hold Buffers
+==============
+
+The SRAM views ask 55 ps of hold at every corner, which costs about five
+buffers on every SRAM input at FF (estimate). A 256x128 macro has 138 inputs
+and a 256x64 has 74, so hold repair adds about 11,000 cells in the store and
+about 3,600 in a tile. These are budgeted as about 25% of the store's cells
+and 10% of a tile's, which also covers short paths elsewhere at FF. The store
+budget assumes that the banks take part of the planned early skew of
+section 6.
+
+
+8 Spare Cells and ECO Readiness
+===============================
+
+Spare cells take at least 2% of the cell area at every level: about
+150 um² in a tile, 115 um² in the store and 75 um² at the top. They sit in
+clusters on a grid of about 40 um. The farthest point from a grid node is
+then 20 um times the square root of 2, about 28 um, so no cell is farther
+than 30 um from a spare scan flop. A cluster holds scan flops and NAND2,
+NOR2, INV, AO21, OA21, XOR2 and BUF cells with tied inputs, wired on M2 and
+above, with as many of each kind as the level's spare area allows. An extra
+cluster sits next to each lane's accumulator rounding logic and next to the
+top's load decoder and status register. Spare flops join no clock tree and
+no scan chain in A0.
+
+The two A1 changes are prepared in A0 as follows:
+
+1. Rounding to nearest even increments on guard AND (least significant bit
+   OR round OR sticky). The change adds that term from the lane's spare
+   cluster at the rounding increment, using the timed nets of section 2.3.
+2. The A1 status bit is driven from the term (activation kind, header
+   buffer equal to the active pass's column buffer, pass active), which A0
+   keeps as its own named net apart from the wider wait condition. STATUS
+   lives in the ``clk`` domain and crosses to ``reg_clk`` as a whole 32-bit
+   word. Bit 5 is reserved and reads 0 in A0 with its crossing flop kept,
+   and the write data reaches the ``clk`` domain as a kept 32-bit word. The
+   change drives bit 5 from a spare flop, which takes its clock from an
+   ungated ``clk`` leaf nearby and joins the nearest top chain.
+
+During closure, the A1 script is applied to a copy of the routed A0 database
+and must close at SS and FF.
+
+
+9 Size
+======
+
+The planned cell counts are given in the following table. Timing repair,
+clock trees and spare cells add about 12% to the synthesized cells, and the
+hold repair of section 7 comes on top. The cell limit is the largest
+synthesized count that sign-off takes in one level.
+
+=========== =========== ==================== =================== ===========
+Level       Instances   Synthesized, each    Placed, each        Cell limit
+=========== =========== ==================== =================== ===========
+wgu_tile    4           50,000               56,000              100,000
+wgu_store   1           35,000               39,200              70,000
+wgu_top     1           25,000               28,000              50,000
+total       6           260,000              about 290,000
+=========== =========== ==================== =================== ===========
+
+These figures are plans, not results. The figures of the first synthesis of
+each level are entered in the run table in runs/ and in this table when they
+are available. If a level synthesizes above its cell limit, the sizing
+parameter may go to 1.
+
+
+10 Arithmetic Window
+====================
+
+The product tree aligns the eight exact BF16 products to the largest product
+exponent in a window of W = 32 bits and truncates the bits below it. The
+accumulator adder rounds the sum into the accumulator once. The exact rules
+are given in the Interface Specification, section 6.
+
+An exact eight-term sum would need about 520 bits, because products range
+from about 2^-266 to 2^256, and would cost about 25,000 cells a lane. With
+W = 32, the largest product keeps its 16 significant bits and 16 bits below
+them. Each truncated term loses less than one unit of the window's lowest
+bit, so the sum of eight terms is off by less than 2^-27 of the largest
+product. Without cancellation that is less than a sixteenth of a unit in the
+last place of the FP32 result. Under cancellation (for example products 2^100, -2^100 and
+2^-120), the small term is lost, which the specification accepts. The signed
+sum needs W + 4 = 36 bits.
+
+
+11 Scan
+=======
+
+Every flop except a synchronizer stage is a scan flop. Each partition has
+four chains and the top has four, which gives 24 chains. Chains 0 to 15 are
+the tiles' (tile t holds chains 4t to 4t+3), 16 to 19 the store's and 20 to
+23 the top's. Chains 20 to 22 are on ``clk`` and chain 23 on ``reg_clk``, so
+that no chain mixes clocks. No chain ends on a synchronizer's first stage.
+
+Clock gates are the kit's ICG behind the wrapper ``wgu_clock_gate``. The
+test enable is driven by ``scan_en``, and the enable is forced on while the
+domain's reset is asserted so that synchronous reset reaches every register.
+The gates switch off the lane pipelines while a lane is idle, the store's
+bank data registers, the load write buffers and the register block.
+
+
+12 Throughput
+=============
+
+A lane holds 1,024 nonzeros and must sustain 0.75 per cycle on random
+columns, so a pass with every lane full takes about 1,365 cycles of
+requests. The pipeline adds about 25 cycles, and the grant policy must keep
+the rest within the margin. The measured criteria are those of the Interface
+Specification, section 8.
+
+The reference model simulates the sequencer and the store's arbitration
+cycle by cycle and measures the pass before the RTL of the arbiter and
+sequencer is final. It runs at least 100 random full masks, and masks with
+empty leading, middle and trailing bands of rows and with very short and
+very long rows. Every full mask must pass within 1,400 cycles, and random
+ones within 1,370. The results are recorded in runs/, in the record of the
+model throughput run, and are entered here when available. No result is
+claimed before that run is made.
