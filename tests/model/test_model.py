@@ -1,0 +1,540 @@
+# ==============================================================================
+# test_model.py
+# Self-checks of the reference model
+# ==============================================================================
+
+import os
+import random
+import sys
+import unittest
+from fractions import Fraction
+
+sys.path.insert(0, os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..")))
+
+from model.wgu_arith import (  # noqa: E402
+    QUIET_NAN,
+    accumulate,
+    bf16_from_parts,
+    bf16_power_of_two,
+    dot_accumulate,
+    fp32_power_of_two,
+    product_tree,
+)
+from model.wgu_model import (  # noqa: E402
+    KIND_ACTIVATIONS,
+    KIND_COLUMN_INDICES,
+    KIND_ROW_OPERANDS,
+    KIND_ROW_POINTERS,
+    OP_CLEAR,
+    OP_DRAIN,
+    OP_NONE,
+    OP_PASS,
+    REGISTER_COMMAND,
+    REGISTER_ID,
+    REGISTER_STATUS,
+    UndefinedContentError,
+    WguModel,
+    command_word,
+    load_header,
+    pack_fields,
+    pack_samples,
+    unpack_fields,
+)
+from model.wgu_throughput import simulate  # noqa: E402
+
+ONE = bf16_power_of_two(0)
+FP32_ONE = 0x3F800000
+
+
+def pad(values):
+    return list(values) + [0] * (8 - len(values))
+
+
+def flags(overflow=False, invalid=False, inexact=False):
+    return {"overflow": overflow, "invalid": invalid, "inexact": inexact}
+
+
+# ------------------------------------------------------------------------------
+# Independent oracle with rational arithmetic
+# ------------------------------------------------------------------------------
+
+def bf16_value(bits):
+    exponent = (bits >> 7) & 0xFF
+    if exponent == 0:
+        return Fraction(0)
+    value = Fraction(0x80 | (bits & 0x7F), 128) * Fraction(2) ** (exponent - 127)
+    return -value if bits & 0x8000 else value
+
+
+def fp32_value(bits):
+    exponent = (bits >> 23) & 0xFF
+    if exponent == 0:
+        return Fraction(0)
+    value = Fraction((1 << 23) | (bits & 0x7FFFFF), 1 << 23) * Fraction(2) ** (exponent - 127)
+    return -value if bits >> 31 else value
+
+
+def oracle(accumulator, row, column, rounding):
+    operands = list(row) + list(column)
+    if any((bits >> 7) & 0xFF == 255 for bits in operands):
+        return QUIET_NAN, flags(invalid=True)
+    if (accumulator >> 23) & 0xFF == 255:
+        return accumulator, flags()
+
+    # Window truncation as a floor of each magnitude to the window LSB
+    pairs = [(row[s], column[s]) for s in range(8)]
+    nonzero = [(a, b) for a, b in pairs if bf16_value(a) != 0 and bf16_value(b) != 0]
+    total = Fraction(0)
+    if nonzero:
+        top = max(((a >> 7) & 0xFF) + ((b >> 7) & 0xFF) for a, b in nonzero)
+        lsb = Fraction(2) ** (top - 254 - 30)
+        for a, b in nonzero:
+            product = bf16_value(a) * bf16_value(b)
+            magnitude = (abs(product) / lsb).numerator // (abs(product) / lsb).denominator
+            total += (-magnitude if product < 0 else magnitude) * lsb
+
+    exact = fp32_value(accumulator) + total
+    if exact == 0:
+        return 0, flags()
+
+    magnitude = abs(exact)
+    power = 0
+    while Fraction(2) ** power > magnitude:
+        power -= 1
+    while Fraction(2) ** (power + 1) <= magnitude:
+        power += 1
+    ulp = Fraction(2) ** (power - 23)
+    quotient = magnitude / ulp
+    low = quotient.numerator // quotient.denominator
+    remainder = quotient - low
+    if remainder > Fraction(1, 2):
+        low += 1
+    elif remainder == Fraction(1, 2):
+        if rounding == "away" or low % 2 == 1:
+            low += 1
+    rounded = low * ulp
+    inexact = remainder != 0
+    sign = 0x80000000 if exact < 0 else 0
+
+    if rounded >= Fraction(2) ** 128:
+        return sign | 0x7F800000, flags(overflow=True, inexact=True)
+    if rounded < Fraction(2) ** -126:
+        return 0, flags(inexact=True)
+
+    power = 0
+    while Fraction(2) ** power > rounded:
+        power -= 1
+    while Fraction(2) ** (power + 1) <= rounded:
+        power += 1
+    significand = rounded / Fraction(2) ** (power - 23)
+    return sign | ((power + 127) << 23) | (int(significand) & 0x7FFFFF), flags(inexact=inexact)
+
+
+# ------------------------------------------------------------------------------
+# Arithmetic
+# ------------------------------------------------------------------------------
+
+class ArithmeticTest(unittest.TestCase):
+
+    def check(self, accumulator, row, column, expected, expected_flags, rounding="away"):
+        result, result_flags = dot_accumulate(accumulator, pad(row), pad(column), rounding)
+        self.assertEqual(hex(result), hex(expected))
+        self.assertEqual(result_flags, expected_flags)
+
+    def test_one_times_one(self):
+        self.check(0, [ONE], [ONE], FP32_ONE, flags())
+
+    def test_eight_products(self):
+        self.check(FP32_ONE, [ONE] * 8, [ONE] * 8, 0x41100000, flags())
+
+    def test_cancellation_below_window(self):
+        big = bf16_power_of_two(50)
+        small = bf16_power_of_two(-60)
+        row = [big, big, small]
+        column = [big, bf16_power_of_two(50, negative=True), small]
+        self.assertEqual(product_tree(pad(row), pad(column)), (0, 354, False, False))
+        self.check(0, row, column, 0x00000000, flags())
+
+        # Truncated terms do not count as inexact
+        self.check(FP32_ONE, row, column, FP32_ONE, flags())
+
+    def test_window_edge(self):
+        big = bf16_power_of_two(50)
+        minus_big = bf16_power_of_two(50, negative=True)
+        self.check(0, [big, big, bf16_power_of_two(35)], [big, minus_big, bf16_power_of_two(35)],
+                   fp32_power_of_two(70), flags())
+        self.check(0, [big, big, bf16_power_of_two(35)], [big, minus_big, bf16_power_of_two(34)],
+                   0x00000000, flags())
+
+    def test_negative_term_truncates_toward_zero(self):
+        row = [ONE, bf16_power_of_two(-31)]
+        column = [ONE, bf16_power_of_two(0, negative=True)]
+        self.check(0, row, column, FP32_ONE, flags())
+
+    def test_tie_away(self):
+        half_ulp = bf16_power_of_two(-12)
+        self.check(FP32_ONE, [half_ulp], [half_ulp], 0x3F800001, flags(inexact=True), "away")
+        self.check(0xBF800000, [half_ulp], [bf16_power_of_two(-12, negative=True)],
+                   0xBF800001, flags(inexact=True), "away")
+
+    def test_tie_even(self):
+        half_ulp = bf16_power_of_two(-12)
+        self.check(FP32_ONE, [half_ulp], [half_ulp], FP32_ONE, flags(inexact=True), "even")
+        self.check(0x3F800001, [half_ulp], [half_ulp], 0x3F800002, flags(inexact=True), "even")
+        self.check(0x3F800001, [half_ulp], [half_ulp], 0x3F800002, flags(inexact=True), "away")
+
+    def test_below_half_ulp(self):
+        quarter_ulp = bf16_power_of_two(-13)
+        for rounding in ("away", "even"):
+            self.check(FP32_ONE, [quarter_ulp], [bf16_power_of_two(-12)], FP32_ONE,
+                       flags(inexact=True), rounding)
+
+    def test_overflow(self):
+        self.check(fp32_power_of_two(127), [bf16_power_of_two(64)], [bf16_power_of_two(63)],
+                   0x7F800000, flags(overflow=True, inexact=True))
+        self.check(fp32_power_of_two(127, negative=True), [bf16_power_of_two(64)],
+                   [bf16_power_of_two(63, negative=True)],
+                   0xFF800000, flags(overflow=True, inexact=True))
+
+    def test_overflow_by_rounding(self):
+        half_ulp = bf16_power_of_two(103 - 52)
+        for rounding in ("away", "even"):
+            self.check(0x7F7FFFFF, [half_ulp], [bf16_power_of_two(52)], 0x7F800000,
+                       flags(overflow=True, inexact=True), rounding)
+
+    def test_flush_to_zero(self):
+        self.check(0, [bf16_power_of_two(-64)], [bf16_power_of_two(-63)], 0x00000000,
+                   flags(inexact=True))
+        self.check(0, [bf16_power_of_two(-63)], [bf16_power_of_two(-63)], 0x00800000, flags())
+
+    def test_flush_after_rounding(self):
+        # 2^-126 - 2^-151 rounds up to 2^-126 and is kept
+        self.check(0x00800000, [bf16_power_of_two(-76)], [bf16_power_of_two(-75, negative=True)],
+                   0x00800000, flags(inexact=True))
+
+        # 2^-126 - 3 * 2^-151 is a tie, which each mode takes below 2^-126
+        three = bf16_from_parts(1, 127 - 76, 0x40)
+        self.check(0x00800000, [three], [bf16_power_of_two(-74)], 0x00000000,
+                   flags(inexact=True), "away")
+        self.check(0x00800000, [three], [bf16_power_of_two(-74)], 0x00000000,
+                   flags(inexact=True), "even")
+
+    def test_exact_zero_is_positive(self):
+        self.check(FP32_ONE, [ONE], [bf16_power_of_two(0, negative=True)], 0x00000000, flags())
+        self.check(0xBF800000, [ONE], [ONE], 0x00000000, flags())
+        self.check(0x80000000, [], [], 0x00000000, flags())
+
+    def test_subnormals_flushed(self):
+        self.check(0, [0x0001], [ONE], 0x00000000, flags())
+        self.check(0x00000001, [], [], 0x00000000, flags())
+        self.check(0x00000001, [ONE], [ONE], FP32_ONE, flags())
+
+    def test_operand_special(self):
+        infinity = 0x7F80
+        self.check(0, [0x7FC0], [ONE], QUIET_NAN, flags(invalid=True))
+        self.check(0, [0], [0, 0, 0, 0, 0, 0, 0, infinity], QUIET_NAN, flags(invalid=True))
+        self.check(0x7F800000, [infinity], [ONE], QUIET_NAN, flags(invalid=True))
+
+    def test_accumulator_special(self):
+        self.check(0x7F800000, [ONE], [ONE], 0x7F800000, flags())
+        self.check(0xFF800000, [ONE], [ONE], 0xFF800000, flags())
+        self.check(0x7FC12345, [ONE], [ONE], 0x7FC12345, flags())
+
+    def test_adder_interface(self):
+        window_sum, exponent, special, zero = product_tree(pad([ONE]), pad([ONE]))
+        self.assertEqual((window_sum, exponent, special, zero), (1 << 30, 254, False, False))
+        self.assertEqual(accumulate(0, 0, 0, False, True), (0, flags()))
+
+    def test_random_against_oracle(self):
+        # Operands with few fraction bits and close exponents, so that ties,
+        # overflow and flushes all occur
+        generator = random.Random(3)
+        seen = {"tie": 0, "overflow": 0, "flush": 0}
+        for _ in range(1500):
+            centre = generator.randrange(2, 253)
+
+            def operand():
+                if generator.random() < 0.05:
+                    return 0
+                exponent = min(254, max(1, centre + generator.randrange(-3, 4)))
+                fraction = generator.choice([0, 0x40, 0x20, generator.randrange(128)])
+                return bf16_from_parts(generator.randrange(2), exponent, fraction)
+
+            row = [operand() for _ in range(8)]
+            column = [operand() for _ in range(8)]
+            accumulator_exponent = min(254, max(0, 2 * centre - 127 + generator.randrange(-30, 31)))
+            accumulator = ((generator.randrange(2) << 31) | (accumulator_exponent << 23)
+                           | generator.choice([0, 1, generator.randrange(1 << 23)]))
+
+            results = {}
+            for rounding in ("away", "even"):
+                results[rounding] = dot_accumulate(accumulator, row, column, rounding)
+                self.assertEqual(results[rounding], oracle(accumulator, row, column, rounding),
+                                 (hex(accumulator), row, column, rounding))
+
+            result, result_flags = results["away"]
+            seen["tie"] += results["even"][0] != result
+            seen["overflow"] += result_flags["overflow"]
+            seen["flush"] += result == 0 and result_flags["inexact"]
+
+        for kind, count in seen.items():
+            self.assertGreater(count, 0, kind)
+
+
+# ------------------------------------------------------------------------------
+# Transaction model
+# ------------------------------------------------------------------------------
+
+def fp32_word(value):
+    return {0.5: 0x3F000000, 1.0: 0x3F800000, 2.0: 0x40000000, 8.0: 0x41000000,
+            -3.0: 0xC0400000, 0.0: 0}[value]
+
+
+def bf16_word(value):
+    return {0.5: 0x3F00, 1.0: 0x3F80, 2.0: 0x4000, 3.0: 0x4040, -1.0: 0xBF80, 0.0: 0}[value]
+
+
+def samples(*values):
+    return pack_samples([bf16_word(value) for value in pad_values(values)])
+
+
+def pad_values(values):
+    return list(values) + [0.0] * (8 - len(values))
+
+
+def beat_of_rows(rows):
+    return pack_fields(rows, 128)
+
+
+class TinyPassTest(unittest.TestCase):
+
+    def setUp(self):
+        self.model = WguModel(lanes_per_tile=2)
+        model = self.model
+        model.clear()
+
+        # Row pointers: lane 0 rows 0 and 8, lane 1 row 1, other rows empty
+        entries = [0] * 32
+        entries[0] = 2
+        entries[1] = 1
+        entries[8] = 3
+        entries[9] = 1
+        self.assertEqual(model.load_packet([load_header(KIND_ROW_POINTERS),
+                                            pack_fields(entries, 16)]), 1)
+
+        # Column indices, upper bits of an entry ignored
+        model.load_packet([load_header(KIND_COLUMN_INDICES, lane=0),
+                           pack_fields([5, 7, 5] + [0] * 29, 16)])
+        model.load_packet([load_header(KIND_COLUMN_INDICES, lane=1),
+                           pack_fields([0xFFFF] + [0] * 31, 16)])
+
+        # Row operands in buffer 1
+        model.load_packet([load_header(KIND_ROW_OPERANDS, buffer=1),
+                           beat_of_rows([samples(*[1.0] * 8), samples(3.0), 0, 0])])
+        model.load_packet([load_header(KIND_ROW_OPERANDS, buffer=1, offset=2),
+                           beat_of_rows([samples(*[0.5] * 8), samples(1.0), 0, 0])])
+
+        # Activations in buffer 0
+        model.load_packet([load_header(KIND_ACTIVATIONS, offset=1),
+                           beat_of_rows([0, samples(2.0), 0, samples(*[1.0] * 8)])])
+        model.load_packet([load_header(KIND_ACTIVATIONS, offset=511),
+                           beat_of_rows([0, 0, 0, samples(-1.0)])])
+        self.assertEqual(model.status, 0x2)
+
+    def test_pass_and_drain(self):
+        model = self.model
+        model.write_register(REGISTER_STATUS, 0xFFFFFFFF)
+        model.write_register(REGISTER_COMMAND, command_word(OP_PASS, 9, row_buffer=1))
+        self.assertEqual(model.read_register(REGISTER_STATUS), 0x2)
+
+        model.write_register(REGISTER_COMMAND, command_word(OP_DRAIN, 3))
+        beats = model.drain_output
+        self.assertEqual([last for _, last in beats], [False, False, True])
+        words = [unpack_fields(data, 32, 8) for data, _ in beats]
+        self.assertEqual(words[0], [fp32_word(2.0), fp32_word(-3.0)] + [0] * 6)
+        self.assertEqual(words[1], [fp32_word(8.0)] + [0] * 7)
+        self.assertEqual(words[2], [fp32_word(1.0)] + [0] * 7)
+
+    def test_second_pass_accumulates(self):
+        model = self.model
+        model.run_pass(9, 1, 0)
+        model.run_pass(9, 1, 0)
+        self.assertEqual(model.drain(1)[0] & 0xFFFFFFFF, 0x40800000)
+
+    def test_row_count_limits_rows(self):
+        model = self.model
+        self.assertEqual(model.run_pass(8, 1, 0), [2, 1, 0, 0, 0, 0, 0, 0])
+        self.assertEqual(model.run_pass(0, 1, 0), [0] * 8)
+        self.assertTrue(model.done)
+
+    def test_clear_after_read(self):
+        model = self.model
+        model.run_pass(9, 1, 0)
+        first = model.drain(3, clear=True)
+        self.assertNotEqual(first[0], 0)
+        self.assertEqual(model.drain(3), [0, 0, 0])
+
+    def test_clamped_end_offsets(self):
+        model = self.model
+        entries = [0] * 32
+        entries[0] = 2
+        entries[8] = 1
+        entries[16] = 3
+        entries[24] = 1025
+        model.load_packet([load_header(KIND_ROW_POINTERS), pack_fields(entries, 16)])
+        model.load_packet([load_header(KIND_COLUMN_INDICES, lane=0),
+                           pack_fields([5] * 32, 16)] + [pack_fields([7] * 32, 16)] * 31)
+        model.load_packet([load_header(KIND_ROW_OPERANDS, buffer=1, offset=4)] + [0] * 4)
+        self.assertEqual(model.run_pass(32, 1, 0)[0], 1024)
+        self.assertTrue(model.pass_error)
+        model.write_register(REGISTER_STATUS, 1 << 3)
+        self.assertFalse(model.pass_error)
+
+
+class LoadErrorTest(unittest.TestCase):
+
+    def setUp(self):
+        self.model = WguModel(lanes_per_tile=1, fill=0)
+
+    def assert_load(self, beats, written, error):
+        model = self.model
+        model.write_register(REGISTER_STATUS, 1 << 2)
+        self.assertEqual(model.load_packet(beats), written)
+        self.assertEqual(model.load_error, error)
+
+    def test_header_alone(self):
+        self.assert_load([load_header(KIND_ACTIVATIONS)], 0, False)
+
+    def test_unknown_kind(self):
+        self.assert_load([load_header(4), 0xFFFF], 0, True)
+        self.assertEqual(self.model.row_pointers[0], 0)
+
+    def test_lane_out_of_range(self):
+        self.assert_load([load_header(KIND_COLUMN_INDICES, lane=3), 1], 1, False)
+        self.assert_load([load_header(KIND_COLUMN_INDICES, lane=4), 1], 0, True)
+
+    def test_buffer_on_single_copy_kinds(self):
+        self.assert_load([load_header(KIND_ROW_POINTERS, buffer=1), 7], 0, True)
+        self.assert_load([load_header(KIND_COLUMN_INDICES, buffer=1), 7], 0, True)
+        self.assertEqual(self.model.row_pointers[0], 0)
+
+    def test_beat_past_limit(self):
+        self.assert_load([load_header(KIND_ROW_POINTERS, offset=31), 5, 6, 7], 1, True)
+        self.assertEqual(self.model.row_pointers[992], 5)
+        self.assert_load([load_header(KIND_ROW_OPERANDS, offset=256), 5], 0, True)
+        self.assert_load([load_header(KIND_ACTIVATIONS, buffer=1, offset=511), 9], 1, False)
+        self.assertEqual(self.model.activations[1][2044], 9)
+
+
+class RegisterTest(unittest.TestCase):
+
+    def test_identity(self):
+        self.assertEqual(WguModel(lanes_per_tile=2).read_register(REGISTER_ID), 0x57470002)
+        self.assertEqual(WguModel(lanes_per_tile=1).read_register(REGISTER_ID + 2), 0x57470001)
+        self.assertEqual(WguModel().read_register(0x0100), 0)
+
+    def test_command_errors(self):
+        model = WguModel(lanes_per_tile=1, fill=0)
+        for word in (command_word(OP_NONE), command_word(OP_PASS, 1025),
+                     command_word(OP_DRAIN, 0), command_word(OP_DRAIN, 513)):
+            model.write_register(REGISTER_COMMAND, word)
+            self.assertEqual(model.status, 1 << 4)
+            model.write_register(REGISTER_STATUS, 1 << 4)
+        model.write_register(REGISTER_COMMAND, command_word(OP_DRAIN, 512))
+        self.assertEqual(model.status, 1 << 1)
+
+    def test_done_interrupt(self):
+        model = WguModel(fill=0)
+        model.write_register(0x0004, 1)
+        model.write_register(REGISTER_COMMAND, command_word(OP_CLEAR))
+        self.assertTrue(model.irq)
+        model.write_register(REGISTER_STATUS, 1 << 1)
+        self.assertFalse(model.irq)
+
+    def test_lane_flags(self):
+        model = WguModel(lanes_per_tile=1, fill=0)
+        model.row_pointers[2] = 1
+        model.row_operands[0][2] = pack_samples([0x7FC0] + [0] * 7)
+        model.run_pass(3, 0, 0)
+        self.assertEqual(model.status, (1 << 1) | (1 << 18))
+
+    def test_busy_buffer_bit(self):
+        for revision, expected in (("A0", 0), ("A1", 1 << 5)):
+            model = WguModel(revision=revision, fill=0)
+            model.load_packet([load_header(KIND_ACTIVATIONS, buffer=1)], active_pass=(0, 1))
+            model.load_packet([load_header(KIND_ROW_OPERANDS, buffer=1)], active_pass=(1, 0))
+            self.assertEqual(model.status, expected)
+
+    def test_rounding_by_revision(self):
+        half_ulp = bf16_power_of_two(-12)
+        for revision, expected in (("A0", 0x3F800001), ("A1", FP32_ONE)):
+            model = WguModel(revision=revision, fill=0)
+            model.accumulators[0][0] = FP32_ONE
+            model.row_pointers[0] = 1
+            model.row_operands[0][0] = pack_samples(pad([half_ulp]))
+            model.activations[0][0] = pack_samples(pad([half_ulp]))
+            model.run_pass(1, 0, 0)
+            self.assertEqual(model.accumulators[0][0], expected)
+
+
+class DrainFormatTest(unittest.TestCase):
+
+    def test_size_two(self):
+        model = WguModel(lanes_per_tile=2, fill=0)
+        for lane in range(8):
+            model.accumulators[lane] = [1000 * lane + k for k in range(1024)]
+        words = model.drain_words(1024)
+        self.assertEqual(words[0], [1000 * lane for lane in range(8)])
+        self.assertEqual(words[1023], [1000 * lane + 1023 for lane in range(8)])
+        self.assertEqual(model.drain(1)[0] >> 224, 7000)
+
+    def test_size_one(self):
+        model = WguModel(lanes_per_tile=1, fill=0)
+        for lane in range(4):
+            model.accumulators[lane] = [1000 * lane + k for k in range(1024)]
+        words = model.drain_words(512, clear=True)
+        self.assertEqual(words[3], [6, 7, 1006, 1007, 2006, 2007, 3006, 3007])
+        self.assertEqual(words[511][6:], [4022, 4023])
+        self.assertEqual(model.accumulators[2], [0] * 1024)
+
+    def test_undefined_after_power_up(self):
+        model = WguModel()
+        with self.assertRaises(UndefinedContentError):
+            model.drain(1)
+        model.write_register(REGISTER_COMMAND, command_word(OP_CLEAR))
+        self.assertEqual(model.drain(1), [0])
+
+
+# ------------------------------------------------------------------------------
+# Cycle model
+# ------------------------------------------------------------------------------
+
+class ThroughputTest(unittest.TestCase):
+
+    def empty_mask(self):
+        return [[[] for _ in range(128)] for _ in range(8)]
+
+    def test_empty_pass_ends_at_once(self):
+        for arbiter in ("round-robin", "most-left"):
+            self.assertEqual(simulate(self.empty_mask(), 2, arbiter), 4)
+
+    def test_single_lane_latency(self):
+        # Table read in cycle 1, first grant in cycle 8, one grant a cycle after it
+        mask = self.empty_mask()
+        mask[0][124] = [k % 16 for k in range(1024)]
+        self.assertEqual(simulate(mask, 2, "round-robin"), 8 + 1023 + 25 + 3)
+
+    def test_collision_costs_a_cycle(self):
+        # Lane 1 reads its table word a cycle after lane 0, so both heads meet at
+        # bank 3 in cycle 9 and lane 1 loses to the round-robin pointer
+        alone = self.empty_mask()
+        alone[1][0] = [3]
+        together = self.empty_mask()
+        together[0][0] = [5, 3]
+        together[1][0] = [3]
+        self.assertEqual(simulate(alone, 2, "round-robin"), 8 + 25 + 3)
+        self.assertEqual(simulate(together, 2, "round-robin"), 10 + 25 + 3)
+
+
+if __name__ == "__main__":
+    unittest.main()
