@@ -1,0 +1,283 @@
+// ============================================================================
+// wgu_walker.sv
+// Row command queue, index prefetch and column requests
+// ============================================================================
+
+module wgu_walker
+  import wgu_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset_n,
+
+  input  logic        start,
+  input  logic        col_buffer,
+
+  input  logic        row_push,
+  input  logic        row_last,
+  input  logic [7:0]  row_slot,
+  input  logic [15:0] row_end,
+  output logic        row_credit,
+
+  output logic        index_read_enable,
+  output logic [7:0]  index_read_address,
+  input  logic [43:0] index_read_columns,
+
+  input  logic        request_ready,
+  input  logic        request_credit,
+  output logic        request_valid,
+  output logic [11:0] request_address,
+  output logic [9:0]  request_index,
+  output logic [7:0]  request_slot,
+
+  output logic        clamp,
+  output logic        token_seen,
+  output logic        busy
+);
+
+  localparam int PREFETCH_DEPTH = 2;
+  localparam int ROW_WIDTH      = 1 + 8 + 11;
+  localparam int MAX_END        = 1024;
+  localparam int CREDIT_BITS    = $clog2(COL_QUEUE_DEPTH + 1);
+  localparam int RESERVED_BITS  = $clog2(PREFETCH_DEPTH + 1);
+  localparam int OWED_BITS      = $clog2(ROW_QUEUE_DEPTH + 1);
+
+  // --------------------------------------------------------------------------
+  // End offset clamp
+  // --------------------------------------------------------------------------
+  logic [10:0] queued_end;
+  logic        above_limit;
+  logic [10:0] limited_end;
+  logic        below_previous;
+  logic [10:0] clamped_end;
+  logic        empty_row;
+  logic        row_drop;
+  logic        row_queue_push;
+
+  // Rows that clamp to no nonzeros never enter the queue, so the walker sees no gap for them.
+  // The compares run side by side because this path feeds the queue's write enables.
+  assign above_limit    = (row_end > 16'(MAX_END));
+  assign limited_end    = above_limit ? 11'(MAX_END) : row_end[10:0];
+  assign below_previous = !above_limit && (row_end[10:0] < queued_end);
+  assign clamped_end    = below_previous ? queued_end : limited_end;
+  assign empty_row      = above_limit ? (queued_end == 11'(MAX_END)) : (row_end[10:0] <= queued_end);
+  assign row_drop       = row_push && !row_last && empty_row;
+  assign row_queue_push = row_push && !row_drop;
+  assign clamp          = row_push && !row_last && (above_limit || below_previous);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || start) begin
+      queued_end <= '0;
+    end else if (row_queue_push && !row_last) begin
+      queued_end <= clamped_end;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Row command queue
+  // --------------------------------------------------------------------------
+  logic                 row_empty;
+  logic                 row_pop;
+  logic [ROW_WIDTH-1:0] row_head;
+  logic                 head_last;
+  logic [7:0]           head_slot;
+  logic [10:0]          head_end;
+
+  // verilator lint_off PINCONNECTEMPTY
+  wgu_fifo #(
+    .WIDTH (ROW_WIDTH),
+    .DEPTH (ROW_QUEUE_DEPTH)
+  ) u_row_queue (
+    .clk       (clk),
+    .rst_n     (reset_n),
+    .push      (row_queue_push),
+    .push_data ({row_last, row_slot, clamped_end}),
+    .pop       (row_pop),
+    .pop_data  (row_head),
+    .empty     (row_empty),
+    .full      (),
+    .count     ()
+  );
+  // verilator lint_on PINCONNECTEMPTY
+
+  assign {head_last, head_slot, head_end} = row_head;
+
+  // --------------------------------------------------------------------------
+  // Row credits
+  // --------------------------------------------------------------------------
+  logic [OWED_BITS-1:0] credits_owed;
+
+  // A dropped row and a popped row can free two entries in one cycle, so the second credit waits
+  assign row_credit = (credits_owed != '0) || row_drop || row_pop;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      credits_owed <= '0;
+    end else begin
+      credits_owed <= credits_owed + OWED_BITS'(row_drop) + OWED_BITS'(row_pop) - OWED_BITS'(row_credit);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Index prefetch
+  // --------------------------------------------------------------------------
+  logic                     running;
+  logic                     prefetch_reset_n;
+  logic [8:0]               fetch_word;
+  logic [RESERVED_BITS-1:0] reserved;
+  logic                     fetch_decide;
+  logic                     fetch_read;
+  logic                     fetch_output;
+  logic                     fetch_push;
+  logic                     index_pop;
+  logic                     index_empty;
+  logic [43:0]              index_word;
+
+  // Words are fetched in order from word 0, because k runs contiguously from 0 through the pass
+  assign fetch_decide = running
+                     && !fetch_word[8]
+                     && ((reserved != RESERVED_BITS'(PREFETCH_DEPTH)) || index_pop);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || start) begin
+      fetch_word   <= '0;
+      reserved     <= '0;
+      fetch_read   <= 1'b0;
+      fetch_output <= 1'b0;
+      fetch_push   <= 1'b0;
+    end else begin
+      if (fetch_decide) begin
+        fetch_word <= fetch_word + 1'b1;
+      end
+      if (fetch_decide && !index_pop) begin
+        reserved <= reserved + 1'b1;
+      end else if (index_pop && !fetch_decide) begin
+        reserved <= reserved - 1'b1;
+      end
+      fetch_read   <= fetch_decide;
+      fetch_output <= fetch_read;
+      fetch_push   <= fetch_output;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_decide) begin
+      index_read_address <= fetch_word[7:0];
+    end
+  end
+
+  assign index_read_enable = fetch_read;
+  assign prefetch_reset_n  = reset_n && !start;
+
+  // verilator lint_off PINCONNECTEMPTY
+  wgu_fifo #(
+    .WIDTH (44),
+    .DEPTH (PREFETCH_DEPTH)
+  ) u_index_queue (
+    .clk       (clk),
+    .rst_n     (prefetch_reset_n),
+    .push      (fetch_push),
+    .push_data (index_read_columns),
+    .pop       (index_pop),
+    .pop_data  (index_word),
+    .empty     (index_empty),
+    .full      (),
+    .count     ()
+  );
+  // verilator lint_on PINCONNECTEMPTY
+
+  // --------------------------------------------------------------------------
+  // Row walk
+  // --------------------------------------------------------------------------
+  logic [10:0]            position;
+  logic [10:0]            end_position;
+  logic [7:0]             slot;
+  logic [CREDIT_BITS-1:0] credits;
+  logic                   has_work;
+  logic                   issue;
+  logic                   row_finishing;
+  logic [10:0]            column;
+
+  assign has_work      = (position != end_position);
+  assign issue         = running && has_work && (credits != '0) && !index_empty && request_ready;
+  assign row_finishing = !has_work || (issue && (position + 11'd1 == end_position));
+  assign row_pop       = running && row_finishing && !row_empty;
+  assign index_pop     = issue && (position[1:0] == 2'd3);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      running      <= 1'b0;
+      token_seen   <= 1'b0;
+      position     <= '0;
+      end_position <= '0;
+    end else if (start) begin
+      running      <= 1'b1;
+      token_seen   <= 1'b0;
+      position     <= '0;
+      end_position <= '0;
+    end else begin
+      if (issue) begin
+        position <= position + 1'b1;
+      end
+      if (row_pop && head_last) begin
+        running    <= 1'b0;
+        token_seen <= 1'b1;
+      end
+      if (row_pop && !head_last) begin
+        end_position <= head_end;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_pop && !head_last) begin
+      slot <= head_slot;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Request credits
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      credits <= CREDIT_BITS'(COL_QUEUE_DEPTH);
+    end else if (issue && !request_credit) begin
+      credits <= credits - 1'b1;
+    end else if (request_credit && !issue) begin
+      credits <= credits + 1'b1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Request
+  // --------------------------------------------------------------------------
+  always_comb begin
+    case (position[1:0])
+      2'd0:    column = index_word[10:0];
+      2'd1:    column = index_word[21:11];
+      2'd2:    column = index_word[32:22];
+      default: column = index_word[43:33];
+    endcase
+  end
+
+  assign request_valid   = issue;
+  assign request_address = {col_buffer, column};
+  assign request_index   = position[9:0];
+  assign request_slot    = slot;
+
+  assign busy = running || !row_empty || (credits_owed != '0) || fetch_read || fetch_output || fetch_push;
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(request_credit && credits == CREDIT_BITS'(COL_QUEUE_DEPTH)))
+        else $error("wgu_walker: request credit above the queue depth");
+      assert (!(start && row_push))
+        else $error("wgu_walker: row command in the cycle of a pass start");
+    end
+  end
+`endif
+
+endmodule
