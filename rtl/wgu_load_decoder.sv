@@ -1,0 +1,601 @@
+// ============================================================================
+// wgu_load_decoder.sv
+// Load packet decode, checks and write distribution
+// ============================================================================
+
+module wgu_load_decoder
+  import wgu_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  reset_n,
+  input  logic                  port_reset_n,
+  input  logic                  scan_en,
+
+  input  logic                  load_valid,
+  output logic                  load_ready,
+  input  logic [511:0]          load_data,
+  input  logic                  load_last,
+
+  input  logic                  pass_request,
+  input  logic                  pass_row_buffer,
+  input  logic                  pass_column_buffer,
+  output logic                  pass_grant,
+  input  logic                  pass_end,
+  output logic                  load_error,
+
+  output logic                  pointer_valid,
+  output logic [2:0]            pointer_lane,
+  output logic [5:0]            pointer_word,
+  output logic [63:0]           pointer_data,
+
+  output logic [3:0]            tile_load_valid,
+  output logic [1:0]            column_target,
+  output logic [1:0]            column_lane,
+  output logic [1:0][8:0]       column_addr,
+  output logic [1:0][127:0]     column_data,
+  input  logic [3:0]            tile_load_credit,
+
+  output logic                  store_load_valid,
+  output logic [9:0]            store_load_addr,
+  output logic [511:0]          store_load_data,
+  input  logic                  store_load_credit
+);
+
+  localparam int          L            = LANES_PER_TILE;
+
+  localparam logic [1:0]  KIND_POINTER = 2'd0;
+  localparam logic [1:0]  KIND_INDEX   = 2'd1;
+  localparam logic [1:0]  KIND_ROW     = 2'd2;
+  localparam logic [1:0]  KIND_COLUMN  = 2'd3;
+
+  localparam logic        TARGET_INDEX = 1'b0;
+  localparam logic        TARGET_ROW   = 1'b1;
+
+  // Write classes seen by a tile: column indices, row operands by buffer
+  localparam logic [1:0]  CLASS_INDEX  = 2'b00;
+
+  // --------------------------------------------------------------------------
+  // Declarations
+  // --------------------------------------------------------------------------
+  logic [2:0]           settle_count;
+  logic                 settled;
+  logic                 ready_q;
+  logic                 accept;
+
+  logic                 head_valid;
+  logic [511:0]         head_data;
+  logic                 head_last;
+  logic                 skid_valid;
+  logic [511:0]         skid_data;
+  logic                 skid_last;
+  logic                 head_take;
+
+  logic                 packet_open;
+  logic [1:0]           packet_kind;
+  logic                 packet_buffer;
+  logic [2:0]           packet_lane;
+  logic [9:0]           packet_beat;
+  logic                 packet_drop;
+
+  logic [3:0]           header_kind;
+  logic                 header_buffer;
+  logic [2:0]           header_lane;
+  logic [9:0]           header_offset;
+  logic                 header_error;
+  logic                 is_header;
+  logic                 is_payload;
+  logic [9:0]           beat_limit;
+  logic                 beat_in_range;
+  logic                 payload_write;
+  logic                 range_error;
+
+  logic                 pass_request_q;
+  logic                 pass_row_buffer_q;
+  logic                 pass_column_buffer_q;
+  logic                 pass_end_q;
+  logic                 pass_lock;
+  logic                 pass_quiet;
+
+  logic                 single_copy_wait;
+  logic                 pointer_step;
+  logic [2:0]           pointer_index;
+
+  logic                 index_column;
+  logic                 row_wait;
+  logic [1:0]           hold_needed;
+  logic [1:0]           hold_free;
+  logic                 hold_load_ready;
+  logic [1:0]           hold_load;
+
+  logic                 column_wait;
+  logic                 store_allowed;
+  logic                 store_send;
+  logic [2:0]           store_credits;
+  logic                 store_buffer;
+  logic                 store_credit_q;
+
+  logic [3:0][2:0]      tile_credits;
+  logic [3:0][1:0]      tile_class;
+  logic [3:0]           tile_credit_q;
+  logic [3:0]           tile_full;
+  logic [3:0]           tile_has_credit;
+  logic [3:0][2:0]      tile_credits_next;
+  logic [3:0]           tile_sent;
+
+  logic [1:0]           hold_clk;
+  logic [1:0][3:0]      hold_pending;
+  logic [1:0]           hold_target;
+  logic [1:0]           hold_buffer;
+  logic [1:0][3:0]      chunk_ready;
+  logic [1:0][1:0]      chunk_pick;
+  logic [1:0]           chunk_send;
+  logic [1:0]           hold_finishing;
+  logic [1:0][1:0]      tile_open;
+  logic [1:0][3:0]      chunk_side;
+  logic [1:0][3:0]      chunk_local;
+  logic [1:0][3:0][8:0] chunk_addr;
+  logic [1:0][1:0]      hold_class;
+  logic [1:0][1:0]      column_class;
+  logic [1:0]           column_busy;
+
+  // --------------------------------------------------------------------------
+  // Port registers
+  // --------------------------------------------------------------------------
+  // Held off after reset until the partitions, which synchronize this reset
+  // once more at their pins, are out of reset as well.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      settle_count <= '0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 1'b1;
+    end
+  end
+
+  assign settled = &settle_count;
+  assign accept  = load_valid && ready_q;
+
+  // ready_q repeats the free state of the skid register in a flop of its own,
+  // to leave one gate between the port and a register.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      ready_q    <= 1'b0;
+    end else if (!head_valid || head_take) begin
+      head_valid <= skid_valid || accept;
+      skid_valid <= 1'b0;
+      ready_q    <= settled || (settle_count == 3'd6);
+    end else begin
+      skid_valid <= skid_valid || accept;
+      ready_q    <= !(skid_valid || accept) && (settled || (settle_count == 3'd6));
+    end
+  end
+
+  assign load_ready = ready_q && port_reset_n;
+
+  always_ff @(posedge clk) begin
+    if (!head_valid || head_take) begin
+      head_data <= skid_valid ? skid_data : load_data;
+      head_last <= skid_valid ? skid_last : load_last;
+    end
+    if (!skid_valid) begin
+      skid_data <= load_data;
+      skid_last <= load_last;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Header decode
+  // --------------------------------------------------------------------------
+  assign header_kind   = head_data[3:0];
+  assign header_buffer = head_data[4];
+  assign header_lane   = head_data[10:8];
+  assign header_offset = head_data[25:16];
+
+  always_comb begin
+    header_error = 1'b0;
+    if (header_kind > 4'd3) begin
+      header_error = 1'b1;
+    end
+    if (header_kind == 4'(KIND_INDEX) && 32'(header_lane) >= NLANES) begin
+      header_error = 1'b1;
+    end
+    if ((header_kind == 4'(KIND_POINTER) || header_kind == 4'(KIND_INDEX)) && header_buffer) begin
+      header_error = 1'b1;
+    end
+  end
+
+  assign is_header  = head_valid && !packet_open;
+  assign is_payload = head_valid && packet_open;
+
+  // --------------------------------------------------------------------------
+  // Payload checks and interlock
+  // --------------------------------------------------------------------------
+  always_comb begin
+    case (packet_kind)
+      KIND_POINTER: beat_limit = 10'd32;
+      KIND_INDEX:   beat_limit = 10'd32;
+      KIND_ROW:     beat_limit = 10'd256;
+      default:      beat_limit = 10'd512;
+    endcase
+  end
+
+  assign beat_in_range = (packet_beat < beat_limit);
+  assign payload_write = is_payload && !packet_drop && beat_in_range;
+  assign range_error   = is_payload && !packet_drop && !beat_in_range;
+
+  // Activations loaded into the column buffer of the running pass. The A1
+  // status bit needs this term kept apart from the wider wait condition.
+  (* keep *) logic busy_column_load;
+  assign busy_column_load = packet_open && (packet_kind == KIND_COLUMN)
+                         && (packet_buffer == pass_column_buffer_q) && pass_lock;
+
+  assign single_copy_wait = pass_lock;
+  assign row_wait     = pass_lock && (packet_buffer == pass_row_buffer_q);
+  assign column_wait  = busy_column_load;
+
+  // --------------------------------------------------------------------------
+  // Beat dispatch
+  // --------------------------------------------------------------------------
+  assign index_column = (32'(packet_lane) / (2 * L)) != 0;
+
+  always_comb begin
+    hold_needed = 2'b00;
+    if (packet_kind == KIND_INDEX) begin
+      hold_needed[index_column] = 1'b1;
+    end else if (L == 2) begin
+      hold_needed[packet_beat[0]] = 1'b1;
+    end else begin
+      hold_needed = 2'b11;
+    end
+  end
+
+  assign hold_free       = ~{|hold_pending[1], |hold_pending[0]} | hold_finishing;
+  assign hold_load_ready = ((hold_needed & hold_free) == hold_needed);
+  assign store_allowed   = (store_credits != '0)
+                        && (store_credits == 3'(STORE_LOAD_CREDITS) || store_buffer == packet_buffer);
+
+  always_comb begin
+    head_take    = 1'b0;
+    pointer_step = 1'b0;
+    hold_load    = 2'b00;
+    store_send   = 1'b0;
+    if (is_header || (is_payload && !payload_write)) begin
+      head_take = 1'b1;
+    end else if (payload_write) begin
+      case (packet_kind)
+        KIND_POINTER: begin
+          pointer_step = !single_copy_wait;
+          head_take    = !single_copy_wait && (pointer_index == 3'd7);
+        end
+        KIND_INDEX: begin
+          head_take = !single_copy_wait && hold_load_ready;
+          hold_load = head_take ? hold_needed : 2'b00;
+        end
+        KIND_ROW: begin
+          head_take = !row_wait && hold_load_ready;
+          hold_load = head_take ? hold_needed : 2'b00;
+        end
+        default: begin
+          head_take  = !column_wait && store_allowed;
+          store_send = head_take;
+        end
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Packet state
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      packet_open   <= 1'b0;
+      packet_kind   <= KIND_POINTER;
+      packet_buffer <= 1'b0;
+      packet_lane   <= '0;
+      packet_beat   <= '0;
+      packet_drop   <= 1'b0;
+      load_error    <= 1'b0;
+    end else begin
+      load_error <= (is_header && header_error) || range_error;
+      if (is_header) begin
+        packet_open   <= !head_last;
+        packet_kind   <= header_kind[1:0];
+        packet_buffer <= header_buffer;
+        packet_lane   <= header_lane;
+        packet_beat   <= header_offset;
+        packet_drop   <= header_error;
+      end else if (head_take) begin
+        packet_open <= !head_last;
+        packet_beat <= packet_beat + 1'b1;
+        if (range_error) begin
+          packet_drop <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Row-pointer words
+  // --------------------------------------------------------------------------
+  // Every beat gives eight table words, one for each lane at size 2 and two
+  // for each lane at size 1. Entry j of the beat is row 32b+j.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pointer_index <= '0;
+      pointer_valid <= 1'b0;
+    end else begin
+      pointer_valid <= pointer_step;
+      if (pointer_step) begin
+        pointer_index <= pointer_index + 1'b1;
+      end
+    end
+  end
+
+  // The word registers load every cycle and pointer_valid marks the real ones
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < 4; f++) begin
+      if (L == 2) begin
+        pointer_data[16 * f +: 16] <= head_data[16 * (32'(pointer_index) + 8 * f) +: 16];
+      end else begin
+        pointer_data[16 * f +: 16] <= head_data[16 * (32'(pointer_index[2:1]) + 16 * 32'(pointer_index[0]) + 4 * f) +: 16];
+      end
+    end
+    if (L == 2) begin
+      pointer_lane <= pointer_index;
+      pointer_word <= {1'b0, packet_beat[4:0]};
+    end else begin
+      pointer_lane <= {1'b0, pointer_index[2:1]};
+      pointer_word <= {packet_beat[4:0], pointer_index[0]};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Tile credits
+  // --------------------------------------------------------------------------
+  // Send a tile writes of one class at a time. The credit count then tells
+  // alone whether a write for a given buffer is still queued in the tile.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      tile_credit_q <= '0;
+    end else begin
+      tile_credit_q <= tile_load_credit;
+    end
+  end
+
+  for (genvar t = 0; t < 4; t++) begin : g_tile_credit
+    assign tile_sent[t]         = chunk_send[t / 2] && (chunk_side[t / 2][chunk_pick[t / 2]] == 1'(t % 2));
+    assign tile_credits_next[t] = tile_credits[t] + 3'(tile_credit_q[t]) - 3'(tile_sent[t]);
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        tile_credits[t]    <= 3'(TILE_LOAD_CREDITS);
+        tile_full[t]       <= 1'b1;
+        tile_has_credit[t] <= 1'b1;
+        tile_class[t]      <= CLASS_INDEX;
+      end else begin
+        tile_credits[t]    <= tile_credits_next[t];
+        tile_full[t]       <= (tile_credits_next[t] == 3'(TILE_LOAD_CREDITS));
+        tile_has_credit[t] <= (tile_credits_next[t] != '0);
+        if (tile_sent[t]) begin
+          tile_class[t] <= hold_class[t / 2];
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Column write holders
+  // --------------------------------------------------------------------------
+  for (genvar c = 0; c < 2; c++) begin : g_column
+    logic [511:0] hold_data;
+
+    // The holder registers load whenever the holder is free, and hold_pending
+    // alone tells whether they carry a beat. This keeps the gate enable and
+    // the routing registers off the dispatch decision.
+    wgu_clock_gate u_hold_gate (
+      .clk         (clk),
+      .enable      (hold_free[c]),
+      .test_enable (scan_en),
+      .force_on    (!reset_n),
+      .gated_clk   (hold_clk[c])
+    );
+
+    always_ff @(posedge hold_clk[c]) begin
+      hold_data <= head_data;
+    end
+
+    assign hold_class[c] = hold_target[c] ? {1'b1, hold_buffer[c]} : CLASS_INDEX;
+
+    for (genvar side = 0; side < 2; side++) begin : g_side
+      localparam int TILE = 2 * c + side;
+
+      assign tile_open[c][side] = tile_has_credit[TILE]
+                               && (tile_full[TILE] || tile_class[TILE] == hold_class[c]);
+    end
+
+    // Tile side, local lane and address of each 128-bit chunk
+    for (genvar j = 0; j < 4; j++) begin : g_chunk
+      always_ff @(posedge clk) begin
+        if (hold_free[c]) begin
+          if (packet_kind == KIND_INDEX) begin
+            chunk_side[c][j]  <= 1'((32'(packet_lane) / L) % 2);
+            chunk_local[c][j] <= (L == 2) ? packet_lane[0] : 1'b0;
+            chunk_addr[c][j]  <= {2'b00, packet_beat[4:0], 2'(j)};
+          end else if (L == 2) begin
+            chunk_side[c][j]  <= 1'(j / 2);
+            chunk_local[c][j] <= 1'(j % 2);
+            chunk_addr[c][j]  <= {packet_buffer, 1'b0, packet_beat[7:1]};
+          end else begin
+            chunk_side[c][j]  <= 1'(j % 2);
+            chunk_local[c][j] <= 1'b0;
+            chunk_addr[c][j]  <= {packet_buffer, packet_beat[7:0]};
+          end
+        end
+      end
+
+      assign chunk_ready[c][j] = hold_pending[c][j] && tile_open[c][chunk_side[c][j]];
+    end
+
+    always_comb begin
+      chunk_pick[c] = 2'd0;
+      for (int j = 3; j >= 0; j--) begin
+        if (chunk_ready[c][j]) begin
+          chunk_pick[c] = 2'(j);
+        end
+      end
+    end
+
+    assign chunk_send[c]     = |chunk_ready[c];
+    assign hold_finishing[c] = chunk_send[c] && (hold_pending[c] == (4'b0001 << chunk_pick[c]));
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        hold_pending[c] <= '0;
+      end else if (hold_load[c]) begin
+        if (packet_kind == KIND_INDEX) begin
+          hold_pending[c] <= 4'b1111;
+        end else if (L == 2) begin
+          hold_pending[c] <= 4'b1111;
+        end else begin
+          hold_pending[c] <= (c == 0) ? 4'b0011 : 4'b1100;
+        end
+      end else if (chunk_send[c]) begin
+        hold_pending[c][chunk_pick[c]] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (hold_free[c]) begin
+        hold_target[c] <= (packet_kind == KIND_ROW) ? TARGET_ROW : TARGET_INDEX;
+        hold_buffer[c] <= packet_buffer;
+      end
+    end
+
+    // Column bus registers, shared by the column's two tiles
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        tile_load_valid[2 * c]     <= 1'b0;
+        tile_load_valid[2 * c + 1] <= 1'b0;
+        column_busy[c]             <= 1'b0;
+      end else begin
+        tile_load_valid[2 * c]     <= tile_sent[2 * c];
+        tile_load_valid[2 * c + 1] <= tile_sent[2 * c + 1];
+        column_busy[c]             <= chunk_send[c];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (chunk_send[c]) begin
+        column_target[c] <= hold_target[c];
+        column_lane[c]   <= chunk_local[c][chunk_pick[c]];
+        column_addr[c]   <= chunk_addr[c][chunk_pick[c]];
+        column_data[c]   <= hold_data[128 * chunk_pick[c] +: 128];
+        column_class[c]  <= hold_class[c];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Store writes
+  // --------------------------------------------------------------------------
+  // The store likewise takes writes of one buffer at a time.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      store_credit_q   <= '0;
+      store_credits    <= 3'(STORE_LOAD_CREDITS);
+      store_buffer     <= 1'b0;
+      store_load_valid <= 1'b0;
+    end else begin
+      store_credit_q   <= store_load_credit;
+      store_credits    <= store_credits + 3'(store_credit_q) - 3'(store_send);
+      store_load_valid <= store_send;
+      if (store_send) begin
+        store_buffer <= packet_buffer;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    store_load_addr <= {packet_buffer, packet_beat[8:0]};
+    store_load_data <= head_data;
+  end
+
+  // --------------------------------------------------------------------------
+  // Pass interlock
+  // --------------------------------------------------------------------------
+  // A pass is granted only when nothing it reads is being written: no packet
+  // open for its memories, no write held here or on a column bus, and no
+  // write of its class still queued in a tile or in the store.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pass_request_q       <= 1'b0;
+      pass_row_buffer_q    <= 1'b0;
+      pass_column_buffer_q <= 1'b0;
+      pass_end_q           <= 1'b0;
+    end else begin
+      pass_request_q       <= pass_request;
+      pass_row_buffer_q    <= pass_row_buffer;
+      pass_column_buffer_q <= pass_column_buffer;
+      pass_end_q           <= pass_end;
+    end
+  end
+
+  function automatic logic pass_reads(logic [1:0] write_class, logic row_buffer);
+    return (write_class == CLASS_INDEX) || (write_class == {1'b1, row_buffer});
+  endfunction
+
+  always_comb begin
+    pass_quiet = 1'b1;
+
+    if (packet_open && (packet_kind == KIND_POINTER || packet_kind == KIND_INDEX)) begin
+      pass_quiet = 1'b0;
+    end
+    if (packet_open && packet_kind == KIND_ROW && packet_buffer == pass_row_buffer_q) begin
+      pass_quiet = 1'b0;
+    end
+    if (packet_open && packet_kind == KIND_COLUMN && packet_buffer == pass_column_buffer_q) begin
+      pass_quiet = 1'b0;
+    end
+    if (pointer_valid) begin
+      pass_quiet = 1'b0;
+    end
+
+    for (int c = 0; c < 2; c++) begin
+      if (hold_pending[c] != '0 && pass_reads(hold_class[c], pass_row_buffer_q)) begin
+        pass_quiet = 1'b0;
+      end
+      if (column_busy[c] && pass_reads(column_class[c], pass_row_buffer_q)) begin
+        pass_quiet = 1'b0;
+      end
+    end
+
+    for (int t = 0; t < 4; t++) begin
+      if (!tile_full[t] && pass_reads(tile_class[t], pass_row_buffer_q)) begin
+        pass_quiet = 1'b0;
+      end
+    end
+
+    if (store_credits != 3'(STORE_LOAD_CREDITS) && store_buffer == pass_column_buffer_q) begin
+      pass_quiet = 1'b0;
+    end
+    if (store_load_valid && store_load_addr[9] == pass_column_buffer_q) begin
+      pass_quiet = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pass_lock  <= 1'b0;
+      pass_grant <= 1'b0;
+    end else begin
+      pass_grant <= pass_request_q && !pass_lock && pass_quiet;
+      if (pass_request_q && !pass_lock && pass_quiet) begin
+        pass_lock <= 1'b1;
+      end else if (pass_end_q) begin
+        pass_lock <= 1'b0;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,483 @@
+// ============================================================================
+// wgu_sequencer.sv
+// Row-pointer table and row commands to the lanes
+// ============================================================================
+
+module wgu_sequencer
+  import wgu_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  reset_n,
+
+  input  logic                  pointer_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [2:0]            pointer_lane,
+  input  logic [5:0]            pointer_word,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [63:0]           pointer_data,
+
+  input  logic                  sequence_start,
+  input  logic [10:0]           sequence_rows,
+
+  output logic [3:0]            row_valid,
+  output logic [3:0]            row_lane,
+  output logic [3:0]            row_last,
+  output logic [3:0][7:0]       row_slot,
+  output logic [3:0][15:0]      row_end,
+  input  logic [NLANES-1:0]     row_credit
+);
+
+  localparam int L           = LANES_PER_TILE;
+  localparam int WORDS       = 256 / NLANES;
+  localparam int WORD_BITS   = $clog2(WORDS);
+  localparam int LANE_BITS   = $clog2(NLANES);
+  localparam int CREDIT_BITS = $clog2(ROW_QUEUE_DEPTH + 1);
+
+  typedef logic [WORD_BITS-1:0] word_t;
+  typedef logic [LANE_BITS-1:0] lane_t;
+
+  // --------------------------------------------------------------------------
+  // Declarations
+  // --------------------------------------------------------------------------
+  logic                              write_valid_q;
+  lane_t                             write_lane_q;
+  word_t                             write_word_q;
+  logic [63:0]                       write_data_q;
+  logic [3:0][15:0]                  write_entry;
+  logic [15:0]                       previous_end;
+  logic                              previous_known;
+  logic                              word_nonempty;
+  logic                              flag_valid_q;
+  lane_t                             flag_lane_q;
+  word_t                             flag_word_q;
+  logic                              flag_value_q;
+
+  logic [NLANES-1:0][WORDS-1:0]      nonempty_flag;
+  logic [NLANES-1:0][15:0]           last_end;
+  logic [NLANES-1:0]                 last_known;
+  word_t [NLANES-1:0]                expected_word;
+
+  logic [10:0]                       rows_q;
+  logic                              prepare;
+  logic                              prepare_mask;
+  logic                              running;
+  logic [NLANES-1:0][8:0]            lane_rows;
+  logic [NLANES-1:0][WORD_BITS:0]    lane_words;
+
+  logic [NLANES-1:0]                 search_valid;
+  logic [NLANES-1:0]                 search_found;
+  word_t [NLANES-1:0]                search_target;
+  logic [NLANES-1:0][WORDS-1:0]      pending;
+  word_t [NLANES-1:0]                pending_first;
+
+  logic [NLANES-1:0]                 has_credit;
+  logic [NLANES-1:0]                 eligible;
+  logic [NLANES-1:0]                 eligible_after;
+  logic [NLANES-1:0]                 priority_mask;
+  logic [NLANES-1:0]                 serve_after;
+  logic [NLANES-1:0]                 serve_any;
+  logic [NLANES-1:0]                 serve;
+  logic                              serve_valid;
+  lane_t                             serve_lane;
+  word_t                             serve_word;
+
+  logic                              read_valid_q;
+  logic [NLANES-1:0]                 read_select_q;
+  lane_t                             read_lane_q;
+  word_t                             read_word_q;
+  logic                              macro_valid_q;
+  lane_t                             macro_lane_q;
+  word_t                             macro_word_q;
+  logic                              macro_enable;
+  logic [7:0]                        macro_address;
+  logic [63:0]                       macro_read;
+  logic [8:0]                        macro_remaining;
+  logic [NLANES-1:0]                 table_select_q;
+  word_t                             table_word_q;
+  logic [1:0]                        table_last_q;
+  logic [63:0]                       table_data_q;
+
+  logic [NLANES-1:0]                 inflight;
+  logic [NLANES-1:0]                 buffer_valid;
+  logic [NLANES-1:0][63:0]           buffer_data;
+  word_t [NLANES-1:0]                buffer_word;
+  logic [NLANES-1:0][1:0]            buffer_next;
+  logic [NLANES-1:0][1:0]            buffer_last;
+
+  logic [NLANES-1:0][CREDIT_BITS-1:0] credits;
+  logic [NLANES-1:0][CREDIT_BITS-1:0] credits_next;
+  logic [NLANES-1:0]                 credit_q;
+  logic [NLANES-1:0]                 token_sent;
+  logic [NLANES-1:0]                 finished;
+  logic [NLANES-1:0]                 wants;
+  logic [NLANES-1:0]                 send;
+
+  // --------------------------------------------------------------------------
+  // Table writes
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_valid_q <= 1'b0;
+    end else begin
+      write_valid_q <= pointer_valid;
+    end
+  end
+
+  // Lane and word fields are wider than needed at one of the two sizes
+  always_ff @(posedge clk) begin
+    if (pointer_valid) begin
+      write_lane_q <= pointer_lane[LANE_BITS-1:0];
+      write_word_q <= pointer_word[WORD_BITS-1:0];
+      write_data_q <= pointer_data;
+    end
+  end
+
+  assign write_entry = write_data_q;
+
+  // --------------------------------------------------------------------------
+  // Nonempty-word flags
+  // --------------------------------------------------------------------------
+  // A word is nonempty when one of its rows ends elsewhere than the row before
+  // it in the lane. The end before its first row is known only when the
+  // lane's previous word was the last one written, and the flag is set
+  // whenever it is unknown. Every write also sets the next word's flag,
+  // because that word's first row may now follow a different end.
+  assign previous_known = (write_word_q == '0)
+                       || (last_known[write_lane_q] && expected_word[write_lane_q] == write_word_q);
+  assign previous_end   = (write_word_q == '0) ? 16'd0 : last_end[write_lane_q];
+  assign word_nonempty  = !previous_known
+                       || (write_entry[0] != previous_end)
+                       || (write_entry[1] != write_entry[0])
+                       || (write_entry[2] != write_entry[1])
+                       || (write_entry[3] != write_entry[2]);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      flag_valid_q <= 1'b0;
+      last_known   <= '0;
+    end else begin
+      flag_valid_q <= write_valid_q;
+      if (write_valid_q) begin
+        last_known[write_lane_q] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_valid_q) begin
+      flag_lane_q  <= write_lane_q;
+      flag_word_q  <= write_word_q;
+      flag_value_q <= word_nonempty;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      nonempty_flag <= '1;
+    end else if (flag_valid_q) begin
+      if (32'(flag_word_q) < WORDS - 1) begin
+        nonempty_flag[flag_lane_q][flag_word_q + 1'b1] <= 1'b1;
+      end
+      nonempty_flag[flag_lane_q][flag_word_q] <= flag_value_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_valid_q) begin
+      last_end[write_lane_q]      <= write_entry[3];
+      expected_word[write_lane_q] <= write_word_q + 1'b1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Pass start
+  // --------------------------------------------------------------------------
+  // The lane row counts are formed in the first cycle after the start and the
+  // words to visit in the second, so neither sits behind the other's logic.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      rows_q       <= '0;
+      prepare      <= 1'b0;
+      prepare_mask <= 1'b0;
+    end else begin
+      prepare      <= sequence_start;
+      prepare_mask <= prepare;
+      if (sequence_start) begin
+        rows_q <= sequence_rows;
+      end
+    end
+  end
+
+  for (genvar l = 0; l < NLANES; l++) begin : g_lane_rows
+    logic [10:0] rows_after;
+    logic [8:0]  rows_of_lane;
+
+    assign rows_after   = rows_q - 11'(l + 1);
+    assign rows_of_lane = (rows_q > 11'(l)) ? 9'(rows_after >> LANE_BITS) + 9'd1 : 9'd0;
+
+    always_ff @(posedge clk) begin
+      if (prepare) begin
+        lane_rows[l]  <= rows_of_lane;
+        lane_words[l] <= (WORD_BITS + 1)'((rows_of_lane + 9'd3) >> 2);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Word search
+  // --------------------------------------------------------------------------
+  // A lane's pending words are its nonempty words below the row count. A word
+  // leaves the set a cycle after its grant, and the first pending word is
+  // registered a cycle later still. A served lane therefore sits out two
+  // cycles of arbitration.
+  for (genvar l = 0; l < NLANES; l++) begin : g_search
+    for (genvar i = 0; i < WORDS; i++) begin : g_word
+      always_ff @(posedge clk) begin
+        if (prepare_mask) begin
+          pending[l][i] <= nonempty_flag[l][i] && ((WORD_BITS + 1)'(i) < lane_words[l]);
+        end else if (read_select_q[l] && read_word_q == word_t'(i)) begin
+          pending[l][i] <= 1'b0;
+        end
+      end
+    end
+
+    always_comb begin
+      pending_first[l] = '0;
+      for (int i = WORDS - 1; i >= 0; i--) begin
+        if (pending[l][i]) begin
+          pending_first[l] = word_t'(i);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n || prepare || prepare_mask) begin
+        search_valid[l] <= 1'b0;
+      end else begin
+        search_valid[l] <= running && !serve[l] && !read_select_q[l];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      search_found[l]  <= |pending[l];
+      search_target[l] <= pending_first[l];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Lane service
+  // --------------------------------------------------------------------------
+  assign eligible = {NLANES{running}} & search_valid & search_found & ~buffer_valid
+                  & ~inflight & has_credit;
+
+  // Round robin by a mask of the lanes after the last one served. Two
+  // priority picks and a select are faster than a rotation.
+  assign eligible_after = eligible & priority_mask;
+
+  always_comb begin
+    serve_after = '0;
+    serve_any   = '0;
+    for (int l = NLANES - 1; l >= 0; l--) begin
+      if (eligible_after[l]) begin
+        serve_after    = '0;
+        serve_after[l] = 1'b1;
+      end
+      if (eligible[l]) begin
+        serve_any    = '0;
+        serve_any[l] = 1'b1;
+      end
+    end
+  end
+
+  assign serve       = (eligible_after != '0) ? serve_after : serve_any;
+  assign serve_valid = (eligible != '0);
+
+  always_comb begin
+    serve_lane = '0;
+    serve_word = '0;
+    for (int l = 0; l < NLANES; l++) begin
+      serve_lane = serve_lane | (serve[l] ? lane_t'(l) : '0);
+      serve_word = serve_word | (serve[l] ? search_target[l] : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      priority_mask <= '1;
+      read_valid_q  <= 1'b0;
+      read_select_q <= '0;
+    end else begin
+      read_valid_q  <= serve_valid;
+      read_select_q <= serve;
+      if (serve_valid) begin
+        for (int l = 0; l < NLANES; l++) begin
+          priority_mask[l] <= |(serve & ((NLANES'(1) << l) - 1'b1));
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (serve_valid) begin
+      read_lane_q <= serve_lane;
+      read_word_q <= serve_word;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Table macro
+  // --------------------------------------------------------------------------
+  // Loads of the table wait while a pass runs and a write never meets a read.
+  // The write would win if one did.
+  assign macro_enable  = write_valid_q || read_valid_q;
+  assign macro_address = write_valid_q ? {write_lane_q, write_word_q} : {read_lane_q, read_word_q};
+
+  wgu_sram_256x64 u_table (
+    .clk        (clk),
+    .enable     (macro_enable),
+    .write      (write_valid_q),
+    .address    (macro_address),
+    .write_data (write_data_q),
+    .read_data  (macro_read)
+  );
+
+  // Prepare the lane select and the word's last row while the macro reads,
+  // to let the word buffers load straight from registers.
+  assign macro_remaining = lane_rows[macro_lane_q] - 9'({macro_word_q, 2'b00});
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      macro_valid_q  <= 1'b0;
+      table_select_q <= '0;
+    end else begin
+      macro_valid_q  <= read_valid_q && !write_valid_q;
+      table_select_q <= macro_valid_q ? (NLANES'(1) << macro_lane_q) : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    macro_lane_q <= read_lane_q;
+    macro_word_q <= read_word_q;
+    table_word_q <= macro_word_q;
+    table_last_q <= (macro_remaining >= 9'd4) ? 2'd3 : 2'(macro_remaining - 9'd1);
+    if (macro_valid_q) begin
+      table_data_q <= macro_read;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Lane word buffers
+  // --------------------------------------------------------------------------
+  for (genvar l = 0; l < NLANES; l++) begin : g_lane
+    assign finished[l] = search_valid[l] && !search_found[l] && !buffer_valid[l] && !inflight[l];
+    assign wants[l]    = has_credit[l] && (buffer_valid[l] || (finished[l] && !token_sent[l]));
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        inflight[l]     <= 1'b0;
+        buffer_valid[l] <= 1'b0;
+        token_sent[l]   <= 1'b0;
+      end else if (prepare) begin
+        inflight[l]     <= 1'b0;
+        buffer_valid[l] <= 1'b0;
+        token_sent[l]   <= 1'b0;
+      end else begin
+        if (serve[l]) begin
+          inflight[l] <= 1'b1;
+        end
+        if (table_select_q[l]) begin
+          inflight[l]     <= 1'b0;
+          buffer_valid[l] <= 1'b1;
+        end else if (send[l] && buffer_valid[l] && buffer_next[l] == buffer_last[l]) begin
+          buffer_valid[l] <= 1'b0;
+        end
+        if (send[l] && !buffer_valid[l]) begin
+          token_sent[l] <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (table_select_q[l]) begin
+        buffer_data[l] <= table_data_q;
+        buffer_word[l] <= table_word_q;
+        buffer_next[l] <= 2'd0;
+        buffer_last[l] <= table_last_q;
+      end else if (send[l] && buffer_valid[l]) begin
+        buffer_data[l] <= buffer_data[l] >> 16;
+        buffer_next[l] <= buffer_next[l] + 1'b1;
+      end
+    end
+
+    assign credits_next[l] = credits[l] + CREDIT_BITS'(credit_q[l]) - CREDIT_BITS'(send[l]);
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        credit_q[l]   <= 1'b0;
+        credits[l]    <= CREDIT_BITS'(ROW_QUEUE_DEPTH);
+        has_credit[l] <= 1'b1;
+      end else begin
+        credit_q[l]   <= row_credit[l];
+        credits[l]    <= credits_next[l];
+        has_credit[l] <= (credits_next[l] != '0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      running <= 1'b0;
+    end else if (prepare_mask) begin
+      running <= 1'b1;
+    end else if (&(token_sent | (send & ~buffer_valid))) begin
+      running <= 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Row commands
+  // --------------------------------------------------------------------------
+  // A tile takes one command a cycle, and its lanes take turns.
+  for (genvar t = 0; t < 4; t++) begin : g_tile
+    localparam int FIRST = t * L;
+
+    logic pick;
+
+    if (L == 2) begin : g_pair
+      logic turn;
+
+      assign pick            = wants[FIRST + 1] && (!wants[FIRST] || turn);
+      assign send[FIRST]     = wants[FIRST] && !pick;
+      assign send[FIRST + 1] = pick;
+
+      always_ff @(posedge clk) begin
+        if (!reset_n) begin
+          turn <= 1'b0;
+        end else if (|send[FIRST +: L]) begin
+          turn <= !pick;
+        end
+      end
+    end else begin : g_single
+      assign pick        = 1'b0;
+      assign send[FIRST] = wants[FIRST];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        row_valid[t] <= 1'b0;
+      end else begin
+        row_valid[t] <= |send[FIRST +: L];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (|send[FIRST +: L]) begin
+        row_lane[t] <= pick;
+        row_last[t] <= !buffer_valid[FIRST + 32'(pick)];
+        row_slot[t] <= 8'({buffer_word[FIRST + 32'(pick)], buffer_next[FIRST + 32'(pick)]});
+        row_end[t]  <= buffer_data[FIRST + 32'(pick)][15:0];
+      end
+    end
+  end
+
+endmodule
