@@ -1,0 +1,94 @@
+# ============================================================================
+# wgu_store.tcl
+# Flow settings of the store partition
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+set ::env(DESIGN_NAME)           wgu_store
+set ::env(PLATFORM)              asap7
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+set ::env(SYNTH_BLACKBOXES)      ""
+
+# Flops map to plain cells that the floorplan stage swaps for SDFH scan flops.
+# DFFHQx4 has no scan twin, so it is barred with the scan cells. Clock gates
+# come only from their wrapper.
+set ::env(DONT_USE_CELLS)        "*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*"
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+# M1 carries cell pins and rails only, so a metal-only change leaves it as
+# taped out
+set ::env(MIN_ROUTING_LAYER)     M2
+set ::env(MIN_CLK_ROUTING_LAYER) M4
+set ::env(MAX_ROUTING_LAYER)     M6
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# 181.872 x 302.94 um holds the placed netlist at about 54% and leaves room
+# for the hold buffers on 2,192 SRAM inputs under the 56% target. The height
+# spans both tile rows and the channel between them.
+set ::env(PLACE_SITE)            asap7sc7p5t
+set ::env(DIE_AREA)              "0 0 181.872 302.94"
+set ::env(CORE_AREA)             "1.08 1.08 180.792 301.86"
+set ::env(UTILIZATION_TARGET)    56
+
+# Banks 0 to 7 stand along the south edge and 8 to 15 along the north edge,
+# pin edge west, each with its register channel on that side. The crossbar
+# and the lane ports take the band between them.
+set ::env(MACRO_ORIENTATION)     R0
+set ::env(MACRO_BANDS) {
+  south {
+    {g_bank\[0\]\.} {g_bank\[1\]\.} {g_bank\[2\]\.} {g_bank\[3\]\.}
+    {g_bank\[4\]\.} {g_bank\[5\]\.} {g_bank\[6\]\.} {g_bank\[7\]\.}
+  }
+  north {
+    {g_bank\[8\]\.} {g_bank\[9\]\.} {g_bank\[10\]\.} {g_bank\[11\]\.}
+    {g_bank\[12\]\.} {g_bank\[13\]\.} {g_bank\[14\]\.} {g_bank\[15\]\.}
+  }
+}
+
+# The channels west of the banks are 4.7 um wide, so the halo across them
+# is kept to 0.54 um
+set ::env(MACRO_HALO)            "0.54 1.08"
+
+# Taps every 25 um as the platform asks, so every cell is within 30 um
+set ::env(TAP_CELL_NAME)         TAPCELL_ASAP7_75t_R
+set ::env(TAP_DISTANCE)          25
+
+# Pins: loads, clock, reset and scan on M5 along the south edge, lane ports
+# on M4 facing each tile's own lane ports across the channel
+set ::env(PIN_LAYER_HORIZONTAL)  M4
+set ::env(PIN_LAYER_VERTICAL)    M5
+set ::env(LANE_PORT_TOP)         140.028
+set ::env(LANE_PORT_PITCH)       0.144
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# Partition grids end in M6 straps, which are the supply pins. The M5 pitch
+# divides the bank slot of 22.464 um, so every bank sees the same straps and
+# none of them straddles a bank edge.
+set ::env(PDN_PIN_LAYER)         M6
+set ::env(PDN_M5_STRAP)          "0.12 2.808"
+set ::env(PDN_M6_STRAP)          "0.288 4.32"
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set ::env(PLACE_DENSITY)         0.60
+
+# The constraints give rst_n 194 ps from the pin to the synchronizer
+set ::env(RESET_SYNC_AT_PIN)     rst_n

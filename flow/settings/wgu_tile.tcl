@@ -1,0 +1,88 @@
+# ============================================================================
+# wgu_tile.tcl
+# Flow settings of the tile partition
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+set ::env(DESIGN_NAME)           wgu_tile
+set ::env(PLATFORM)              asap7
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+set ::env(SYNTH_BLACKBOXES)      ""
+
+# Flops map to plain cells that the floorplan stage swaps for SDFH scan flops.
+# DFFHQx4 has no scan twin, so it is barred with the scan cells. Clock gates
+# come only from their wrapper.
+set ::env(DONT_USE_CELLS)        "*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*"
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+# M1 carries cell pins and rails only, so a metal-only change leaves it as
+# taped out
+set ::env(MIN_ROUTING_LAYER)     M2
+set ::env(MIN_CLK_ROUTING_LAYER) M4
+set ::env(MAX_ROUTING_LAYER)     M6
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# 150.12 x 146.34 um holds the scan netlist at about 59% and leaves three
+# points for repair, clock tree and hold buffers under the 62% target. The
+# height is half the store's less the channel between the tile rows.
+set ::env(PLACE_SITE)            asap7sc7p5t
+set ::env(DIE_AREA)              "0 0 150.12 146.34"
+set ::env(CORE_AREA)             "1.08 1.08 149.04 145.26"
+set ::env(UTILIZATION_TARGET)    62
+
+# SRAMs stand in one band along the south edge, pin edge west, each with
+# its register channel on that side. Columns from west to east, each column
+# stacked from the band's edge inwards.
+set ::env(MACRO_HALO)            "1.08 1.08"
+set ::env(MACRO_ORIENTATION)     R0
+set ::env(MACRO_BANDS) {
+  south {
+    {g_row_buffer\[0\]}
+    {g_lane\[0\]\.u_lane\.u_accumulators}
+    {u_index_memory}
+    {g_lane\[1\]\.u_lane\.u_accumulators}
+    {g_row_buffer\[1\]}
+  }
+}
+
+# Taps every 25 um as the platform asks, so every cell is within 30 um
+set ::env(TAP_CELL_NAME)         TAPCELL_ASAP7_75t_R
+set ::env(TAP_DISTANCE)          25
+
+# Pins: lane ports on M4 at the north end of the east edge, the rest on M5
+# along the north edge
+set ::env(PIN_LAYER_HORIZONTAL)  M4
+set ::env(PIN_LAYER_VERTICAL)    M5
+set ::env(LANE_PORT_TOP)         140.028
+set ::env(LANE_PORT_PITCH)       0.144
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# Partition grids end in M6 straps, which are the supply pins
+set ::env(PDN_PIN_LAYER)         M6
+set ::env(PDN_M5_STRAP)          "0.12 2.16"
+set ::env(PDN_M6_STRAP)          "0.288 4.32"
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set ::env(PLACE_DENSITY)         0.60
+
+# The constraints give rst_n 194 ps from the pin to the synchronizer
+set ::env(RESET_SYNC_AT_PIN)     rst_n

@@ -1,0 +1,97 @@
+# ============================================================================
+# wgu_top.tcl
+# Flow settings of the top level
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+set ::env(DESIGN_NAME)           wgu_top
+set ::env(PLATFORM)              asap7
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The partitions are hardened apart and enter as black boxes
+set ::env(SYNTH_BLACKBOXES)      "wgu_tile wgu_store"
+
+# Flops map to plain cells that the floorplan stage swaps for SDFH scan flops.
+# DFFHQx4 has no scan twin, so it is barred with the scan cells. Clock gates
+# come only from their wrapper.
+set ::env(DONT_USE_CELLS)        "*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*"
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+# M1 carries cell pins and rails only, so a metal-only change leaves it as
+# taped out
+set ::env(MIN_ROUTING_LAYER)     M2
+set ::env(MIN_CLK_ROUTING_LAYER) M4
+set ::env(MAX_ROUTING_LAYER)     M7
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Outline 544.104 x 335.07 um (1.62 to 1). The west column of 32 um holds the
+# register block, crossings, sequencer and row-pointer table, and the south
+# strip of 22 um the stream port registers, load decoder and drain collector.
+# Every channel between partitions, and to the north and east edges, is
+# about 10 um.
+set ::env(PLACE_SITE)            asap7sc7p5t
+set ::env(DIE_AREA)              "0 0 544.104 335.07"
+set ::env(CORE_AREA)             "1.08 1.08 543.024 333.99"
+
+# Partitions and the row-pointer table by master, index, orientation and
+# lower-left corner. Tiles 1 and 2 are mirrored top to bottom and tiles 2
+# and 3 left to right, so that every tile's lane ports face the store near
+# the horizontal centre line and both tiles of a column face the channel
+# between them.
+set ::env(MACRO_HALO)            "1.08 1.08"
+set ::env(MACRO_PLACES) {
+  {wgu_tile        0 R0    32.022  22.14}
+  {wgu_tile        1 MX    32.022 178.74}
+  {wgu_tile        2 R180 384.102 178.74}
+  {wgu_tile        3 MY   384.102  22.14}
+  {wgu_store       0 R0   192.186  22.14}
+  {fakeram_256x64  0 R0    14.202 150.12}
+}
+
+set ::env(PARTITION_MASTERS)     "wgu_tile wgu_store"
+set ::env(PARTITION_LEF_FILES)   "build/wgu_tile/wgu_tile.lef build/wgu_store/wgu_store.lef"
+set ::env(PARTITION_LIB_FILES)   "build/wgu_tile/wgu_tile_ss.lib build/wgu_store/wgu_store_ss.lib"
+
+# Taps every 25 um as the platform asks, so every cell is within 30 um
+set ::env(TAP_CELL_NAME)         TAPCELL_ASAP7_75t_R
+set ::env(TAP_DISTANCE)          25
+
+# Pins: both streams on M5 along the south edge, register port, resets and
+# scan on M4 along the west edge
+set ::env(PIN_LAYER_HORIZONTAL)  M4
+set ::env(PIN_LAYER_VERTICAL)    M5
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# The top's own rows take the partition grid up to M6, and M7 to M9 span the
+# whole die. M9 straps carry the supply pins, fed from bumps at 40 um.
+set ::env(PDN_PIN_LAYER)         M9
+set ::env(PDN_M5_STRAP)          "0.12 2.16"
+set ::env(PDN_M6_STRAP)          "0.288 4.32"
+set ::env(PDN_M7_STRAP)          "0.544 10.08"
+set ::env(PDN_M8_STRAP)          "1.6 20.16"
+set ::env(PDN_M9_STRAP)          "1.6 20.16"
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set ::env(PLACE_DENSITY)         0.60
+
+# The reset ports have most of a cycle to their synchronizers, which are
+# left where the placer puts them
+set ::env(RESET_SYNC_AT_PIN)     ""

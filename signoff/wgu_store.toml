@@ -1,0 +1,76 @@
+# ============================================================================
+# wgu_store.toml
+# Sign-off configuration of the store partition
+# ============================================================================
+
+include = "signoff/wgu_store.limits.toml"
+design  = "designs/wgu_store.json"
+
+[files]
+synth = "build/wgu_store/synth.v"
+def   = "build/wgu_store/6_final.def"
+gds   = "build/wgu_store/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/wgu_store.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/wgu_store.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Every port is registered at its pin and leaves 500 ps of each clk period to
+# the top's wire and the register on the far side. Shift keeps the same budget.
+[[timing.port]]
+name      = ["load_*", "col_req_*", "col_rsp_*", "scan_in", "scan_out"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The kit's model ORs each write into the old word, so the project's own
+# overwriting model stands in for it
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+reason = "asserted asynchronously by the top, released through the store's own reset synchronizer"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops and stitched into four chains after placement; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"

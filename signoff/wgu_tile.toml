@@ -1,0 +1,80 @@
+# ============================================================================
+# wgu_tile.toml
+# Sign-off configuration of the tile partition
+# ============================================================================
+
+include = "signoff/wgu_tile.limits.toml"
+design  = "designs/wgu_tile.json"
+
+[files]
+synth = "build/wgu_tile/synth.v"
+def   = "build/wgu_tile/6_final.def"
+gds   = "build/wgu_tile/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/wgu_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/wgu_tile.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Every port is registered at its pin and leaves 500 ps of each clk period to
+# the top's wire and the register on the far side. Shift keeps the same budget.
+[[timing.port]]
+name      = ["load_*", "row_*", "cfg_*", "stat_*", "col_req_*", "col_rsp_*", "drain_*", "scan_in", "scan_out"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The kit's model ORs each write into the old word, so the project's own
+# overwriting models stand in for it
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+reason = "asserted asynchronously by the top, released through the tile's own reset synchronizer"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops and stitched into four chains after placement; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
