@@ -32,3 +32,18 @@ EQUIV_TOOL = eqcheck
 # ----------------------------------------------------------------------------
 
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+# Four-state reset check, compiled and run at once from X
+XCHECK_TOP = wgu_xcheck_tb
+XCHECK_CMD = $(SIM_TOOL) sim --top $(XCHECK_TOP) --seed 1 --threads 1 --build-threads 2
+
+# Top-level testbench at LANES_PER_TILE = 1. The bench is split into small
+# functions and built at -O1, because the default build of its largest file
+# had not finished after 28 minutes.
+BENCH_SIZE1_CMD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                  --output-split-cfuncs 1000 --build-jobs 2 \
+                  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE="
