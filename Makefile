@@ -167,6 +167,38 @@ $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/6_final
 	INPUT_DB=$(BUILD_DIR)/5_route.odb OUTPUT_DB=$@ $(PNR_CMD) -log $(BUILD_DIR)/logs/6_final.log flow/final.tcl
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The final stage writes the DEF, netlist, SPEF, SDC and a partition's LEF
+# abstract. Each timing view comes from a session of its own, and the GDS
+# from KLayout.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CELL_LEF_FILES  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+CELL_GDS_FILES  = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+ifeq ($(LEVEL),wgu_top)
+CELL_LEF_FILES += build/wgu_tile/wgu_tile.lef build/wgu_store/wgu_store.lef
+CELL_GDS_FILES += build/wgu_tile/6_final.gds build/wgu_store/6_final.gds
+TIMING_VIEWS    =
+else
+TIMING_VIEWS    = $(foreach corner,ss tt ff,$(BUILD_DIR)/$(LEVEL)_$(corner).lib)
+endif
+
+$(BUILD_DIR)/$(LEVEL)_%.lib: $(BUILD_DIR)/6_final.odb flow/views.tcl
+	VIEW_CORNER=$* INPUT_DB=$< $(PNR_CMD) -log $(BUILD_DIR)/logs/6_view_$*.log flow/views.tcl
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb flow/gds_merge.py
+	$(KLAYOUT_PYTHON) flow/gds_merge.py --def $(BUILD_DIR)/6_final.def \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(CELL_LEF_FILES) \
+	  --gds $(CELL_GDS_FILES) --allow-empty 'fakeram_.*' --output $@
+
+.PHONY: views
+views: $(BUILD_DIR)/6_final.gds $(TIMING_VIEWS)
+
+# ----------------------------------------------------------------------------
 # Targets by stage
 # ----------------------------------------------------------------------------
 
@@ -213,3 +245,59 @@ versions:
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+# Keys of the top's design description, in order and without repeats
+top_description = $(shell python3 -c 'import json, sys, functools; \
+  top = json.load(open("design.json")); \
+  found = []; \
+  [found.extend([f"{k}={v}" for k, v in value.items()] if isinstance(value, dict) else \
+                [value] if isinstance(value, str) else value) \
+   for value in [functools.reduce(lambda item, key: (item or {}).get(key), path.split("."), top) or [] \
+                 for path in sys.argv[1:]]]; \
+  print(" ".join(dict.fromkeys(found)))' $(1) 2>/dev/null)
+
+CHECK_DIR    = build/xcheck
+CHECK_MODELS = sim/fakeram_256x128.sv sim/fakeram_256x64.sv sim/ICGx1_ASAP7_75t_L.sv
+
+XCHECK_FILES    = $(call top_description,files) $(CHECK_MODELS) tests/xcheck/wgu_xcheck_tb.sv
+XCHECK_INCLUDES = $(call top_description,inc)
+XCHECK_DEFINES  = $(call top_description,defines)
+XCHECK_LOG      = $(CHECK_DIR)/xcheck.log
+
+.PHONY: xcheck bench-size1
+
+xcheck:
+	@test -f design.json || { echo "xcheck: design.json is missing"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	timeout 600 $(XCHECK_CMD) $(addprefix +incdir+,$(XCHECK_INCLUDES)) $(addprefix +define+,$(XCHECK_DEFINES)) \
+	  $(XCHECK_FILES) > $(XCHECK_LOG) 2>&1 || { tail -30 $(XCHECK_LOG); echo "xcheck: the simulator failed"; exit 1; }
+	@grep -qx 'XCHECK PASS' $(XCHECK_LOG) || { tail -30 $(XCHECK_LOG); echo "xcheck: no XCHECK PASS line"; exit 1; }
+	@! grep -q 'XCHECK FAIL' $(XCHECK_LOG) || { echo "xcheck: XCHECK FAIL in $(XCHECK_LOG)"; exit 1; }
+	@grep -E 'reads|XCHECK' $(XCHECK_LOG)
+
+# The workload at LANES_PER_TILE = 1, outside the sign-off configuration
+SIZE1_DIR      = $(CHECK_DIR)/size1
+SIZE1_TOP      = $(call top_description,bench.top)
+SIZE1_FILES    = $(call top_description,files) $(CHECK_MODELS) $(call top_description,bench.files)
+SIZE1_INCLUDES = $(call top_description,inc bench.inc)
+SIZE1_DEFINES  = $(filter-out WGU_LANES_PER_TILE%,$(call top_description,defines bench.defines)) WGU_LANES_PER_TILE=1
+SIZE1_LOG      = $(SIZE1_DIR)/workload.log
+
+bench-size1:
+	@test -f design.json || { echo "bench-size1: design.json is missing"; exit 1; }
+	@test -n "$(SIZE1_TOP)" || { echo "bench-size1: design.json names no bench"; exit 1; }
+	@rm -rf $(SIZE1_DIR)/obj
+	@mkdir -p $(SIZE1_DIR)
+	timeout 1800 $(BENCH_SIZE1_CMD) --top-module $(SIZE1_TOP) --Mdir $(SIZE1_DIR)/obj -o bench \
+	  $(addprefix +incdir+,$(SIZE1_INCLUDES)) $(addprefix +define+,$(SIZE1_DEFINES)) \
+	  $(SIZE1_FILES) > $(SIZE1_DIR)/build.log 2>&1 || { tail -30 $(SIZE1_DIR)/build.log; echo "bench-size1: build failed"; exit 1; }
+	timeout 600 $(SIZE1_DIR)/obj/bench +test=workload +seed=1 +period_ns=0.714 > $(SIZE1_LOG) 2>&1 || \
+	  { tail -30 $(SIZE1_LOG); echo "bench-size1: the run failed"; exit 1; }
+	@grep -q 'LANES_PER_TILE 1,' $(SIZE1_LOG) || { echo "bench-size1: the run was not at size 1"; exit 1; }
+	@test "$$(grep -v '^- ' $(SIZE1_LOG) | tail -1)" = "BENCH PASS" || { tail -30 $(SIZE1_LOG); echo "bench-size1: no BENCH PASS line"; exit 1; }
+	@! grep -q -E 'BENCH FAIL|%Error|^ERROR' $(SIZE1_LOG) || { echo "bench-size1: errors in $(SIZE1_LOG)"; exit 1; }
+	@grep -E 'FIGURE|BENCH' $(SIZE1_LOG)
