@@ -92,3 +92,46 @@ set ::env(PLACE_DENSITY)         0.60
 
 # The constraints give rst_n 194 ps from the pin to the synchronizer
 set ::env(RESET_SYNC_AT_PIN)     rst_n
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# LVT buffers alone, as the stage budget assumes. Skew is bounded, or the
+# builder spends it on timing and the port registers drift from the mean.
+set ::env(CTS_BUF_LIST)          "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L"
+set ::env(CTS_ROOT_BUF)          BUFx16f_ASAP7_75t_L
+set ::env(CTS_ARGS)              "-max_skew 25 -max_slew 60"
+
+# SRAM clock pins leave the tree builder and join the register tree through
+# a buffer of their own
+set ::env(CTS_SRAM_MASTERS)      fakeram_*
+set ::env(CTS_SRAM_BUF)          BUFx12f_ASAP7_75t_L
+set ::env(CTS_SRAM_REACH)        40
+
+# Margins in ps. Hold inside a partition reads 4 to 6 ps worse in flat timing
+# of the hierarchy than alone, and takes its full margin after global routing.
+set ::env(SETUP_MARGIN)          0
+set ::env(CTS_HOLD_MARGIN)       0
+set ::env(HOLD_MARGIN)           10
+
+# The SRAMs ask 55 ps of hold on every input, which the delay cells cover
+# with far fewer instances than BUFx2
+set ::env(HOLD_DELAY_CELLS)      "HB*_ASAP7_75t_L"
+set ::env(HOLD_BUFFER_PERCENT)   60
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Share of each layer's tracks that global routing leaves to the detailed
+# router for pin access and vias
+set ::env(GRT_LAYER_ADJUSTMENTS) "M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.25"
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+
+# Fillers of every threshold voltage, since a gap takes the implant of the
+# cells beside it
+set ::env(FILL_CELLS)            "FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*"

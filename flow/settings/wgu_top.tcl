@@ -95,3 +95,46 @@ set ::env(PLACE_DENSITY)         0.60
 # The reset ports have most of a cycle to their synchronizers, which are
 # left where the placer puts them
 set ::env(RESET_SYNC_AT_PIN)     ""
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# LVT buffers alone, as the stage budget assumes. The partitions' clock pins
+# are sinks that the tree reaches early by their own insertion delay, which
+# their timing views give.
+set ::env(CTS_BUF_LIST)          "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L"
+set ::env(CTS_ROOT_BUF)          BUFx16f_ASAP7_75t_L
+set ::env(CTS_ARGS)              "-max_skew 25 -max_slew 60"
+
+# The row-pointer SRAM leaves the tree builder and joins the register tree
+# through a buffer of its own
+set ::env(CTS_SRAM_MASTERS)      fakeram_*
+set ::env(CTS_SRAM_BUF)          BUFx12f_ASAP7_75t_L
+set ::env(CTS_SRAM_REACH)        40
+
+# Margins in ps. Hold takes its full margin after global routing.
+set ::env(SETUP_MARGIN)          0
+set ::env(CTS_HOLD_MARGIN)       0
+set ::env(HOLD_MARGIN)           10
+
+# The SRAM asks 55 ps of hold on every input, which the delay cells cover
+# with far fewer instances than BUFx2
+set ::env(HOLD_DELAY_CELLS)      "HB*_ASAP7_75t_L"
+set ::env(HOLD_BUFFER_PERCENT)   60
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Share of each layer's tracks that global routing leaves to the detailed
+# router for pin access and vias
+set ::env(GRT_LAYER_ADJUSTMENTS) "M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25"
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+
+# Fillers of every threshold voltage, since a gap takes the implant of the
+# cells beside it
+set ::env(FILL_CELLS)            "FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*"
