@@ -358,24 +358,33 @@ and must close at SS and FF.
 9 Size
 ======
 
-The planned cell counts are given in the following table. Timing repair,
-clock trees and spare cells add about 12% to the synthesized cells, and the
-hold repair of section 7 comes on top. The cell limit is the largest
-synthesized count that sign-off takes in one level.
+The planned cell counts were first set from the architecture and then
+corrected to the first synthesis of the complete RTL at ``LANES_PER_TILE`` =
+2 (runs 001 and 002 in runs/runs.csv). Both are given in the following table.
+Timing repair, clock trees and spare cells add about 12% to the synthesized
+cells, and the hold repair of section 7 comes on top. The cell limit is the
+specification's largest synthesized count for one level.
 
-=========== =========== ==================== =================== ===========
-Level       Instances   Synthesized, each    Placed, each        Cell limit
-=========== =========== ==================== =================== ===========
-wgu_tile    4           50,000               56,000              100,000
-wgu_store   1           35,000               39,200              70,000
-wgu_top     1           25,000               28,000              50,000
-total       6           260,000              about 290,000
-=========== =========== ==================== =================== ===========
+=========== =========== ============ ================ ================ ===========
+Level       Instances   First plan   Synthesized      Placed, each     Cell limit
+                        each         each (run 002)   (run 002 base)
+=========== =========== ============ ================ ================ ===========
+wgu_tile    4           50,000       30,183           32,013           100,000
+wgu_store   1           35,000       31,776           40,312           70,000
+wgu_top     1           25,000       25,327           31,151           50,000
+total       6           260,000      177,835          199,515
+=========== =========== ============ ================ ================ ===========
 
-These figures are plans, not results. The figures of the first synthesis of
-each level are entered in the run table in runs/ and in this table when they
-are available. If a level synthesizes above its cell limit, the sizing
-parameter may go to 1.
+The placed figures are those of the first placement, before the clock tree
+and hold repair. The six instances come to about 200,000 placed cells, not
+the 290,000 of the first estimate. The whole difference lies in the tile,
+whose two lanes need about 15,000 cells each (the product tree and the
+accumulator adder take about 8,000 of them) instead of the 25,000 planned.
+The sizing parameter is already at the top of its range, and no logic is
+added to reach the first estimate, so the planned size of the block is
+corrected to about 200,000 placed cells before clock trees and hold repair.
+The store's placed count includes about 8,500 cells of repair on the SRAM
+inputs and on the grant-to-address paths.
 
 
 10 Arithmetic Window
