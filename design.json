@@ -69,7 +69,7 @@
     "data": [
       "tests/cases/tb_arith_vectors.hex"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=loads_backpressure +seed=2",

@@ -57,7 +57,7 @@
     "data": [
       "tests/cases/tb_arith_vectors.hex"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "instance": "dut.u_tile0",
     "plusargs": [
       "+test=workload +seed=1",

@@ -1,0 +1,1720 @@
+// ============================================================================
+// wgu_tb.sv
+// Self-checking top-level testbench of wgu_top
+// ============================================================================
+
+module wgu_tb;
+
+  import wgu_pkg::*;
+  import wgu_tb_arith_pkg::*;
+  import wgu_tb_model_pkg::*;
+
+  // ==========================================================================
+  // Register map and commands
+  // ==========================================================================
+  localparam logic [15:0] ADDR_ID          = 16'h0000;
+  localparam logic [15:0] ADDR_IRQ_ENABLE  = 16'h0004;
+  localparam logic [15:0] ADDR_COMMAND     = 16'h0008;
+  localparam logic [15:0] ADDR_STATUS      = 16'h000C;
+  localparam logic [15:0] ADDR_PASS_CYCLES = 16'h0010;
+
+  localparam int OP_NONE  = 0;
+  localparam int OP_PASS  = 1;
+  localparam int OP_DRAIN = 2;
+  localparam int OP_CLEAR = 3;
+
+  localparam logic [31:0] ID_VALUE       = 32'h5747_0000 + LANES_PER_TILE;
+  localparam logic [31:0] COMMAND_FIELDS = 32'h07FF_0133;
+
+  // Limits of the specification
+  localparam int RESET_CYCLES     = 64;
+  localparam int REG_DOMAIN_ACK   = 4;
+  localparam int CLK_DOMAIN_ACK   = 32;
+  localparam int ACK_FALL         = 4;
+  localparam int REG_COPY_RELEASE = 4;
+  localparam int IRQ_DELAY        = 32;
+  localparam int READY_AFTER      = 16;
+  localparam int PASS_LIMIT       = 1400;
+
+  localparam int MOST_ERRORS = 20;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+  logic         clk;
+  logic         rst_n;
+  logic         load_valid;
+  logic         load_ready;
+  logic [511:0] load_data;
+  logic         load_last;
+  logic         drain_valid;
+  logic         drain_ready;
+  logic [255:0] drain_data;
+  logic         drain_last;
+  logic         reg_clk;
+  logic         reg_rst_n;
+  logic         reg_req;
+  logic         reg_ack;
+  logic         reg_write;
+  logic [15:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic [31:0]  reg_rdata;
+  logic         reg_irq;
+  logic         scan_en;
+  logic         test_mode;
+  logic [23:0]  scan_in;
+  logic [23:0]  scan_out;
+
+  wgu_top dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .load_valid  (load_valid),
+    .load_ready  (load_ready),
+    .load_data   (load_data),
+    .load_last   (load_last),
+    .drain_valid (drain_valid),
+    .drain_ready (drain_ready),
+    .drain_data  (drain_data),
+    .drain_last  (drain_last),
+    .reg_clk     (reg_clk),
+    .reg_rst_n   (reg_rst_n),
+    .reg_req     (reg_req),
+    .reg_ack     (reg_ack),
+    .reg_write   (reg_write),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_rdata   (reg_rdata),
+    .reg_irq     (reg_irq),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ==========================================================================
+  // Run settings and verdict
+  // ==========================================================================
+  longint clk_cycle;
+  longint reg_cycle;
+  string  test_name;
+  int     seed;
+  real    clk_period;
+  real    reg_period;
+  real    watchdog_us;
+  int     errors;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR %0.3f ns %s: %s", $realtime, test_name, message);
+  endtask
+
+  initial begin
+    wait (errors >= MOST_ERRORS);
+    finish_run();
+  end
+
+  task automatic finish_run();
+    $display("%s: %0d errors, %0d clk cycles, %0d load beats written, %0d dropped",
+             test_name, errors, clk_cycle, payload_written, payload_dropped);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s with %0d errors", test_name, errors);
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  bit     clocks_on;
+
+  initial begin
+    clk = 1'b0;
+    wait (clocks_on);
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // reg_clk starts at a seed-dependent phase of clk
+  initial begin
+    reg_clk = 1'b0;
+    wait (clocks_on);
+    #(clk_period * (0.05 + 0.9 * real'(seed % 97) / 97.0));
+    forever #(reg_period / 2.0) reg_clk = ~reg_clk;
+  end
+
+  always @(posedge clk) clk_cycle <= clk_cycle + 1;
+  always @(posedge reg_clk) reg_cycle <= reg_cycle + 1;
+
+  task automatic clk_wait(input int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic reg_wait(input int cycles);
+    repeat (cycles) @(posedge reg_clk);
+  endtask
+
+  function automatic int reg_in_clk(input int cycles);
+    return int'(real'(cycles) * reg_period / clk_period) + 1;
+  endfunction
+
+  // ==========================================================================
+  // Model calls
+  // ==========================================================================
+  // The long model functions run in one server process so that the
+  // simulator keeps a single copy of each.
+  localparam int MODEL_PASS     = 0;
+  localparam int MODEL_OPERANDS = 1;
+  localparam int MODEL_MASK     = 2;
+  localparam int MODEL_FORGET   = 3;
+  localparam int MODEL_TARGET   = 4;
+  localparam int MODEL_LOST     = 5;
+  localparam int MODEL_CLEAR    = 6;
+
+  bit model_go;
+  int model_op;
+  int model_args [4];
+
+  initial forever begin
+    wait (model_go);
+    case (model_op)
+      MODEL_PASS:     model_pass(model_args[0], model_args[1], model_args[2]);
+      MODEL_OPERANDS: plan_operands(model_args[0]);
+      MODEL_MASK:     plan_mask(model_args[0], model_args[1], model_args[2], model_args[3] != 0);
+      MODEL_FORGET:   forget_memories();
+      MODEL_TARGET:   forget_target(model_args[0], model_args[1], model_args[2]);
+      MODEL_LOST:     forget_accumulators();
+      default:        clear_accumulators();
+    endcase
+    model_go = 1'b0;
+  end
+
+  task automatic model_call(input int op, input int first, input int second = 0, input int third = 0,
+                            input int fourth = 0);
+    model_op       = op;
+    model_args[0]  = first;
+    model_args[1]  = second;
+    model_args[2]  = third;
+    model_args[3]  = fourth;
+    model_go       = 1'b1;
+    wait (!model_go);
+  endtask
+
+  // ==========================================================================
+  // Load stream driver
+  // ==========================================================================
+  bit     load_abort;
+  bit     load_lock;
+  int     load_gap_percent;
+  longint headers_taken;
+  longint payload_taken;
+  longint last_payload_cycle;
+  longint offer_gaps;
+
+  // Inputs change a tenth of a period after the edge, as from a register
+  // with clock-to-output delay. Driving them at the edge itself lets a
+  // simulator that orders gated clocks after plain ones sample the new value.
+  function automatic real hold_clk();
+    return clk_period * 0.1;
+  endfunction
+
+  function automatic real hold_reg();
+    return reg_period * 0.1;
+  endfunction
+
+  // Holds the beat until it is taken; taken is 0 when a reset cuts it off
+  task automatic drive_beat(input logic [511:0] data, input bit last, output bit taken);
+    taken = 1'b0;
+    #(hold_clk());
+    while (!load_abort && load_gap_percent > 0 && chance(STREAM_LOAD, load_gap_percent)) begin
+      load_valid = 1'b0;
+      @(posedge clk);
+      #(hold_clk());
+    end
+    if (load_abort) begin
+      load_valid = 1'b0;
+      return;
+    end
+    load_valid = 1'b1;
+    load_data  = data;
+    load_last  = last;
+    forever begin
+      @(posedge clk);
+      if (load_abort) break;
+      if (load_ready === 1'b1) begin
+        taken = 1'b1;
+        break;
+      end
+    end
+    if (!taken) load_valid = 1'b0;
+  endtask
+
+  function automatic logic [511:0] header(input int kind, input int buffer, input int lane, input int offset,
+                                          input bit junk);
+    logic [511:0] data;
+    data = '0;
+    if (junk) for (int w = 0; w < 16; w++) data[32*w +: 32] = next_random(STREAM_LOAD);
+    data[3:0]   = 4'(kind);
+    data[4]     = 1'(buffer);
+    data[10:8]  = 3'(lane);
+    data[25:16] = 10'(offset);
+    return data;
+  endfunction
+
+  // One packet of count payload beats from the plans. The packet is sent by
+  // a server process to keep the call sites small.
+  bit load_go;
+  int load_kind;
+  int load_buffer;
+  int load_lane;
+  int load_first;
+  int load_count;
+  bit load_junk;
+
+  initial forever begin
+    bit taken;
+    wait (load_go);
+    drive_beat(header(load_kind, load_buffer, load_lane, load_first, load_junk), load_count == 0, taken);
+    for (int i = 0; i < load_count && taken; i++)
+      drive_beat(plan_beat(load_kind, load_buffer, load_lane, load_first + i), i == load_count - 1, taken);
+    if (taken) #(hold_clk());
+    load_valid = 1'b0;
+    load_go    = 1'b0;
+  end
+
+  task automatic send_load(input int kind, input int buffer, input int lane, input int first, input int count,
+                           input bit junk = 1'b0);
+    wait (!load_lock);
+    load_lock   = 1'b1;
+    load_kind   = kind;
+    load_buffer = buffer;
+    load_lane   = lane;
+    load_first  = first;
+    load_count  = count;
+    load_junk   = junk;
+    load_go     = 1'b1;
+    wait (!load_go);
+    load_lock = 1'b0;
+  endtask
+
+  // Whole targets in packets of at most 64 beats
+  task automatic send_range(input int kind, input int buffer, input int beats);
+    for (int beat = 0; beat < beats; beat += 64) send_load(kind, buffer, 0, beat, (beats - beat < 64) ? beats - beat : 64);
+  endtask
+
+  task automatic load_pointers(input int rows);
+    send_range(KIND_POINTERS, 0, (rows + 31) / 32);
+  endtask
+
+  task automatic load_indices(input int lane, input int entries);
+    if (entries > 0) send_load(KIND_INDICES, 0, lane, 0, (entries + 31) / 32);
+  endtask
+
+  task automatic load_rows(input int buffer, input int rows);
+    send_range(KIND_ROWS, buffer, (rows + 3) / 4);
+  endtask
+
+  task automatic load_columns(input int buffer, input int columns);
+    send_range(KIND_COLUMNS, buffer, (columns + 3) / 4);
+  endtask
+
+  task automatic load_mask(input int rows);
+    load_pointers(rows);
+    for (int lane = 0; lane < NLANES; lane++) load_indices(lane, plan_total[lane]);
+  endtask
+
+  task automatic reload_all(input int rows, input int columns);
+    load_mask(rows);
+    load_rows(0, rows);
+    load_columns(0, columns);
+    wait (!load_lock);
+  endtask
+
+  // Targets written lately, which a clk reset may leave undefined
+  typedef struct {
+    int     kind;
+    int     buffer;
+    int     lane;
+    longint cycle;
+  } target_t;
+
+  target_t recent [$];
+
+  function automatic void note_target();
+    target_t entry;
+    entry.kind   = packet_kind;
+    entry.buffer = packet_buffer;
+    entry.lane   = packet_lane;
+    entry.cycle  = clk_cycle;
+    if (recent.size() > 0 && recent[$].kind == entry.kind && recent[$].buffer == entry.buffer
+        && recent[$].lane == entry.lane) recent[$].cycle = entry.cycle;
+    else recent.push_back(entry);
+    if (recent.size() > 16) void'(recent.pop_front());
+  endfunction
+
+  // Load monitor
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      if (load_ready !== 1'b0) fail("load_ready is not low while rst_n is asserted");
+      reset_packet();
+    end else begin
+      if (load_ready !== 1'b0 && load_ready !== 1'b1) fail("load_ready is unknown");
+      if (load_lock && !load_valid) offer_gaps++;
+      if (load_valid && load_ready === 1'b1) begin
+        if (!packet_open) begin
+          headers_taken++;
+        end else begin
+          payload_taken++;
+          last_payload_cycle = clk_cycle;
+          if (!packet_drop) note_target();
+        end
+        load_beat(load_data, load_last);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Drain stream monitor
+  // ==========================================================================
+  int           drain_ready_percent;
+  int           drain_count;
+  int           drain_seen;
+  bit           drain_clear;
+  bit           drain_unchecked;
+  bit           drain_hold;
+  logic [255:0] held_data;
+  logic         held_last;
+
+  always @(posedge clk) begin
+    #(hold_clk());
+    drain_ready = (drain_ready_percent >= 100) || chance(STREAM_DRAIN, drain_ready_percent);
+  end
+
+  task automatic check_drain_beat(input logic [255:0] data, input logic last);
+    int lane;
+    int entry;
+    if (drain_seen >= drain_count) begin
+      fail($sformatf("drain beat with no drain running: %h", data));
+      return;
+    end
+    if (last !== (drain_seen == drain_count - 1))
+      fail($sformatf("drain_last is %b on beat %0d of %0d", last, drain_seen, drain_count));
+    for (int word = 0; word < 8; word++) begin
+      lane  = drain_lane(word);
+      entry = drain_entry(drain_seen, word);
+      if (!accumulator_known[lane][entry]) begin
+        fail($sformatf("drain beat %0d word %0d: lane %0d accumulator %0d is not known to the testbench",
+                       drain_seen, word, lane, entry));
+      end else if (data[32*word +: 32] !== accumulator[lane][entry]) begin
+        fail($sformatf("drain beat %0d word %0d: lane %0d accumulator %0d is %h, expected %h",
+                       drain_seen, word, lane, entry, data[32*word +: 32], accumulator[lane][entry]));
+      end
+      if (drain_clear) accumulator[lane][entry] = 32'd0;
+    end
+    drain_seen++;
+  endtask
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      if (drain_valid !== 1'b0) fail("drain_valid is not low while rst_n is asserted");
+      drain_hold = 1'b0;
+    end else begin
+      if (drain_valid !== 1'b0 && drain_valid !== 1'b1) fail("drain_valid is unknown");
+      if (drain_hold && (drain_valid !== 1'b1 || drain_data !== held_data || drain_last !== held_last))
+        fail("a drain beat changed or was withdrawn before it was taken");
+      drain_hold = 1'b0;
+      if (drain_valid === 1'b1 && drain_count == 0 && !drain_unchecked)
+        fail("drain_valid is high with no drain command");
+      if (drain_valid === 1'b1 && drain_ready) begin
+        if (!drain_unchecked) check_drain_beat(drain_data, drain_last);
+      end else if (drain_valid === 1'b1) begin
+        drain_hold = 1'b1;
+        held_data  = drain_data;
+        held_last  = drain_last;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Register port
+  // ==========================================================================
+  bit          reg_lock;
+  bit          irq_enabled;
+  bit          irq_settling;
+  bit          irq_unchecked;
+  longint      request_cycle;
+  longint      acknowledge_cycle;
+  longint      payload_at_request;
+  longint      reg_release_cycle;
+  bit          ack_in_core_reset;
+  bit          ack_before;
+  bit          req_before;
+  logic [31:0] rdata_before;
+  int          core_reset_edges;
+  int          reg_reset_edges;
+
+  function automatic bit clk_domain(input logic [15:0] address);
+    return address[15:2] >= 14'd2 && address[15:2] <= 14'd4;
+  endfunction
+
+  // Four-phase access with data and request in one cycle, run by a server
+  // process; ok is 0 when reg_rst_n cut it off
+  bit          reg_go;
+  bit          access_write;
+  logic [15:0] access_address;
+  logic [31:0] access_data;
+  logic [31:0] access_result;
+  bit          access_ok;
+
+  initial forever begin
+    longint deadline;
+    int     low_samples;
+    int     bound;
+    wait (reg_go);
+    access_ok         = 1'b0;
+    access_result     = 'x;
+    ack_in_core_reset = 1'b0;
+    if (access_address[15:2] == ADDR_IRQ_ENABLE[15:2] && access_write) irq_settling = 1'b1;
+    bound = clk_domain(access_address) ? CLK_DOMAIN_ACK : REG_DOMAIN_ACK;
+
+    @(posedge reg_clk);
+    #(hold_reg());
+    if (reg_rst_n === 1'b1) begin
+      reg_write          = access_write;
+      reg_addr           = access_address;
+      reg_wdata          = access_data;
+      reg_req            = 1'b1;
+      request_cycle      = clk_cycle;
+      payload_at_request = payload_taken;
+      deadline           = ((reg_cycle > reg_release_cycle + REG_COPY_RELEASE) ? reg_cycle
+                            : reg_release_cycle + REG_COPY_RELEASE) + bound + 2;
+      low_samples        = 0;
+      forever begin
+        @(posedge reg_clk);
+        if (reg_rst_n !== 1'b1) break;
+        if (rst_n !== 1'b1) low_samples++;
+        else low_samples = 0;
+        if (clk_domain(access_address) && (rst_n !== 1'b1 || reg_cycle < reg_release_cycle + REG_COPY_RELEASE))
+          deadline = reg_cycle + REG_COPY_RELEASE + bound + 2;
+        if (reg_ack === 1'b1) begin
+          access_result     = reg_rdata;
+          acknowledge_cycle = clk_cycle;
+          ack_in_core_reset = low_samples > 0;
+          access_ok         = 1'b1;
+          // The reg_clk copy of rst_n takes two edges to assert, so an
+          // acknowledge up to then ends a trip that finished before the reset
+          if (clk_domain(access_address) && low_samples > 2)
+            fail($sformatf("access to %h acknowledged at the %0d-th reg_clk edge of rst_n", access_address, low_samples));
+          break;
+        end
+        if (reg_cycle > deadline) begin
+          fail($sformatf("no reg_ack for a %s of %h within the specification's bound", access_write ? "write" : "read",
+                         access_address));
+          break;
+        end
+      end
+      #(hold_reg());
+      reg_req = 1'b0;
+
+      // reg_irq shows a write to IRQ_ENABLE or STATUS at the next edge
+      deadline = reg_cycle + ACK_FALL + 2;
+      if (access_ok) begin
+        @(posedge reg_clk);
+        if (access_write && access_address[15:2] == ADDR_IRQ_ENABLE[15:2]) irq_enabled = access_data[0];
+        if (access_write && !irq_unchecked && reg_rst_n === 1'b1 && reg_irq !== 1'b0
+            && (access_address[15:2] == ADDR_IRQ_ENABLE[15:2] && !access_data[0]
+                || access_address[15:2] == ADDR_STATUS[15:2] && access_data[1]))
+          fail($sformatf("reg_irq is still high after writing %h to %h", access_data, access_address));
+      end
+      while (access_ok && reg_ack !== 1'b0 && reg_rst_n === 1'b1) begin
+        if (reg_cycle > deadline) begin
+          fail("reg_ack stays high after reg_req fell");
+          break;
+        end
+        @(posedge reg_clk);
+      end
+    end
+    irq_settling = 1'b0;
+    reg_go       = 1'b0;
+  end
+
+  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit ok);
+    wait (!reg_lock);
+    reg_lock       = 1'b1;
+    access_write   = write;
+    access_address = address;
+    access_data    = data;
+    reg_go         = 1'b1;
+    wait (!reg_go);
+    read_data = access_result;
+    ok        = access_ok;
+    reg_lock  = 1'b0;
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    bit ok;
+    reg_access(1'b0, address, 32'd0, data, ok);
+    if (!ok) fail($sformatf("read of %h cut off", address));
+  endtask
+
+  task automatic reg_write_word(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit          ok;
+    reg_access(1'b1, address, data, unused, ok);
+    if (!ok) fail($sformatf("write to %h cut off", address));
+  endtask
+
+  task automatic expect_read(input logic [15:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected) fail($sformatf("%s: read %h from %h, expected %h", what, data, address, expected));
+  endtask
+
+  // Handshake and interrupt rules at every reg_clk edge
+  always @(posedge reg_clk) begin
+    core_reset_edges = (rst_n === 1'b1) ? 0 : core_reset_edges + 1;
+    reg_reset_edges  = (reg_rst_n === 1'b1) ? 0 : reg_reset_edges + 1;
+    if (reg_rst_n !== 1'b1) begin
+      if (reg_ack !== 1'b0) fail("reg_ack is not low while reg_rst_n is asserted");
+      ack_before = 1'b0;
+      req_before = 1'b0;
+    end else begin
+      if (reg_ack !== 1'b0 && reg_ack !== 1'b1) fail("reg_ack is unknown");
+      if (reg_irq !== 1'b0 && reg_irq !== 1'b1) fail("reg_irq is unknown");
+      if (reg_ack === 1'b1 && !ack_before && !req_before) fail("reg_ack rose while reg_req was low");
+      if (reg_ack === 1'b0 && ack_before && req_before) fail("reg_ack fell while reg_req was high");
+      if (reg_ack === 1'b1 && ack_before && req_before && reg_rdata !== rdata_before)
+        fail("reg_rdata changed while reg_ack was high");
+      if (reg_irq === 1'b1 && !irq_enabled && !irq_settling && !irq_unchecked)
+        fail("reg_irq is high while the interrupt is disabled");
+      ack_before   = reg_ack === 1'b1;
+      req_before   = reg_req;
+      rdata_before = reg_rdata;
+    end
+    if (reg_reset_edges >= 2 && reg_irq !== 1'b0) fail("reg_irq is not low during reg_rst_n");
+    if (core_reset_edges >= 3 && reg_irq !== 1'b0) fail("reg_irq is not low during rst_n");
+  end
+
+  // ==========================================================================
+  // Commands
+  // ==========================================================================
+  function automatic logic [31:0] command_word(input int op, input int count, input int row_buffer,
+                                               input int column_buffer, input bit clear);
+    logic [31:0] word;
+    word        = '0;
+    word[1:0]   = 2'(op);
+    word[4]     = 1'(row_buffer);
+    word[5]     = 1'(column_buffer);
+    word[8]     = clear;
+    word[26:16] = 11'(count);
+    return word;
+  endfunction
+
+  function automatic logic [31:0] junk_bits();
+    return next_random(STREAM_TEST) & ~COMMAND_FIELDS;
+  endfunction
+
+  longint command_request;
+  longint command_acknowledge;
+  bit     accumulators_at_risk;
+
+  task automatic send_command(input logic [31:0] word);
+    if (word[1:0] == 2'(OP_PASS) || word[1:0] == 2'(OP_CLEAR) || word[8]) accumulators_at_risk = 1'b1;
+    reg_write_word(ADDR_COMMAND, word);
+    command_request     = request_cycle;
+    command_acknowledge = acknowledge_cycle;
+  endtask
+
+  // Waits for reg_irq, checks STATUS and clears done
+  longint irq_cycle;
+
+  task automatic wait_done(input int limit, input string what);
+    logic [31:0] status;
+    int          waited;
+    waited = 0;
+    while (reg_irq !== 1'b1) begin
+      @(posedge reg_clk);
+      if (++waited > limit) begin
+        fail($sformatf("%s: no reg_irq within %0d reg_clk cycles", what, limit));
+        return;
+      end
+    end
+    irq_cycle = clk_cycle;
+    reg_read(ADDR_STATUS, status);
+    if (status !== expected_status(1'b1))
+      fail($sformatf("%s: STATUS %h after done, expected %h", what, status, expected_status(1'b1)));
+    accumulators_at_risk = 1'b0;
+    clear_done();
+  endtask
+
+  // Clearing done must show in reg_irq and in the next read
+  task automatic clear_done();
+    logic [31:0] status;
+    reg_write_word(ADDR_STATUS, 32'h0000_0002);
+    reg_read(ADDR_STATUS, status);
+    if (status[1] !== 1'b0) fail($sformatf("STATUS %h still shows done after it was cleared", status));
+  endtask
+
+  task automatic check_status(input string what);
+    expect_read(ADDR_STATUS, expected_status(1'b0), what);
+  endtask
+
+  task automatic clear_all_status();
+    reg_write_word(ADDR_STATUS, 32'hFFFF_FFFF);
+    write_status(32'hFFFF_FFFF);
+    check_status("STATUS after clearing every bit");
+  endtask
+
+  task automatic check_model(input string what);
+    if (unknown_reads != 0) fail($sformatf("%s read %0d entries that the testbench never loaded", what, unknown_reads));
+    unknown_reads = 0;
+  endtask
+
+  task automatic start_pass(input int rows, input int row_buffer, input int column_buffer);
+    send_command(command_word(OP_PASS, rows, row_buffer, column_buffer, 1'b0));
+  endtask
+
+  task automatic run_pass(input int rows, input int row_buffer, input int column_buffer);
+    start_pass(rows, row_buffer, column_buffer);
+    model_call(MODEL_PASS, rows, row_buffer, column_buffer);
+    check_model("pass");
+    wait_done(1000, "pass");
+  endtask
+
+  task automatic run_clear();
+    send_command(command_word(OP_CLEAR, next_random(STREAM_TEST), 0, 0, 1'b0) | junk_bits());
+    model_call(MODEL_CLEAR, 0);
+    wait_done(1000, "clear");
+  endtask
+
+  task automatic run_drain(input int beats, input bit clear);
+    int waited;
+    drain_count = beats;
+    drain_seen  = 0;
+    drain_clear = clear;
+    send_command(command_word(OP_DRAIN, beats, 0, 0, clear) | junk_bits());
+    waited = 0;
+    while (drain_seen < beats) begin
+      @(posedge clk);
+      if (++waited > 40 * beats + 4000) begin
+        fail($sformatf("drain: %0d of %0d beats arrived", drain_seen, beats));
+        break;
+      end
+    end
+    wait_done(1000, "drain");
+    drain_count = 0;
+    drain_seen  = 0;
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+  // Asserted just after a clk edge; what a cut-off load, pass, drain or clear
+  // may have written becomes unknown to the model
+  task automatic assert_resets(input bit core, input bit registers);
+    #(clk_period * 0.1);
+    if (core) begin
+      rst_n      = 1'b0;
+      load_abort = 1'b1;
+    end
+    if (registers) begin
+      reg_rst_n   = 1'b0;
+      irq_enabled = 1'b0;
+      reg_req     = 1'b0;
+    end
+    #(clk_period * 0.05);
+    if (core && load_ready !== 1'b0) fail("load_ready did not fall with rst_n");
+    if (core && drain_valid !== 1'b0) fail("drain_valid did not fall with rst_n");
+    if (registers && reg_ack !== 1'b0) fail("reg_ack did not fall with reg_rst_n");
+    if (core) begin
+      if (packet_open && !packet_drop) model_call(MODEL_TARGET, packet_kind, packet_buffer, packet_lane);
+      foreach (recent[i]) if (recent[i].cycle + 64 >= clk_cycle) model_call(MODEL_TARGET, recent[i].kind, recent[i].buffer, recent[i].lane);
+      if (accumulators_at_risk) model_call(MODEL_LOST, 0);
+      reset_packet();
+      clear_status();
+      drain_count = 0;
+      drain_seen  = 0;
+    end
+  endtask
+
+  task automatic release_resets(input bit core, input bit registers);
+    if (core) rst_n = 1'b1;
+    if (registers) reg_rst_n = 1'b1;
+    load_abort = 1'b0;
+    reg_release_cycle = reg_cycle;
+    if (core) fork check_ready_after_reset(); join_none
+  endtask
+
+  task automatic check_ready_after_reset();
+    for (int cycle = 0; cycle <= READY_AFTER; cycle++) begin
+      @(posedge clk);
+      if (rst_n !== 1'b1 || load_ready === 1'b1) return;
+    end
+    fail($sformatf("load_ready did not rise within %0d clk cycles of rst_n", READY_AFTER));
+  endtask
+
+  // Minimum length, released just after a clk edge
+  task automatic hold_reset();
+    #(clk_period * RESET_CYCLES - clk_period * 0.15);
+  endtask
+
+  task automatic pulse_resets(input bit core, input bit registers);
+    @(posedge clk);
+    assert_resets(core, registers);
+    hold_reset();
+    release_resets(core, registers);
+  endtask
+
+  // ==========================================================================
+  // Common setup
+  // ==========================================================================
+  task automatic start_up();
+    load_valid          = 1'b0;
+    load_data           = '0;
+    load_last           = 1'b0;
+    drain_ready_percent = 100;
+    reg_req             = 1'b0;
+    reg_write           = 1'b0;
+    reg_addr            = '0;
+    reg_wdata           = '0;
+    scan_en             = 1'b0;
+    test_mode           = 1'b0;
+    scan_in             = '0;
+    rst_n               = 1'b1;
+    reg_rst_n           = 1'b1;
+    model_call(MODEL_FORGET, 0);
+    clear_status();
+    reset_packet();
+
+    // Both resets from before the first edge
+    #0.1;
+    rst_n     = 1'b0;
+    reg_rst_n = 1'b0;
+    #0.05;
+    if (load_ready !== 1'b0 || drain_valid !== 1'b0 || reg_ack !== 1'b0)
+      fail("a port that offers or takes a transfer is not low in reset");
+    clocks_on = 1'b1;
+    clk_wait(RESET_CYCLES + 8);
+    #(clk_period * 0.1);
+    release_resets(1'b1, 1'b1);
+
+    expect_read(ADDR_ID, ID_VALUE, "ID");
+    expect_read(ADDR_IRQ_ENABLE, 32'd0, "IRQ_ENABLE after reset");
+    expect_read(ADDR_STATUS, 32'd0, "STATUS after reset");
+    expect_read(ADDR_PASS_CYCLES, 32'd0, "PASS_CYCLES after reset");
+    reg_write_word(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
+    expect_read(ADDR_IRQ_ENABLE, 32'd1, "IRQ_ENABLE");
+    run_clear();
+  endtask
+
+  task automatic plan_random(input int rows, input int per_lane, input int column_limit);
+    use_rows(0, ROWS - 1, 1'b0);
+    use_rows(0, rows - 1, 1'b1);
+    model_call(MODEL_MASK, per_lane, column_limit, -1, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // workload
+  // ==========================================================================
+  task automatic test_workload();
+    logic [31:0] cycles;
+    longint      outside;
+    longint      slack;
+    start_up();
+    model_call(MODEL_OPERANDS, 0);
+    plan_random(ROWS, ENTRIES, COLUMNS);
+    reload_all(ROWS, COLUMNS);
+
+    // One full pass, timed inside and outside
+    run_pass(ROWS, 0, 0);
+    reg_read(ADDR_PASS_CYCLES, cycles);
+    outside = irq_cycle - command_request;
+    slack   = irq_cycle - command_acknowledge - longint'(cycles);
+    $display("full pass: PASS_CYCLES %0d, %0d clk cycles from the command's request to reg_irq", cycles, outside);
+    if (outside < longint'(cycles))
+      fail($sformatf("PASS_CYCLES %0d is more than the %0d cycles seen at the ports", cycles, outside));
+    if (slack > reg_in_clk(IRQ_DELAY + 2))
+      fail($sformatf("PASS_CYCLES %0d is %0d cycles short of what the ports show", cycles, slack));
+    $display("FIGURE pass_cycles %0d", cycles);
+
+    run_drain(DRAIN_MAX, 1'b1);
+    check_status("STATUS after the workload");
+  endtask
+
+  // ==========================================================================
+  // loads_backpressure
+  // ==========================================================================
+  task automatic test_loads_backpressure();
+    start_up();
+    model_call(MODEL_OPERANDS, 0);
+    model_call(MODEL_OPERANDS, 1);
+    use_rows(0, ROWS - 1, 1'b0);
+    use_rows(0, 255, 1'b1);
+    model_call(MODEL_MASK, 96, 512, -1, 1'b1);
+    drain_ready_percent = 35;
+
+    // Every kind with gaps, odd packet splits and junk in unused header bits
+    load_gap_percent = 40;
+    send_load(KIND_POINTERS, 0, 0, 0, 5, 1'b1);
+    send_load(KIND_POINTERS, 0, 0, 5, 3, 1'b1);
+    for (int lane = 0; lane < NLANES; lane++) send_load(KIND_INDICES, 0, lane, 0, 3, 1'b1);
+    send_load(KIND_ROWS, 1, 0, 0, 37, 1'b1);
+    send_load(KIND_ROWS, 1, 0, 37, 27, 1'b1);
+    send_load(KIND_COLUMNS, 1, 0, 0, 128, 1'b1);
+    load_gap_percent = 0;
+    send_load(KIND_ROWS, 0, 0, 0, 64);
+    send_load(KIND_COLUMNS, 0, 0, 0, 128);
+    load_gap_percent = 70;
+    send_load(KIND_ROWS, 0, 0, 3, 1, 1'b1);
+    send_load(KIND_POINTERS, 0, 0, 0, 0, 1'b1);
+    wait (!load_lock);
+    load_gap_percent = 0;
+
+    run_pass(256, 1, 1);
+    run_pass(256, 0, 1);
+    run_drain(128, 1'b0);
+    drain_ready_percent = 5;
+    run_drain(40, 1'b1);
+    drain_ready_percent = 60;
+    run_drain(160, 1'b0);
+    check_status("STATUS after back-pressure");
+  endtask
+
+  // ==========================================================================
+  // back_to_back
+  // ==========================================================================
+  bit     loads_done;
+  longint loads_start_cycle;
+  longint loads_done_cycle;
+  longint gaps_at_start;
+
+  task automatic background_operands(input int buffer);
+    loads_done = 1'b0;
+    fork
+      begin
+        loads_start_cycle = clk_cycle;
+        gaps_at_start     = offer_gaps;
+        load_rows(buffer, ROWS);
+        load_columns(buffer, COLUMNS);
+        loads_done_cycle = last_payload_cycle;
+        loads_done       = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic test_back_to_back();
+    logic [31:0] cycles;
+    logic [31:0] previous;
+    start_up();
+    model_call(MODEL_OPERANDS, 0);
+    plan_random(ROWS, ENTRIES, COLUMNS);
+    reload_all(ROWS, COLUMNS);
+    previous = 0;
+
+    // Each full pass runs while the other buffer loads behind it
+    for (int pass = 0; pass < 3; pass++) begin
+      if (pass > 0) begin
+        // Written while the last activation packet of its buffer is open
+        wait (loads_done || packet_open && packet_kind == KIND_COLUMNS && packet_offset == 448);
+        start_pass(ROWS, pass % 2, pass % 2);
+        expect_read(ADDR_PASS_CYCLES, previous, "PASS_CYCLES during a pass");
+        wait (loads_done);
+      end else begin
+        start_pass(ROWS, 0, 0);
+      end
+      model_call(MODEL_PASS, ROWS, pass % 2, pass % 2);
+      check_model("pass");
+      if (pass < 2) begin
+        model_call(MODEL_OPERANDS, (pass + 1) % 2);
+        background_operands((pass + 1) % 2);
+      end
+      wait_done(1000, "back-to-back pass");
+      reg_read(ADDR_PASS_CYCLES, cycles);
+      previous = cycles;
+      $display("pass %0d: PASS_CYCLES %0d", pass, cycles);
+
+      // Loads for the other buffer hide behind the first full pass. They are
+      // offered from the command's acknowledge, so the pass may have started
+      // up to one crossing earlier.
+      if (pass == 0) begin
+        wait (loads_done);
+        $display("loads for the other buffer: %0d cycles from the first offer, %0d idle offer cycles, pass %0d cycles",
+                 loads_done_cycle - loads_start_cycle, offer_gaps - gaps_at_start, cycles);
+        if (loads_done_cycle - loads_start_cycle > longint'(cycles) + command_acknowledge - command_request)
+          fail($sformatf("loads for the other buffer took %0d cycles behind a pass of %0d",
+                         loads_done_cycle - loads_start_cycle, cycles));
+        else if (loads_done_cycle > command_request + longint'(cycles))
+          $display("note: the loads ended within the command's own crossing time of the pass end");
+      end
+    end
+    run_drain(DRAIN_MAX, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // busy_buffer
+  // ==========================================================================
+  // Reads STATUS while the pass runs. A read that still shows the pass busy
+  // proves that every beat taken before its request was taken during the pass.
+  task automatic watch_pass(input longint payload_start, input int must_move, input string what);
+    logic [31:0] status;
+    longint      moved;
+    int          reads;
+    moved = 0;
+    reads = 0;
+    forever begin
+      reg_read(ADDR_STATUS, status);
+      reads++;
+      if (status[1] || !status[0] || reads > 200) break;
+      moved = payload_at_request - payload_start;
+    end
+    if (reads < 3) fail($sformatf("%s: the pass ended before the load could be watched", what));
+    if (must_move == 0 && moved != 0) fail($sformatf("%s: %0d payload beats were taken while the pass ran", what, moved));
+    if (must_move > 0 && moved < must_move)
+      fail($sformatf("%s: %0d payload beats were taken while the pass ran, expected %0d", what, moved, must_move));
+  endtask
+
+  task automatic test_busy_buffer();
+    start_up();
+    model_call(MODEL_OPERANDS, 0);
+    model_call(MODEL_OPERANDS, 1);
+    plan_random(ROWS, ENTRIES, COLUMNS);
+    reload_all(ROWS, COLUMNS);
+    load_rows(1, ROWS);
+    wait (!load_lock);
+
+    // Other buffer and dropped beats proceed during a pass
+    start_pass(ROWS, 0, 0);
+    model_call(MODEL_PASS, ROWS, 0, 0);
+    check_model("pass");
+    fork
+      begin
+        send_load(4 + below(STREAM_TEST, 12), 0, 0, 0, 3);
+        send_load(KIND_POINTERS, 0, 0, 32, 2);
+        send_load(KIND_COLUMNS, 1, 0, 0, 512);
+      end
+    join_none
+    wait (headers_taken > 0 && packet_open);
+    watch_pass(payload_taken, 6, "dropped beats and activations into the other buffer");
+    wait_done(1000, "pass on buffer 0");
+    wait (!load_lock);
+    reg_write_word(ADDR_STATUS, 32'h0000_0004);
+    write_status(32'h0000_0004);
+
+    // Row operands into the buffer in use wait
+    model_call(MODEL_OPERANDS, 0);
+    start_pass(ROWS, 0, 0);
+    model_call(MODEL_PASS, ROWS, 0, 0);
+    check_model("pass");
+    fork send_load(KIND_ROWS, 0, 0, 0, 256); join_none
+    wait (packet_open);
+    watch_pass(payload_taken, 0, "row operands into the buffer in use");
+    wait_done(1000, "pass with a waiting row load");
+    wait (!load_lock);
+
+    // Activations into the buffer in use wait
+    start_pass(ROWS, 1, 1);
+    model_call(MODEL_PASS, ROWS, 1, 1);
+    check_model("pass");
+    fork send_load(KIND_COLUMNS, 1, 0, 0, 512); join_none
+    wait (packet_open);
+    watch_pass(payload_taken, 0, "activations into the buffer in use");
+    wait_done(1000, "pass with a waiting activation load");
+    wait (!load_lock);
+
+    // Row pointers and indices wait during any pass
+    plan_random(ROWS, ENTRIES, COLUMNS);
+    start_pass(ROWS, 0, 1);
+    model_call(MODEL_PASS, ROWS, 0, 1);
+    check_model("pass");
+    fork send_load(KIND_POINTERS, 0, 0, 0, 32); join_none
+    wait (packet_open);
+    watch_pass(payload_taken, 0, "row pointers during a pass");
+    wait_done(1000, "pass with a waiting pointer load");
+    wait (!load_lock);
+    start_pass(ROWS, 1, 0);
+    model_call(MODEL_PASS, ROWS, 1, 0);
+    check_model("pass");
+    fork send_load(KIND_INDICES, 0, NLANES - 1, 0, 32); join_none
+    wait (packet_open);
+    watch_pass(payload_taken, 0, "column indices during a pass");
+    wait_done(1000, "pass with a waiting index load");
+    wait (!load_lock);
+
+    // A pass written while an activation packet of its buffer is open
+    for (int lane = 0; lane < NLANES - 1; lane++) load_indices(lane, ENTRIES);
+    model_call(MODEL_OPERANDS, 1);
+    load_gap_percent = 30;
+    fork send_load(KIND_COLUMNS, 1, 0, 0, 512); join_none
+    wait (packet_open);
+    start_pass(ROWS, 0, 1);
+    wait (!load_lock);
+    load_gap_percent = 0;
+    model_call(MODEL_PASS, ROWS, 0, 1);
+    check_model("pass");
+    wait_done(1000, "pass after an open load");
+    run_drain(DRAIN_MAX, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // collisions
+  // ==========================================================================
+  task automatic test_collisions();
+    int bank;
+    start_up();
+    model_call(MODEL_OPERANDS, 0);
+    bank = below(STREAM_TEST, 16);
+
+    // Every lane on one bank
+    use_rows(0, ROWS - 1, 1'b0);
+    use_rows(0, 127, 1'b1);
+    model_call(MODEL_MASK, 64, COLUMNS, bank, 1'b0);
+    load_mask(128);
+    load_rows(0, 128);
+    load_columns(0, COLUMNS);
+    wait (!load_lock);
+    run_pass(128, 0, 0);
+
+    // Every lane on one column
+    for (int lane = 0; lane < NLANES; lane++)
+      for (int k = 0; k < 64; k++) plan_index[lane][k] = 16'(bank * 7 + 1);
+    load_mask(128);
+    wait (!load_lock);
+    run_pass(128, 0, 0);
+
+    // Two banks, alternating per request
+    for (int lane = 0; lane < NLANES; lane++)
+      for (int k = 0; k < 64; k++) plan_index[lane][k] = 16'((below(STREAM_TEST, 128) * 16) + ((k + lane) % 2) * 5);
+    load_mask(128);
+    wait (!load_lock);
+    run_pass(128, 0, 0);
+    run_drain(64 / PER_BEAT, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // mask_shapes
+  // ==========================================================================
+  task automatic shape_pass(input int rows, input int per_lane, input string what);
+    logic [31:0] cycles;
+    model_call(MODEL_MASK, per_lane, COLUMNS, -1, 1'b0);
+    load_mask(ROWS);
+    wait (!load_lock);
+    run_pass(rows, 0, 0);
+    reg_read(ADDR_PASS_CYCLES, cycles);
+    $display("%s: PASS_CYCLES %0d", what, cycles);
+    if (cycles > PASS_LIMIT) fail($sformatf("%s: PASS_CYCLES %0d is over %0d", what, cycles, PASS_LIMIT));
+  endtask
+
+  task automatic test_mask_shapes();
+    logic [31:0] cycles;
+    start_up();
+    model_call(MODEL_OPERANDS, 0);
+    load_rows(0, ROWS);
+    load_columns(0, COLUMNS);
+
+    // Empty leading half with every lane full
+    use_rows(0, ROWS - 1, 1'b1);
+    use_rows(0, 511, 1'b0);
+    shape_pass(ROWS, ENTRIES, "empty leading half, lanes full");
+
+    // Middle and trailing bands
+    run_clear();
+    use_rows(0, ROWS - 1, 1'b1);
+    use_rows(300, 700, 1'b0);
+    use_rows(900, ROWS - 1, 1'b0);
+    shape_pass(ROWS, 40, "empty middle and trailing bands");
+
+    // Lane 0 holds one row of 1,024 and the others single-entry rows
+    for (int r = 0; r < ROWS; r++) begin
+      if (r % NLANES == 0) plan_pointer[r] = (r < 5 * NLANES) ? 16'd0 : 16'(ENTRIES);
+      else plan_pointer[r] = 16'((r / NLANES < 20) ? r / NLANES + 1 : 20);
+    end
+    for (int lane = 0; lane < NLANES; lane++) plan_total[lane] = (lane == 0) ? ENTRIES : 20;
+    load_mask(ROWS);
+    wait (!load_lock);
+    run_pass(ROWS, 0, 0);
+
+    // Zero rows, then every row empty
+    run_pass(0, 0, 0);
+    reg_read(ADDR_PASS_CYCLES, cycles);
+    $display("zero rows: PASS_CYCLES %0d", cycles);
+    if (cycles > PASS_LIMIT) fail($sformatf("a pass of zero rows took %0d cycles", cycles));
+    use_rows(0, ROWS - 1, 1'b0);
+    model_call(MODEL_MASK, 0, COLUMNS, -1, 1'b0);
+    load_pointers(ROWS);
+    wait (!load_lock);
+    run_pass(ROWS, 0, 0);
+    reg_read(ADDR_PASS_CYCLES, cycles);
+    $display("all rows empty: PASS_CYCLES %0d", cycles);
+    if (cycles > PASS_LIMIT) fail($sformatf("a pass of empty rows took %0d cycles", cycles));
+
+    // Short row counts leave later rows alone
+    use_rows(0, ROWS - 1, 1'b1);
+    shape_pass(37, 24, "37 rows of a longer mask");
+    shape_pass(1, 24, "one row");
+    run_drain(DRAIN_MAX, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // drain_clear
+  // ==========================================================================
+  task automatic test_drain_clear();
+    start_up();
+    model_call(MODEL_OPERANDS, 0);
+    plan_random(ROWS, 200, COLUMNS);
+    reload_all(ROWS, COLUMNS);
+    run_pass(ROWS, 0, 0);
+
+    run_drain(DRAIN_MAX, 1'b0);
+    drain_ready_percent = 50;
+    run_drain(1, 1'b1);
+    run_drain(41, 1'b1);
+    drain_ready_percent = 100;
+    run_drain(128, 1'b0);
+
+    // Accumulate over the partly cleared state
+    run_pass(ROWS, 0, 0);
+    run_drain(128, 1'b0);
+    run_clear();
+    drain_ready_percent = 80;
+    run_drain(256, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // errors
+  // ==========================================================================
+  task automatic expect_load_error(input string what);
+    logic [31:0] status;
+    wait (!load_lock);
+    clk_wait(20);
+    reg_read(ADDR_STATUS, status);
+    if (status !== expected_status(1'b0)) fail($sformatf("%s: STATUS %h, expected %h", what, status, expected_status(1'b0)));
+    if (!status[2]) fail($sformatf("%s: no load error", what));
+    reg_write_word(ADDR_STATUS, 32'h0000_0004);
+    write_status(32'h0000_0004);
+    check_status($sformatf("%s: STATUS after clearing the load error", what));
+  endtask
+
+  task automatic expect_command_error(input logic [31:0] word, input string what);
+    send_command(word);
+    command_error = 1'b1;
+    clk_wait(20);
+    check_status(what);
+    reg_write_word(ADDR_STATUS, 32'h0000_0010);
+    write_status(32'h0000_0010);
+  endtask
+
+  task automatic test_errors();
+    logic [15:0] saved;
+    start_up();
+    model_call(MODEL_OPERANDS, 0);
+    plan_random(128, 48, 512);
+    reload_all(128, 512);
+    check_status("STATUS after good loads");
+
+    // Header errors drop the whole packet, a header alone included
+    send_load(4 + below(STREAM_TEST, 12), 0, 0, 0, 3);
+    expect_load_error("unknown kind");
+    send_load(4 + below(STREAM_TEST, 12), 0, 0, 0, 0);
+    expect_load_error("unknown kind in a header alone");
+    for (int i = 0; i < 32; i++) plan_pointer[i] = 16'(next_random(STREAM_TEST));
+    send_load(KIND_POINTERS, 1, 0, 0, 1);
+    expect_load_error("row pointers into buffer 1");
+    send_load(KIND_POINTERS, 1, 0, 0, 0);
+    expect_load_error("row pointers into buffer 1, header alone");
+    saved = plan_index[0][0];
+    plan_index[0][0] = 16'(next_random(STREAM_TEST));
+    send_load(KIND_INDICES, 1, 0, 0, 1);
+    expect_load_error("column indices into buffer 1");
+    plan_index[0][0] = saved;
+    if (NLANES < 8) begin
+      send_load(KIND_INDICES, 0, NLANES + below(STREAM_TEST, 8 - NLANES), 0, 2);
+      expect_load_error("column indices of a lane out of range");
+    end
+
+    // Beats past the end are dropped from there on
+    send_load(KIND_POINTERS, 0, 0, 31, 3);
+    expect_load_error("row pointers past beat 31");
+    send_load(KIND_INDICES, 0, 1, 30, 4);
+    expect_load_error("column indices past beat 31");
+    send_load(KIND_ROWS, 0, 0, 254, 4);
+    expect_load_error("row operands past beat 255");
+    send_load(KIND_COLUMNS, 0, 0, 510, 3);
+    expect_load_error("activations past beat 511");
+    send_load(KIND_COLUMNS, 1, 0, 1000, 2);
+    expect_load_error("activations starting past the end");
+
+    // A good header alone writes nothing
+    send_load(KIND_ROWS, 0, 0, 0, 0);
+    wait (!load_lock);
+    clk_wait(20);
+    check_status("STATUS after a header alone");
+
+    // The table as the errors left it, new indices, then a pass
+    for (int r = 0; r < 128; r++) plan_pointer[r] = pointer[r];
+    for (int lane = 0; lane < NLANES; lane++) begin
+      plan_total[lane] = ENTRIES;
+      for (int k = 0; k < ENTRIES; k++) plan_index[lane][k] = 16'(below(STREAM_TEST, 512));
+    end
+    load_mask(128);
+    wait (!load_lock);
+    run_pass(32, 0, 0);
+    clear_all_status();
+
+    // End offsets past 1,024 and below the previous end
+    use_rows(0, ROWS - 1, 1'b0);
+    use_rows(0, 63, 1'b1);
+    model_call(MODEL_MASK, 32, 512, -1, 1'b0);
+    plan_pointer[NLANES]         = 16'd4;
+    plan_pointer[2 * NLANES]     = 16'd2;
+    plan_pointer[3 * NLANES]     = 16'd10;
+    plan_pointer[4 * NLANES + 1] = 16'hFFFF;
+    plan_pointer[5 * NLANES + 1] = 16'd1030;
+    plan_total[1] = ENTRIES;
+    load_mask(64);
+    wait (!load_lock);
+    run_pass(64, 0, 0);
+    if (!pass_error) fail("the testbench's own plan should clamp");
+    reg_write_word(ADDR_STATUS, 32'h0000_0008);
+    write_status(32'h0000_0008);
+    clear_all_status();
+
+    // Command errors leave the unit as it was
+    expect_command_error(command_word(OP_NONE, 5, 0, 0, 1'b0), "op 0");
+    expect_command_error(command_word(OP_PASS, 1025, 0, 0, 1'b0), "pass of 1,025 rows");
+    expect_command_error(command_word(OP_PASS, 2047, 0, 0, 1'b0), "pass of 2,047 rows");
+    expect_command_error(command_word(OP_DRAIN, 0, 0, 0, 1'b0), "drain of zero beats");
+    expect_command_error(command_word(OP_DRAIN, DRAIN_MAX + 1, 0, 0, 1'b1), "drain past the last beat");
+
+    // Commands while busy are dropped and the running pass goes on
+    plan_random(ROWS, ENTRIES, 512);
+    load_mask(ROWS);
+    load_rows(0, ROWS);
+    wait (!load_lock);
+    start_pass(ROWS, 0, 0);
+    model_call(MODEL_PASS, ROWS, 0, 0);
+    check_model("pass");
+    reg_write_word(ADDR_COMMAND, command_word(OP_DRAIN, 4, 0, 0, 1'b1));
+    reg_write_word(ADDR_COMMAND, command_word(OP_CLEAR, 0, 0, 0, 1'b0));
+    reg_write_word(ADDR_COMMAND, command_word(OP_PASS, 8, 1, 1, 1'b0));
+    command_error = 1'b1;
+    wait_done(1000, "pass with commands written while busy");
+    reg_write_word(ADDR_STATUS, 32'h0000_0010);
+    write_status(32'h0000_0010);
+
+    // Register map corners
+    reg_write_word(ADDR_STATUS, 32'h0000_0000);
+    check_status("STATUS after writing zero");
+    reg_write_word(ADDR_STATUS, 32'h0000_00E1);
+    check_status("STATUS after writing read-only bits");
+    expect_read(ADDR_COMMAND, 32'd0, "COMMAND reads zero");
+    reg_write_word(ADDR_ID, 32'hFFFF_FFFF);
+    expect_read(ADDR_ID, ID_VALUE, "ID after a write");
+    reg_write_word(ADDR_PASS_CYCLES, 32'hFFFF_FFFF);
+    expect_read(16'h0002, ID_VALUE, "ID with address bits 1:0 set");
+    expect_read(16'h000F, expected_status(1'b0), "STATUS with address bits 1:0 set");
+    reg_write_word(16'h0014, 32'hFFFF_FFFF);
+    expect_read(16'h0014, 32'd0, "unmapped address 0x0014");
+    expect_read(16'hFFFC, 32'd0, "unmapped address 0xFFFC");
+    reg_write_word(16'h0007, 32'd0);
+    expect_read(ADDR_IRQ_ENABLE, 32'd0, "IRQ_ENABLE through address bits 1:0");
+    reg_write_word(ADDR_IRQ_ENABLE, 32'd1);
+    clear_all_status();
+    run_drain(DRAIN_MAX, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // reset_clk
+  // ==========================================================================
+  task automatic test_reset_clk();
+    logic [31:0] status;
+    start_up();
+    model_call(MODEL_OPERANDS, 0);
+    model_call(MODEL_OPERANDS, 1);
+    plan_random(256, 256, 512);
+    reload_all(256, 512);
+
+    // Reset in the middle of a pass, a load and a STATUS read
+    start_pass(256, 0, 0);
+    load_gap_percent = 20;
+    fork send_load(KIND_COLUMNS, 1, 0, 0, 128); join_none
+    clk_wait(100 + below(STREAM_TEST, 100));
+    fork
+      begin
+        reg_read(ADDR_STATUS, status);
+        if (!ack_in_core_reset && status !== 32'd0)
+          fail($sformatf("STATUS read across rst_n returned %h, expected the reset state", status));
+      end
+    join_none
+    clk_wait(4);
+    @(posedge clk);
+    assert_resets(1'b1, 1'b0);
+    hold_reset();
+    wait (!load_lock);
+    release_resets(1'b1, 1'b0);
+    load_gap_percent = 0;
+
+    // Accesses in the first cycle after the reset
+    fork
+      send_load(KIND_POINTERS, 0, 0, 0, 8);
+      expect_read(ADDR_PASS_CYCLES, 32'd0, "PASS_CYCLES after rst_n");
+    join
+    wait (!reg_lock);
+    check_status("STATUS after rst_n");
+    expect_read(ADDR_IRQ_ENABLE, 32'd1, "IRQ_ENABLE kept across rst_n");
+
+    // Tables, indices and row operands kept their contents
+    run_clear();
+    run_pass(256, 0, 0);
+
+    // Reset during a drain under back-pressure
+    drain_ready_percent = 30;
+    drain_count = 256;
+    drain_seen  = 0;
+    drain_clear = 1'b0;
+    send_command(command_word(OP_DRAIN, 256, 0, 0, 1'b0));
+    wait (drain_seen >= 20);
+    @(posedge clk);
+    while (drain_valid !== 1'b1) @(posedge clk);
+    assert_resets(1'b1, 1'b0);
+
+    // Registers of reg_clk are served during rst_n
+    fork
+      begin
+        expect_read(ADDR_ID, ID_VALUE, "ID during rst_n");
+        expect_read(ADDR_IRQ_ENABLE, 32'd1, "IRQ_ENABLE during rst_n");
+      end
+    join_none
+    hold_reset();
+    wait (!reg_lock);
+    release_resets(1'b1, 1'b0);
+    drain_ready_percent = 100;
+    fork
+      send_command(command_word(OP_PASS, 0, 0, 0, 1'b0));
+    join
+    wait_done(1000, "pass of zero rows in the first cycle after rst_n");
+
+    plan_random(256, 128, 512);
+    load_mask(256);
+    wait (!load_lock);
+    run_pass(256, 0, 0);
+    run_drain(128, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // reset_reg
+  // ==========================================================================
+  task automatic test_reset_reg();
+    logic [31:0] status;
+    logic [31:0] unused;
+    bit          ok;
+    longint      taken;
+    start_up();
+    model_call(MODEL_OPERANDS, 0);
+    model_call(MODEL_OPERANDS, 1);
+    plan_random(ROWS, ENTRIES, COLUMNS);
+    reload_all(ROWS, COLUMNS);
+
+    // Reset in the middle of a pass, a load and a STATUS read
+    start_pass(ROWS, 0, 0);
+    model_call(MODEL_PASS, ROWS, 0, 0);
+    check_model("pass");
+    load_gap_percent = 10;
+    fork send_load(KIND_COLUMNS, 1, 0, 0, 512); join_none
+    fork reg_access(1'b0, ADDR_STATUS, 32'd0, unused, ok); join_none
+    reg_wait(2 + below(STREAM_TEST, 4));
+    @(posedge clk);
+    taken = payload_taken;
+    assert_resets(1'b0, 1'b1);
+    hold_reset();
+    if (payload_taken == taken) fail("the load stream stopped during reg_rst_n");
+    release_resets(1'b0, 1'b1);
+
+    // Access in the first reg_clk cycle after the reset
+    reg_read(ADDR_STATUS, status);
+    if (status[7:2] !== 6'd0 || status[0] == status[1])
+      fail($sformatf("STATUS %h after reg_rst_n, expected the pass still busy or done", status));
+    expect_read(ADDR_IRQ_ENABLE, 32'd0, "IRQ_ENABLE after reg_rst_n");
+    reg_write_word(ADDR_IRQ_ENABLE, 32'd1);
+    wait_done(1000, "pass across reg_rst_n");
+    wait (!load_lock);
+    load_gap_percent = 0;
+
+    // A write cut off by the reset may or may not land
+    fork reg_access(1'b1, ADDR_COMMAND, command_word(OP_PASS, 0, 0, 0, 1'b0), unused, ok); join_none
+    reg_wait(3);
+    @(posedge clk);
+    assert_resets(1'b0, 1'b1);
+    hold_reset();
+    release_resets(1'b0, 1'b1);
+    wait (!reg_lock);
+    clk_wait(40);
+    reg_write_word(ADDR_STATUS, 32'h0000_0002);
+    expect_read(ADDR_IRQ_ENABLE, 32'd0, "IRQ_ENABLE after the second reg_rst_n");
+    reg_write_word(ADDR_IRQ_ENABLE, 32'd1);
+    check_status("STATUS after a write cut off by reg_rst_n");
+
+    load_rows(1, ROWS);
+    wait (!load_lock);
+    run_pass(ROWS, 1, 1);
+    run_drain(DRAIN_MAX, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // reset_both
+  // ==========================================================================
+  bit traffic_stop;
+  bit traffic_running;
+
+  task automatic random_traffic(input int cycles);
+    logic [31:0] data;
+    bit          ok;
+    longint      stop;
+    traffic_running = 1'b1;
+    stop = clk_cycle + cycles;
+    while (clk_cycle < stop && !traffic_stop) begin
+      case (below(STREAM_TEST, 6))
+        0: send_load(below(STREAM_TEST, 16), below(STREAM_TEST, 2), below(STREAM_TEST, 8), below(STREAM_TEST, 600),
+                     below(STREAM_TEST, 6), chance(STREAM_TEST, 50));
+        1: reg_access(1'b1, ADDR_COMMAND, command_word(OP_PASS, below(STREAM_TEST, 64), below(STREAM_TEST, 2),
+                      below(STREAM_TEST, 2), 1'b0), data, ok);
+        2: reg_access(1'b1, ADDR_COMMAND, command_word(OP_DRAIN, 1 + below(STREAM_TEST, 8), 0, 0,
+                      chance(STREAM_TEST, 50)), data, ok);
+        3: reg_access(1'b1, ADDR_STATUS, next_random(STREAM_TEST), data, ok);
+        4: begin
+          reg_access(1'b0, ADDR_ID, 32'd0, data, ok);
+          if (ok && data !== ID_VALUE) fail($sformatf("ID read %h in random traffic", data));
+        end
+        default: clk_wait(below(STREAM_TEST, 40));
+      endcase
+    end
+    traffic_running = 1'b0;
+  endtask
+
+  // Access in flight when the reset comes, delay in clk cycles after its request
+  task automatic reset_in_crossing(input int delay, input bit core, input bit registers, input bit write);
+    logic [31:0] data;
+    bit          ok;
+    longint      asserted;
+    fork reg_access(write, write ? ADDR_COMMAND : ADDR_STATUS, command_word(OP_PASS, 0, 0, 0, 1'b0), data, ok); join_none
+    wait (reg_req === 1'b1);
+    @(posedge clk);
+    clk_wait(delay);
+    asserted = clk_cycle;
+    assert_resets(core, registers);
+    hold_reset();
+    release_resets(core, registers);
+    wait (!reg_lock);
+
+    // rst_n alone: the access takes effect once, before or after the reset
+    if (core && !registers) begin
+      if (!ok) fail($sformatf("delay %0d: an access was cut off by rst_n alone", delay));
+      if (ok && acknowledge_cycle > asserted && !ack_in_core_reset) begin
+        if (!write && data !== 32'd0) fail($sformatf("delay %0d: STATUS %h across rst_n, expected zero", delay, data));
+        if (write) begin
+          for (int read = 0; read < 40; read++) begin
+            reg_read(ADDR_STATUS, data);
+            if (data[1]) break;
+          end
+          if (data !== 32'h0000_0002) fail($sformatf("delay %0d: STATUS %h after the pass command across rst_n", delay, data));
+        end
+      end else begin
+        check_status($sformatf("delay %0d: STATUS after rst_n", delay));
+      end
+    end
+    if (core && registers) check_status($sformatf("delay %0d: STATUS after both resets", delay));
+    expect_read(ADDR_IRQ_ENABLE, registers ? 32'd0 : 32'd1, $sformatf("delay %0d: IRQ_ENABLE", delay));
+    reg_write_word(ADDR_IRQ_ENABLE, 32'd1);
+    reg_write_word(ADDR_STATUS, 32'hFFFF_FFFF);
+    expect_read(ADDR_STATUS, 32'd0, $sformatf("delay %0d: STATUS once cleared", delay));
+    clear_status();
+  endtask
+
+  task automatic test_reset_both();
+    logic [31:0] data;
+    longint      span;
+    start_up();
+
+    // Both together from a random state
+    model_call(MODEL_OPERANDS, 0);
+    model_call(MODEL_OPERANDS, 1);
+    plan_random(256, 64, 512);
+    reload_all(256, 512);
+    load_rows(1, 256);
+    load_columns(1, 512);
+    wait (!load_lock);
+    load_gap_percent    = 15;
+    drain_ready_percent = 50;
+    drain_unchecked     = 1'b1;
+    irq_unchecked       = 1'b1;
+    accumulators_at_risk = 1'b1;
+    random_traffic(1500 + below(STREAM_TEST, 1500));
+    fork random_traffic(100000); join_none
+    clk_wait(below(STREAM_TEST, 300));
+    traffic_stop = 1'b1;
+    pulse_resets(1'b1, 1'b1);
+    wait (!traffic_running);
+    traffic_stop        = 1'b0;
+    drain_unchecked     = 1'b0;
+    irq_unchecked       = 1'b0;
+    load_gap_percent    = 0;
+    drain_ready_percent = 100;
+    model_call(MODEL_FORGET, 0);
+
+    // First cycle after both: a header and a STATUS read
+    fork
+      send_load(KIND_POINTERS, 0, 0, 0, 8);
+      expect_read(ADDR_STATUS, 32'd0, "STATUS in the first cycle after both resets");
+    join
+    expect_read(ADDR_IRQ_ENABLE, 32'd0, "IRQ_ENABLE after both resets");
+    expect_read(ADDR_PASS_CYCLES, 32'd0, "PASS_CYCLES after both resets");
+    reg_write_word(ADDR_IRQ_ENABLE, 32'd1);
+    run_clear();
+    reload_all(256, 512);
+    run_pass(256, 0, 0);
+    run_drain(64 / PER_BEAT, 1'b0);
+
+    // A reset in each clk cycle of a register crossing
+    reg_read(ADDR_STATUS, data);
+    span = acknowledge_cycle - request_cycle;
+    $display("a STATUS read takes %0d clk cycles from request to acknowledge", span);
+    for (int delay = 0; delay <= span + 2; delay++) begin
+      case (delay % 3)
+        0: reset_in_crossing(delay, 1'b1, 1'b1, delay % 2);
+        1: reset_in_crossing(delay, 1'b1, 1'b0, delay % 2);
+        default: reset_in_crossing(delay, 1'b0, 1'b1, delay % 2);
+      endcase
+    end
+
+    // The unit still works
+    run_clear();
+    run_pass(256, 0, 0);
+    run_drain(64 / PER_BEAT, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // arith
+  // ==========================================================================
+  localparam int RECORD  = 24;
+  localparam int RECORDS = 4096;
+
+  logic [31:0] vectors [RECORD * RECORDS];
+  int          unit_records [$];
+
+  function automatic logic [127:0] vector_operand(input int base);
+    return {vectors[base + 3], vectors[base + 2], vectors[base + 1], vectors[base]};
+  endfunction
+
+  task automatic check_vectors();
+    logic [31:0] result;
+    logic [2:0]  flags;
+    int          base;
+    int          count;
+    count = 0;
+    for (int i = 0; i < RECORDS; i++) begin
+      base = i * RECORD;
+      if (vectors[base] !== 32'd1 && vectors[base] !== 32'd2) break;
+      count++;
+      for (int even = 0; even < 2; even++) begin
+        result = dot_accumulate(vectors[base + 1], vector_operand(base + 2), vector_operand(base + 6), even[0], flags);
+        if (result !== vectors[base + 10 + 2 * even] || 32'(flags) !== vectors[base + 11 + 2 * even])
+          fail($sformatf("vector %0d (%s): testbench gives %h flags %b, model %h flags %0h", i,
+                         even ? "even" : "away", result, flags, vectors[base + 10 + 2 * even], vectors[base + 11 + 2 * even]));
+      end
+      if (vectors[base] === 32'd2) begin
+        result = dot_accumulate(32'd0, vector_operand(base + 14), vector_operand(base + 18), 1'b0, flags);
+        if (result !== vectors[base + 22] || 32'(flags) !== vectors[base + 23] || result !== vectors[base + 1])
+          fail($sformatf("vector %0d: build step gives %h, model %h, wanted %h", i, result, vectors[base + 22],
+                         vectors[base + 1]));
+        unit_records.push_back(base);
+      end
+    end
+    $display("%0d vectors agree with the model, %0d of them also run through the unit", count, unit_records.size());
+    if (count < 100) fail($sformatf("only %0d vectors in tests/cases/tb_arith_vectors.hex", count));
+  endtask
+
+  task automatic check_lane_flags(input string what);
+    logic [31:0] status;
+    reg_read(ADDR_STATUS, status);
+    if (status !== expected_status(1'b0)) fail($sformatf("%s: STATUS %h, expected %h", what, status, expected_status(1'b0)));
+    reg_write_word(ADDR_STATUS, 32'hFFFF_FFFF);
+    write_status(32'hFFFF_FFFF);
+  endtask
+
+  task automatic test_arith();
+    int base;
+    $readmemh("tests/cases/tb_arith_vectors.hex", vectors);
+    check_vectors();
+    start_up();
+
+    // Row l holds one nonzero: accumulator 0 and column l of lane l
+    for (int r = 0; r < ROWS; r++) plan_pointer[r] = 16'(r < NLANES);
+    for (int lane = 0; lane < NLANES; lane++) begin
+      plan_index[lane][0] = 16'(lane);
+      plan_total[lane]    = 1;
+    end
+    load_mask(32);
+
+    // Build each accumulator, apply its vector, then drain and clear
+    for (int group = 0; group < unit_records.size(); group += NLANES) begin
+      for (int lane = 0; lane < NLANES; lane++) begin
+        base = (group + lane < unit_records.size()) ? unit_records[group + lane] : -1;
+        plan_row[0][lane]    = (base >= 0) ? vector_operand(base + 14) : '0;
+        plan_column[0][lane] = (base >= 0) ? vector_operand(base + 18) : '0;
+        plan_row[1][lane]    = (base >= 0) ? vector_operand(base + 2) : '0;
+        plan_column[1][lane] = (base >= 0) ? vector_operand(base + 6) : '0;
+      end
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        load_rows(buffer, NLANES);
+        load_columns(buffer, NLANES);
+      end
+      wait (!load_lock);
+      run_pass(NLANES, 0, 0);
+      check_lane_flags("flags of the build step");
+      run_pass(NLANES, 1, 1);
+      check_lane_flags("flags of the vector step");
+      run_drain(1, 1'b1);
+    end
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 0.714;
+    if (!$value$plusargs("reg_period_ns=%f", reg_period)) reg_period = 4.0;
+    if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = 200.0;
+    seed_streams(seed);
+    $display("%s: seed %0d, LANES_PER_TILE %0d, clk %0.3f ns, reg_clk %0.3f ns", test_name, seed, LANES_PER_TILE,
+             clk_period, reg_period);
+
+    case (test_name)
+      "workload":           test_workload();
+      "loads_backpressure": test_loads_backpressure();
+      "back_to_back":       test_back_to_back();
+      "busy_buffer":        test_busy_buffer();
+      "collisions":         test_collisions();
+      "mask_shapes":        test_mask_shapes();
+      "drain_clear":        test_drain_clear();
+      "errors":             test_errors();
+      "reset_clk":          test_reset_clk();
+      "reset_reg":          test_reset_reg();
+      "reset_both":         test_reset_both();
+      "arith":              test_arith();
+      default:              fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait (!load_lock);
+    clk_wait(50);
+    if (drain_count != 0) fail("a drain was left running");
+    finish_run();
+  end
+
+  // Watchdog
+  initial begin
+    #1;
+    #(watchdog_us * 1000.0 - 1.0);
+    fail($sformatf("watchdog: the run passed %0.1f us", watchdog_us));
+    finish_run();
+  end
+
+endmodule
