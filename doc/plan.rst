@@ -326,16 +326,28 @@ section 6.
 8 Spare Cells and ECO Readiness
 ===============================
 
-Spare cells take at least 2% of the cell area at every level: about
-150 um² in a tile, 115 um² in the store and 75 um² at the top. They sit in
-clusters on a grid of about 40 um. The farthest point from a grid node is
-then 20 um times the square root of 2, about 28 um, so no cell is farther
-than 30 um from a spare scan flop. A cluster holds scan flops and NAND2,
-NOR2, INV, AO21, OA21, XOR2 and BUF cells with tied inputs, wired on M2 and
-above, with as many of each kind as the level's spare area allows. An extra
-cluster sits next to each lane's accumulator rounding logic and next to the
-top's load decoder and status register. Spare flops join no clock tree and
-no scan chain in A0.
+Spare cells take at least 2% of the cell area at every level. They are
+placed after detailed placement in clusters on a grid of about 40 um, one in
+every grid square that has rows. The farthest point from a grid node is 20 um
+times the square root of 2, about 28 um, so further clusters go wherever rows
+lie beyond 27 um of a cluster, which leaves 3 um for legalization under the
+specification's 30 um. Extra clusters sit beside each lane's rounding logic,
+the load decoder's busy column load term and the status register. A set holds
+one SDFHx1, NAND2, NOR2, INV, AO21, OA21, XOR2 and BUF cell (LVT) and one
+TIELO cell that drives all its inputs, wired on M2 and above. Spare flops join
+no clock tree and no scan chain in A0.
+
+The placed share is set above 2% to allow for the cell area that the clock
+tree and hold repair add later. The figures of the first placement with
+spares (runs/050_spares.rst) are given in the following table.
+
+=========== ========= ============= =========== ======== ===============
+Level       Clusters  Sets each     Spare area  Share    Worst distance
+=========== ========= ============= =========== ======== ===============
+wgu_tile    21        7 to 8        137 um²     2.5%     25.2 um
+wgu_store   53        3 to 4        171 um²     2.8%     27.0 um
+wgu_top     76        2 to 3        153 um²     2.7%     26.5 um
+=========== ========= ============= =========== ======== ===============
 
 The two A1 changes are prepared in A0 as follows:
 
