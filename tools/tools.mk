@@ -47,3 +47,12 @@ XCHECK_CMD = $(SIM_TOOL) sim --top $(XCHECK_TOP) --seed 1 --threads 1 --build-th
 BENCH_SIZE1_CMD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                   --output-split-cfuncs 1000 --build-jobs 2 \
                   -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE="
+
+# ----------------------------------------------------------------------------
+# Scan shift test
+# ----------------------------------------------------------------------------
+
+# The cell models carry no time unit of their own, and the netlist runs
+# without delays from X
+SCAN_SIM_CMD = $(SIM_TOOL) sim --top wgu_scan_tb --seed 1 --threads 1 --build-threads 2 \
+               -nospecify --timescale 1ns/1ps
