@@ -8,6 +8,11 @@ set dbu        [$block getDbUnitsPerMicron]
 set site_width 0.054
 set row_height 0.27
 
+# Macro rows stand on a multiple of 2.16 um, the least common multiple of the
+# row height and the 0.048 um M4 pitch, because the SRAM pins sit on M4 and a
+# macro half a track off leaves the router no access point on any pin.
+set macro_row_step 2.16
+
 lassign $::env(MACRO_HALO) halo_x halo_y
 lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
 
@@ -65,10 +70,10 @@ if {[info exists ::env(MACRO_BANDS)]} {
         lassign [macro_size $inst] width height
         set x [snap [expr {$core_x0 + ($column + 1) * $slot - $halo_x - $width}] $site_width]
         if {$edge eq "south"} {
-          set y [expr {ceil(($y_edge - 1e-6) / $row_height) * $row_height}]
+          set y [expr {ceil(($y_edge - 1e-6) / $macro_row_step) * $macro_row_step}]
           set y_edge [expr {$y + $height + 2 * $halo_y}]
         } else {
-          set y [snap [expr {$y_edge - $height}] $row_height]
+          set y [snap [expr {$y_edge - $height}] $macro_row_step]
           set y_edge [expr {$y - 2 * $halo_y}]
         }
         fix_macro $inst $x $y $::env(MACRO_ORIENTATION)
