@@ -621,4 +621,4 @@ output is registered inside the partition at its pin.
    * - Credits at reset
      - Each lane starts with 8 column-request credits and 8 drain credits.
        The top starts with 4 row-command credits per lane, 4 load credits
-       per tile and 4 load credits for the store.
+       per tile and 6 load credits for the store.

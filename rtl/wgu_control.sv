@@ -18,6 +18,7 @@ module wgu_control
   output logic [31:0]       pass_cycles,
 
   output logic              pass_request,
+  output logic              pass_active,
   output logic              pass_row_buffer,
   output logic              pass_column_buffer,
   input  logic              pass_grant,
@@ -66,6 +67,8 @@ module wgu_control
   logic              command_valid;
   logic              busy;
   logic [10:0]       pass_rows;
+  logic [31:0]       pass_count;
+  logic [31:0]       pass_count_next;
   logic              low_wraps;
   logic [NLANES-1:0] lanes_ended;
   logic [NLANES-1:0] lanes_ended_next;
@@ -157,6 +160,12 @@ module wgu_control
     endcase
   end
 
+  // Pass length counter. The upper half takes a carry registered a cycle
+  // ahead, when the lower half is one short of wrapping, to keep the adder
+  // short.
+  assign pass_count_next[15:0]  = pass_count[15:0] + 1'b1;
+  assign pass_count_next[31:16] = pass_count[31:16] + 16'(low_wraps);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       state           <= CONTROL_IDLE;
@@ -167,6 +176,7 @@ module wgu_control
       cfg_drain_count <= '0;
       drain_beats     <= '0;
       lanes_ended     <= '0;
+      pass_count      <= '0;
       pass_cycles     <= '0;
       low_wraps       <= 1'b0;
       pass_end        <= 1'b0;
@@ -183,13 +193,13 @@ module wgu_control
       cfg_clear_start <= 1'b0;
       drain_start     <= 1'b0;
 
-      // The upper half takes a carry registered a cycle ahead, when the
-      // lower half is one short of wrapping, to keep the adder short.
+      // The register takes the count only at done, so that a read during a
+      // pass returns the previous pass's figure.
       if (state == CONTROL_PASS_WAIT || state == CONTROL_PASS_RUN) begin
-        pass_cycles[15:0] <= pass_cycles[15:0] + 1'b1;
-        low_wraps         <= (pass_cycles[15:0] == 16'hFFFE);
-        if (low_wraps) begin
-          pass_cycles[31:16] <= pass_cycles[31:16] + 1'b1;
+        pass_count <= pass_count_next;
+        low_wraps  <= (pass_count[15:0] == 16'hFFFE);
+        if (finish) begin
+          pass_cycles <= pass_count_next;
         end
       end
 
@@ -203,7 +213,7 @@ module wgu_control
                 pass_rows          <= command_count;
                 pass_row_buffer    <= write_word[4];
                 pass_column_buffer <= write_word[5];
-                pass_cycles        <= '0;
+                pass_count         <= '0;
                 low_wraps          <= 1'b0;
               end
               OP_DRAIN: begin
@@ -249,6 +259,7 @@ module wgu_control
   end
 
   assign pass_request  = (state == CONTROL_PASS_WAIT);
+  assign pass_active   = (state == CONTROL_PASS_WAIT) || (state == CONTROL_PASS_RUN);
   assign sequence_rows = pass_rows;
 
   // --------------------------------------------------------------------------

@@ -17,6 +17,7 @@ module wgu_load_decoder
   input  logic                  load_last,
 
   input  logic                  pass_request,
+  input  logic                  pass_active,
   input  logic                  pass_row_buffer,
   input  logic                  pass_column_buffer,
   output logic                  pass_grant,
@@ -54,20 +55,29 @@ module wgu_load_decoder
   // Write classes seen by a tile: column indices, row operands by buffer
   localparam logic [1:0]  CLASS_INDEX  = 2'b00;
 
+  localparam int          STORE_CREDIT_W = $clog2(STORE_LOAD_CREDITS + 1);
+
   // --------------------------------------------------------------------------
   // Declarations
   // --------------------------------------------------------------------------
   logic [2:0]           settle_count;
   logic                 settled;
   logic                 ready_q;
+  logic                 ready_allowed;
   logic                 accept;
+  logic                 expect_header;
+  logic                 head_load;
+  logic                 header_to_head;
 
   logic                 head_valid;
   logic [511:0]         head_data;
   logic                 head_last;
+  logic                 head_in_pass;
   logic                 skid_valid;
   logic [511:0]         skid_data;
   logic                 skid_last;
+  logic                 skid_header;
+  logic                 skid_in_pass;
   logic                 head_take;
 
   logic                 packet_open;
@@ -76,12 +86,17 @@ module wgu_load_decoder
   logic [2:0]           packet_lane;
   logic [9:0]           packet_beat;
   logic                 packet_drop;
+  logic                 packet_held;
+  logic                 hold_start;
+  logic                 hold_next;
 
   logic [3:0]           header_kind;
   logic                 header_buffer;
   logic [2:0]           header_lane;
   logic [9:0]           header_offset;
   logic                 header_error;
+  logic [9:0]           header_limit;
+  logic                 header_reads_pass;
   logic                 is_header;
   logic                 is_payload;
   logic [9:0]           beat_limit;
@@ -96,23 +111,19 @@ module wgu_load_decoder
   logic                 pass_lock;
   logic                 pass_quiet;
 
-  logic                 single_copy_wait;
   logic                 pointer_step;
   logic [2:0]           pointer_index;
 
   logic                 index_column;
-  logic                 row_wait;
   logic [1:0]           hold_needed;
   logic [1:0]           hold_free;
   logic                 hold_load_ready;
   logic [1:0]           hold_load;
 
-  logic                 column_wait;
   logic                 store_allowed;
   logic                 store_send;
-  logic [2:0]           store_credits;
+  logic [STORE_CREDIT_W-1:0] store_credits;
   logic                 store_buffer;
-  logic                 store_credit_q;
 
   logic [3:0][2:0]      tile_credits;
   logic [3:0][1:0]      tile_class;
@@ -151,8 +162,25 @@ module wgu_load_decoder
     end
   end
 
-  assign settled = &settle_count;
-  assign accept  = load_valid && ready_q;
+  assign settled       = &settle_count;
+  assign ready_allowed = settled || (settle_count == 3'd6);
+  assign accept        = load_valid && ready_q;
+
+  // The payload of a packet may have to wait for a pass, which is known only
+  // once its header is decoded. load_ready is therefore dropped for the cycle
+  // in which a header with payload sits undecoded in the head register,
+  // instead of decoding the header on its way in from the port.
+  assign head_load      = !head_valid || head_take;
+  assign header_to_head = skid_valid ? (skid_header && !skid_last)
+                                     : (accept && expect_header && !load_last);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      expect_header <= 1'b1;
+    end else if (accept) begin
+      expect_header <= load_last;
+    end
+  end
 
   // ready_q repeats the free state of the skid register in a flop of its own,
   // to leave one gate between the port and a register.
@@ -161,26 +189,43 @@ module wgu_load_decoder
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
       ready_q    <= 1'b0;
-    end else if (!head_valid || head_take) begin
+    end else if (head_load) begin
       head_valid <= skid_valid || accept;
       skid_valid <= 1'b0;
-      ready_q    <= settled || (settle_count == 3'd6);
+      ready_q    <= ready_allowed && !header_to_head && !hold_next;
     end else begin
       skid_valid <= skid_valid || accept;
-      ready_q    <= !(skid_valid || accept) && (settled || (settle_count == 3'd6));
+      ready_q    <= !(skid_valid || accept) && ready_allowed && !hold_next;
     end
   end
 
   assign load_ready = ready_q && port_reset_n;
 
   always_ff @(posedge clk) begin
-    if (!head_valid || head_take) begin
+    if (head_load) begin
       head_data <= skid_valid ? skid_data : load_data;
       head_last <= skid_valid ? skid_last : load_last;
     end
     if (!skid_valid) begin
       skid_data <= load_data;
       skid_last <= load_last;
+    end
+  end
+
+  // Whether a pass was active when the beat was taken from the port
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head_in_pass <= 1'b0;
+      skid_in_pass <= 1'b0;
+      skid_header  <= 1'b0;
+    end else begin
+      if (head_load) begin
+        head_in_pass <= skid_valid ? skid_in_pass : pass_active;
+      end
+      if (!skid_valid) begin
+        skid_in_pass <= pass_active;
+        skid_header  <= expect_header;
+      end
     end
   end
 
@@ -205,6 +250,24 @@ module wgu_load_decoder
     end
   end
 
+  always_comb begin
+    case (header_kind)
+      4'(KIND_POINTER):  header_limit = 10'd32;
+      4'(KIND_INDEX):    header_limit = 10'd32;
+      4'(KIND_ROW):      header_limit = 10'd256;
+      default:           header_limit = 10'd512;
+    endcase
+  end
+
+  always_comb begin
+    case (header_kind)
+      4'(KIND_POINTER):  header_reads_pass = 1'b1;
+      4'(KIND_INDEX):    header_reads_pass = 1'b1;
+      4'(KIND_ROW):      header_reads_pass = (header_buffer == pass_row_buffer_q);
+      default:           header_reads_pass = 1'b0;
+    endcase
+  end
+
   assign is_header  = head_valid && !packet_open;
   assign is_payload = head_valid && packet_open;
 
@@ -224,15 +287,29 @@ module wgu_load_decoder
   assign payload_write = is_payload && !packet_drop && beat_in_range;
   assign range_error   = is_payload && !packet_drop && !beat_in_range;
 
-  // Activations loaded into the column buffer of the running pass. The A1
-  // status bit needs this term kept apart from the wider wait condition.
+  // Activation header taken during a pass into that pass's column buffer.
+  // The A1 status bit needs this term kept apart from the wider hold.
   (* keep *) logic busy_column_load;
-  assign busy_column_load = packet_open && (packet_kind == KIND_COLUMN)
-                         && (packet_buffer == pass_column_buffer_q) && pass_lock;
+  assign busy_column_load = is_header && head_in_pass && (header_kind == 4'(KIND_COLUMN))
+                         && (header_buffer == pass_column_buffer_q);
 
-  assign single_copy_wait = pass_lock;
-  assign row_wait     = pass_lock && (packet_buffer == pass_row_buffer_q);
-  assign column_wait  = busy_column_load;
+  // Payload hold. A packet whose header was taken during a pass and which
+  // writes a memory of that pass keeps load_ready low until the pass ends.
+  // Dropped beats never wait, so a packet that drops its first beat is let
+  // through. The buffers of the pass come from the local copies, a cycle
+  // late, because a header taken during a pass is decoded in its second
+  // cycle at the earliest.
+  assign hold_start = (busy_column_load || (is_header && head_in_pass && header_reads_pass && !header_error))
+                   && !head_last && pass_active && (header_offset < header_limit);
+  assign hold_next  = hold_start || (packet_held && pass_active);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      packet_held <= 1'b0;
+    end else begin
+      packet_held <= hold_next;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Beat dispatch
@@ -253,7 +330,7 @@ module wgu_load_decoder
   assign hold_free       = ~{|hold_pending[1], |hold_pending[0]} | hold_finishing;
   assign hold_load_ready = ((hold_needed & hold_free) == hold_needed);
   assign store_allowed   = (store_credits != '0)
-                        && (store_credits == 3'(STORE_LOAD_CREDITS) || store_buffer == packet_buffer);
+                        && (store_credits == STORE_CREDIT_W'(STORE_LOAD_CREDITS) || store_buffer == packet_buffer);
 
   always_comb begin
     head_take    = 1'b0;
@@ -265,19 +342,19 @@ module wgu_load_decoder
     end else if (payload_write) begin
       case (packet_kind)
         KIND_POINTER: begin
-          pointer_step = !single_copy_wait;
-          head_take    = !single_copy_wait && (pointer_index == 3'd7);
+          pointer_step = 1'b1;
+          head_take    = (pointer_index == 3'd7);
         end
         KIND_INDEX: begin
-          head_take = !single_copy_wait && hold_load_ready;
+          head_take = hold_load_ready;
           hold_load = head_take ? hold_needed : 2'b00;
         end
         KIND_ROW: begin
-          head_take = !row_wait && hold_load_ready;
+          head_take = hold_load_ready;
           hold_load = head_take ? hold_needed : 2'b00;
         end
         default: begin
-          head_take  = !column_wait && store_allowed;
+          head_take  = store_allowed;
           store_send = head_take;
         end
       endcase
@@ -499,16 +576,16 @@ module wgu_load_decoder
   // --------------------------------------------------------------------------
   // Store writes
   // --------------------------------------------------------------------------
-  // The store likewise takes writes of one buffer at a time.
+  // The store likewise takes writes of one buffer at a time. The credit is
+  // counted straight from the store's output register, because every cycle
+  // of the credit loop costs activation load rate.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      store_credit_q   <= '0;
-      store_credits    <= 3'(STORE_LOAD_CREDITS);
+      store_credits    <= STORE_CREDIT_W'(STORE_LOAD_CREDITS);
       store_buffer     <= 1'b0;
       store_load_valid <= 1'b0;
     end else begin
-      store_credit_q   <= store_load_credit;
-      store_credits    <= store_credits + 3'(store_credit_q) - 3'(store_send);
+      store_credits    <= store_credits + STORE_CREDIT_W'(store_load_credit) - STORE_CREDIT_W'(store_send);
       store_load_valid <= store_send;
       if (store_send) begin
         store_buffer <= packet_buffer;
@@ -548,13 +625,22 @@ module wgu_load_decoder
   always_comb begin
     pass_quiet = 1'b1;
 
-    if (packet_open && (packet_kind == KIND_POINTER || packet_kind == KIND_INDEX)) begin
+    // Headers taken before the command and not yet decoded
+    if (is_header && !head_in_pass) begin
       pass_quiet = 1'b0;
     end
-    if (packet_open && packet_kind == KIND_ROW && packet_buffer == pass_row_buffer_q) begin
+    if (skid_valid && !skid_in_pass) begin
       pass_quiet = 1'b0;
     end
-    if (packet_open && packet_kind == KIND_COLUMN && packet_buffer == pass_column_buffer_q) begin
+
+    // Open packets that go ahead of the pass
+    if (packet_open && !packet_held && (packet_kind == KIND_POINTER || packet_kind == KIND_INDEX)) begin
+      pass_quiet = 1'b0;
+    end
+    if (packet_open && !packet_held && packet_kind == KIND_ROW && packet_buffer == pass_row_buffer_q) begin
+      pass_quiet = 1'b0;
+    end
+    if (packet_open && !packet_held && packet_kind == KIND_COLUMN && packet_buffer == pass_column_buffer_q) begin
       pass_quiet = 1'b0;
     end
     if (pointer_valid) begin
@@ -576,7 +662,7 @@ module wgu_load_decoder
       end
     end
 
-    if (store_credits != 3'(STORE_LOAD_CREDITS) && store_buffer == pass_column_buffer_q) begin
+    if (store_credits != STORE_CREDIT_W'(STORE_LOAD_CREDITS) && store_buffer == pass_column_buffer_q) begin
       pass_quiet = 1'b0;
     end
     if (store_load_valid && store_load_addr[9] == pass_column_buffer_q) begin

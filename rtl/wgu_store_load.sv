@@ -101,13 +101,14 @@ module wgu_store_load
   // --------------------------------------------------------------------------
   // Columns 4b to 4b+3 of beat b fall in banks 4*b[1:0] to 4*b[1:0]+3, all at
   // one word. Each bank keeps the order of its slots, so that a later beat to
-  // the same address is written last.
+  // the same address is written last. The queue depth is the slot count
+  // rounded up to a power of two, because the queue pointers wrap by overflow.
   for (genvar b = 0; b < 16; b++) begin : g_bank
     assign queue_push[b] = beat_valid && beat_address[1:0] == 2'(b / 4);
 
     wgu_store_write_queue #(
       .WIDTH (SLOT_W),
-      .DEPTH (SLOTS)
+      .DEPTH (1 << SLOT_W)
     ) u_queue (
       .clk        (clk),
       .reset_n    (reset_n),

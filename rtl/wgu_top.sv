@@ -60,6 +60,7 @@ module wgu_top
   logic [31:0]              pass_cycles;
 
   logic                     pass_request;
+  logic                     pass_active;
   logic                     pass_row_buffer;
   logic                     pass_column_buffer;
   logic                     pass_grant;
@@ -215,6 +216,7 @@ module wgu_top
     .status_word        (status_word),
     .pass_cycles        (pass_cycles),
     .pass_request       (pass_request),
+    .pass_active        (pass_active),
     .pass_row_buffer    (pass_row_buffer),
     .pass_column_buffer (pass_column_buffer),
     .pass_grant         (pass_grant),
@@ -251,6 +253,7 @@ module wgu_top
     .load_data          (load_data),
     .load_last          (load_last),
     .pass_request       (pass_request),
+    .pass_active        (pass_active),
     .pass_row_buffer    (pass_row_buffer),
     .pass_column_buffer (pass_column_buffer),
     .pass_grant         (pass_grant),
