@@ -127,7 +127,9 @@ $(BUILD_DIR)/synth.v: $(STAMP_DIR)/1_synth
 LAYOUT_COMMON = $(SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk
 
 # Floorplan
-$(STAMP_DIR)/2_floorplan: $(BUILD_DIR)/synth.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl $(LAYOUT_COMMON) FORCE
+$(STAMP_DIR)/2_floorplan: $(BUILD_DIR)/synth.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl $(LAYOUT_COMMON) \
+  $(if $(filter wgu_top,$(LEVEL)),$(wildcard $(foreach block,wgu_tile wgu_store,build/$(block)/$(block).lef build/$(block)/$(block)_ss.lib \
+    build/$(block)/$(block)_place.lef build/$(block)/$(block)_place_ss.lib))) FORCE
 	$(call content_stamp,$(LEVEL),$(filter-out FORCE,$^))
 
 $(BUILD_DIR)/2_floorplan.odb: $(STAMP_DIR)/2_floorplan
@@ -301,3 +303,200 @@ bench-size1:
 	@test "$$(grep -v '^- ' $(SIZE1_LOG) | tail -1)" = "BENCH PASS" || { tail -30 $(SIZE1_LOG); echo "bench-size1: no BENCH PASS line"; exit 1; }
 	@! grep -q -E 'BENCH FAIL|%Error|^ERROR' $(SIZE1_LOG) || { echo "bench-size1: errors in $(SIZE1_LOG)"; exit 1; }
 	@grep -E 'FIGURE|BENCH' $(SIZE1_LOG)
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+include tools/equiv.mk
+
+# The checker takes no path through a symbolic link and no input in its own
+# folder, so it runs in the real build folder with its inputs one folder down
+EQUIV_ROOT       = $(realpath build)
+EQUIV_DIR        = $(EQUIV_ROOT)/equiv/$(LEVEL)
+EQUIV_INPUTS     = $(EQUIV_DIR)/inputs
+EQUIV_LOG        = $(EQUIV_DIR)/check.out
+EQUIV_BLACKBOXES = $(shell echo 'source $(SETTINGS); puts $$::env(SYNTH_BLACKBOXES)' | tclsh)
+
+# Layout checkpoints in flow order. One counts while it is newer than its
+# stamp and was built from the netlist or checkpoint now in place, so the
+# search ends at a stage that failed or was left behind. Edits to scripts and
+# settings alone do not stop it, because they leave the netlist as it is.
+EQUIV_STAGES = 2_floorplan 3_place 4_cts 5_route 6_final
+
+.PHONY: equiv
+equiv:
+	@test -n "$(EQUIV_ROOT)" || { echo "equiv: no build folder"; exit 1; }
+	@rm -rf $(EQUIV_DIR)
+	@mkdir -p $(EQUIV_INPUTS)
+
+	@current() { test -f $$1 && test -f $(STAMP_DIR)/$$2 && test $$1 -nt $(STAMP_DIR)/$$2 && \
+	    grep -E '\.(odb|s?v)$$' $(STAMP_DIR)/$$2 | md5sum -c --status; }; \
+	  current $(BUILD_DIR)/synth.v 1_synth || { echo "equiv: $(BUILD_DIR)/synth.v is missing or older than the RTL"; exit 1; }; \
+	  netlist_source=$(BUILD_DIR)/synth.v; \
+	  for stage in $(EQUIV_STAGES); do \
+	    current $(BUILD_DIR)/$$stage.odb $$stage || break; \
+	    netlist_source=$(BUILD_DIR)/$$stage.odb; \
+	  done; \
+	  echo "equiv: $(LEVEL) netlist from $$netlist_source"; \
+	  if [ "$${netlist_source##*.}" = odb ]; then \
+	    INPUT_DB=$$netlist_source OUTPUT_NETLIST=$(EQUIV_INPUTS)/layout.v \
+	      $(PNR_CMD) -log $(EQUIV_DIR)/write_netlist.log flow/write_netlist.tcl > /dev/null || \
+	      { tail -20 $(EQUIV_DIR)/write_netlist.log; echo "equiv: the netlist was not written"; exit 1; }; \
+	  else \
+	    cp $$netlist_source $(EQUIV_INPUTS)/layout.v; \
+	  fi
+	@$(EQUIV_NETLIST_CMD) $(EQUIV_INPUTS)/layout.v $(EQUIV_INPUTS)/netlist.v
+
+	@$(EQUIV_REF_CMD) > $(EQUIV_DIR)/reference.log 2>&1 || \
+	  { tail -20 $(EQUIV_DIR)/reference.log; echo "equiv: the reference was not written"; exit 1; }
+	@$(EQUIV_HINTS_CMD)
+	@$(EQUIV_JOB_CMD)
+
+	@start=$$(date +%s); \
+	  $(EQUIV_CHECK_CMD) > $(EQUIV_LOG) 2>&1; status=$$?; \
+	  grep -h 'Verdict' $(EQUIV_LOG) | tail -1; \
+	  echo "equiv: $(LEVEL) exit $$status after $$(( $$(date +%s) - start )) s"; \
+	  test $$status -eq 0 || { tail -30 $(EQUIV_LOG); echo "equiv: $(LEVEL) is not proved"; exit 1; }
+
+# Every level is checked, and the target fails at the end if one was not proved
+.PHONY: equiv-all
+equiv-all:
+	@failed=""; \
+	  for level in $(LEVELS); do $(MAKE) --no-print-directory equiv LEVEL=$$level || failed="$$failed $$level"; done; \
+	  test -z "$$failed" || { echo "equiv: not proved:$$failed"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Placement reruns when the spare script changes
+$(STAMP_DIR)/3_place: flow/spares.tcl
+
+# The newest layout of the level. Tie wiring is judged once it is routed.
+SPARE_DEF    = $(firstword $(shell ls -t $(wildcard $(addprefix $(BUILD_DIR)/,6_final.def 5_route.def 3_place.def)) 2>/dev/null) \
+                 $(BUILD_DIR)/3_place.def)
+SPARE_ROUTED = $(if $(filter %/3_place.def,$(SPARE_DEF)),,--routed)
+SPARE_BLOCKS = $(if $(filter wgu_top,$(LEVEL)),--block wgu_tile --block wgu_store)
+
+.PHONY: spare-check spare-check-all
+
+spare-check:
+	@test -f $(SPARE_DEF) || { echo "spare-check: $(SPARE_DEF) is missing"; exit 1; }
+	python3 scripts/check_spares.py --level $(LEVEL) --def $(SPARE_DEF) \
+	  --lef-dir $(PLATFORM_DIR)/lef $(SPARE_ROUTED) $(SPARE_BLOCKS)
+
+spare-check-all:
+	status=0; for level in $(LEVELS); do $(MAKE) --no-print-directory spare-check LEVEL=$$level || status=1; done; exit $$status
+
+# ----------------------------------------------------------------------------
+# Scan shift test
+# ----------------------------------------------------------------------------
+
+# Placement stitches the chains
+$(STAMP_DIR)/3_place: flow/scan_stitch.tcl
+
+# Every level is tested on the netlist of its stitched checkpoint, and the
+# top with its partitions' netlists of the same stage
+SCAN_SOURCE_DIR ?= build
+SCAN_STAGE      ?= 3_place
+SCAN_DIR         = build/scan/check
+SCAN_PARTITIONS  = $(if $(filter wgu_top,$(LEVEL)),wgu_tile wgu_store)
+SCAN_NETLISTS    = $(foreach level,$(SCAN_PARTITIONS) $(LEVEL),$(SCAN_DIR)/$(level).v)
+SCAN_LOG         = $(SCAN_DIR)/$(LEVEL)/shift.log
+
+# Cell models come from the slow libraries' functions, except the clock
+# gate, whose Liberty view has none
+SCAN_CELL_LIBS = $(foreach vt,RVT LVT SLVT,$(call logic_libs,SS,$(vt)) $(call seq_lib,SS,$(vt)))
+SCAN_MODELS    = $(SCAN_DIR)/asap7_cells.v $(CHECK_MODELS)
+
+$(SCAN_DIR)/asap7_cells.v:
+	@mkdir -p $(@D)
+	yosys -q -p "$(foreach lib,$(SCAN_CELL_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+
+.PHONY: scan-check scan-check-all
+
+# The netlists are written afresh on every call, so the test never runs on
+# one older than its checkpoint
+scan-check: $(SCAN_MODELS)
+	@mkdir -p $(SCAN_DIR)/logs
+	@for level in $(SCAN_PARTITIONS) $(LEVEL); do \
+	  for file in $(SCAN_SOURCE_DIR)/$$level/$(SCAN_STAGE).odb $(SCAN_SOURCE_DIR)/$$level/scan_chains.txt; do \
+	    test -f $$file || { echo "scan-check: $$file is missing"; exit 1; }; \
+	  done; \
+	  INPUT_DB=$(SCAN_SOURCE_DIR)/$$level/$(SCAN_STAGE).odb OUTPUT_NETLIST=$(SCAN_DIR)/$$level.v \
+	    $(PNR_CMD) -log $(SCAN_DIR)/logs/$$level.log tests/scan/scan_netlist.tcl > /dev/null || \
+	    { tail -20 $(SCAN_DIR)/logs/$$level.log; echo "scan-check: no netlist of $$level"; exit 1; }; \
+	done
+	python3 tests/scan/scan_bench.py --description $(SCAN_SOURCE_DIR)/$(LEVEL)/scan_chains.txt \
+	  $(foreach level,$(SCAN_PARTITIONS),--partition $(level)=$(SCAN_SOURCE_DIR)/$(level)/scan_chains.txt) \
+	  --netlist $(SCAN_DIR)/$(LEVEL).v --out $(SCAN_DIR)/$(LEVEL)
+	timeout 1800 $(SCAN_SIM_CMD) +incdir+$(SCAN_DIR)/$(LEVEL) $(SCAN_MODELS) $(SCAN_NETLISTS) \
+	  tests/scan/wgu_scan_tb.sv > $(SCAN_LOG) 2>&1 || { tail -30 $(SCAN_LOG); echo "scan-check: $(LEVEL) failed"; exit 1; }
+	@grep -qx 'SCAN PASS' $(SCAN_LOG) || { tail -30 $(SCAN_LOG); echo "scan-check: no SCAN PASS line"; exit 1; }
+	@! grep -q -E 'SCAN (FAIL|MISMATCH)' $(SCAN_LOG) || { echo "scan-check: errors in $(SCAN_LOG)"; exit 1; }
+	@grep -E '^SCAN' $(SCAN_LOG)
+
+scan-check-all:
+	@failed=""; \
+	  for level in $(LEVELS); do $(MAKE) --no-print-directory scan-check LEVEL=$$level || failed="$$failed $$level"; done; \
+	  test -z "$$failed" || { echo "scan-check: failed at$$failed"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The last stage that CI builds at each level: as far as the level routes
+CI_STAGE_wgu_tile  = final
+CI_STAGE_wgu_store = final
+CI_STAGE_wgu_top   = place
+CI_STAGE           = $(CI_STAGE_$(LEVEL))
+CI_DIR             = build/ci
+
+# Partitions hand the top their views, so they finish first
+CI_VIEWS = $(if $(filter final,$(CI_STAGE)),$(if $(filter wgu_top,$(LEVEL)),,views))
+
+.PHONY: ci ci-model ci-function ci-function-level ci-flow ci-level
+
+ci: ci-model ci-function ci-flow
+	@echo "ci: every check passed"
+
+ci-model:
+	python3 -m unittest discover -s tests/model
+	$(MAKE) --no-print-directory xcheck
+
+ci-function:
+	@failed=""; \
+	  for level in $(LEVELS); do $(MAKE) --no-print-directory ci-function-level LEVEL=$$level || failed="$$failed $$level"; done; \
+	  test -z "$$failed" || { echo "ci-function: failed at$$failed"; exit 1; }
+
+ci-function-level:
+	@mkdir -p $(CI_DIR)
+	signoff run $(SIGNOFF_CFG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function-$(LEVEL) \
+	  > $(CI_DIR)/function-$(LEVEL).log 2>&1 || { tail -40 $(CI_DIR)/function-$(LEVEL).log; exit 1; }
+	@tail -3 $(CI_DIR)/function-$(LEVEL).log
+
+# Mutants run once, at the top, whose bench tests the partitions where they stand
+CI_FUNCTION_CHECKS = lock,design,bench$(if $(filter wgu_top,$(LEVEL)),$(CI_MUTANTS))
+CI_MUTANTS ?= ,mutants
+
+ci-flow:
+	@mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory ci-level LEVEL=wgu_tile > $(CI_DIR)/flow-wgu_tile.log 2>&1 & tile=$$!; \
+	  $(MAKE) --no-print-directory ci-level LEVEL=wgu_store > $(CI_DIR)/flow-wgu_store.log 2>&1 & store=$$!; \
+	  status=0; \
+	  wait $$tile || { tail -40 $(CI_DIR)/flow-wgu_tile.log; status=1; }; \
+	  wait $$store || { tail -40 $(CI_DIR)/flow-wgu_store.log; status=1; }; \
+	  test $$status = 0 || exit 1
+	@$(MAKE) --no-print-directory ci-level LEVEL=wgu_top > $(CI_DIR)/flow-wgu_top.log 2>&1 || \
+	  { tail -40 $(CI_DIR)/flow-wgu_top.log; exit 1; }
+	@grep -h -E '^wgu_[a-z]+ +[a-z]+ ' $(CI_DIR)/flow-*.log
+
+ci-level:
+	$(MAKE) --no-print-directory $(CI_STAGE) $(CI_VIEWS)
+	python3 scripts/check_floorplan.py $(LEVEL)
+	$(MAKE) --no-print-directory spare-check
+	$(MAKE) --no-print-directory scan-check
+	signoff run $(SIGNOFF_CFG) --early $(BUILD_DIR)/3_place.def --out build/signoff-early-$(LEVEL)
+	python3 scripts/check_flow.py --level $(LEVEL) --stage $(CI_STAGE)
+	$(MAKE) --no-print-directory equiv

@@ -21,6 +21,9 @@ read_lef $platform_dir/lef/fakeram_256x128.lef
 read_lef $platform_dir/lef/fakeram_256x64.lef
 
 # Hardened partitions enter the top as their abstracts and timing views
+if {[info exists ::env(PARTITION_VIEW_STAGES)]} {
+  puts "partition views: $::env(PARTITION_VIEW_STAGES)"
+}
 if {[info exists ::env(PARTITION_LEF_FILES)]} {
   foreach file $::env(PARTITION_LEF_FILES) {
     read_lef $file
@@ -74,6 +77,52 @@ source $flow_dir/pins.tcl
 
 source $flow_dir/scan_swap.tcl
 source $flow_dir/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Channel blockages
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# The channels are what the partitions leave uncovered north and east of
+# the south strip and the west column, up to the core's edges. That area is
+# cut into a grid at every partition edge, and each grid cell outside all
+# partitions gets a soft blockage.
+if {[info exists ::env(CHANNEL_BLOCKAGES)] && $::env(CHANNEL_BLOCKAGES)} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::env(PARTITION_MASTERS)} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set core [$block getCoreArea]
+  set xs [lsort -integer -unique [concat [$core xMax] {*}[lmap box $boxes {list [lindex $box 0] [lindex $box 2]}]]]
+  set ys [lsort -integer -unique [concat [$core yMax] {*}[lmap box $boxes {list [lindex $box 1] [lindex $box 3]}]]]
+  set channels 0
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+      set x0 [lindex $xs $i]
+      set x1 [lindex $xs [expr {$i + 1}]]
+      set y0 [lindex $ys $j]
+      set y1 [lindex $ys [expr {$j + 1}]]
+      set covered 0
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x0 >= $bx0 && $x1 <= $bx1 && $y0 >= $by0 && $y1 <= $by1} {
+          set covered 1
+        }
+      }
+      if {!$covered} {
+        set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+        $blockage setSoft
+        incr channels
+      }
+    }
+  }
+  puts "channel blockages: $channels"
+}
 
 # ----------------------------------------------------------------------------
 # Checkpoint

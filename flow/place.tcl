@@ -18,6 +18,9 @@ set_thread_count $::env(THREADS)
 foreach file [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIB_FILES)] {
   read_liberty $file
 }
+if {[info exists ::env(PARTITION_VIEW_STAGES)]} {
+  puts "partition views: $::env(PARTITION_VIEW_STAGES)"
+}
 if {[info exists ::env(PARTITION_LIB_FILES)]} {
   foreach file $::env(PARTITION_LIB_FILES) {
     read_liberty $file
@@ -61,10 +64,134 @@ foreach port $::env(RESET_SYNC_AT_PIN) {
   }
 }
 
+# Registers that a partition pin reaches through buffers and inverters alone
+proc pin_registers_of {net patterns depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[$master isSequential]} {
+      if {[[$iterm getMTerm] getName] ni {D Q QN}} continue
+      set name [string map {\\ ""} [$inst getName]]
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          lappend found $inst
+          break
+        }
+      }
+      continue
+    }
+    if {$depth == 0} continue
+    set inputs {}
+    set outputs {}
+    foreach pin [$inst getITerms] {
+      if {[$pin getNet] eq "NULL"} continue
+      if {[$pin isInputSignal]} {
+        lappend inputs $pin
+      } elseif {[$pin isOutputSignal]} {
+        lappend outputs $pin
+      }
+    }
+    if {[llength $inputs] != 1 || [llength $outputs] != 1} continue
+    set other [expr {[$iterm isOutputSignal] ? [lindex $inputs 0] : [lindex $outputs 0]}]
+    lappend found {*}[pin_registers_of [$other getNet] $patterns [expr {$depth - 1}]]
+  }
+  return $found
+}
+
+set strip_top [[$block getCoreArea] yMax]
+set partitions {}
+if {[info exists ::env(PARTITION_MASTERS)]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::env(PARTITION_MASTERS)} {
+      lappend partitions $inst
+      set strip_top [expr {min($strip_top, [[$inst getBBox] yMin])}]
+    }
+  }
+}
+
+# Registers at partition pins go to the strip's upper rows straight below
+# their pin, averaged over the pins they reach, in the first row with room
+set pin_registers {}
+if {[info exists ::env(PIN_REGISTERS)]} {
+  set pin_x [dict create]
+  foreach inst $partitions {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set pin_box [$iterm getBBox]
+      set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      foreach register [lsort -unique [pin_registers_of $net $::env(PIN_REGISTERS) 2]] {
+        dict lappend pin_x [$register getName] $x
+      }
+    }
+  }
+
+  # The partitions' halo has no rows
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set halo [expr {round([lindex $::env(MACRO_HALO) 1] * $dbu)}]
+  set core_y0 [[$block getCoreArea] yMin]
+  set top_row [expr {$core_y0 + ($strip_top - $halo - $row_height - $core_y0) / $row_height * $row_height}]
+  set row_ends {}
+  set order {}
+  dict for {name xs} $pin_x {
+    lappend order [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $name]
+  }
+  foreach entry [lsort -integer -index 0 $order] {
+    lassign $entry x name
+    set inst [$block findInst $name]
+    set width [[$inst getMaster] getWidth]
+    set left [expr {$x - $width / 2}]
+    set row 0
+    while {$row < [llength $row_ends] && [lindex $row_ends $row] > $left} {
+      incr row
+    }
+    if {$row == [llength $row_ends]} {
+      lappend row_ends 0
+    }
+    lset row_ends $row [expr {$left + $width}]
+    $inst setLocation $left [expr {$top_row - $row * $row_height}]
+    lappend pin_registers $inst
+  }
+  puts "pin registers: [llength $pin_registers] in [llength $row_ends] rows"
+}
+foreach inst $pin_registers {
+  $inst setPlacementStatus FIRM
+}
+
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
-foreach inst $synchronizers {
+foreach inst [concat $synchronizers $pin_registers] {
   $inst setPlacementStatus PLACED
 }
+
+# Ports that feed partitions with no cell between get one buffer for each
+# column of partition pins, in the strip below the pins. Left as one net,
+# such a port was routed across the store, where the top has no horizontal
+# layer. The buffers come after global placement, whose timing-driven
+# repair would take them out again.
+if {[info exists ::env(PIN_BUFFER_PORTS)]} {
+  foreach port $::env(PIN_BUFFER_PORTS) {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} continue
+    set columns [dict create]
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {![[[$iterm getInst] getMaster] isBlock]} continue
+      set pin_box [$iterm getBBox]
+      set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      dict lappend columns [expr {$x / (5 * $dbu)}] [list $x [$iterm getName]]
+    }
+    dict for {column pins} $columns {
+      set x [lindex [lindex $pins 0] 0]
+      insert_buffer -buffer_cell $::env(PIN_BUFFER_CELL) \
+        -load_pins [get_pins [lmap pin $pins {lindex $pin 1}]] \
+        -location [list [expr {$x / double($dbu)}] [expr {($strip_top / double($dbu)) - 3}]] \
+        -buffer_name ${port}_column -net_name ${port}_column
+    }
+  }
+}
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # scan_en sits under case analysis in the functional constraints, and
 # repair leaves such ports unbuffered unless told. It drives every scan flop.
@@ -73,6 +200,7 @@ repair_design -case_ports
 repair_timing -setup
 
 detailed_placement
+source [file dirname [info script]]/spares.tcl
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
@@ -158,7 +286,7 @@ write_def [file rootname $::env(OUTPUT_DB)].def
 # inputs' driving cell, which would otherwise count into every arc from a
 # port and hide hold at the top.
 if {$level ne "wgu_top"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+  write_abstract_lef -bloat_occupied_layers $build_dir/${level}_place.lef
 
   set view_sdc $build_dir/${level}_view.sdc
   set input [open $::env(SDC_FUNC)]
@@ -176,7 +304,7 @@ if {$level ne "wgu_top"} {
   read_sdc -mode view $view_sdc
   define_scene view_ss -mode view -liberty [concat $::env(MACRO_LIB_FILES) $::env(SLOW_LIB_FILES)]
   estimate_parasitics -placement
-  write_timing_model -scene view_ss -library_name ${level}_ss $build_dir/${level}_ss.lib
+  write_timing_model -scene view_ss -library_name ${level}_ss $build_dir/${level}_place_ss.lib
 }
 
 # ----------------------------------------------------------------------------
@@ -187,7 +315,10 @@ if {$level ne "wgu_top"} {
 # every top wire between the tile columns crosses in the south strip. A trial
 # global route counts the nets that cross the strip's middle on each layer.
 if {[info exists ::env(PARTITION_MASTERS)]} {
+  # The router writes its congestion report only when it overflows, so an
+  # old one would stand for this run
   set guide_file $build_dir/3_place.guide
+  file delete -force $report.congestion.rpt
   global_route -guide_file $guide_file -congestion_report_file $report.congestion.rpt \
     -allow_congestion -verbose
 

@@ -5,3 +5,26 @@ run,level,stage,cells,registers,area_um2,slvt_pct,estimate_slack_ns,wns_ns,tns_n
 002,wgu_tile,synthesis,30183,7768,11475.6,9.4,0.005,-0.055,-1.929,not timed,n/a,n/a,-
 002,wgu_store,synthesis,31776,7362,26759.1,2.0,0.004,-0.057,-5.443,not timed,n/a,n/a,-
 002,wgu_top,synthesis,25327,8485,4835.3,1.3,0.003,-0.126,-31.348,not timed,n/a,n/a,-
+010,wgu_tile,cts,36897,7768,5971.6,8.3,n/a,0.001,0.000,0.010,n/a,n/a,010_clock_tree.rst
+010,wgu_store,cts,54441,7362,7158.3,10.2,n/a,0.000,0.000,0.002,n/a,n/a,010_clock_tree.rst
+011,wgu_tile,global route,36897,7768,5971.6,8.3,n/a,n/a,n/a,n/a,3,stopped (DRT-0073),011_route_pin_access.rst
+011,wgu_store,global route,54441,7362,7158.3,10.2,n/a,n/a,n/a,n/a,3967,stopped (DRT-0073),011_route_pin_access.rst
+012,wgu_tile,final,36564,7768,5736.2,11.5,n/a,-0.0001,-0.0001,0.012,2,0,012_trial_route.rst
+012,wgu_store,final,46464,7362,6505.0,19.1,n/a,-0.0034,-0.0036,0.004,1273,0,012_trial_route.rst
+013,wgu_tile,cts,35037,7768,5619.9,9.3,n/a,0.003,0.000,0.009,n/a,route stopped (DRT-0073),011_route_pin_access.rst
+050,wgu_tile,place,33354,7920,5462.6,9.9,n/a,0.022,0.000,not timed,n/a,n/a,050_spares.rst
+050,wgu_store,place,41986,7568,6094.3,13.8,n/a,0.025,0.000,not timed,n/a,n/a,050_spares.rst
+050,wgu_top,place,34250,8655,5614.9,12.9,n/a,-0.427,-7.749,not timed,n/a,n/a,050_spares.rst
+040,wgu_tile,place,31914,7768,5314.8,10.2,n/a,0.037,0.000,not timed,n/a,n/a,040_scan.rst
+040,wgu_store,place,39972,7362,5892.6,14.8,n/a,0.017,0.000,not timed,n/a,n/a,040_scan.rst
+040,wgu_top,place,31339,8485,5338.0,7.7,n/a,0.008,0.000,not timed,n/a,n/a,040_scan.rst
+030,wgu_top,place,31151,8485,5339.5,7.9,n/a,0.026,0.000,not timed,319,n/a,030_top_congestion.rst
+031,wgu_top,place,30832,8485,5285.1,7.6,n/a,-0.034,-0.090,not timed,319,n/a,030_top_congestion.rst
+032,wgu_top,place,32244,8485,5418.5,14.6,n/a,-0.528,-39.641,not timed,62891,n/a,030_top_congestion.rst
+033,wgu_top,place,30650,8485,5275.9,7.4,n/a,-0.140,-1.338,not timed,1914,n/a,030_top_congestion.rst
+034,wgu_top,place,33219,8642,5524.5,9.1,n/a,-0.054,-0.322,not timed,1,n/a,030_top_congestion.rst
+035,wgu_top,place,32798,8645,5496.6,6.8,n/a,0.009,0.000,not timed,1,n/a,030_top_congestion.rst
+036,wgu_top,place,32485,8644,5471.7,6.5,n/a,0.014,0.000,not timed,2,n/a,030_top_congestion.rst
+037,wgu_top,place,33239,8644,5537.8,10.3,n/a,-0.100,-0.204,not timed,12,n/a,030_top_congestion.rst
+038,wgu_top,place,33303,8682,5537.3,7.1,n/a,-0.036,-0.051,not timed,1,n/a,030_top_congestion.rst
+039,wgu_top,place,33325,8682,5527.7,6.9,n/a,-0.059,-0.164,not timed,4,n/a,030_top_congestion.rst

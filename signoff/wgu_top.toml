@@ -108,7 +108,7 @@ reason = "held from their toggle's launch and captured only once that toggle has
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "flops are swapped for scan flops and stitched into four chains after placement; the RTL ties scan_out low"
+reason = "flops are swapped for scan flops and stitched after placement into the top's four chains, and scan_out[19:0] are driven from the partitions' scan_out pins, which the RTL leaves open and ties low at the ports"
 
 # ----------------------------------------------------------------------------
 # Power

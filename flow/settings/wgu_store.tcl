@@ -94,6 +94,27 @@ set ::env(PLACE_DENSITY)         0.60
 set ::env(RESET_SYNC_AT_PIN)     rst_n
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Clusters stand on a grid of about 40 um, so that every cell lies within
+# 30 um of a spare scan flop with 3 um left for legalization. A set holds one
+# cell of each kind and the tie cell that drives all its inputs.
+set ::env(SPARE_PREFIX)          spare_
+set ::env(SPARE_CELLS)           "SDFHx1_ASAP7_75t_L NAND2xp5_ASAP7_75t_L NOR2xp33_ASAP7_75t_L
+                                  INVx1_ASAP7_75t_L AO21x1_ASAP7_75t_L OA21x2_ASAP7_75t_L
+                                  XOR2xp5_ASAP7_75t_L BUFx2_ASAP7_75t_L"
+set ::env(SPARE_TIE_CELL)        TIELOx1_ASAP7_75t_L
+set ::env(SPARE_PITCH)           40
+set ::env(SPARE_REACH)           30
+set ::env(SPARE_SETTLE)          3
+
+# The tree and hold buffers added 21% to the placed cell area, which leaves
+# 2.3% of spares after the tree
+set ::env(SPARE_AREA_PCT)        2.8
+set ::env(SPARE_TARGETS)         {}
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
@@ -119,6 +140,12 @@ set ::env(HOLD_MARGIN)           10
 # with far fewer instances than BUFx2
 set ::env(HOLD_DELAY_CELLS)      "HB*_ASAP7_75t_L"
 set ::env(HOLD_BUFFER_PERCENT)   60
+
+# Buffer for a port that would otherwise meet logic directly
+set ::env(PORT_BUF)              BUFx4_ASAP7_75t_L
+
+# Ports held at 0 in the functional mode that switch in shift
+set ::env(SHIFT_PORTS)           "scan_en test_mode"
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -88,6 +88,33 @@ set ::env(PLACE_DENSITY)         0.60
 set ::env(RESET_SYNC_AT_PIN)     rst_n
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Clusters stand on a grid of about 40 um, so that every cell lies within
+# 30 um of a spare scan flop with 3 um left for legalization. A set holds one
+# cell of each kind and the tie cell that drives all its inputs.
+set ::env(SPARE_PREFIX)          spare_
+set ::env(SPARE_CELLS)           "SDFHx1_ASAP7_75t_L NAND2xp5_ASAP7_75t_L NOR2xp33_ASAP7_75t_L
+                                  INVx1_ASAP7_75t_L AO21x1_ASAP7_75t_L OA21x2_ASAP7_75t_L
+                                  XOR2xp5_ASAP7_75t_L BUFx2_ASAP7_75t_L"
+set ::env(SPARE_TIE_CELL)        TIELOx1_ASAP7_75t_L
+set ::env(SPARE_PITCH)           40
+set ::env(SPARE_REACH)           30
+set ::env(SPARE_SETTLE)          3
+
+# The tree and hold buffers added 12% to the placed cell area, which leaves
+# 2.2% of spares after the tree
+set ::env(SPARE_AREA_PCT)        2.5
+
+# The A1 rounding change takes an AND and an OR beside each lane's rounding
+set ::env(SPARE_TARGETS) {
+  {round {g_lane*.u_lane.u_accum_adder.round_or_sticky
+          g_lane*.u_lane.u_accum_adder.result_lsb
+          g_lane*.u_lane.u_accum_adder.round_up} {}}
+}
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
@@ -103,6 +130,11 @@ set ::env(CTS_SRAM_MASTERS)      fakeram_*
 set ::env(CTS_SRAM_BUF)          BUFx12f_ASAP7_75t_L
 set ::env(CTS_SRAM_REACH)        40
 
+# The A1 rounding change reuses these nets, so repairs leave them as they
+# are. Each needs 110 ps of slack at SS after routing for two spare gates
+# and their detour.
+set ::env(ECO_NETS)              "*u_accum_adder.guard *u_accum_adder.round *u_accum_adder.sticky *u_accum_adder.round_or_sticky"
+
 # Margins in ps. Hold inside a partition reads 4 to 6 ps worse in flat timing
 # of the hierarchy than alone, and takes its full margin after global routing.
 set ::env(SETUP_MARGIN)          0
@@ -113,6 +145,12 @@ set ::env(HOLD_MARGIN)           10
 # with far fewer instances than BUFx2
 set ::env(HOLD_DELAY_CELLS)      "HB*_ASAP7_75t_L"
 set ::env(HOLD_BUFFER_PERCENT)   60
+
+# Buffer for a port that would otherwise meet logic directly
+set ::env(PORT_BUF)              BUFx4_ASAP7_75t_L
+
+# Ports held at 0 in the functional mode that switch in shift
+set ::env(SHIFT_PORTS)           "scan_en test_mode"
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -60,13 +60,38 @@ set ::env(MACRO_PLACES) {
   {fakeram_256x64  0 R0    14.202 150.12}
 }
 
+# Each partition enters by the abstract and slow view of its final stage,
+# or by those of its placement until the final stage has written newer ones
 set ::env(PARTITION_MASTERS)     "wgu_tile wgu_store"
-set ::env(PARTITION_LEF_FILES)   "build/wgu_tile/wgu_tile.lef build/wgu_store/wgu_store.lef"
-set ::env(PARTITION_LIB_FILES)   "build/wgu_tile/wgu_tile_ss.lib build/wgu_store/wgu_store_ss.lib"
+set lef_files {}
+set lib_files {}
+set view_stages {}
+foreach partition_master $::env(PARTITION_MASTERS) {
+  set view_stem build/$partition_master/$partition_master
+  set view_stage place
+  if {[file exists $view_stem.lef] && [file exists ${view_stem}_ss.lib]} {
+    set view_stage final
+    if {[file exists ${view_stem}_place_ss.lib]
+        && [file mtime ${view_stem}_place_ss.lib] > [file mtime ${view_stem}_ss.lib]} {
+      set view_stage place
+    }
+  }
+  set view_suffix [expr {$view_stage eq "final" ? "" : "_place"}]
+  lappend lef_files $view_stem$view_suffix.lef
+  lappend lib_files $view_stem${view_suffix}_ss.lib
+  lappend view_stages $partition_master=$view_stage
+}
+set ::env(PARTITION_LEF_FILES)   $lef_files
+set ::env(PARTITION_LIB_FILES)   $lib_files
+set ::env(PARTITION_VIEW_STAGES) $view_stages
 
 # Taps every 25 um as the platform asks, so every cell is within 30 um
 set ::env(TAP_CELL_NAME)         TAPCELL_ASAP7_75t_R
 set ::env(TAP_DISTANCE)          25
+
+# Every gap between partitions is a routing channel. Soft blockages keep
+# global placement out of them, while buffers may still be legalized there.
+set ::env(CHANNEL_BLOCKAGES)     1
 
 # Pins: both streams on M5 along the south edge, register port, resets and
 # scan on M4 along the west edge
@@ -92,9 +117,51 @@ set ::env(PDN_M9_STRAP)          "1.6 20.16"
 
 set ::env(PLACE_DENSITY)         0.60
 
+# Registers at partition pins are held in the strip below the mean of their
+# pins during global placement. The drain registers then take their words
+# straight down over the tiles on M7, and the configuration registers, which
+# every tile shares, sit at the middle of the strip instead of in the west
+# column, 500 um from the east tiles.
+set ::env(PIN_REGISTERS)         "u_drain_collector.* u_control.cfg_*"
+
+# test_mode runs from its port to every partition with no cell between
+set ::env(PIN_BUFFER_PORTS)      test_mode
+set ::env(PIN_BUFFER_CELL)       BUFx4_ASAP7_75t_L
+
 # The reset ports have most of a cycle to their synchronizers, which are
 # left where the placer puts them
 set ::env(RESET_SYNC_AT_PIN)     ""
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Clusters stand on a grid of about 40 um, so that every cell lies within
+# 30 um of a spare scan flop with 3 um left for legalization. A set holds one
+# cell of each kind and the tie cell that drives all its inputs.
+set ::env(SPARE_PREFIX)          spare_
+set ::env(SPARE_CELLS)           "SDFHx1_ASAP7_75t_L NAND2xp5_ASAP7_75t_L NOR2xp33_ASAP7_75t_L
+                                  INVx1_ASAP7_75t_L AO21x1_ASAP7_75t_L OA21x2_ASAP7_75t_L
+                                  XOR2xp5_ASAP7_75t_L BUFx2_ASAP7_75t_L"
+set ::env(SPARE_TIE_CELL)        TIELOx1_ASAP7_75t_L
+set ::env(SPARE_PITCH)           40
+set ::env(SPARE_REACH)           30
+set ::env(SPARE_SETTLE)          3
+
+# Placed at 2.6%, so that the share stays above 2% for up to 25% of growth
+# by the tree and repairs
+set ::env(SPARE_AREA_PCT)        2.6
+
+# The A1 sticky status bit takes a flop and its set and clear gates beside
+# the load decoder's busy column load term and beside the status register.
+# The registers that form the term stand in for its net where repair has
+# renamed it.
+set ::env(SPARE_TARGETS) {
+  {load_decoder {u_load_decoder.busy_column_load}
+                {u_load_decoder.packet_open$* u_load_decoder.packet_kind*
+                 u_load_decoder.packet_buffer$* u_load_decoder.pass_lock$*}}
+  {status       {} {u_control.*_bit$* u_control.*_bits*}}
+}
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -122,6 +189,12 @@ set ::env(HOLD_MARGIN)           10
 # with far fewer instances than BUFx2
 set ::env(HOLD_DELAY_CELLS)      "HB*_ASAP7_75t_L"
 set ::env(HOLD_BUFFER_PERCENT)   60
+
+# Buffer for a port that would otherwise meet logic directly
+set ::env(PORT_BUF)              BUFx4_ASAP7_75t_L
+
+# Ports held at 0 in the functional mode that switch in shift
+set ::env(SHIFT_PORTS)           "scan_en test_mode"
 
 # ----------------------------------------------------------------------------
 # Routing
