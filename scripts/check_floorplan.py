@@ -306,9 +306,13 @@ def check_level(level, def_path, settings, lef_paths, report):
     scan = [name for name, c in components.items() if c["master"].startswith("SDFH")]
     report.check(scan and not plain, "scan flops",
                  f"{len(scan)} scan, {len(plain)} plain")
+    # Spare flops stay out of every chain until an ECO uses one
+    spare_prefix = settings.get("SPARE_PREFIX", "spare_")
+    chained = [name for name in scan if not name.split("/")[-1].startswith(spare_prefix)]
     enabled = scan_enabled(design, classes)
-    missing = [name for name in scan if name not in enabled]
-    report.check(not missing, "scan enable reaches SE", f"{len(scan) - len(missing)} of {len(scan)}")
+    missing = [name for name in chained if name not in enabled]
+    report.check(not missing, "scan enable reaches SE",
+                 f"{len(chained) - len(missing)} of {len(chained)}, {len(scan) - len(chained)} spare flops left out")
 
 
 def lane_of(name):
