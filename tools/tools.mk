@@ -56,3 +56,12 @@ BENCH_SIZE1_CMD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wn
 # without delays from X
 SCAN_SIM_CMD = $(SIM_TOOL) sim --top wgu_scan_tb --seed 1 --threads 1 --build-threads 2 \
                -nospecify --timescale 1ns/1ps
+
+# ----------------------------------------------------------------------------
+# Layout tool options
+# ----------------------------------------------------------------------------
+
+# The tree builder spends skew on timing unless it is bounded, and the port
+# registers then drift from the mean arrival
+CTS_ARGS = -max_skew 25 -max_slew 60
+export CTS_ARGS
