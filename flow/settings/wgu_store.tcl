@@ -118,11 +118,10 @@ set ::env(SPARE_TARGETS)         {}
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# LVT buffers alone, as the stage budget assumes. Skew is bounded, or the
-# builder spends it on timing and the port registers drift from the mean.
+# LVT buffers alone, as the stage budget assumes. The skew bound of the tree
+# builder is a tool option and is set in the tool include (CTS_ARGS).
 set ::env(CTS_BUF_LIST)          "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L"
 set ::env(CTS_ROOT_BUF)          BUFx16f_ASAP7_75t_L
-set ::env(CTS_ARGS)              "-max_skew 25 -max_slew 60"
 
 # SRAM clock pins leave the tree builder and join the register tree through
 # a buffer of their own

@@ -172,7 +172,6 @@ set ::env(SPARE_TARGETS) {
 # their timing views give.
 set ::env(CTS_BUF_LIST)          "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L"
 set ::env(CTS_ROOT_BUF)          BUFx16f_ASAP7_75t_L
-set ::env(CTS_ARGS)              "-max_skew 25 -max_slew 60"
 
 # The row-pointer SRAM leaves the tree builder and joins the register tree
 # through a buffer of its own
