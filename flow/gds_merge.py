@@ -33,6 +33,9 @@ technology = db.Technology()
 technology.load(args.tech)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = args.lef
+# Other LEFs beside the DEF (a partition's placement abstract) would name the
+# block twice
+options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.macro_resolution_mode = 1
 
 layout = db.Layout()

@@ -36,6 +36,12 @@ set_routing_layers \
   -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Nets that the metal-only changes build on keep their drivers and names
+# from the first repair on
+if {[info exists ::env(ECO_NETS)]} {
+  set_dont_touch [get_nets $::env(ECO_NETS)]
+}
+
 # ----------------------------------------------------------------------------
 # Placement and repair
 # ----------------------------------------------------------------------------

@@ -158,8 +158,8 @@ set ::env(SPARE_AREA_PCT)        2.6
 # renamed it.
 set ::env(SPARE_TARGETS) {
   {load_decoder {u_load_decoder.busy_column_load}
-                {u_load_decoder.packet_open$* u_load_decoder.packet_kind*
-                 u_load_decoder.packet_buffer$* u_load_decoder.pass_lock$*}}
+                {u_load_decoder.head_data\[[0-4]\]$* u_load_decoder.head_valid$* u_load_decoder.head_in_pass$*
+                 u_load_decoder.packet_open$* u_load_decoder.pass_column_buffer_q$*}}
   {status       {} {u_control.*_bit$* u_control.*_bits*}}
 }
 
@@ -210,3 +210,11 @@ set ::env(GRT_LAYER_ADJUSTMENTS) "M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.2
 # Fillers of every threshold voltage, since a gap takes the implant of the
 # cells beside it
 set ::env(FILL_CELLS)            "FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*"
+
+# ----------------------------------------------------------------------------
+# Metal-only change nets
+# ----------------------------------------------------------------------------
+
+# The busy column load term keeps its driver and name through every repair,
+# because the A1 sticky bit is built on it
+set ::env(ECO_NETS)              "*busy_column_load"
