@@ -21,8 +21,8 @@ findings are listed in section 2.
 A serious finding breaks a function or a target. A minor finding costs
 margin or rests on a wrong figure. Every finding names the test or run that
 covers it. Testbench runs are named as in the testbench (for example
-``workload``). The status column says "planned" until the covering run has
-been made and recorded in runs/. A change to the architecture gets the same
+``workload``). The status column gives the result of the covering run where it has been
+made, and says "not run" where it has not. A change to the architecture gets the same
 review before it is made.
 
 
@@ -51,14 +51,14 @@ The findings are listed in the following table.
        the store takes 512 bits. The strip grows to about 22 um and carries
        about 300 wires (60% of its tracks).
      - top global route congestion map of the first floorplan
-     - planned
+     - run 030: overflow cleared at global route, 630 nets cross the strip
    * - R2
      - A signal or spare tie routed on M1 in A0 changes M1 when the A1
        reroute moves it, which the metal-only respin forbids.
      - serious
      - Signals and spare ties route on M2 and above at every level.
      - floorplan check (no signal on M1), A1 sign-off of frozen layers
-     - planned
+     - placed levels pass the floorplan check; routed partitions have no signal on M1 (run 012)
    * - R3
      - Rounding ties away from zero uses the guard bit alone, so round,
        sticky and the tie term have no load in A0 and are swept or left
@@ -71,7 +71,7 @@ The findings are listed in the following table.
        at SS after routing.
      - slack report on the rounding nets of every routed A0 tile, A1 trial
        run on a copy of the routed A0 database
-     - planned
+     - tile routed: rounding nets at 192 ps or more (run 012); A1 trial not run
    * - R4
      - Products range from about 2^-266 to 2^256, so an exact eight-term sum
        rounded once needs about 520 bits (products 2^100, -2^100 and 2^-120
@@ -82,7 +82,7 @@ The findings are listed in the following table.
        largest exponent, and the accumulator adder rounds once.
      - ``arith``, unit arithmetic bench (cancellation and terms below the
        window)
-     - planned
+     - passed (``arith``, unit bench)
    * - R5
      - At L = 1, a slot runs to 255, but one 256x128 macro holds 128 slots
        per buffer, and drain words 4 to 7 have no source.
@@ -91,7 +91,7 @@ The findings are listed in the following table.
        selects one at L = 1), and a drain beat carries accumulators 2j and
        2j+1 of each lane at L = 1.
      - ``workload`` at L = 1 with a 1,024-row mask
-     - planned
+     - passed (``make bench-size1``)
    * - R6
      - The kit's SRAM model ORs a write into the old word, so 1.0 plus 1.0
        stores +Inf, a clear leaves X, and the output is X after any cycle
@@ -101,7 +101,7 @@ The findings are listed in the following table.
        cycle after an enabled read), and output registers capture only after
        an enabled read.
      - every testbench run on RTL and on the netlists
-     - planned
+     - passed on RTL; netlists not yet simulated
    * - R7
      - With every lane full and rows 0 to 511 empty, a row-major table read
        at four rows a cycle leaves the lanes idle for about 130 cycles, and
@@ -111,7 +111,7 @@ The findings are listed in the following table.
        loads, and the sequencer serves each lane that has room and skips
        empty rows.
      - model throughput run, ``mask_shapes``
-     - planned
+     - banded masks pass in the model; masks led by one-nonzero rows miss 1,400 (runs/model_throughput.rst)
    * - R8
      - A row-operand beat of four rows of one lane took four writes to one
        macro, so a pass's loads took at least 1,545 cycles and limited a lane
@@ -121,7 +121,7 @@ The findings are listed in the following table.
        lanes, so a pass's loads take about 1,030 cycles and hide behind the
        previous pass.
      - ``back_to_back``
-     - planned
+     - passed (``back_to_back``)
    * - R9
      - A lane's clock gate closes at reset, so valid bits and queue pointers
        behind it keep power-up values. A stale valid bit later writes a
@@ -131,7 +131,7 @@ The findings are listed in the following table.
        is asserted, and the minimum reset length covers the gate latch.
      - four-state simulation from an unknown start, ``reset_clk``,
        ``reset_reg``, ``reset_both``
-     - planned
+     - passed (``make xcheck``, ``reset_both``)
    * - R10
      - With reset applied synchronously, ``load_ready``, ``drain_valid`` and
        ``reg_ack`` stay 1 until the next edge, so the router counts a beat
@@ -143,7 +143,7 @@ The findings are listed in the following table.
        ``clk``-domain accesses wait and no crossing trip is launched.
      - ``reset_clk``, ``reset_reg``, ``reset_both`` (mid-transfer and first
        cycle after each reset)
-     - planned
+     - passed (``reset_clk``, ``reset_reg``)
    * - R11
      - A row-pointer or index load with buffer 1 overwrote the single copy
        that a running pass reads, and a pass could start while a load into
@@ -153,7 +153,7 @@ The findings are listed in the following table.
        field of 1 on them is an error. A pass reads nothing until the loads
        open at its command have reached memory.
      - ``busy_buffer``
-     - planned
+     - passed (``busy_buffer``)
    * - R12
      - A pass with no rows or only empty rows made no write, so done never
        rose and a waiting load stalled the stream. An end offset of 1,025, or
@@ -164,7 +164,7 @@ The findings are listed in the following table.
        the previous end to 1,024 and sets pass_error.
      - ``mask_shapes`` (no rows, all rows empty, a lane with exactly 1,024
        nonzeros), ``errors`` (bad offsets)
-     - planned
+     - passed (``mask_shapes``, ``errors``)
    * - R13
      - The net prepared for the A1 status bit was the whole load wait
        condition, which also rises for row-operand, index and row-pointer
@@ -176,7 +176,7 @@ The findings are listed in the following table.
        ``clk`` leaf and the nearest top chain.
      - A1 trial run, ``busy_buffer`` on A1 with every load kind during a
        pass
-     - planned
+     - net kept in the netlist; A1 trial not run
    * - R14
      - Done lives in the ``clk`` domain, so after a write of 1 to clear it,
        ``reg_irq`` and the next read still showed it for several ``reg_clk``
@@ -185,7 +185,7 @@ The findings are listed in the following table.
      - A ``clk``-domain write is acknowledged only after it has been applied
        and a status word sampled after it has returned to ``reg_clk``.
      - ``back_to_back`` (done cleared, STATUS read in the next access)
-     - planned
+     - passed (``back_to_back``)
    * - R15
      - One spare cluster of one cell of each kind is about 1 um², so a
        40 um grid gave about 0.25% of a tile's cell area.
@@ -193,7 +193,7 @@ The findings are listed in the following table.
      - Spare area is set per level (about 150, 115 and 75 um²) and the cells
        per cluster follow from it.
      - floorplan check (spare area and distance to a spare flop)
-     - planned
+     - passed at placement (runs/050_spares.rst)
    * - R16
      - The stage budget assumed a scan flop that is not available at SS.
        SDFHx1 takes 113 ps from clock to output in RVT, 84 ps in LVT and
@@ -202,7 +202,7 @@ The findings are listed in the following table.
      - The budget is derived for LVT flops, which leaves about 470 ps of
        logic a stage.
      - placed timing at SS of the first synthesis of each level
-     - planned
+     - placed at SS: tile and store positive, top -58.8 ps (run 039)
    * - R17
      - The SRAM views ask 55 ps of hold at every corner, about five buffers
        an input, or about 11,000 cells in the store, which the cell budget
@@ -211,7 +211,7 @@ The findings are listed in the following table.
      - Hold buffers are budgeted per level, and SRAM clock pins may take a
        planned early skew.
      - placed and routed cell counts per level in the run table
-     - planned
+     - store took 31% hold buffers after the clock tree (run 010)
    * - R18
      - An even IR split gave partitions drop they do not use. A partition fed
        from its M6 pins drops about 0.2%, while the top fed at a 50 um bump
@@ -220,7 +220,7 @@ The findings are listed in the following table.
      - The 3% limit is split as 2.4% for the top and 0.6% for each
        partition, with the top fed at a 40 um bump pitch.
      - sign-off static IR drop at each level
-     - planned
+     - not run
    * - R19
      - A rule that every SRAM input comes straight from a register adds a
        cycle after the bank grant, so the column reached the operand
@@ -230,7 +230,7 @@ The findings are listed in the following table.
        register may be added on the path through the store.
      - latency assertion (five cycles without contention) in ``workload``
        and ``collisions``
-     - planned
+     - RTL assertion held in every testbench run
    * - R20
      - Packed 16-bit entries share 64-bit words without a write mask, so an
        unaligned start could not be written, and a packet with no length
@@ -239,4 +239,50 @@ The findings are listed in the following table.
      - Start offsets are in beats, every beat's address is checked, and
        beats past the end are dropped with load_error set.
      - ``errors``
-     - planned
+     - passed (``errors``)
+
+
+3 Findings After the Plan
+=========================
+
+The reference model and the testbench found the following faults in the
+fixed plan. Each is listed with its figure and its state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+   * - F1
+     - A full mask whose first seven eighths of rows hold one nonzero each
+       needs six rows a cycle over all lanes, but the row-pointer table
+       gives four (one 64-bit word a cycle). The model's pass takes 1,414
+       to 1,445 cycles at size 2.
+     - serious
+     - None within the plan. A deeper row queue, two table reads a cycle
+       and two row commands per tile a cycle together gave 1,331 to 1,359
+       in the model, but the second needs a second table macro or a wider
+       word, which changes the memory plan.
+     - open; the specification's 1,400-cycle bound holds for random masks
+       (workload: 1,360)
+   * - F2
+     - With round-robin bank grants, 14 of 150 random full masks exceed the
+       plan's 1,370 cycles in the model, the worst by 12, when the lane's
+       tail after the last grant is taken as 25 cycles.
+     - minor
+     - Granting the lane with the most requests left met it (worst 1,358)
+       but needs an eight-way comparison in the grant cycle, which drives
+       the SRAM address. The RTL keeps round robin.
+     - open; the RTL workload measures 1,360
+   * - F3
+     - Behind a full pass, the 768 load beats into the other buffers took
+       1,507 cycles, because four store load credits covered only about 0.57
+       beats a cycle against a credit loop of about seven cycles.
+     - serious
+     - The store takes six beats in flight and each bank's write queue is
+       eight deep.
+     - passed (``back_to_back``, 143 to 184 cycles to spare)
