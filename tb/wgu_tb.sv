@@ -202,6 +202,7 @@ module wgu_tb;
   // ==========================================================================
   bit     load_abort;
   bit     load_lock;
+  bit     load_hold_last;
   int     load_gap_percent;
   longint headers_taken;
   longint payload_taken;
@@ -224,6 +225,11 @@ module wgu_tb;
     taken = 1'b0;
     #(hold_clk());
     while (!load_abort && load_gap_percent > 0 && chance(STREAM_LOAD, load_gap_percent)) begin
+      load_valid = 1'b0;
+      @(posedge clk);
+      #(hold_clk());
+    end
+    while (!load_abort && last && load_hold_last) begin
       load_valid = 1'b0;
       @(posedge clk);
       #(hold_clk());
@@ -900,6 +906,46 @@ module wgu_tb;
     join_none
   endtask
 
+  // A pass may wait for the open activation packet of its own buffer, but not
+  // for the row load queued behind it, whose header comes after the command.
+  // No figure is given for the packet's writes to reach memory, so
+  // WRITE_MARGIN cycles are allowed for them.
+  localparam int WRITE_MARGIN = 100;
+
+  task automatic pass_behind_load(input int buffer);
+    logic [31:0] cycles;
+    longint      packet_end;
+    longint      allowed;
+    bit          packet_sent;
+    packet_sent    = 1'b0;
+    load_hold_last = 1'b1;
+    fork
+      begin
+        send_load(KIND_COLUMNS, buffer, 0, 448, 64);
+        packet_end  = last_payload_cycle;
+        packet_sent = 1'b1;
+
+        // From beat 1, so that at size 2 rows of tiles 2 and 3 come first
+        send_load(KIND_ROWS, 1 - buffer, 0, 1, 255);
+      end
+    join_none
+    wait (packet_open && packet_kind == KIND_COLUMNS);
+    start_pass(ROWS, buffer, buffer);
+    load_hold_last = 1'b0;
+    wait (packet_sent);
+    model_call(MODEL_PASS, ROWS, buffer, buffer);
+    check_model("pass");
+    wait_done(1000, "pass behind an open activation packet");
+    wait (!load_lock);
+    reg_read(ADDR_PASS_CYCLES, cycles);
+    allowed = packet_end - command_request + WRITE_MARGIN + PASS_LIMIT;
+    $display("pass on buffer %0d behind an open packet: PASS_CYCLES %0d, packet ended %0d cycles after the request",
+             buffer, cycles, packet_end - command_request);
+    if (longint'(cycles) > allowed)
+      fail($sformatf("pass on buffer %0d behind an open packet: PASS_CYCLES %0d is over %0d with a row load into buffer %0d",
+                     buffer, cycles, allowed, 1 - buffer));
+  endtask
+
   task automatic test_back_to_back();
     logic [31:0] cycles;
     logic [31:0] previous;
@@ -945,6 +991,10 @@ module wgu_tb;
           $display("note: the loads ended within the command's own crossing time of the pass end");
       end
     end
+
+    // Row loads for the other buffer never hold a pass
+    pass_behind_load(1);
+    pass_behind_load(0);
     run_drain(DRAIN_MAX, 1'b0);
   endtask
 
@@ -1091,10 +1141,15 @@ module wgu_tb;
   // ==========================================================================
   // mask_shapes
   // ==========================================================================
-  task automatic shape_pass(input int rows, input int per_lane, input string what);
+  task automatic shape_pass(input int rows, input int per_lane, input string what, input bit backwards = 1'b0);
     logic [31:0] cycles;
     model_call(MODEL_MASK, per_lane, COLUMNS, -1, 1'b0);
-    load_mask(ROWS);
+    if (backwards) begin
+      for (int beat = ROWS / 32 - 1; beat >= 0; beat--) send_load(KIND_POINTERS, 0, 0, beat, 1);
+      for (int lane = 0; lane < NLANES; lane++) load_indices(lane, plan_total[lane]);
+    end else begin
+      load_mask(ROWS);
+    end
     wait (!load_lock);
     run_pass(rows, 0, 0);
     reg_read(ADDR_PASS_CYCLES, cycles);
@@ -1113,6 +1168,12 @@ module wgu_tb;
     use_rows(0, ROWS - 1, 1'b1);
     use_rows(0, 511, 1'b0);
     shape_pass(ROWS, ENTRIES, "empty leading half, lanes full");
+
+    // Every lane full in its first row, table written from the last beat down
+    run_clear();
+    use_rows(0, ROWS - 1, 1'b0);
+    use_rows(0, NLANES - 1, 1'b1);
+    shape_pass(ROWS, ENTRIES, "empty trailing band, table written backwards", 1'b1);
 
     // Middle and trailing bands
     run_clear();
