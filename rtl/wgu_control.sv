@@ -33,6 +33,8 @@ module wgu_control
   input  logic              drain_end,
 
   output logic              cfg_start,
+  output logic              cfg_row_buffer,
+  output logic              cfg_col_buffer,
   output logic              cfg_drain_start,
   output logic [10:0]       cfg_drain_count,
   output logic              cfg_drain_clear,
@@ -73,6 +75,9 @@ module wgu_control
   logic [NLANES-1:0] lanes_ended;
   logic [NLANES-1:0] lanes_ended_next;
   logic              finish;
+  logic              drain_clear;
+  logic [10:0]       drain_count;
+  logic              clear_start;
 
   logic              grant_q;
   logic              drain_end_q;
@@ -83,6 +88,7 @@ module wgu_control
   logic [NLANES-1:0] invalid_q;
   logic [NLANES-1:0] inexact_q;
   logic [NLANES-1:0] clamp_q;
+  logic              clamp_any_q;
 
   logic              done_bit;
   logic              load_error_bit;
@@ -103,6 +109,10 @@ module wgu_control
   // --------------------------------------------------------------------------
   // Event inputs
   // --------------------------------------------------------------------------
+  // The clamp pulses of all lanes are merged a cycle after they arrive, so
+  // that no cycle holds both the wire from the east tiles and the merge. The
+  // pass error still sets before done, because a lane ends its pass after
+  // its last clamp.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       grant_q      <= 1'b0;
@@ -114,6 +124,7 @@ module wgu_control
       invalid_q    <= '0;
       inexact_q    <= '0;
       clamp_q      <= '0;
+      clamp_any_q  <= 1'b0;
     end else begin
       grant_q      <= pass_grant;
       drain_end_q  <= drain_end;
@@ -124,6 +135,7 @@ module wgu_control
       invalid_q    <= stat_invalid;
       inexact_q    <= stat_inexact;
       clamp_q      <= stat_clamp;
+      clamp_any_q  <= |clamp_q;
     end
   end
 
@@ -172,8 +184,8 @@ module wgu_control
       pass_rows       <= '0;
       pass_row_buffer    <= 1'b0;
       pass_column_buffer <= 1'b0;
-      cfg_drain_clear <= 1'b0;
-      cfg_drain_count <= '0;
+      drain_clear     <= 1'b0;
+      drain_count     <= '0;
       drain_beats     <= '0;
       lanes_ended     <= '0;
       pass_count      <= '0;
@@ -181,16 +193,12 @@ module wgu_control
       low_wraps       <= 1'b0;
       pass_end        <= 1'b0;
       sequence_start  <= 1'b0;
-      cfg_start       <= 1'b0;
-      cfg_drain_start <= 1'b0;
-      cfg_clear_start <= 1'b0;
+      clear_start     <= 1'b0;
       drain_start     <= 1'b0;
     end else begin
       pass_end        <= 1'b0;
       sequence_start  <= 1'b0;
-      cfg_start       <= 1'b0;
-      cfg_drain_start <= 1'b0;
-      cfg_clear_start <= 1'b0;
+      clear_start     <= 1'b0;
       drain_start     <= 1'b0;
 
       // The register takes the count only at done, so that a read during a
@@ -220,13 +228,12 @@ module wgu_control
                 state           <= CONTROL_DRAIN;
                 drain_beats     <= command_count;
                 drain_start     <= 1'b1;
-                cfg_drain_start <= 1'b1;
-                cfg_drain_count <= 11'(command_count * DRAIN_MULTIPLE);
-                cfg_drain_clear <= write_word[8];
+                drain_count     <= 11'(command_count * DRAIN_MULTIPLE);
+                drain_clear     <= write_word[8];
               end
               default: begin
                 state           <= CONTROL_CLEAR;
-                cfg_clear_start <= 1'b1;
+                clear_start     <= 1'b1;
               end
             endcase
           end
@@ -238,7 +245,6 @@ module wgu_control
           end else if (grant_q) begin
             state          <= CONTROL_PASS_RUN;
             sequence_start <= 1'b1;
-            cfg_start      <= 1'b1;
           end
         end
         CONTROL_PASS_RUN: begin
@@ -255,6 +261,32 @@ module wgu_control
           end
         end
       endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Tile configuration
+  // --------------------------------------------------------------------------
+  // The tiles take copies a cycle late. Placement holds these registers at
+  // the middle of the strip, under the pins of all four tiles, so that
+  // nothing but wire lies between them and the control logic.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      cfg_start       <= 1'b0;
+      cfg_drain_start <= 1'b0;
+      cfg_clear_start <= 1'b0;
+      cfg_row_buffer  <= 1'b0;
+      cfg_col_buffer  <= 1'b0;
+      cfg_drain_count <= '0;
+      cfg_drain_clear <= 1'b0;
+    end else begin
+      cfg_start       <= sequence_start;
+      cfg_drain_start <= drain_start;
+      cfg_clear_start <= clear_start;
+      cfg_row_buffer  <= pass_row_buffer;
+      cfg_col_buffer  <= pass_column_buffer;
+      cfg_drain_count <= drain_count;
+      cfg_drain_clear <= drain_clear;
     end
   end
 
@@ -286,7 +318,7 @@ module wgu_control
     end else begin
       done_bit          <= finish        || (done_bit          && !clear_done);
       load_error_bit    <= load_error_q  || (load_error_bit    && !clear_load_error);
-      pass_error_bit    <= (|clamp_q)    || (pass_error_bit    && !clear_pass_error);
+      pass_error_bit    <= clamp_any_q   || (pass_error_bit    && !clear_pass_error);
       command_error_bit <= command_error || (command_error_bit && !clear_command_error);
       overflow_bits     <= overflow_q    | (overflow_bits      & ~clear_overflow);
       invalid_bits      <= invalid_q     | (invalid_bits       & ~clear_invalid);
@@ -305,5 +337,13 @@ module wgu_control
     status_word[16 +: NLANES]   = invalid_bits;
     status_word[24 +: NLANES]   = inexact_bits;
   end
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+  // A lane's last clamp arrives before its pass end, so the merged clamp
+  // reaches the pass error bit no later than done
+  assert property (@(posedge clk) disable iff (!reset_n)
+    (pass_end_q & clamp_q) == '0);
 
 endmodule

@@ -35,6 +35,9 @@ module wgu_drain_collector
   logic [NLANES-1:0][COUNT_BITS-1:0]           slot_count;
   logic [NLANES-1:0][WORDS_PER_LANE-1:0][31:0] slot_data;
   logic [NLANES-1:0]                           slot_full;
+  logic [NLANES-1:0]                           full_after_form;
+  logic [NLANES-1:0]                           full_after_hold;
+  logic                                        all_full;
 
   logic                                        form;
   logic [255:0]                                beat_data;
@@ -93,6 +96,12 @@ module wgu_drain_collector
     assign slot_full[l] = (slot_count[l] == COUNT_BITS'(WORDS_PER_LANE));
     assign fifo_pop[l]  = !fifo_empty[l] && (!slot_full[l] || form);
 
+    // Whether the slots are full in the next cycle, with and without a beat
+    // formed in this one
+    assign full_after_form[l] = (WORDS_PER_LANE == 1) && !fifo_empty[l];
+    assign full_after_hold[l] = slot_full[l]
+                             || (slot_count[l] == COUNT_BITS'(WORDS_PER_LANE - 1) && !fifo_empty[l]);
+
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         slot_count[l] <= '0;
@@ -115,7 +124,20 @@ module wgu_drain_collector
   // --------------------------------------------------------------------------
   // Lane i fills words WORDS_PER_LANE*i onwards, its earlier accumulator in
   // the lower word.
-  assign form      = (&slot_full) && !skid_valid;
+  //
+  // all_full repeats the AND of every lane's slot_full in a register of its
+  // own. The lanes' slots stand under their tiles across the whole strip,
+  // and the AND and the beat decision would otherwise cross it twice in one
+  // cycle.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      all_full <= 1'b0;
+    end else begin
+      all_full <= form ? (&full_after_form) : (&full_after_hold);
+    end
+  end
+
+  assign form      = all_full && !skid_valid;
   assign beat_data = slot_data;
   assign beat_last = (beat_index == beats_q - 1'b1);
 
@@ -168,5 +190,11 @@ module wgu_drain_collector
   assign drain_valid = out_valid && port_reset_n;
   assign drain_data  = out_data;
   assign drain_last  = out_last;
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+  assert property (@(posedge clk) disable iff (!reset_n)
+    all_full == (&slot_full));
 
 endmodule

@@ -122,6 +122,7 @@ module wgu_load_decoder
 
   logic                 store_allowed;
   logic                 store_send;
+  logic                 store_credit_q;
   logic [STORE_CREDIT_W-1:0] store_credits;
   logic                 store_buffer;
 
@@ -577,15 +578,18 @@ module wgu_load_decoder
   // Store writes
   // --------------------------------------------------------------------------
   // The store likewise takes writes of one buffer at a time. The credit is
-  // counted straight from the store's output register, because every cycle
-  // of the credit loop costs activation load rate.
+  // registered as it arrives, which keeps the wire from the store's pin and
+  // the counter's adder in separate cycles. Six credits still cover the
+  // longer loop at the activation load rate.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      store_credit_q   <= 1'b0;
       store_credits    <= STORE_CREDIT_W'(STORE_LOAD_CREDITS);
       store_buffer     <= 1'b0;
       store_load_valid <= 1'b0;
     end else begin
-      store_credits    <= store_credits + STORE_CREDIT_W'(store_load_credit) - STORE_CREDIT_W'(store_send);
+      store_credit_q   <= store_load_credit;
+      store_credits    <= store_credits + STORE_CREDIT_W'(store_credit_q) - STORE_CREDIT_W'(store_send);
       store_load_valid <= store_send;
       if (store_send) begin
         store_buffer <= packet_buffer;

@@ -44,13 +44,16 @@ module wgu_sequencer
   word_t                             write_word_q;
   logic [63:0]                       write_data_q;
   logic [3:0][15:0]                  write_entry;
-  logic [15:0]                       previous_end;
+  logic [NLANES-1:0]                 first_differs;
+  logic [NLANES-1:0]                 lane_known;
+  logic [3:0]                        entry_differs;
   logic                              previous_known;
-  logic                              word_nonempty;
   logic                              flag_valid_q;
   lane_t                             flag_lane_q;
   word_t                             flag_word_q;
-  logic                              flag_value_q;
+  logic [3:0]                        entry_differs_q;
+  logic                              previous_known_q;
+  logic                              flag_value;
 
   logic [NLANES-1:0][WORDS-1:0]      nonempty_flag;
   logic [NLANES-1:0][15:0]           last_end;
@@ -106,11 +109,17 @@ module wgu_sequencer
 
   logic [NLANES-1:0][CREDIT_BITS-1:0] credits;
   logic [NLANES-1:0][CREDIT_BITS-1:0] credits_next;
+  logic [NLANES-1:0]                 credit_in_q;
   logic [NLANES-1:0]                 credit_q;
   logic [NLANES-1:0]                 token_sent;
   logic [NLANES-1:0]                 finished;
   logic [NLANES-1:0]                 wants;
   logic [NLANES-1:0]                 send;
+  logic [3:0]                        command_valid;
+  logic [3:0]                        command_lane;
+  logic [3:0]                        command_last;
+  logic [3:0][7:0]                   command_slot;
+  logic [3:0][15:0]                  command_end;
 
   // --------------------------------------------------------------------------
   // Table writes
@@ -142,14 +151,21 @@ module wgu_sequencer
   // lane's previous word was the last one written, and the flag is set
   // whenever it is unknown. Every write also sets the next word's flag,
   // because that word's first row may now follow a different end.
-  assign previous_known = (write_word_q == '0)
-                       || (last_known[write_lane_q] && expected_word[write_lane_q] == write_word_q);
-  assign previous_end   = (write_word_q == '0) ? 16'd0 : last_end[write_lane_q];
-  assign word_nonempty  = !previous_known
-                       || (write_entry[0] != previous_end)
-                       || (write_entry[1] != write_entry[0])
-                       || (write_entry[2] != write_entry[1])
-                       || (write_entry[3] != write_entry[2]);
+  //
+  // The first entry is compared with the last end of every lane at once, and
+  // the lane then picks one bit, to keep the end multiplexer off the
+  // comparison. The differences are registered and combined on the way into
+  // the flag, which is written in the cycle after the table word.
+  for (genvar l = 0; l < NLANES; l++) begin : g_previous
+    assign first_differs[l] = (write_entry[0] != last_end[l]);
+    assign lane_known[l]    = last_known[l] && (expected_word[l] == write_word_q);
+  end
+
+  assign previous_known   = (write_word_q == '0) || lane_known[write_lane_q];
+  assign entry_differs[0] = (write_word_q == '0) ? (write_entry[0] != 16'd0) : first_differs[write_lane_q];
+  assign entry_differs[1] = (write_entry[1] != write_entry[0]);
+  assign entry_differs[2] = (write_entry[2] != write_entry[1]);
+  assign entry_differs[3] = (write_entry[3] != write_entry[2]);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -165,11 +181,14 @@ module wgu_sequencer
 
   always_ff @(posedge clk) begin
     if (write_valid_q) begin
-      flag_lane_q  <= write_lane_q;
-      flag_word_q  <= write_word_q;
-      flag_value_q <= word_nonempty;
+      flag_lane_q      <= write_lane_q;
+      flag_word_q      <= write_word_q;
+      entry_differs_q  <= entry_differs;
+      previous_known_q <= previous_known;
     end
   end
+
+  assign flag_value = !previous_known_q || (entry_differs_q != '0);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -178,7 +197,7 @@ module wgu_sequencer
       if (32'(flag_word_q) < WORDS - 1) begin
         nonempty_flag[flag_lane_q][flag_word_q + 1'b1] <= 1'b1;
       end
-      nonempty_flag[flag_lane_q][flag_word_q] <= flag_value_q;
+      nonempty_flag[flag_lane_q][flag_word_q] <= flag_value;
     end
   end
 
@@ -413,11 +432,13 @@ module wgu_sequencer
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        credit_q[l]   <= 1'b0;
-        credits[l]    <= CREDIT_BITS'(ROW_QUEUE_DEPTH);
-        has_credit[l] <= 1'b1;
+        credit_in_q[l] <= 1'b0;
+        credit_q[l]    <= 1'b0;
+        credits[l]     <= CREDIT_BITS'(ROW_QUEUE_DEPTH);
+        has_credit[l]  <= 1'b1;
       end else begin
-        credit_q[l]   <= row_credit[l];
+        credit_in_q[l] <= row_credit[l];
+        credit_q[l]    <= credit_in_q[l];
         credits[l]    <= credits_next[l];
         has_credit[l] <= (credits_next[l] != '0);
       end
@@ -464,18 +485,37 @@ module wgu_sequencer
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        row_valid[t] <= 1'b0;
+        command_valid[t] <= 1'b0;
       end else begin
-        row_valid[t] <= |send[FIRST +: L];
+        command_valid[t] <= |send[FIRST +: L];
       end
     end
 
     always_ff @(posedge clk) begin
       if (|send[FIRST +: L]) begin
-        row_lane[t] <= pick;
-        row_last[t] <= !buffer_valid[FIRST + 32'(pick)];
-        row_slot[t] <= 8'({buffer_word[FIRST + 32'(pick)], buffer_next[FIRST + 32'(pick)]});
-        row_end[t]  <= buffer_data[FIRST + 32'(pick)][15:0];
+        command_lane[t] <= pick;
+        command_last[t] <= !buffer_valid[FIRST + 32'(pick)];
+        command_slot[t] <= 8'({buffer_word[FIRST + 32'(pick)], buffer_next[FIRST + 32'(pick)]});
+        command_end[t]  <= buffer_data[FIRST + 32'(pick)][15:0];
+      end
+    end
+
+    // Second register on the way to the tile. The east tiles' pins are about
+    // 800 um from this logic, which one cycle of wire alone does not cover.
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        row_valid[t] <= 1'b0;
+      end else begin
+        row_valid[t] <= command_valid[t];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (command_valid[t]) begin
+        row_lane[t] <= command_lane[t];
+        row_last[t] <= command_last[t];
+        row_slot[t] <= command_slot[t];
+        row_end[t]  <= command_end[t];
       end
     end
   end

@@ -39,16 +39,19 @@ module wgu_store_load
   logic [15:0][SLOT_W-1:0] queue_slot;
   logic [15:0]             queue_overflow;
   logic [15:0]             written;
-  logic [SLOT_W:0]         owed;
-  logic [SLOT_W:0]         completed_count;
+  logic [SLOTS-1:0]        owed;
+  logic [SLOTS-1:0]        owing;
+  logic [SLOTS-1:0]        owing_before;
 
   // --------------------------------------------------------------------------
   // Slot allocation
   // --------------------------------------------------------------------------
-  // The top holds one credit per slot, so a beat always finds a free slot.
+  // The top holds one credit per slot, so a beat always finds a free slot. A
+  // slot whose credit is still owed stays taken, which keeps a second
+  // completion of the slot from meeting the first one's flag.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      slot_free[s] = pending[s] == 4'b0;
+      slot_free[s] = pending[s] == 4'b0 && !owed[s];
     end
   end
 
@@ -144,16 +147,25 @@ module wgu_store_load
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Credit return
+  // --------------------------------------------------------------------------
+  // Several beats can finish in one cycle, but the credit output is a single
+  // pulse. The lowest finished or owed slot is returned at once and the
+  // others keep a flag each, to leave no adder between the bank grants and
+  // the credit.
+  assign owing = owed | completed;
+
   always_comb begin
-    completed_count = '0;
+    logic owing_seen;
+    owing_seen = 1'b0;
     for (int s = 0; s < SLOTS; s++) begin
-      completed_count = completed_count + (SLOT_W + 1)'(completed[s]);
+      owing_before[s] = owing_seen;
+      owing_seen      = owing_seen | owing[s];
     end
   end
 
-  // Several beats can finish in one cycle, but the credit output is a single
-  // pulse, so finished beats are counted and returned one a cycle.
-  assign credit = owed != '0 || completed_count != '0;
+  assign credit = |owing;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -161,7 +173,7 @@ module wgu_store_load
       owed    <= '0;
     end else begin
       pending <= pending_next;
-      owed    <= owed + completed_count - (SLOT_W + 1)'(credit);
+      owed    <= owing & owing_before;
     end
   end
 

@@ -73,6 +73,8 @@ module wgu_top
   logic                     drain_end;
 
   logic                     cfg_start;
+  logic                     cfg_row_buffer;
+  logic                     cfg_col_buffer;
   logic                     cfg_drain_start;
   logic [10:0]              cfg_drain_count;
   logic                     cfg_drain_clear;
@@ -228,6 +230,8 @@ module wgu_top
     .drain_beats        (drain_beats),
     .drain_end          (drain_end),
     .cfg_start          (cfg_start),
+    .cfg_row_buffer     (cfg_row_buffer),
+    .cfg_col_buffer     (cfg_col_buffer),
     .cfg_drain_start    (cfg_drain_start),
     .cfg_drain_count    (cfg_drain_count),
     .cfg_drain_clear    (cfg_drain_clear),
@@ -338,8 +342,8 @@ module wgu_top
     .row_end         (row_end[0]),
     .row_credit      (row_credit[0 +: L]),
     .cfg_start       (cfg_start),
-    .cfg_row_buffer  (pass_row_buffer),
-    .cfg_col_buffer  (pass_column_buffer),
+    .cfg_row_buffer  (cfg_row_buffer),
+    .cfg_col_buffer  (cfg_col_buffer),
     .cfg_drain_start (cfg_drain_start),
     .cfg_drain_count (cfg_drain_count),
     .cfg_drain_clear (cfg_drain_clear),
@@ -380,8 +384,8 @@ module wgu_top
     .row_end         (row_end[1]),
     .row_credit      (row_credit[L +: L]),
     .cfg_start       (cfg_start),
-    .cfg_row_buffer  (pass_row_buffer),
-    .cfg_col_buffer  (pass_column_buffer),
+    .cfg_row_buffer  (cfg_row_buffer),
+    .cfg_col_buffer  (cfg_col_buffer),
     .cfg_drain_start (cfg_drain_start),
     .cfg_drain_count (cfg_drain_count),
     .cfg_drain_clear (cfg_drain_clear),
@@ -422,8 +426,8 @@ module wgu_top
     .row_end         (row_end[2]),
     .row_credit      (row_credit[2 * L +: L]),
     .cfg_start       (cfg_start),
-    .cfg_row_buffer  (pass_row_buffer),
-    .cfg_col_buffer  (pass_column_buffer),
+    .cfg_row_buffer  (cfg_row_buffer),
+    .cfg_col_buffer  (cfg_col_buffer),
     .cfg_drain_start (cfg_drain_start),
     .cfg_drain_count (cfg_drain_count),
     .cfg_drain_clear (cfg_drain_clear),
@@ -464,8 +468,8 @@ module wgu_top
     .row_end         (row_end[3]),
     .row_credit      (row_credit[3 * L +: L]),
     .cfg_start       (cfg_start),
-    .cfg_row_buffer  (pass_row_buffer),
-    .cfg_col_buffer  (pass_column_buffer),
+    .cfg_row_buffer  (cfg_row_buffer),
+    .cfg_col_buffer  (cfg_col_buffer),
     .cfg_drain_start (cfg_drain_start),
     .cfg_drain_count (cfg_drain_count),
     .cfg_drain_clear (cfg_drain_clear),

@@ -28,3 +28,9 @@ run,level,stage,cells,registers,area_um2,slvt_pct,estimate_slack_ns,wns_ns,tns_n
 037,wgu_top,place,33239,8644,5537.8,10.3,n/a,-0.100,-0.204,not timed,12,n/a,030_top_congestion.rst
 038,wgu_top,place,33303,8682,5537.3,7.1,n/a,-0.036,-0.051,not timed,1,n/a,030_top_congestion.rst
 039,wgu_top,place,33325,8682,5527.7,6.9,n/a,-0.059,-0.164,not timed,4,n/a,030_top_congestion.rst
+060,wgu_top,place,33086,8521,5519.4,7.2,-0.148,-0.226,-4.418,not timed,3,n/a,060_top_timing.rst
+061,wgu_top,place,33689,8659,5601.5,5.2,-0.139,-0.216,-2.271,not timed,3,n/a,060_top_timing.rst
+062,wgu_top,place,33649,8651,5597.9,4.6,-0.205,-0.187,-2.189,not timed,1,n/a,060_top_timing.rst
+063,wgu_top,place,33306,8659,5568.3,6.9,-0.180,-0.315,-9.358,not timed,3,n/a,060_top_timing.rst
+064,wgu_store,place,46058,8715,7038.9,16.7,-0.052,-0.014,-0.014,not timed,n/a,n/a,060_top_timing.rst
+065,wgu_store,place,46002,8717,7017.3,17.7,-0.088,0.015,0.000,not timed,n/a,n/a,060_top_timing.rst

@@ -54,7 +54,7 @@ TARGETS = {
     "wgu_top": [
         {"label": "load decoder",
          "nets": r"u_load_decoder\.busy_column_load",
-         "components": r"u_load_decoder\.(packet_open|packet_kind|packet_buffer|pass_lock)\b.*",
+         "components": r"u_load_decoder\.(head_data\[[0-4]\]|(head_valid|head_in_pass|packet_open|pass_column_buffer_q)\b).*",
          "needs": [r"SDFH", r"AO21|OA21", r"NAND2|NOR2"],
          "kept": [r"u_load_decoder\.busy_column_load"]},
         {"label": "status register",
