@@ -11,27 +11,30 @@ activation banks behind a 128-bit crossbar). It holds 49 SRAM macros.
 
 ![Placed top level](doc/figures/wgu_top_placed.png)
 
-**Status: not signed off.** No level has a whole sign-off run yet. The table
-below gives each target against what has been measured, with the run that
-measured it. Figures come from commit `HEAD` of this file's history unless a
-run names another; figures that rest on the typical-only SRAM views are
-estimates.
+**Status: not signed off.** The tile has had one whole sign-off run (SIGNOFF
+FAIL, runs/070_tile_signoff.rst); the store and the top have not. The table
+gives each target against what has been measured, with the run that measured
+it. Figures are from commit a1db5d1 or the run named; figures that rest on the
+typical-only SRAM views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 0.714 ns, slack >= 0 | placed: tile +21.5 ps, store +24.7 ps, top +26.1 ps (ideal clocks, estimate) | placement, runs/runs.csv |
-| Hold at SS and FF | slack >= 0 | after clock tree: tile +27.5/+10.0 ps, store +13.9/+2.2 ps (estimate) | runs/010_clock_tree.rst |
-| Pass with every lane full, random columns | <= 1,400 cycles | 1,360 cycles (workload run); 1,182 at size 1 | testbench, `make bench-size1` |
+| Core clock, setup at SS | 0.714 ns, slack >= 0 | tile routed -3.0 ps (sign-off), store routed -2.9 ps (flow), top placed -314.5 ps (scan-port paths) | runs 070, 060 |
+| Hold at SS and FF | slack >= 0 | tile +11.8 ps (sign-off); store +19.1/+0.2 ps (flow) | runs 070, runs.csv |
+| Pass with every lane full, random columns | <= 1,400 cycles | 1,361 cycles (workload); 1,182 at size 1 | testbench, `make bench-size1` |
 | Random masks, model | <= 1,370 cycles | worst 1,382 with round-robin grants (miss) | runs/model_throughput.rst |
 | Every full mask, model | <= 1,400 cycles | masks led by one-nonzero rows: worst 1,445 (miss) | runs/model_throughput.rst |
-| SLVT share | <= 35% of cells | 8.9% tile, 14.3% store, 7.9% top (placed) | placement |
-| Utilization | 62% tiles, 56% store | 58.4% tile, 53.2% store (placed) | placement |
-| Top channels | <= 12 um | 12 um | floorplan check |
-| Routing layers | M6 partitions, M7 top | set in the flow; not yet routed | |
-| Static IR drop | 0.6% each partition, 2.4% top | not yet run | |
-| Spare cells | >= 2% of area, <= 30 um to a spare flop | not yet placed | |
-| Size | about 290,000 placed cells, 49 macros | about 200,000 placed before clock trees; plan corrected | doc/plan.rst section 9 |
-| Sign-off | SIGNOFF PASS at every level, A0 and A1 | not run | |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 17 of 20 | function run with mutants |
+| SLVT share | <= 35% of cells | tile 10.5%, store 15.8% (routed) | runs.csv |
+| Utilization | 62% tiles, 56% store | tile 61.3%, store 53.2% | runs.csv |
+| Top channels | <= 12 um | 12 um; global route without overflow | runs/030_top_congestion.rst |
+| Routing layers | M6 partitions, M7 top | partitions routed M2 to M6, no signal on M1; top not routed | runs 070, 012 |
+| DRC, LVS | clean | tile clean | run 070 |
+| Static IR drop | 0.6% each partition, 2.4% top | not run (power workload misnamed) | run 070 |
+| Spare cells | >= 2% of area, <= 30 um to a spare flop | 2.5%, 2.8%, 2.7% at placement; 25 to 27 um | runs/050_spares.rst |
+| Scan | 24 chains, shift simulation | stitched, every chain flushed without error | runs/040_scan.rst |
+| Size | about 290,000 placed cells, 49 macros | about 200,000 at placement; plan corrected | doc/plan.rst section 9 |
+| A1 stepping | metal-only, signed off | not started | |
 
 ## Use
 
@@ -59,8 +62,9 @@ sign-off of a level.
 
 ## Open
 
-Everything listed in signoff/pending is open. The main items are the
-routing, clock trees and sign-off of every level, the A1 stepping, the top's
-global-routing overflow in the south strip (runs/runs.csv), two testbench
-runs that fail on faults of the top and store, and the two throughput
-criteria of the model that the plan does not meet.
+Everything listed in signoff/pending is open. The main items are the top's
+placed timing (scan-port paths timed in the functional mode), its clock tree
+and routing, a whole sign-off of the store and the top, the four open items
+of the tile's sign-off (run 070), the A1 stepping, and the two throughput
+criteria of the model that the plan does not meet (doc/design_review.rst,
+section 3). CI (`.ci/run`, `make ci`) has not yet been run end to end.
