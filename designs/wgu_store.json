@@ -29,6 +29,7 @@
   "bench": {
     "top": "wgu_tb",
     "files": [
+      "sim/fakeram_256x64.sv",
       "rtl/wgu_sync.sv",
       "rtl/wgu_fifo.sv",
       "rtl/wgu_sram_256x64.sv",
