@@ -131,7 +131,7 @@ row commands                            4       top, per lane
 column requests                         8       lane
 drain words                             8       lane
 tile load writes                        4       top, per tile
-store load beats                        4       top
+store load beats                        6       top
 ======================================= ======= =========================
 
 
