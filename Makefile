@@ -500,3 +500,94 @@ ci-level:
 	signoff run $(SIGNOFF_CFG) --early $(BUILD_DIR)/3_place.def --out build/signoff-early-$(LEVEL)
 	python3 scripts/check_flow.py --level $(LEVEL) --stage $(CI_STAGE)
 	$(MAKE) --no-print-directory equiv
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+
+# The top with every partition bound to its final netlist and SPEF, one
+# corner a session. Until the top is routed, its netlist and an estimate of
+# its wires come from its placed database, and the report says so. The tile
+# is also timed alone, for the slack of its kept rounding nets.
+FLAT_DIR        = build/checks/flat
+FLAT_CORNERS    = ss ff
+FLAT_TOP        = wgu_top
+FLAT_PARTITIONS = $(if $(filter wgu_top,$(FLAT_TOP)),build/wgu_tile build/wgu_store)
+FLAT_KEPT_NETS  = *u_accum_adder.guard *u_accum_adder.round *u_accum_adder.sticky \
+                  *u_accum_adder.result_lsb *u_accum_adder.round_or_sticky *u_accum_adder.round_up
+FLAT_TOP_STAGE  = $(if $(wildcard build/$(FLAT_TOP)/6_final.v),final,place)
+FLAT_TOP_FILES  = $(if $(filter final,$(FLAT_TOP_STAGE)),build/$(FLAT_TOP)/6_final.v build/$(FLAT_TOP)/6_final.spef,\
+                    $(FLAT_DIR)/$(FLAT_TOP)_place.v $(FLAT_DIR)/$(FLAT_TOP)_place.spef)
+FLAT_ENV        = FLAT_DIR=$(FLAT_DIR) FLAT_TOP=$(FLAT_TOP) FLAT_TOP_STAGE=$(FLAT_TOP_STAGE) \
+                  FLAT_PARTITIONS="$(FLAT_PARTITIONS)" FLAT_KEPT_NETS="$(FLAT_KEPT_NETS)" \
+                  SETTINGS=flow/settings/$(FLAT_TOP).tcl SDC_DIR=constraints
+FLAT_REPORT     = $(FLAT_DIR)/$(FLAT_TOP)_$(FLAT_CORNER).txt
+
+.PHONY: flat-timing flat-timing-corner
+
+flat-timing:
+	@failed=""; \
+	  for corner in $(FLAT_CORNERS); do \
+	    $(MAKE) --no-print-directory flat-timing-corner FLAT_CORNER=$$corner || failed="$$failed $$corner"; \
+	  done; \
+	  test -z "$$failed" || { echo "flat-timing: failed at$$failed"; exit 1; }
+
+flat-timing-corner:
+	@mkdir -p $(FLAT_DIR)/logs
+	@rm -f $(FLAT_REPORT)
+	$(if $(filter place,$(FLAT_TOP_STAGE)),$(FLAT_ENV) FLAT_CORNER=$(FLAT_CORNER) FLAT_ESTIMATE=1 \
+	  FLAT_TOP_DB=build/$(FLAT_TOP)/3_place.odb $(PNR_CMD) -log $(FLAT_DIR)/logs/$(FLAT_TOP)_estimate.log \
+	  flow/flat_timing.tcl > /dev/null)
+	$(FLAT_ENV) FLAT_CORNER=$(FLAT_CORNER) FLAT_TOP_NETLIST=$(word 1,$(FLAT_TOP_FILES)) FLAT_TOP_SPEF=$(word 2,$(FLAT_TOP_FILES)) \
+	  $(PNR_CMD) -log $(FLAT_DIR)/logs/$(FLAT_TOP)_$(FLAT_CORNER).log flow/flat_timing.tcl > /dev/null || \
+	  { tail -20 $(FLAT_DIR)/logs/$(FLAT_TOP)_$(FLAT_CORNER).log; echo "flat-timing: the $(FLAT_CORNER) session failed"; exit 1; }
+	python3 scripts/check_flat_timing.py --top $(FLAT_TOP) --corner $(FLAT_CORNER) $(FLAT_REPORT)
+
+# Each closure check is seen to fail on its bad inputs in tests/cases/checks
+.PHONY: test-checks
+test-checks:
+	python3 -m unittest discover -s tests/checks
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+
+# Every level is built to its final views and judged by the sign-off command
+# and the project's own checks, tile and store before the top. A failed step
+# does not stop the rest, and the summary at the end lists every step.
+SIGNOFF_LOCK = /var/cache/wgu-build/signoff.lock
+SIGNOFF_LOGS = build/checks/signoff
+
+# The steps call make by its command name, so that make -n lists the recipe
+# without running any step
+SIGNOFF_MAKE = $(MAKE_COMMAND) --no-print-directory THREADS=$(THREADS)
+
+.PHONY: signoff
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/summary.txt
+	@step() { \
+	  name=$$1; shift; \
+	  echo "== $$name"; \
+	  if "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; then result=pass; else result=FAIL; tail -15 $(SIGNOFF_LOGS)/$$name.log; fi; \
+	  printf '%-28s %s\n' "$$name" "$$result" >> $(SIGNOFF_LOGS)/summary.txt; \
+	}; \
+	for level in $(LEVELS); do \
+	  step $$level-build $(SIGNOFF_MAKE) final views LEVEL=$$level; \
+	  step $$level-signoff bash -c "flock $(SIGNOFF_LOCK) signoff run signoff/$$level.toml --out build/signoff-full-$$level \
+	    2>&1 | tee $(SIGNOFF_LOGS)/$$level-run.out; tail -1 $(SIGNOFF_LOGS)/$$level-run.out | grep -qx 'SIGNOFF PASS'"; \
+	  step $$level-floorplan python3 scripts/check_floorplan.py $$level --def build/$$level/6_final.def; \
+	  step $$level-spares $(SIGNOFF_MAKE) spare-check LEVEL=$$level; \
+	  step $$level-scan $(SIGNOFF_MAKE) scan-check LEVEL=$$level; \
+	  step $$level-equiv $(SIGNOFF_MAKE) equiv LEVEL=$$level; \
+	done; \
+	step flat-timing $(SIGNOFF_MAKE) flat-timing; \
+	step tile-timing $(SIGNOFF_MAKE) flat-timing-corner FLAT_TOP=wgu_tile FLAT_CORNER=ss; \
+	step cells python3 scripts/check_cells.py; \
+	step kept-nets python3 scripts/check_eco_nets.py --names \
+	  --slack-report $(FLAT_DIR)/wgu_tile_ss.txt \
+	  --slack-report $(FLAT_DIR)/wgu_top_ss.txt:u_tile0,u_tile1,u_tile2,u_tile3; \
+	step xcheck $(SIGNOFF_MAKE) xcheck; \
+	echo; echo "Sign-off summary"; cat $(SIGNOFF_LOGS)/summary.txt; \
+	! grep -q 'FAIL$$' $(SIGNOFF_LOGS)/summary.txt

@@ -151,9 +151,24 @@ def parse_statement(design, section, words):
                 index += 4
                 continue
             if words[index] in ("ROUTED", "NEW", "FIXED", "COVER") and index + 1 < len(words):
-                layers.add(words[index + 1])
+                if carries_metal(words, index + 2):
+                    layers.add(words[index + 1])
             index += 1
         design["nets"][name] = {"pins": pins, "layers": layers}
+
+
+def carries_metal(words, index):
+    """Whether a routed segment starting at its first point is a wire or patch.
+
+    A segment that is a via alone names the via's lower layer, as M1 under
+    every VIA12 of a pin, and puts no wire on that layer.
+    """
+    while index < len(words) and words[index] in ("TAPER", "TAPERRULE", "STYLE", "MASK"):
+        index += 1 if words[index] == "TAPER" else 2
+    if index >= len(words) or words[index] != "(":
+        return True
+    index = words.index(")", index) + 1
+    return index < len(words) and words[index] in ("(", "RECT")
 
 
 # ----------------------------------------------------------------------------
@@ -397,7 +412,8 @@ def report_top(design, pins, blocks, sizes, dbu, report):
 def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan checks of a placed level")
     parser.add_argument("level", choices=LEVELS)
-    parser.add_argument("--def", dest="def_path", help="placed DEF (default build/LEVEL/3_place.def)")
+    parser.add_argument("--def", dest="def_path",
+                        help="placed or final DEF (default build/LEVEL/3_place.def)")
     parser.add_argument("--settings", help="flow settings (default flow/settings/LEVEL.tcl)")
     arguments = parser.parse_args()
 
