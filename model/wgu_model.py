@@ -124,7 +124,13 @@ class WguModel:
     # --------------------------------------------------------------------------
 
     def reset_core(self):
-        """clk-domain reset: status cleared, memories kept."""
+        """clk-domain reset: status cleared, memories kept.
+
+        A command that was waiting or running is abandoned, together with the
+        packets it held back.
+        """
+        self.running = None
+        self.held_packets = []
         self.done = False
         self.load_error = False
         self.pass_error = False
@@ -134,9 +140,21 @@ class WguModel:
         self.invalid = [False] * self.nlanes
         self.inexact = [False] * self.nlanes
 
-    def reset_register(self):
-        """reg_clk-domain reset."""
+    def reset_register(self, open_write=None, applied=False):
+        """reg_clk-domain reset.
+
+        open_write is the (address, data) of a write that was not yet
+        acknowledged when reg_rst_n was asserted. A clk-domain write in that
+        state may or may not have been applied, so the caller says which
+        (for COMMAND, STATUS.busy or STATUS.done shows it). The write is never
+        applied a second time, because the register block takes no access
+        after the reset until it has sampled reg_req low.
+        """
         self.irq_enable = 0
+        if open_write is not None and applied:
+            address, data = open_write
+            if address & 0xFFFC in (REGISTER_COMMAND, REGISTER_STATUS):
+                self.write_register(address, data)
 
     # --------------------------------------------------------------------------
     # Load stream
@@ -145,11 +163,13 @@ class WguModel:
     def load_packet(self, beats, active_pass=None):
         """Apply one load packet (header beat first, last beat at the end).
 
-        active_pass is the (row buffer, column buffer) of a pass that runs
-        when the header is accepted. It only drives the A1 status bit, because
-        the data of a load that waits for the pass is applied by the caller's
-        ordering of load_packet and run_pass. Returns the number of payload
-        beats written.
+        A packet given while a pass command is busy (start_command) and
+        which writes a memory of that pass is held and applied by
+        finish_command. A packet given before start_command goes ahead of the
+        pass. active_pass, the (row buffer, column buffer) of a pass that runs
+        when the header is accepted, only drives the A1 status bit, and is
+        taken from the busy pass when it is not given. Returns the number of
+        payload beats written now.
         """
         if not beats:
             raise ValueError("a packet holds at least its header")
@@ -160,6 +180,9 @@ class WguModel:
         lane = (header >> 8) & 0x7
         offset = (header >> 16) & 0x3FF
         payload = beats[1:]
+
+        if active_pass is None and self.running is not None and self.running[0] == OP_PASS:
+            active_pass = self.running[1:3]
 
         if self.revision == "A1" and active_pass is not None:
             if kind == KIND_ACTIVATIONS and buffer == active_pass[1]:
@@ -175,6 +198,14 @@ class WguModel:
             self.load_error = True
             return 0
 
+        # A packet whose header comes while a pass is waiting or running, and
+        # which writes a memory of that pass, is applied when the pass ends.
+        # Beats that are dropped never wait.
+        if self.running is not None and self.running[0] == OP_PASS and payload:
+            if offset < BEAT_LIMITS[kind] and self._pass_reads(kind, buffer, *self.running[1:3]):
+                self.held_packets.append(list(beats))
+                return 0
+
         # Payload beats up to the target limit
         written = 0
         for position, data in enumerate(payload):
@@ -185,6 +216,15 @@ class WguModel:
             self._write_beat(kind, buffer, lane, beat, data)
             written += 1
         return written
+
+    def _pass_reads(self, kind, buffer, row_buffer, column_buffer):
+        if kind in (KIND_ROW_POINTERS, KIND_COLUMN_INDICES):
+            return True
+        if kind == KIND_ROW_OPERANDS:
+            return buffer == row_buffer
+        if kind == KIND_ACTIVATIONS:
+            return buffer == column_buffer
+        return False
 
     def _write_beat(self, kind, buffer, lane, beat, data):
         if kind == KIND_ROW_POINTERS:
@@ -298,6 +338,7 @@ class WguModel:
     @property
     def status(self):
         value = 0
+        value |= STATUS_BUSY if self.running is not None else 0
         value |= STATUS_DONE if self.done else 0
         value |= STATUS_LOAD_ERROR if self.load_error else 0
         value |= STATUS_PASS_ERROR if self.pass_error else 0
@@ -328,23 +369,55 @@ class WguModel:
             self.inexact[lane] = self.inexact[lane] and not cleared(1 << (INEXACT_SHIFT + lane))
 
     def command(self, word):
-        """Apply a COMMAND write. Drain beats go to drain_output as (data, last)."""
+        """Apply a COMMAND write and run the command to its end.
+
+        Drain beats go to drain_output as (data, last).
+        """
+        if self.start_command(word):
+            self.finish_command()
+
+    def start_command(self, word):
+        """Apply a COMMAND write and leave the command busy.
+
+        Only one command is ever waiting or running. A command written while
+        one is busy, or with a field out of range, is ignored and sets the
+        command error. Returns True when the command was taken.
+        """
         op = word & 3
         row_buffer = (word >> 4) & 1
         column_buffer = (word >> 5) & 1
         clear = bool((word >> 8) & 1)
         count = (word >> 16) & 0x7FF
 
-        if op == OP_PASS and count <= ROWS:
+        valid = ((op == OP_PASS and count <= ROWS)
+                 or (op == OP_DRAIN and 1 <= count <= self.max_drain_beats())
+                 or op == OP_CLEAR)
+        if self.running is not None or not valid:
+            self.command_error = True
+            return False
+
+        self.running = (op, row_buffer, column_buffer, clear, count)
+        return True
+
+    def finish_command(self):
+        """Run the busy command to its end and release the packets it held."""
+        if self.running is None:
+            raise RuntimeError("no command is busy")
+
+        op, row_buffer, column_buffer, clear, count = self.running
+        if op == OP_PASS:
             self.run_pass(count, row_buffer, column_buffer)
-        elif op == OP_DRAIN and 1 <= count <= self.max_drain_beats():
+        elif op == OP_DRAIN:
             beats = self.drain(count, clear)
             for index, data in enumerate(beats):
                 self.drain_output.append((data, index == len(beats) - 1))
-        elif op == OP_CLEAR:
-            self.clear()
         else:
-            self.command_error = True
+            self.clear()
+        self.running = None
+
+        held, self.held_packets = self.held_packets, []
+        for beats in held:
+            self.load_packet(beats)
 
     def read_register(self, address):
         """Register read. PASS_CYCLES is not modelled and reads None."""

@@ -213,7 +213,10 @@ module wgu_load_decoder
     end
   end
 
-  // Whether a pass was active when the beat was taken from the port
+  // Whether the active pass was already applied when the beat was taken from
+  // the port. The marks are cleared when that pass ends, because a header
+  // taken during one pass and still waiting here when the next one is applied
+  // goes ahead of the next pass.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       head_in_pass <= 1'b0;
@@ -221,11 +224,15 @@ module wgu_load_decoder
       skid_header  <= 1'b0;
     end else begin
       if (head_load) begin
-        head_in_pass <= skid_valid ? skid_in_pass : pass_active;
+        head_in_pass <= pass_active && (skid_valid ? skid_in_pass : 1'b1);
+      end else begin
+        head_in_pass <= pass_active && head_in_pass;
       end
       if (!skid_valid) begin
         skid_in_pass <= pass_active;
         skid_header  <= expect_header;
+      end else begin
+        skid_in_pass <= pass_active && skid_in_pass;
       end
     end
   end

@@ -50,6 +50,8 @@ module wgu_register_block
   } access_state_t;
 
   logic          port_clk;
+  logic          register_reset_q;
+  logic          request_seen_low;
   logic          request_q;
   logic          write_q;
   logic [13:0]   index_q;
@@ -89,11 +91,25 @@ module wgu_register_block
     write_data_q <= reg_wdata;
   end
 
+  // A request held high through reg_rst_n belongs to an access that the
+  // reset abandoned, and taking it again could apply a write twice. A request
+  // therefore counts only once reg_req has been sampled low at an edge since
+  // the reset was asserted. Edges inside the reset count, so that an access
+  // raised in the first cycle after the reset is still taken.
+  always_ff @(posedge reg_clk) begin
+    register_reset_q <= register_reset_n;
+    if (!register_reset_n && register_reset_q) begin
+      request_seen_low <= !reg_req;
+    end else begin
+      request_seen_low <= request_seen_low || !reg_req;
+    end
+  end
+
   always_ff @(posedge reg_clk) begin
     if (!register_reset_n) begin
       request_q <= 1'b0;
     end else begin
-      request_q <= reg_req;
+      request_q <= reg_req && request_seen_low;
     end
   end
 
