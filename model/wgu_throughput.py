@@ -5,6 +5,7 @@
 # ==============================================================================
 
 import argparse
+import heapq
 import random
 import statistics
 import sys
@@ -29,11 +30,13 @@ ROW_CREDIT_LATENCY  = 3   # row queue pop to the top's row credit
 REQUEST_LATENCY     = 2   # walker issue to head of the store queue
 CREDIT_LATENCY      = 3   # bank grant to the walker's request credit
 DONE_LATENCY        = 3   # lane end pulse to done
+LANE_START_LATENCY  = 3   # command applied to the walkers' first pop
 
 FULL_LIMIT   = 1400
 RANDOM_LIMIT = 1370
 
 ARBITERS = ("round-robin", "most-left")
+PREFETCH = ("off", "on", "back-to-back")
 
 
 @dataclass(frozen=True)
@@ -43,6 +46,9 @@ class Settings:
     table_reads:      int = 1   # table words read a cycle
     row_commands:     int = 1   # row commands a cycle at each tile
     pipeline_latency: int = 25  # last grant to last accumulator write
+    drop_empty_rows:  bool = True  # the lane drops an empty row at its queue input
+    prefetch:         str = "off"
+    prefetch_cycles:  int = None  # table stable to command, or until the prefetch rests
 
 
 # ------------------------------------------------------------------------------
@@ -89,6 +95,16 @@ def lane_lengths(family, rng, slots, nlanes):
         rng.shuffle(lengths)
         return lengths
 
+    if family in SHORT_ROWS_PER_WORD:
+        count = SHORT_ROWS_PER_WORD[family]
+        words = slots // ROWS_PER_WORD
+        lengths = [0] * slots
+        for word in range(words - 1):
+            for row in range(count):
+                lengths[word * ROWS_PER_WORD + row] = 1
+        lengths[slots - 1] = NONZEROS_PER_LANE - (words - 1) * count
+        return lengths
+
     if family in ("long row", "long last row"):
         slot = slots - 1 if family == "long last row" else rng.randrange(slots)
         lengths = [0] * slots
@@ -97,6 +113,15 @@ def lane_lengths(family, rng, slots, nlanes):
 
     raise ValueError("unknown mask family %s" % family)
 
+
+# Every table word of a lane but the last holds this many rows of one nonzero,
+# from its first slot on, and the lane's last slot holds the rest
+SHORT_ROWS_PER_WORD = {
+    "1 short row per word": 1,
+    "2 short rows per word": 2,
+    "3 short rows per word": 3,
+    "4 short rows per word": 4,
+}
 
 FAMILIES = (
     "random",
@@ -107,7 +132,7 @@ FAMILIES = (
     "short rows mixed",
     "long row",
     "long last row",
-)
+) + tuple(SHORT_ROWS_PER_WORD)
 
 
 def make_mask(family, rng, lanes_per_tile):
@@ -126,18 +151,31 @@ def make_mask(family, rng, lanes_per_tile):
 # ------------------------------------------------------------------------------
 
 def simulate(mask, lanes_per_tile, arbiter, settings=Settings()):
-    """Cycles from pass start to done for one mask."""
+    """Cycles from the pass command to done for one mask."""
+    passes = 2 if settings.prefetch == "back-to-back" else 1
+    return run_passes(mask, lanes_per_tile, arbiter, settings, passes)[-1]
+
+
+def run_passes(mask, lanes_per_tile, arbiter, settings, passes):
+    """Cycles from command to done of each of a run of passes over one mask."""
     nlanes = 4 * lanes_per_tile
     tiles = 4
 
     # Lane-major table, empty words skipped by their flags
-    words = []
+    table = []
     for slots in mask:
         lane_words = [slots[index:index + ROWS_PER_WORD]
                       for index in range(0, len(slots), ROWS_PER_WORD)]
-        words.append(deque(word for word in lane_words if any(word)))
+        table.append([word for word in lane_words if any(word)])
 
-    left = [sum(len(row) for row in slots) for slots in mask]
+    # Work of a pass: one walker step a row and one grant a nonzero
+    walked_rows = sum(1 for lane_words in table for word in lane_words for row in word
+                      if row or not settings.drop_empty_rows)
+    nonzeros = sum(len(row) for slots in mask for row in slots)
+    outstanding = [walked_rows + nonzeros] * passes
+
+    words = [deque() for _ in range(nlanes)]
+    left = [passes * sum(len(row) for row in slots) for slots in mask]
     row_buffer = [deque() for _ in range(nlanes)]
     table_arrival = [None] * nlanes
     table_data = [None] * nlanes
@@ -146,26 +184,41 @@ def simulate(mask, lanes_per_tile, arbiter, settings=Settings()):
     current = [None] * nlanes
     request_credits = [COL_QUEUE_DEPTH] * nlanes
     store_queue = [deque() for _ in range(nlanes)]
-    row_credit_returns = deque()
+    # A dropped row returns its credit later than a popped one, so the returns
+    # are kept in a heap rather than in order of issue
+    row_credit_returns = []
     request_credit_returns = deque()
 
     table_pointer = 0
     port_pointer = [0] * tiles
     bank_pointer = [0] * BANKS
-    last_grant = [None] * nlanes
-    walker_end = [0] * nlanes
+    last_grant = [[None] * nlanes for _ in range(passes)]
+    walker_end = [[None] * nlanes for _ in range(passes)]
+    command = [None] * passes
+    done = [None] * passes
 
-    cycle = START_LATENCY
+    # Sequencer start
+    if settings.prefetch == "off":
+        command[0] = 0
+        cycle = START_LATENCY
+    else:
+        command[0] = settings.prefetch_cycles
+        cycle = 0
+    reading = 0
+    for lane in range(nlanes):
+        words[lane].extend((0, word) for word in table[lane])
+
     while True:
 
         # Arrivals
         while row_credit_returns and row_credit_returns[0][0] <= cycle:
-            row_credits[row_credit_returns.popleft()[1]] += 1
+            row_credits[heapq.heappop(row_credit_returns)[1]] += 1
         while request_credit_returns and request_credit_returns[0][0] <= cycle:
             request_credits[request_credit_returns.popleft()[1]] += 1
         for lane in range(nlanes):
             if table_arrival[lane] is not None and table_arrival[lane] <= cycle:
-                row_buffer[lane].extend(table_data[lane])
+                number, word = table_data[lane]
+                row_buffer[lane].extend((number, row) for row in word)
                 table_arrival[lane] = None
 
         # Bank grant
@@ -183,39 +236,53 @@ def simulate(mask, lanes_per_tile, arbiter, settings=Settings()):
                 winner = min(lanes, key=lambda lane: (-left[lane],
                                                       (lane - bank_pointer[bank]) % nlanes))
             bank_pointer[bank] = (winner + 1) % nlanes
-            store_queue[winner].popleft()
+            number = store_queue[winner].popleft()[2]
             request_credit_returns.append((cycle + CREDIT_LATENCY, winner))
             left[winner] -= 1
-            last_grant[winner] = cycle
+            last_grant[number][winner] = cycle
+            outstanding[number] -= 1
 
         # Walkers
         for lane in range(nlanes):
-            if current[lane] is None and row_queue[lane] and row_queue[lane][0][0] <= cycle:
-                current[lane] = deque(row_queue[lane].popleft()[1])
-                row_credit_returns.append((cycle + ROW_CREDIT_LATENCY, lane))
-            row = current[lane]
-            if row is None:
+            if current[lane] is None and row_queue[lane]:
+                arrival, number, row = row_queue[lane][0]
+                started = (command[number] is not None
+                           and cycle >= command[number] + LANE_START_LATENCY)
+                if arrival <= cycle and started:
+                    row_queue[lane].popleft()
+                    current[lane] = (number, deque(row))
+                    heapq.heappush(row_credit_returns, (cycle + ROW_CREDIT_LATENCY, lane))
+            if current[lane] is None:
                 continue
+            number, row = current[lane]
 
-            # An empty row still takes one walker cycle
+            # An empty row that reaches the walker takes one cycle
             if row and request_credits[lane] > 0:
-                store_queue[lane].append((cycle + REQUEST_LATENCY, row.popleft()))
+                store_queue[lane].append((cycle + REQUEST_LATENCY, row.popleft(), number))
                 request_credits[lane] -= 1
             if not row:
                 current[lane] = None
-                walker_end[lane] = cycle
+                walker_end[number][lane] = cycle
+                outstanding[number] -= 1
 
         # Row ports
+        sent = False
         for tile in range(tiles):
             for _ in range(settings.row_commands):
                 for step in range(lanes_per_tile):
                     local = (port_pointer[tile] + step) % lanes_per_tile
                     lane = tile * lanes_per_tile + local
                     if row_buffer[lane] and row_credits[lane] > 0:
-                        row_queue[lane].append((cycle + ROW_COMMAND_LATENCY,
-                                                row_buffer[lane].popleft()))
+                        number, row = row_buffer[lane].popleft()
+                        arrival = cycle + ROW_COMMAND_LATENCY
+                        if row or not settings.drop_empty_rows:
+                            row_queue[lane].append((arrival, number, row))
+                        else:
+                            heapq.heappush(row_credit_returns,
+                                           (arrival + ROW_CREDIT_LATENCY, lane))
                         row_credits[lane] -= 1
                         port_pointer[tile] = (local + 1) % lanes_per_tile
+                        sent = True
                         break
 
         # Table reads
@@ -232,38 +299,56 @@ def simulate(mask, lanes_per_tile, arbiter, settings=Settings()):
                 if reads == settings.table_reads:
                     break
 
-        busy = any(words[lane] or row_buffer[lane] or table_arrival[lane] is not None
-                   or row_queue[lane] or current[lane] is not None or store_queue[lane]
-                   for lane in range(nlanes))
-        if not busy:
+        stream_sent = not any(words[lane] or row_buffer[lane] or table_arrival[lane] is not None
+                              for lane in range(nlanes))
+
+        # Command after a prefetch that has come to rest
+        if command[0] is None and not reads and not sent and not row_credit_returns:
+            if all(entry[0] <= cycle for queue in row_queue for entry in queue):
+                command[0] = cycle + 1
+
+        # Next pass's prefetch once this pass's stream is sent
+        if stream_sent and reading + 1 < passes:
+            reading += 1
+            for lane in range(nlanes):
+                words[lane].extend((reading, word) for word in table[lane])
+
+        # Done and the next command
+        for number in range(passes):
+            if done[number] is None and command[number] is not None and not outstanding[number]:
+                lane_ends = []
+                for lane in range(nlanes):
+                    end = (command[number] if walker_end[number][lane] is None
+                           else walker_end[number][lane]) + 1
+                    if last_grant[number][lane] is not None:
+                        end = max(end, last_grant[number][lane] + settings.pipeline_latency)
+                    lane_ends.append(end)
+                done[number] = max(lane_ends) + DONE_LATENCY
+                if number + 1 < passes:
+                    command[number + 1] = done[number]
+        if done[-1] is not None:
             break
         cycle += 1
 
-    lane_ends = []
-    for lane in range(nlanes):
-        end = walker_end[lane] + 1
-        if last_grant[lane] is not None:
-            end = max(end, last_grant[lane] + settings.pipeline_latency)
-        lane_ends.append(end)
-    return max(lane_ends) + DONE_LATENCY
+    return [done[number] - command[number] for number in range(passes)]
 
 
 # ------------------------------------------------------------------------------
 # Study
 # ------------------------------------------------------------------------------
 
-def run_study(seed, random_masks, other_masks, sizes, families, settings):
+def run_study(seed, random_masks, other_masks, sizes, families, settings, arbiters=ARBITERS):
     rng = random.Random(seed)
     results = []
     for lanes_per_tile in sizes:
         for family in families:
             count = random_masks if family == "random" else other_masks
-            cycles = {arbiter: [] for arbiter in ARBITERS}
+            cycles = {arbiter: [] for arbiter in arbiters}
             for _ in range(count):
                 mask = make_mask(family, rng, lanes_per_tile)
-                for arbiter in ARBITERS:
+                for arbiter in arbiters:
                     cycles[arbiter].append(simulate(mask, lanes_per_tile, arbiter, settings))
-            for arbiter in ARBITERS:
+            for arbiter in arbiters:
                 values = cycles[arbiter]
                 limit = RANDOM_LIMIT if family == "random" else FULL_LIMIT
                 results.append({
@@ -319,14 +404,24 @@ def main():
     parser.add_argument("--table-reads", type=int, default=Settings.table_reads)
     parser.add_argument("--row-commands", type=int, default=Settings.row_commands)
     parser.add_argument("--pipeline-latency", type=int, default=Settings.pipeline_latency)
+    parser.add_argument("--keep-empty-rows", action="store_true",
+                        help="empty rows enter the lane queue and take a walker cycle")
+    parser.add_argument("--prefetch", default=Settings.prefetch, choices=PREFETCH,
+                        help="row commands queued before the command (on), or while the "
+                             "previous pass over the same table finishes (back-to-back)")
+    parser.add_argument("--prefetch-cycles", type=int,
+                        help="cycles from the end of the table load to the first command "
+                             "(default: until the prefetch rests)")
+    parser.add_argument("--arbiters", nargs="+", default=list(ARBITERS), choices=ARBITERS)
     parser.add_argument("--table", help="write the result table to this file")
     arguments = parser.parse_args()
 
     settings = Settings(arguments.row_queue_depth, arguments.row_buffer_words,
                         arguments.table_reads, arguments.row_commands,
-                        arguments.pipeline_latency)
+                        arguments.pipeline_latency, not arguments.keep_empty_rows,
+                        arguments.prefetch, arguments.prefetch_cycles)
     results = run_study(arguments.seed, arguments.random_masks, arguments.other_masks,
-                        arguments.sizes, arguments.families, settings)
+                        arguments.sizes, arguments.families, settings, arguments.arbiters)
     table = format_table(results)
     print(table)
 

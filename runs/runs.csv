@@ -34,3 +34,4 @@ run,level,stage,cells,registers,area_um2,slvt_pct,estimate_slack_ns,wns_ns,tns_n
 063,wgu_top,place,33306,8659,5568.3,6.9,-0.180,-0.315,-9.358,not timed,3,n/a,060_top_timing.rst
 064,wgu_store,place,46058,8715,7038.9,16.7,-0.052,-0.014,-0.014,not timed,n/a,n/a,060_top_timing.rst
 065,wgu_store,place,46002,8717,7017.3,17.7,-0.088,0.015,0.000,not timed,n/a,n/a,060_top_timing.rst
+120,wgu_fifo (row queue 32x20),synthesis,1943,656,297.8,2.2,0.029,n/a,n/a,not timed,n/a,n/a,120_row_prefetch.rst

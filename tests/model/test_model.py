@@ -40,7 +40,12 @@ from model.wgu_model import (  # noqa: E402
     pack_samples,
     unpack_fields,
 )
-from model.wgu_throughput import simulate  # noqa: E402
+from model.wgu_throughput import (  # noqa: E402
+    SHORT_ROWS_PER_WORD,
+    Settings,
+    make_mask,
+    simulate,
+)
 
 ONE = bf16_power_of_two(0)
 FP32_ONE = 0x3F800000
@@ -534,6 +539,37 @@ class ThroughputTest(unittest.TestCase):
         together[1][0] = [3]
         self.assertEqual(simulate(alone, 2, "round-robin"), 8 + 25 + 3)
         self.assertEqual(simulate(together, 2, "round-robin"), 10 + 25 + 3)
+
+    def test_short_row_families_are_full(self):
+        rng = random.Random(3)
+        for family in SHORT_ROWS_PER_WORD:
+            for lanes_per_tile in (1, 2):
+                mask = make_mask(family, rng, lanes_per_tile)
+                self.assertEqual(len(mask), 4 * lanes_per_tile)
+                for slots in mask:
+                    self.assertEqual(sum(len(row) for row in slots), 1024)
+
+    def test_one_short_row_per_word(self):
+        mask = make_mask("1 short row per word", random.Random(4), 2)
+        for slots in mask:
+            lengths = [len(row) for row in slots]
+            self.assertEqual(lengths[0:124:4], [1] * 31)
+            self.assertEqual(lengths[127], 993)
+            self.assertEqual(sum(lengths), 1024)
+
+    def test_prefetch_shortens_short_rows(self):
+        mask = make_mask("1 short row per word", random.Random(5), 2)
+        cycles = {}
+        for prefetch in ("off", "on", "back-to-back"):
+            settings = Settings(row_queue_depth=32, prefetch=prefetch)
+            cycles[prefetch] = simulate(mask, 2, "round-robin", settings)
+        self.assertLess(cycles["on"], cycles["off"])
+        self.assertLess(cycles["back-to-back"], cycles["off"])
+
+    def test_prefetch_of_empty_table(self):
+        for prefetch in ("on", "back-to-back"):
+            settings = Settings(prefetch=prefetch)
+            self.assertEqual(simulate(self.empty_mask(), 2, "round-robin", settings), 4)
 
 
 if __name__ == "__main__":
