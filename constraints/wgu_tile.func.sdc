@@ -59,14 +59,13 @@ set port_budget 500
 
 set core_edge [at_mean_arrival clk]
 
-set data_inputs [get_ports {
-  load_valid load_target load_lane load_addr* load_data*
-  row_valid row_lane row_last row_slot* row_end*
-  cfg_start cfg_row_buffer cfg_col_buffer cfg_drain_start cfg_drain_count* cfg_drain_clear cfg_clear_start
-  col_req_credit* col_rsp_valid* col_rsp_data*
-  drain_credit*
-  scan_in*
-}]
+# Every input but the clock, the reset and the scan controls
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk rst_n scan_en test_mode}} {
+    lappend data_inputs $port
+  }
+}
 set data_outputs [all_outputs]
 
 set_input_delay  {*}$core_edge -max $port_budget $data_inputs

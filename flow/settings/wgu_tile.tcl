@@ -132,11 +132,13 @@ set ::env(CTS_SRAM_REACH)        40
 # The A1 rounding change reuses these nets, so repairs leave them as they
 # are. Each needs 110 ps of slack at SS after routing for two spare gates
 # and their detour.
-set ::env(ECO_NETS)              "*u_accum_adder.guard *u_accum_adder.round *u_accum_adder.sticky *u_accum_adder.round_or_sticky"
+set ::env(ECO_NETS)              "*u_accum_adder.guard *u_accum_adder.round *u_accum_adder.sticky *u_accum_adder.round_or_sticky *u_accum_adder.result_lsb"
 
-# Margins in ps. Hold inside a partition reads 4 to 6 ps worse in flat timing
-# of the hierarchy than alone, and takes its full margin after global routing.
-set ::env(SETUP_MARGIN)          0
+# Margins in ps. The flow's extraction and its choice of reference register
+# read the port paths up to 4.9 ps better than sign-off, so setup repair aims
+# for 6 ps. Hold inside a partition reads 4 to 6 ps worse in flat timing of
+# the hierarchy than alone, and takes its full margin after global routing.
+set ::env(SETUP_MARGIN)          6
 set ::env(CTS_HOLD_MARGIN)       0
 set ::env(HOLD_MARGIN)           10
 
