@@ -6,6 +6,7 @@
 
 import argparse
 import heapq
+import os
 import random
 import statistics
 import sys
@@ -23,14 +24,17 @@ BANKS               = 16
 ROWS_PER_WORD       = 4
 COL_QUEUE_DEPTH     = 8
 
-START_LATENCY       = 1   # command applied to first table read
-TABLE_LATENCY       = 2   # table read to word register
-ROW_COMMAND_LATENCY = 3   # row port to the walker's row queue
-ROW_CREDIT_LATENCY  = 3   # row queue pop to the top's row credit
-REQUEST_LATENCY     = 2   # walker issue to head of the store queue
-CREDIT_LATENCY      = 3   # bank grant to the walker's request credit
-DONE_LATENCY        = 3   # lane end pulse to done
-LANE_START_LATENCY  = 3   # command applied to the walkers' first pop
+# Latencies of the RTL, measured by probes on full passes at both sizes (Run 121).
+# A step that happens in cycle c and enables another in cycle c + n has latency n.
+START_LATENCY       = 8   # command applied to the first table read
+TABLE_LATENCY       = 4   # table read to the first row command of its word
+ROW_COMMAND_LATENCY = 3   # row command to the push into the walker's queue
+ROW_CREDIT_LATENCY  = 4   # walker's credit pulse to a row command it allows
+REQUEST_LATENCY     = 2   # walker issue to the bank request
+CREDIT_LATENCY      = 3   # bank grant to a request it allows
+PIPELINE_LATENCY    = 19  # last bank grant to the lane's end pulse
+DONE_LATENCY        = 3   # last lane end pulse to done
+LANE_START_LATENCY  = 7   # command applied to the walkers' first pop
 
 FULL_LIMIT   = 1400
 RANDOM_LIMIT = 1370
@@ -45,7 +49,7 @@ class Settings:
     row_buffer_words: int = 1   # table words the top holds per lane
     table_reads:      int = 1   # table words read a cycle
     row_commands:     int = 1   # row commands a cycle at each tile
-    pipeline_latency: int = 25  # last grant to last accumulator write
+    pipeline_latency: int = PIPELINE_LATENCY
     drop_empty_rows:  bool = True  # the lane drops an empty row at its queue input
     prefetch:         str = "off"
     prefetch_cycles:  int = None  # table stable to command, or until the prefetch rests
@@ -62,9 +66,9 @@ def composition(rng, total, parts):
     return [bounds[index + 1] - bounds[index] for index in range(parts)]
 
 
-def row_banks(rng, length):
-    """Banks of one row's nonzeros, columns distinct and in order."""
-    return [column % BANKS for column in sorted(rng.sample(range(COLUMNS), length))]
+def row_columns(rng, length):
+    """Columns of one row's nonzeros, distinct and in order."""
+    return sorted(rng.sample(range(COLUMNS), length))
 
 
 def lane_lengths(family, rng, slots, nlanes):
@@ -135,15 +139,74 @@ FAMILIES = (
 ) + tuple(SHORT_ROWS_PER_WORD)
 
 
-def make_mask(family, rng, lanes_per_tile):
-    """Per lane, per slot, the banks of the row's nonzeros."""
+def make_columns(family, rng, lanes_per_tile):
+    """Per lane, per slot, the columns of the row's nonzeros."""
     nlanes = 4 * lanes_per_tile
     slots = ROWS // nlanes
-    mask = []
+    columns = []
     for _ in range(nlanes):
         lengths = lane_lengths(family, rng, slots, nlanes)
-        mask.append([row_banks(rng, length) for length in lengths])
-    return mask
+        columns.append([row_columns(rng, length) for length in lengths])
+    return columns
+
+
+def banks_of(columns):
+    return [[[column % BANKS for column in row] for row in slots] for slots in columns]
+
+
+def make_mask(family, rng, lanes_per_tile):
+    """Per lane, per slot, the banks of the row's nonzeros."""
+    return banks_of(make_columns(family, rng, lanes_per_tile))
+
+
+# ------------------------------------------------------------------------------
+# Mask files
+# ------------------------------------------------------------------------------
+
+# A mask is kept as the row-pointer entries in row order (rows.hex) and each
+# lane's column indices, lane after lane (columns.hex), one hex value a line,
+# as a testbench loads them with $readmemh.
+
+def write_mask(columns, directory):
+    nlanes = len(columns)
+    ends = [None] * ROWS
+    for lane, slots in enumerate(columns):
+        end = 0
+        for slot, row in enumerate(slots):
+            end += len(row)
+            ends[slot * nlanes + lane] = end
+    with open(os.path.join(directory, "rows.hex"), "w") as handle:
+        handle.writelines("%04x\n" % end for end in ends)
+    with open(os.path.join(directory, "columns.hex"), "w") as handle:
+        for slots in columns:
+            entries = [column for row in slots for column in row]
+            entries += [0] * (NONZEROS_PER_LANE - len(entries))
+            handle.writelines("%03x\n" % column for column in entries)
+
+
+def read_mask(directory, lanes_per_tile):
+    nlanes = 4 * lanes_per_tile
+    with open(os.path.join(directory, "rows.hex")) as handle:
+        ends = [int(line, 16) for line in handle if line.strip()]
+    with open(os.path.join(directory, "columns.hex")) as handle:
+        entries = [int(line, 16) for line in handle if line.strip()]
+    if len(ends) != ROWS or len(entries) != nlanes * NONZEROS_PER_LANE:
+        raise ValueError("mask in %s does not hold %d rows and %d lanes"
+                         % (directory, ROWS, nlanes))
+    columns = []
+    for lane in range(nlanes):
+        lane_entries = entries[lane * NONZEROS_PER_LANE:(lane + 1) * NONZEROS_PER_LANE]
+        previous = 0
+        slots = []
+        for slot in range(ROWS // nlanes):
+            end = ends[slot * nlanes + lane]
+            if not previous <= end <= NONZEROS_PER_LANE:
+                raise ValueError("row %d of lane %d ends at %d after %d"
+                                 % (slot * nlanes + lane, lane, end, previous))
+            slots.append(lane_entries[previous:end])
+            previous = end
+        columns.append(slots)
+    return columns
 
 
 # ------------------------------------------------------------------------------
@@ -168,45 +231,54 @@ def run_passes(mask, lanes_per_tile, arbiter, settings, passes):
                       for index in range(0, len(slots), ROWS_PER_WORD)]
         table.append([word for word in lane_words if any(word)])
 
-    # Work of a pass: one walker step a row and one grant a nonzero
-    walked_rows = sum(1 for lane_words in table for word in lane_words for row in word
-                      if row or not settings.drop_empty_rows)
+    # Work of a pass: one grant a nonzero and one end token a lane
     nonzeros = sum(len(row) for slots in mask for row in slots)
-    outstanding = [walked_rows + nonzeros] * passes
+    outstanding = [nonzeros + nlanes] * passes
 
     words = [deque() for _ in range(nlanes)]
     left = [passes * sum(len(row) for row in slots) for slots in mask]
     row_buffer = [deque() for _ in range(nlanes)]
     table_arrival = [None] * nlanes
     table_data = [None] * nlanes
+    token_due = [False] * nlanes
     row_credits = [settings.row_queue_depth] * nlanes
     row_queue = [deque() for _ in range(nlanes)]
     current = [None] * nlanes
     request_credits = [COL_QUEUE_DEPTH] * nlanes
     store_queue = [deque() for _ in range(nlanes)]
-    # A dropped row returns its credit later than a popped one, so the returns
-    # are kept in a heap rather than in order of issue
+    # A dropped row returns its credit earlier in its path than a popped one,
+    # and the lane sends one credit a cycle, so returns are kept in a heap
     row_credit_returns = []
+    credit_pulses = [set() for _ in range(nlanes)]
     request_credit_returns = deque()
+
+    def return_row_credit(lane, cycle):
+        while cycle in credit_pulses[lane]:
+            cycle += 1
+        credit_pulses[lane].add(cycle)
+        heapq.heappush(row_credit_returns, (cycle + ROW_CREDIT_LATENCY, lane))
 
     table_pointer = 0
     port_pointer = [0] * tiles
     bank_pointer = [0] * BANKS
     last_grant = [[None] * nlanes for _ in range(passes)]
-    walker_end = [[None] * nlanes for _ in range(passes)]
+    token_pop = [[None] * nlanes for _ in range(passes)]
     command = [None] * passes
     done = [None] * passes
 
     # Sequencer start
     if settings.prefetch == "off":
         command[0] = 0
-        cycle = START_LATENCY
+        cycle = 0
+        table_start = START_LATENCY
     else:
         command[0] = settings.prefetch_cycles
         cycle = 0
+        table_start = 0
     reading = 0
     for lane in range(nlanes):
         words[lane].extend((0, word) for word in table[lane])
+        token_due[lane] = True
 
     while True:
 
@@ -220,6 +292,14 @@ def run_passes(mask, lanes_per_tile, arbiter, settings, passes):
                 number, word = table_data[lane]
                 row_buffer[lane].extend((number, row) for row in word)
                 table_arrival[lane] = None
+
+        # End token once the lane's last word is sent
+        if cycle >= table_start:
+            for lane in range(nlanes):
+                if (token_due[lane] and not words[lane] and not row_buffer[lane]
+                        and table_arrival[lane] is None):
+                    row_buffer[lane].append((reading, None))
+                    token_due[lane] = False
 
         # Bank grant
         contenders = {}
@@ -243,51 +323,38 @@ def run_passes(mask, lanes_per_tile, arbiter, settings, passes):
             outstanding[number] -= 1
 
         # Walkers
+        # A row popped in a cycle issues from the next one, and the next row is
+        # popped in the cycle of the current row's last request, so rows follow
+        # each other without a gap.
         for lane in range(nlanes):
-            if current[lane] is None and row_queue[lane]:
-                arrival, number, row = row_queue[lane][0]
-                started = (command[number] is not None
-                           and cycle >= command[number] + LANE_START_LATENCY)
-                if arrival <= cycle and started:
-                    row_queue[lane].popleft()
-                    current[lane] = (number, deque(row))
-                    heapq.heappush(row_credit_returns, (cycle + ROW_CREDIT_LATENCY, lane))
-            if current[lane] is None:
-                continue
-            number, row = current[lane]
-
-            # An empty row that reaches the walker takes one cycle
-            if row and request_credits[lane] > 0:
-                store_queue[lane].append((cycle + REQUEST_LATENCY, row.popleft(), number))
-                request_credits[lane] -= 1
-            if not row:
+            finishing = current[lane] is None
+            if not finishing:
+                number, row = current[lane]
+                if row and request_credits[lane] > 0:
+                    store_queue[lane].append((cycle + REQUEST_LATENCY, row.popleft(), number))
+                    request_credits[lane] -= 1
+                finishing = not row
+            if finishing:
                 current[lane] = None
-                walker_end[number][lane] = cycle
-                outstanding[number] -= 1
-
-        # Row ports
-        sent = False
-        for tile in range(tiles):
-            for _ in range(settings.row_commands):
-                for step in range(lanes_per_tile):
-                    local = (port_pointer[tile] + step) % lanes_per_tile
-                    lane = tile * lanes_per_tile + local
-                    if row_buffer[lane] and row_credits[lane] > 0:
-                        number, row = row_buffer[lane].popleft()
-                        arrival = cycle + ROW_COMMAND_LATENCY
-                        if row or not settings.drop_empty_rows:
-                            row_queue[lane].append((arrival, number, row))
-                        else:
-                            heapq.heappush(row_credit_returns,
-                                           (arrival + ROW_CREDIT_LATENCY, lane))
-                        row_credits[lane] -= 1
-                        port_pointer[tile] = (local + 1) % lanes_per_tile
-                        sent = True
-                        break
+            if not finishing or not row_queue[lane]:
+                continue
+            arrival, number, row = row_queue[lane][0]
+            started = (command[number] is not None
+                       and cycle >= command[number] + LANE_START_LATENCY)
+            if arrival <= cycle and started:
+                row_queue[lane].popleft()
+                return_row_credit(lane, cycle)
+                if row is None:
+                    token_pop[number][lane] = cycle
+                    outstanding[number] -= 1
+                else:
+                    current[lane] = (number, deque(row))
 
         # Table reads
+        # A lane's word buffer empties at the edge after its last row command,
+        # so the lane competes for the table from the cycle after that command.
         reads = 0
-        for step in range(nlanes):
+        for step in range(nlanes if cycle >= table_start else 0):
             lane = (table_pointer + step) % nlanes
             room = len(row_buffer[lane]) <= (settings.row_buffer_words - 1) * ROWS_PER_WORD
             if (words[lane] and table_arrival[lane] is None and room
@@ -299,8 +366,27 @@ def run_passes(mask, lanes_per_tile, arbiter, settings, passes):
                 if reads == settings.table_reads:
                     break
 
+        # Row ports
+        sent = False
+        for tile in range(tiles):
+            for _ in range(settings.row_commands):
+                for step in range(lanes_per_tile):
+                    local = (port_pointer[tile] + step) % lanes_per_tile
+                    lane = tile * lanes_per_tile + local
+                    if row_buffer[lane] and row_credits[lane] > 0:
+                        number, row = row_buffer[lane].popleft()
+                        push = cycle + ROW_COMMAND_LATENCY
+                        if row is None or row or not settings.drop_empty_rows:
+                            row_queue[lane].append((push + 1, number, row))
+                        else:
+                            return_row_credit(lane, push)
+                        row_credits[lane] -= 1
+                        port_pointer[tile] = (local + 1) % lanes_per_tile
+                        sent = True
+                        break
+
         stream_sent = not any(words[lane] or row_buffer[lane] or table_arrival[lane] is not None
-                              for lane in range(nlanes))
+                              or token_due[lane] for lane in range(nlanes))
 
         # Command after a prefetch that has come to rest
         if command[0] is None and not reads and not sent and not row_credit_returns:
@@ -312,14 +398,14 @@ def run_passes(mask, lanes_per_tile, arbiter, settings, passes):
             reading += 1
             for lane in range(nlanes):
                 words[lane].extend((reading, word) for word in table[lane])
+                token_due[lane] = True
 
         # Done and the next command
         for number in range(passes):
             if done[number] is None and command[number] is not None and not outstanding[number]:
                 lane_ends = []
                 for lane in range(nlanes):
-                    end = (command[number] if walker_end[number][lane] is None
-                           else walker_end[number][lane]) + 1
+                    end = token_pop[number][lane] + 1
                     if last_grant[number][lane] is not None:
                         end = max(end, last_grant[number][lane] + settings.pipeline_latency)
                     lane_ends.append(end)
@@ -414,12 +500,30 @@ def main():
                              "(default: until the prefetch rests)")
     parser.add_argument("--arbiters", nargs="+", default=list(ARBITERS), choices=ARBITERS)
     parser.add_argument("--table", help="write the result table to this file")
+    parser.add_argument("--write-mask", metavar="DIRECTORY",
+                        help="write the first mask of the first family and size at the seed, "
+                             "and run nothing")
+    parser.add_argument("--mask", metavar="DIRECTORY",
+                        help="run one pass on the mask in this directory at the first size")
     arguments = parser.parse_args()
 
     settings = Settings(arguments.row_queue_depth, arguments.row_buffer_words,
                         arguments.table_reads, arguments.row_commands,
                         arguments.pipeline_latency, not arguments.keep_empty_rows,
                         arguments.prefetch, arguments.prefetch_cycles)
+
+    if arguments.write_mask:
+        os.makedirs(arguments.write_mask, exist_ok=True)
+        columns = make_columns(arguments.families[0], random.Random(arguments.seed),
+                               arguments.sizes[0])
+        write_mask(columns, arguments.write_mask)
+        return 0
+
+    if arguments.mask:
+        mask = banks_of(read_mask(arguments.mask, arguments.sizes[0]))
+        for arbiter in arguments.arbiters:
+            print("%s: %d cycles" % (arbiter, simulate(mask, arguments.sizes[0], arbiter, settings)))
+        return 0
     results = run_study(arguments.seed, arguments.random_masks, arguments.other_masks,
                         arguments.sizes, arguments.families, settings, arguments.arbiters)
     table = format_table(results)

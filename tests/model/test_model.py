@@ -6,6 +6,7 @@
 import os
 import random
 import sys
+import tempfile
 import unittest
 from fractions import Fraction
 
@@ -41,10 +42,21 @@ from model.wgu_model import (  # noqa: E402
     unpack_fields,
 )
 from model.wgu_throughput import (  # noqa: E402
+    DONE_LATENCY,
+    LANE_START_LATENCY,
+    PIPELINE_LATENCY,
+    REQUEST_LATENCY,
+    ROW_COMMAND_LATENCY,
     SHORT_ROWS_PER_WORD,
+    START_LATENCY,
+    TABLE_LATENCY,
     Settings,
+    banks_of,
+    make_columns,
     make_mask,
+    read_mask,
     simulate,
+    write_mask,
 )
 
 ONE = bf16_power_of_two(0)
@@ -519,26 +531,61 @@ class ThroughputTest(unittest.TestCase):
     def empty_mask(self):
         return [[[] for _ in range(128)] for _ in range(8)]
 
-    def test_empty_pass_ends_at_once(self):
+    def test_empty_pass_sends_only_end_tokens(self):
+        # Tokens leave in the first table cycle, the second lane of a tile a
+        # cycle later, and each lane ends a cycle after its token's pop
+        expected = START_LATENCY + 1 + ROW_COMMAND_LATENCY + 1 + 1 + DONE_LATENCY
+        self.assertEqual(expected, 17)
         for arbiter in ("round-robin", "most-left"):
-            self.assertEqual(simulate(self.empty_mask(), 2, arbiter), 4)
+            self.assertEqual(simulate(self.empty_mask(), 2, arbiter), expected)
 
     def test_single_lane_latency(self):
-        # Table read in cycle 1, first grant in cycle 8, one grant a cycle after it
+        # First row command 4 cycles after the table read, pop after the push,
+        # first request a cycle later, then one grant a cycle
         mask = self.empty_mask()
         mask[0][124] = [k % 16 for k in range(1024)]
-        self.assertEqual(simulate(mask, 2, "round-robin"), 8 + 1023 + 25 + 3)
+        expected = (START_LATENCY + TABLE_LATENCY + ROW_COMMAND_LATENCY + 1 + 1
+                    + REQUEST_LATENCY + 1023 + PIPELINE_LATENCY + DONE_LATENCY)
+        self.assertEqual(expected, 1064)
+        self.assertEqual(simulate(mask, 2, "round-robin"), expected)
 
     def test_collision_costs_a_cycle(self):
         # Lane 1 reads its table word a cycle after lane 0, so both heads meet at
-        # bank 3 in cycle 9 and lane 1 loses to the round-robin pointer
+        # bank 3 in cycle 20 and lane 1 loses to the round-robin pointer
         alone = self.empty_mask()
         alone[1][0] = [3]
         together = self.empty_mask()
         together[0][0] = [5, 3]
         together[1][0] = [3]
-        self.assertEqual(simulate(alone, 2, "round-robin"), 8 + 25 + 3)
-        self.assertEqual(simulate(together, 2, "round-robin"), 10 + 25 + 3)
+        self.assertEqual(simulate(alone, 2, "round-robin"), 19 + PIPELINE_LATENCY + DONE_LATENCY)
+        self.assertEqual(simulate(together, 2, "round-robin"), 21 + PIPELINE_LATENCY + DONE_LATENCY)
+
+    def test_matches_rtl_pass_cycles(self):
+        # PASS_CYCLES of the RTL on masks made by make_columns (run 121)
+        measured = (
+            ("random", 2, 2, 1366),
+            ("random", 3, 2, 1353),
+            ("empty leading band", 6, 2, 1351),
+            ("short rows leading", 7, 2, 1564),
+            ("1 short row per word", 8, 2, 1639),
+            ("long last row", 9, 2, 1287),
+            ("random", 2, 1, 1217),
+            ("short rows mixed", 10, 1, 1451),
+        )
+        for family, seed, lanes_per_tile, cycles in measured:
+            columns = make_columns(family, random.Random(seed), lanes_per_tile)
+            self.assertEqual(simulate(banks_of(columns), lanes_per_tile, "round-robin"), cycles,
+                             "%s, seed %d, size %d" % (family, seed, lanes_per_tile))
+
+    def test_mask_files_round_trip(self):
+        columns = make_columns("random", random.Random(11), 2)
+        with tempfile.TemporaryDirectory() as directory:
+            write_mask(columns, directory)
+            self.assertEqual(read_mask(directory, 2), columns)
+            with open(os.path.join(directory, "rows.hex")) as handle:
+                ends = [int(line, 16) for line in handle]
+        self.assertEqual(len(ends), 1024)
+        self.assertEqual(ends[1016:1024], [1024] * 8)
 
     def test_short_row_families_are_full(self):
         rng = random.Random(3)
@@ -567,9 +614,11 @@ class ThroughputTest(unittest.TestCase):
         self.assertLess(cycles["back-to-back"], cycles["off"])
 
     def test_prefetch_of_empty_table(self):
+        # Prefetched tokens wait for the walkers to start after the command
+        expected = LANE_START_LATENCY + 1 + DONE_LATENCY
         for prefetch in ("on", "back-to-back"):
             settings = Settings(prefetch=prefetch)
-            self.assertEqual(simulate(self.empty_mask(), 2, "round-robin", settings), 4)
+            self.assertEqual(simulate(self.empty_mask(), 2, "round-robin", settings), expected)
 
 
 if __name__ == "__main__":
