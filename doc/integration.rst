@@ -69,6 +69,7 @@ Port                Dir   Width     Meaning
 ``load_addr``       in    9         indices: chunk a (entries 8a to 8a+7); row operands: {buffer, slot[7:0]}
 ``load_data``       in    128       indices: entry e at [16e+15:16e]; row operands: one row
 ``load_credit``     out   1         pulse for each load write retired into memory
+``row_flush``       in    1         pulse, every lane empties its row queue
 ``row_valid``       in    1         one row command
 ``row_lane``        in    1         local lane
 ``row_last``        in    1         end token, no row
@@ -78,6 +79,8 @@ Port                Dir   Width     Meaning
 ``cfg_start``       in    1         pulse, pass begins
 ``cfg_row_buffer``  in    1         row buffer, static during a pass
 ``cfg_col_buffer``  in    1         column buffer, static during a pass
+``cfg_row_limit``   in    9         slots of the pass that every lane has (N / NLANES), static during a pass
+``cfg_row_extra``   in    L         lane has one slot more than ``cfg_row_limit``, static during a pass
 ``cfg_drain_start`` in    1         pulse, drain begins
 ``cfg_drain_count`` in    11        accumulators per lane to read from 0 (N at size 2, 2N at size 1)
 ``cfg_drain_clear`` in    1         write back +0 after each read
@@ -127,7 +130,7 @@ the following table.
 ======================================= ======= =========================
 Credit                                  Value   Held by
 ======================================= ======= =========================
-row commands                            4       top, per lane
+row commands                            32      top, per lane
 column requests                         8       lane
 drain words                             8       lane
 tile load writes                        4       top, per tile

@@ -166,9 +166,22 @@ Bits       Field              Meaning
 [26:16]    count              pass: rows N (0 to 1,024); drain: beats N (1 to 1,024 at size 2, 1 to 512 at size 1); clear: ignored
 ========== ================== =================================================
 
-A command is applied in the ``clk`` domain. STATUS.busy rises when a command
-is applied and falls when its done bit is set. A command is ignored, and
-sets STATUS.command_error, when any of the following holds:
+A command is applied in the ``clk`` domain, and only one command is waiting
+or running at any time. STATUS.busy rises at the edge that applies a pass,
+drain or clear and falls at the edge that sets its done bit. That edge comes
+only after the command has finished with every resource it uses, as given in
+the following table.
+
+========== ====================================================================
+Command    Done is set when
+========== ====================================================================
+pass       every lane has retired its rows and its last accumulator write (section 5.3), including any wait for open loads (section 4.5)
+drain      beat N-1 has been transferred and every clear-after-read write has reached the accumulators (section 7.1)
+clear      all 1,024 accumulators of every lane hold +0 (section 7.2)
+========== ====================================================================
+
+A command is ignored, and sets STATUS.command_error, when any of the
+following holds:
 
 * op is 0,
 * STATUS.busy is 1 (a pass, drain or clear is waiting or running),
@@ -176,7 +189,8 @@ sets STATUS.command_error, when any of the following holds:
 * a drain count is 0 or above 1,024 at size 2 (512 at size 1).
 
 A rejected command leaves the running command and every other status bit
-unchanged.
+unchanged. It is never queued or applied later, so firmware must wait for
+done before it writes the next command.
 
 3.4 STATUS and interrupt
 ------------------------
@@ -271,10 +285,16 @@ activations      b < 512   columns 4b to 4b+3                           column b
 
 A row-pointer entry is the end offset of its row's nonzeros in its lane's
 index list. The valid range is 0 to 1,024, and section 5.2 gives the outcome
-of other values. A column-index entry gives the column in bits [10:0], and
-bits [15:11] are ignored. A row-operand row is delivered to the lane and slot
-of its row number (section 1). Writes to one memory word take effect in
-stream order, so the last packet written wins.
+of other values. The table can be loaded in parts and in any beat order. The
+record of empty rows that the block keeps while the table loads is exact for
+a group of four rows of a lane only when that lane's previous group was the
+last one written to it, and otherwise marks the group as not empty. Every
+write also marks the lane's next group as not empty. A partial or
+out-of-order row-pointer load therefore never makes a pass skip a row with
+nonzeros, and can only lengthen the pass. A column-index entry gives the
+column in bits [10:0], and bits [15:11] are ignored. A row-operand row is
+delivered to the lane and slot of its row number (section 1). Writes to one
+memory word take effect in stream order, so the last packet written wins.
 
 Every memory keeps its contents through both resets. Memory contents after
 power-up are undefined, so every memory that a pass reads must be loaded
@@ -314,11 +334,21 @@ every pass on a consistent set of inputs:
 * Packets into the other buffer proceed during a pass and take only memory
   cycles that the pass does not use.
 * A packet that was already open when a pass command is applied goes ahead
-  of the pass. The pass reads nothing until every such packet has been
-  transferred and its writes have reached memory.
+  of the pass. A packet is open from the edge that accepts its header to the
+  edge that accepts its beat with ``load_last``, and a header accepted at the
+  edge that applies the command counts as accepted before it.
+* A pass, once applied, reads nothing while any row-pointer or column-index
+  packet is open, any row-operand packet into its row buffer is open, or
+  any activation packet into its column buffer is open. It also waits until
+  every write accepted from such packets has reached its memory, including
+  beats that are still on their way to a tile or the store. The open
+  packets go on while the pass waits, and STATUS.busy is 1 and PASS_CYCLES
+  counts during the wait.
 
 As a result, every memory that a pass reads holds exactly the loads whose
-headers were accepted before the pass command was applied.
+headers were accepted before the pass command was applied. This holds for a
+header accepted during an earlier pass as well, which goes ahead of the next
+pass even if its payload was held by the earlier one.
 
 
 5 Pass
@@ -458,6 +488,25 @@ leading, middle or trailing bands of rows and masks with very short and very
 long rows. Over at least 100 full masks with random columns, the reference
 model's pass must be at most 1,370 cycles.
 
+Rows reach the lanes ahead of the pass. Once the row-pointer table has been
+written after a ``clk`` reset, and 12 cycles after its last write, the top
+streams each lane's rows into the lane's row queue of 32 entries without
+waiting for a pass command. The pass command cuts each lane's stream at the
+pass's row count, and rows already queued beyond it are dropped unused. After
+a lane's end token, the stream for the next pass starts behind it. A
+row-pointer write discards every queued row that no pass has taken, and the
+stream starts again after the write. The results of a pass never depend on
+how far its rows were prefetched.
+
+The 1,400-cycle bound holds for a full pass whose command is applied at least
+300 cycles after the last row-pointer write, with no ``clk`` reset since that
+write. The streams need at most 256 row-command cycles at each tile port, at
+either size, to fill the queues.
+Without that lead, a mask whose first rows are short can take longer,
+because the table gives out one word a cycle to all lanes. Model run 120
+gives 1,518 cycles for one short row in every table word at size 2 without
+the lead, and 1,291 with it.
+
 Loads for the next pass hide behind a full pass. When the 256 row-operand
 beats and 512 activation beats for the other buffers are offered without
 gaps from the start of a full pass, every one of them is accepted before that
@@ -516,17 +565,23 @@ the access takes effect once, after the reset, on the reset state. A read
 returns the state after the reset, and a COMMAND write starts its command
 after the reset.
 
-While ``reg_rst_n`` is asserted, ``reg_req`` is ignored. After it rises, the
-register block leaves reset within 4 ``reg_clk`` cycles, and a ``reg_req``
-that is then 1 is served as a new access within the bounds of section 3.1.
+The requester must lower ``reg_req`` while ``reg_rst_n`` is asserted. The
+register block takes no access until it has sampled ``reg_req`` low at a
+``reg_clk`` edge since ``reg_rst_n`` was asserted. Edges while ``reg_rst_n``
+is asserted count, so an access raised in the first ``reg_clk`` cycle after
+``reg_rst_n`` rises is served within the bounds of section 3.1 once the
+block has left reset, which takes at most 4 ``reg_clk`` cycles after
+``reg_rst_n`` rises. A ``reg_req`` that is held high through the reset is
+never served, and ``reg_ack`` stays 0 until ``reg_req`` has been low, so an
+abandoned access is never taken a second time.
+
 An access that ``reg_rst_n`` abandoned has these outcomes:
 
-* if ``reg_ack`` had already risen, the access is complete, and the requester
-  must lower ``reg_req`` before ``reg_rst_n`` rises, because a ``reg_req``
-  still high is then taken as a new access,
-* if its crossing trip was in flight, a write to a ``clk``-domain register
-  may or may not have been applied (the order is free), and it is applied
-  once more if ``reg_req`` is still high when the reset ends.
+* if ``reg_ack`` had already risen, the access is complete,
+* a write to a ``clk``-domain register that was not acknowledged may or may
+  not have taken effect (the order is free). For COMMAND, STATUS.busy or
+  STATUS.done shows whether the command was applied. The write is never
+  applied twice.
 
 An access in the first ``reg_clk`` cycle after a reset ends sees the
 following. After ``reg_rst_n`` alone, ID and IRQ_ENABLE read their reset
@@ -589,8 +644,9 @@ depends on it.
      - ``clk``-domain accesses wait and then take effect after the reset
        (section 9.2). ``reg_clk``-domain accesses are served as usual.
    * - Register access against ``reg_rst_n``
-     - The access is abandoned. A ``clk``-domain write whose trip was in
-       flight may or may not be applied (section 9.2).
+     - The access is abandoned. A ``clk``-domain write that was not
+       acknowledged may or may not be applied, and is never applied twice
+       (section 9.2).
    * - Load or drain transfer against ``rst_n``
      - No beat is transferred at any ``clk`` edge after the assertion.
 
@@ -620,5 +676,22 @@ output is registered inside the partition at its pin.
      - In request order per lane.
    * - Credits at reset
      - Each lane starts with 8 column-request credits and 8 drain credits.
-       The top starts with 4 row-command credits per lane, 4 load credits
+       The top starts with 32 row-command credits per lane, 4 load credits
        per tile and 6 load credits for the store.
+   * - Row flush
+     - ``row_flush`` passes through the same registers as the row commands.
+       Every lane of the tile empties its row queue, and a row command in the
+       same cycle is discarded. No credit is returned for the discarded rows.
+       The top sends no row command and counts no row credit for at least 10
+       cycles after the flush, and then sets every lane's credits to 32. A
+       flush never arrives while a pass runs.
+   * - Row streams
+     - Rows can arrive before ``cfg_start``. The rows of a lane up to its end
+       token belong to the next pass, and rows after the token wait for the
+       pass after it. Within a stream, slots rise. The first row after an end
+       token, a flush or a reset is clamped against offset 0.
+   * - Slot limit
+     - Lane l of the tile takes ``cfg_row_limit`` + ``cfg_row_extra[l]``
+       slots. Both are stable from 3 cycles before ``cfg_start`` until the
+       pass ends. A queued row whose slot is at or above the lane's limit is
+       dropped unused, and its clamp does not set STATUS.pass_error.

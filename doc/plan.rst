@@ -451,3 +451,57 @@ very long rows. Every full mask must pass within 1,400 cycles, and random
 ones within 1,370. The results are recorded in runs/, in the record of the
 model throughput run, and are entered here when available. No result is
 claimed before that run is made.
+
+12.1 Row prefetch
+-----------------
+
+The row-pointer table gives out one word a cycle for all lanes, and each tile
+takes one row command a cycle. A mask with a short row in every table word
+therefore starves the lanes at the start of a pass. With every lane full, one
+nonzero in each of slots 0, 4, ..., 120 and the other 993 in slot 127, all
+31 short words of every lane are read and sent before a long row starts, and
+model run 120 gives 1,518 cycles at size 2.
+
+The sequencer therefore sends rows before the pass command. Once the table
+has been written, it opens a stream that serves every lane's nonempty words
+in the usual way, as far as the lane's row credits allow, and holds back the
+end tokens. The pass command bounds the open stream. Pending words at or
+beyond the row count are removed, and each lane's end token follows its last
+row below the count. Rows already sent beyond the count are dropped by the
+walker, which compares the slot of each row it takes from the queue with the
+lane's slot limit (``cfg_row_limit`` plus ``cfg_row_extra``). End offsets are
+clamped as rows enter the queue, against the previous row of the same
+stream, and a clamp is reported only when the walker uses the row. After the
+last lane's end token the next stream opens behind it, so that rows for the
+next pass queue while the current pass runs.
+
+A row-pointer write ends the stream and sends ``row_flush`` to every tile,
+which empties the lane queues. The flush passes through the same two
+registers as the row commands and is ordered behind every row sent before
+the write. The top then holds its credits at the queue depth for 12 cycles,
+which covers the three cycles of the flush to the lanes and the three cycles
+of the last credit back, with room for one more register on each leg.
+Row-pointer loads wait for every pass, so a flush never meets a running
+walker. After a ``clk`` reset no stream opens until the table is written
+again, so that an unwritten table is never read ahead.
+
+The queue depth was set with the model over masks with one to four short
+rows in every table word and with short leading rows, with and without time
+to prefetch and for back-to-back passes. The worst pass of those masks with
+prefetch is given in the following table for each depth.
+
+=========== ============ ============
+Depth       Size 2       Size 1
+=========== ============ ============
+16          1,423        1,334
+24          1,402        1,294
+32          1,386        1,263
+48          1,362        1,223
+=========== ============ ============
+
+A depth of 32 is the smallest that keeps every one of these masks within
+1,400 cycles at both sizes. An entry holds 21 bits (end token, clamp, slot
+and clamped end). In the synthesis of the tile, the two queues of 32 entries
+add 5,083 cells, 1,238 of them registers, and 688 um² to the tile's 30,183
+cells with queues of 4 entries. A pass whose command follows the table load
+at once has no time to prefetch and gains little.

@@ -10,6 +10,7 @@ module wgu_lane
   input  logic                          reset_n,
   input  logic                          scan_en,
 
+  input  logic                          row_flush,
   input  logic                          row_push,
   input  logic                          row_last,
   input  logic [7:0]                    row_slot,
@@ -19,6 +20,7 @@ module wgu_lane
   input  logic                          cfg_start,
   input  logic                          cfg_row_buffer,
   input  logic                          cfg_col_buffer,
+  input  logic [8:0]                    cfg_row_limit,
   input  logic                          cfg_drain_start,
   input  logic [10:0]                   cfg_drain_count,
   input  logic                          cfg_drain_clear,
@@ -68,7 +70,7 @@ module wgu_lane
   logic lane_event;
   logic gate_enable;
 
-  assign lane_event  = row_push || cfg_start || cfg_drain_start || cfg_clear_start
+  assign lane_event  = row_push || row_flush || cfg_start || cfg_drain_start || cfg_clear_start
                     || col_req_credit || col_rsp_valid || drain_credit;
   assign gate_enable = lane_busy || lane_event;
 
@@ -96,6 +98,8 @@ module wgu_lane
     .reset_n            (reset_n),
     .start              (cfg_start),
     .col_buffer         (cfg_col_buffer),
+    .row_limit          (cfg_row_limit),
+    .row_flush          (row_flush),
     .row_push           (row_push),
     .row_last           (row_last),
     .row_slot           (row_slot),

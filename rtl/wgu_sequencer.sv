@@ -19,12 +19,16 @@ module wgu_sequencer
   input  logic                  sequence_start,
   input  logic [10:0]           sequence_rows,
 
+  output logic [3:0]            row_flush,
   output logic [3:0]            row_valid,
   output logic [3:0]            row_lane,
   output logic [3:0]            row_last,
   output logic [3:0][7:0]       row_slot,
   output logic [3:0][15:0]      row_end,
-  input  logic [NLANES-1:0]     row_credit
+  input  logic [NLANES-1:0]     row_credit,
+
+  output logic [3:0][8:0]       row_limit,
+  output logic [NLANES-1:0]     row_extra
 );
 
   localparam int L           = LANES_PER_TILE;
@@ -32,6 +36,13 @@ module wgu_sequencer
   localparam int WORD_BITS   = $clog2(WORDS);
   localparam int LANE_BITS   = $clog2(NLANES);
   localparam int CREDIT_BITS = $clog2(ROW_QUEUE_DEPTH + 1);
+  localparam int TABLE_SLOTS = 4 * WORDS;
+
+  // A flush reaches the lanes three cycles after the table write, and the last credit a lane sent
+  // before it is counted here three cycles later. The window adds room for one more register on
+  // each leg.
+  localparam int FLUSH_CYCLES = 12;
+  localparam int FLUSH_BITS   = $clog2(FLUSH_CYCLES + 1);
 
   typedef logic [WORD_BITS-1:0] word_t;
   typedef logic [LANE_BITS-1:0] lane_t;
@@ -60,10 +71,18 @@ module wgu_sequencer
   logic [NLANES-1:0]                 last_known;
   word_t [NLANES-1:0]                expected_word;
 
+  logic                              table_written;
+  logic [FLUSH_BITS-1:0]             flush_count;
+  logic                              flushing;
+  logic                              pass_waiting;
+  logic                              streaming;
+  logic                              bounded;
+  logic                              prepare_begin;
+  logic                              prepare_open;
+  logic                              prepare_bound;
   logic [10:0]                       rows_q;
   logic                              prepare;
   logic                              prepare_mask;
-  logic                              running;
   logic [NLANES-1:0][8:0]            lane_rows;
   logic [NLANES-1:0][WORD_BITS:0]    lane_words;
 
@@ -120,6 +139,9 @@ module wgu_sequencer
   logic [3:0]                        command_last;
   logic [3:0][7:0]                   command_slot;
   logic [3:0][15:0]                  command_end;
+  logic                              flush_command;
+  logic [8:0]                        limit_base;
+  logic [NLANES-1:0]                 limit_extra;
 
   // --------------------------------------------------------------------------
   // Table writes
@@ -209,21 +231,63 @@ module wgu_sequencer
   end
 
   // --------------------------------------------------------------------------
-  // Pass start
+  // Row streams
   // --------------------------------------------------------------------------
-  // The lane row counts are formed in the first cycle after the start and the
-  // words to visit in the second, so neither sits behind the other's logic.
+  // A stream serves every lane's nonempty words in order and ends each lane
+  // with a token. It opens speculatively once the table has been written and
+  // no stream is open, so that the lane queues fill before the pass command.
+  // The pass then bounds the open stream by its row count, or opens a bounded
+  // one. A table write ends the stream, flushes the lane queues and holds the
+  // credits at the queue depth until the flush has settled.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      rows_q       <= '0;
+      table_written <= 1'b0;
+      flush_count   <= '0;
+    end else if (pointer_valid) begin
+      table_written <= 1'b1;
+      flush_count   <= FLUSH_BITS'(FLUSH_CYCLES);
+    end else if (flushing) begin
+      flush_count <= flush_count - 1'b1;
+    end
+  end
+
+  assign flushing = (flush_count != '0);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pass_waiting <= 1'b0;
+    end else if (sequence_start) begin
+      pass_waiting <= 1'b1;
+    end else if (prepare_mask && prepare_bound) begin
+      pass_waiting <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sequence_start) begin
+      rows_q <= sequence_rows;
+    end
+  end
+
+  // The lane row counts are formed in the first cycle of a preparation and
+  // the words to visit in the second, so neither sits behind the other's logic.
+  assign prepare_begin = !pointer_valid && !flushing && !prepare && !prepare_mask
+                      && (streaming ? (!bounded && pass_waiting) : (pass_waiting || table_written));
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || pointer_valid) begin
       prepare      <= 1'b0;
       prepare_mask <= 1'b0;
     end else begin
-      prepare      <= sequence_start;
+      prepare      <= prepare_begin;
       prepare_mask <= prepare;
-      if (sequence_start) begin
-        rows_q <= sequence_rows;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (prepare_begin) begin
+      prepare_open  <= !streaming;
+      prepare_bound <= pass_waiting;
     end
   end
 
@@ -236,8 +300,8 @@ module wgu_sequencer
 
     always_ff @(posedge clk) begin
       if (prepare) begin
-        lane_rows[l]  <= rows_of_lane;
-        lane_words[l] <= (WORD_BITS + 1)'((rows_of_lane + 9'd3) >> 2);
+        lane_rows[l]  <= prepare_bound ? rows_of_lane : 9'(TABLE_SLOTS);
+        lane_words[l] <= prepare_bound ? (WORD_BITS + 1)'((rows_of_lane + 9'd3) >> 2) : (WORD_BITS + 1)'(WORDS);
       end
     end
   end
@@ -248,13 +312,20 @@ module wgu_sequencer
   // A lane's pending words are its nonempty words below the row count. A word
   // leaves the set a cycle after its grant, and the first pending word is
   // registered a cycle later still. A served lane therefore sits out two
-  // cycles of arbitration.
+  // cycles of arbitration. Bounding a stream keeps only the pending words
+  // below the row count. Rows already sent past it are dropped by the lane.
   for (genvar l = 0; l < NLANES; l++) begin : g_search
     for (genvar i = 0; i < WORDS; i++) begin : g_word
+      logic served;
+      logic below_count;
+
+      assign served      = read_select_q[l] && (read_word_q == word_t'(i));
+      assign below_count = ((WORD_BITS + 1)'(i) < lane_words[l]);
+
       always_ff @(posedge clk) begin
         if (prepare_mask) begin
-          pending[l][i] <= nonempty_flag[l][i] && ((WORD_BITS + 1)'(i) < lane_words[l]);
-        end else if (read_select_q[l] && read_word_q == word_t'(i)) begin
+          pending[l][i] <= (prepare_open ? nonempty_flag[l][i] : (pending[l][i] && !served)) && below_count;
+        end else if (served) begin
           pending[l][i] <= 1'b0;
         end
       end
@@ -270,10 +341,10 @@ module wgu_sequencer
     end
 
     always_ff @(posedge clk) begin
-      if (!reset_n || prepare || prepare_mask) begin
+      if (!reset_n || pointer_valid || prepare || prepare_mask) begin
         search_valid[l] <= 1'b0;
       end else begin
-        search_valid[l] <= running && !serve[l] && !read_select_q[l];
+        search_valid[l] <= streaming && !serve[l] && !read_select_q[l];
       end
     end
 
@@ -286,7 +357,7 @@ module wgu_sequencer
   // --------------------------------------------------------------------------
   // Lane service
   // --------------------------------------------------------------------------
-  assign eligible = {NLANES{running}} & search_valid & search_found & ~buffer_valid
+  assign eligible = {NLANES{streaming}} & search_valid & search_found & ~buffer_valid
                   & ~inflight & has_credit;
 
   // Round robin by a mask of the lanes after the last one served. Two
@@ -325,6 +396,9 @@ module wgu_sequencer
       priority_mask <= '1;
       read_valid_q  <= 1'b0;
       read_select_q <= '0;
+    end else if (pointer_valid) begin
+      read_valid_q  <= 1'b0;
+      read_select_q <= '0;
     end else begin
       read_valid_q  <= serve_valid;
       read_select_q <= serve;
@@ -346,8 +420,8 @@ module wgu_sequencer
   // --------------------------------------------------------------------------
   // Table macro
   // --------------------------------------------------------------------------
-  // Loads of the table wait while a pass runs and a write never meets a read.
-  // The write would win if one did.
+  // A table write wins over a read in the same cycle. The read is lost, but
+  // the write has already ended the stream that asked for it.
   assign macro_enable  = write_valid_q || read_valid_q;
   assign macro_address = write_valid_q ? {write_lane_q, write_word_q} : {read_lane_q, read_word_q};
 
@@ -365,7 +439,7 @@ module wgu_sequencer
   assign macro_remaining = lane_rows[macro_lane_q] - 9'({macro_word_q, 2'b00});
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n || pointer_valid) begin
       macro_valid_q  <= 1'b0;
       table_select_q <= '0;
     end else begin
@@ -389,14 +463,14 @@ module wgu_sequencer
   // --------------------------------------------------------------------------
   for (genvar l = 0; l < NLANES; l++) begin : g_lane
     assign finished[l] = search_valid[l] && !search_found[l] && !buffer_valid[l] && !inflight[l];
-    assign wants[l]    = has_credit[l] && (buffer_valid[l] || (finished[l] && !token_sent[l]));
+    assign wants[l]    = has_credit[l] && (buffer_valid[l] || (finished[l] && bounded && !token_sent[l]));
 
     always_ff @(posedge clk) begin
-      if (!reset_n) begin
+      if (!reset_n || pointer_valid) begin
         inflight[l]     <= 1'b0;
         buffer_valid[l] <= 1'b0;
         token_sent[l]   <= 1'b0;
-      end else if (prepare) begin
+      end else if (prepare_mask && prepare_open) begin
         inflight[l]     <= 1'b0;
         buffer_valid[l] <= 1'b0;
         token_sent[l]   <= 1'b0;
@@ -434,11 +508,17 @@ module wgu_sequencer
       if (!reset_n) begin
         credit_in_q[l] <= 1'b0;
         credit_q[l]    <= 1'b0;
-        credits[l]     <= CREDIT_BITS'(ROW_QUEUE_DEPTH);
-        has_credit[l]  <= 1'b1;
       end else begin
         credit_in_q[l] <= row_credit[l];
         credit_q[l]    <= credit_in_q[l];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n || pointer_valid || flushing) begin
+        credits[l]    <= CREDIT_BITS'(ROW_QUEUE_DEPTH);
+        has_credit[l] <= 1'b1;
+      end else begin
         credits[l]    <= credits_next[l];
         has_credit[l] <= (credits_next[l] != '0);
       end
@@ -446,18 +526,40 @@ module wgu_sequencer
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      running <= 1'b0;
+    if (!reset_n || pointer_valid) begin
+      streaming <= 1'b0;
+      bounded   <= 1'b0;
     end else if (prepare_mask) begin
-      running <= 1'b1;
-    end else if (&(token_sent | (send & ~buffer_valid))) begin
-      running <= 1'b0;
+      streaming <= 1'b1;
+      bounded   <= prepare_bound;
+    end else if (streaming && &(token_sent | (send & ~buffer_valid))) begin
+      streaming <= 1'b0;
+      bounded   <= 1'b0;
     end
   end
 
   // --------------------------------------------------------------------------
   // Row commands
   // --------------------------------------------------------------------------
+  // The flush takes the same two registers as the commands, so that it
+  // reaches a lane after every row sent before the table write.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      flush_command <= 1'b0;
+    end else begin
+      flush_command <= pointer_valid;
+    end
+  end
+
+  // The slot limits follow the command's row count, which is set when the
+  // command is applied and at least five cycles before the pass start.
+  always_ff @(posedge clk) begin
+    limit_base <= 9'(sequence_rows >> LANE_BITS);
+    for (int l = 0; l < NLANES; l++) begin
+      limit_extra[l] <= (32'(sequence_rows[LANE_BITS-1:0]) > l);
+    end
+  end
+
   // A tile takes one command a cycle, and its lanes take turns.
   for (genvar t = 0; t < 4; t++) begin : g_tile
     localparam int FIRST = t * L;
@@ -511,6 +613,19 @@ module wgu_sequencer
     end
 
     always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        row_flush[t] <= 1'b0;
+      end else begin
+        row_flush[t] <= flush_command;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      row_limit[t]          <= limit_base;
+      row_extra[FIRST +: L] <= limit_extra[FIRST +: L];
+    end
+
+    always_ff @(posedge clk) begin
       if (command_valid[t]) begin
         row_lane[t] <= command_lane[t];
         row_last[t] <= command_last[t];
@@ -519,5 +634,29 @@ module wgu_sequencer
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+`ifndef SYNTHESIS
+  logic [10:0] rows_previous;
+
+  always_ff @(posedge clk) begin
+    rows_previous <= sequence_rows;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(sequence_start && sequence_rows != rows_previous))
+        else $error("wgu_sequencer: row count changed in the cycle of the pass start");
+      assert (!(bounded && sequence_rows != rows_q))
+        else $error("wgu_sequencer: row count changed during a pass");
+      assert (!(pointer_valid && bounded))
+        else $error("wgu_sequencer: table write during a pass");
+      assert (!(sequence_start && pass_waiting))
+        else $error("wgu_sequencer: pass start while another waits");
+    end
+  end
+`endif
 
 endmodule

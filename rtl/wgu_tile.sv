@@ -22,6 +22,7 @@ module wgu_tile
   input  logic [127:0]                     load_data,
   output logic                             load_credit,
 
+  input  logic                             row_flush,
   input  logic                             row_valid,
   input  logic                             row_lane,
   input  logic                             row_last,
@@ -32,6 +33,8 @@ module wgu_tile
   input  logic                             cfg_start,
   input  logic                             cfg_row_buffer,
   input  logic                             cfg_col_buffer,
+  input  logic [8:0]                       cfg_row_limit,
+  input  logic [LANES_PER_TILE-1:0]        cfg_row_extra,
   input  logic                             cfg_drain_start,
   input  logic [10:0]                      cfg_drain_count,
   input  logic                             cfg_drain_clear,
@@ -79,6 +82,7 @@ module wgu_tile
   logic                 load_lane_q;
   logic [8:0]           load_addr_q;
   logic [127:0]         load_data_q;
+  logic                 row_flush_q;
   logic                 row_valid_q;
   logic                 row_lane_q;
   logic                 row_last_q;
@@ -87,6 +91,8 @@ module wgu_tile
   logic                 cfg_start_q;
   logic                 cfg_row_buffer_q;
   logic                 cfg_col_buffer_q;
+  logic [8:0]           cfg_row_limit_q;
+  logic [L-1:0]         cfg_row_extra_q;
   logic                 cfg_drain_start_q;
   logic [10:0]          cfg_drain_count_q;
   logic                 cfg_drain_clear_q;
@@ -99,6 +105,7 @@ module wgu_tile
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       load_valid_q      <= 1'b0;
+      row_flush_q       <= 1'b0;
       row_valid_q       <= 1'b0;
       cfg_start_q       <= 1'b0;
       cfg_drain_start_q <= 1'b0;
@@ -108,6 +115,7 @@ module wgu_tile
       drain_credit_q    <= '0;
     end else begin
       load_valid_q      <= load_valid;
+      row_flush_q       <= row_flush;
       row_valid_q       <= row_valid;
       cfg_start_q       <= cfg_start;
       cfg_drain_start_q <= cfg_drain_start;
@@ -129,6 +137,8 @@ module wgu_tile
     row_end_q         <= row_end;
     cfg_row_buffer_q  <= cfg_row_buffer;
     cfg_col_buffer_q  <= cfg_col_buffer;
+    cfg_row_limit_q   <= cfg_row_limit;
+    cfg_row_extra_q   <= cfg_row_extra;
     cfg_drain_count_q <= cfg_drain_count;
     cfg_drain_clear_q <= cfg_drain_clear;
     col_rsp_data_q    <= col_rsp_data;
@@ -225,11 +235,17 @@ module wgu_tile
 
   for (genvar l = 0; l < L; l++) begin : g_lane
     logic        row_push;
+    logic [8:0]  row_limit;
     logic        index_read_enable;
     logic [7:0]  index_read_address;
     logic [43:0] index_read_columns;
 
     assign row_push = row_valid_q && ((L == 1) || (row_lane_q == l[0]));
+
+    // Slot limit of the lane, static from before the pass start
+    always_ff @(posedge clk) begin
+      row_limit <= cfg_row_limit_q + 9'(cfg_row_extra_q[l]);
+    end
 
     wgu_index_memory u_index_memory (
       .clk           (clk),
@@ -246,6 +262,7 @@ module wgu_tile
       .clk                (clk),
       .reset_n            (reset_n),
       .scan_en            (scan_en),
+      .row_flush          (row_flush_q),
       .row_push           (row_push),
       .row_last           (row_last_q),
       .row_slot           (row_slot_q),
@@ -254,6 +271,7 @@ module wgu_tile
       .cfg_start          (cfg_start_q),
       .cfg_row_buffer     (cfg_row_buffer_q),
       .cfg_col_buffer     (cfg_col_buffer_q),
+      .cfg_row_limit      (row_limit),
       .cfg_drain_start    (cfg_drain_start_q),
       .cfg_drain_count    (cfg_drain_count_q),
       .cfg_drain_clear    (cfg_drain_clear_q),

@@ -95,6 +95,7 @@ module wgu_top
   logic [511:0]             store_load_data;
   logic                     store_load_credit;
 
+  logic [3:0]               row_flush;
   logic [3:0]               row_valid;
   logic [3:0]               row_lane;
   logic [3:0]               row_last;
@@ -102,6 +103,8 @@ module wgu_top
   logic [3:0][15:0]         row_end;
 
   logic [NLANES-1:0]        row_credit;
+  logic [3:0][8:0]          cfg_row_limit;
+  logic [NLANES-1:0]        cfg_row_extra;
   logic [NLANES-1:0]        stat_pass_end;
   logic [NLANES-1:0]        stat_clear_end;
   logic [NLANES-1:0]        stat_overflow;
@@ -291,12 +294,15 @@ module wgu_top
     .pointer_data   (pointer_data),
     .sequence_start (sequence_start),
     .sequence_rows  (sequence_rows),
+    .row_flush      (row_flush),
     .row_valid      (row_valid),
     .row_lane       (row_lane),
     .row_last       (row_last),
     .row_slot       (row_slot),
     .row_end        (row_end),
-    .row_credit     (row_credit)
+    .row_credit     (row_credit),
+    .row_limit      (cfg_row_limit),
+    .row_extra      (cfg_row_extra)
   );
 
   // --------------------------------------------------------------------------
@@ -335,6 +341,7 @@ module wgu_top
     .load_addr       (column_addr[0]),
     .load_data       (column_data[0]),
     .load_credit     (tile_load_credit[0]),
+    .row_flush       (row_flush[0]),
     .row_valid       (row_valid[0]),
     .row_lane        (row_lane[0]),
     .row_last        (row_last[0]),
@@ -344,6 +351,8 @@ module wgu_top
     .cfg_start       (cfg_start),
     .cfg_row_buffer  (cfg_row_buffer),
     .cfg_col_buffer  (cfg_col_buffer),
+    .cfg_row_limit   (cfg_row_limit[0]),
+    .cfg_row_extra   (cfg_row_extra[0 +: L]),
     .cfg_drain_start (cfg_drain_start),
     .cfg_drain_count (cfg_drain_count),
     .cfg_drain_clear (cfg_drain_clear),
@@ -377,6 +386,7 @@ module wgu_top
     .load_addr       (column_addr[0]),
     .load_data       (column_data[0]),
     .load_credit     (tile_load_credit[1]),
+    .row_flush       (row_flush[1]),
     .row_valid       (row_valid[1]),
     .row_lane        (row_lane[1]),
     .row_last        (row_last[1]),
@@ -386,6 +396,8 @@ module wgu_top
     .cfg_start       (cfg_start),
     .cfg_row_buffer  (cfg_row_buffer),
     .cfg_col_buffer  (cfg_col_buffer),
+    .cfg_row_limit   (cfg_row_limit[1]),
+    .cfg_row_extra   (cfg_row_extra[L +: L]),
     .cfg_drain_start (cfg_drain_start),
     .cfg_drain_count (cfg_drain_count),
     .cfg_drain_clear (cfg_drain_clear),
@@ -419,6 +431,7 @@ module wgu_top
     .load_addr       (column_addr[1]),
     .load_data       (column_data[1]),
     .load_credit     (tile_load_credit[2]),
+    .row_flush       (row_flush[2]),
     .row_valid       (row_valid[2]),
     .row_lane        (row_lane[2]),
     .row_last        (row_last[2]),
@@ -428,6 +441,8 @@ module wgu_top
     .cfg_start       (cfg_start),
     .cfg_row_buffer  (cfg_row_buffer),
     .cfg_col_buffer  (cfg_col_buffer),
+    .cfg_row_limit   (cfg_row_limit[2]),
+    .cfg_row_extra   (cfg_row_extra[2 * L +: L]),
     .cfg_drain_start (cfg_drain_start),
     .cfg_drain_count (cfg_drain_count),
     .cfg_drain_clear (cfg_drain_clear),
@@ -461,6 +476,7 @@ module wgu_top
     .load_addr       (column_addr[1]),
     .load_data       (column_data[1]),
     .load_credit     (tile_load_credit[3]),
+    .row_flush       (row_flush[3]),
     .row_valid       (row_valid[3]),
     .row_lane        (row_lane[3]),
     .row_last        (row_last[3]),
@@ -470,6 +486,8 @@ module wgu_top
     .cfg_start       (cfg_start),
     .cfg_row_buffer  (cfg_row_buffer),
     .cfg_col_buffer  (cfg_col_buffer),
+    .cfg_row_limit   (cfg_row_limit[3]),
+    .cfg_row_extra   (cfg_row_extra[3 * L +: L]),
     .cfg_drain_start (cfg_drain_start),
     .cfg_drain_count (cfg_drain_count),
     .cfg_drain_clear (cfg_drain_clear),

@@ -39,6 +39,7 @@ module wgu_tile_tb;
   logic [8:0]                load_addr;
   logic [127:0]              load_data;
   logic                      load_credit;
+  logic                      row_flush = 1'b0;
   logic                      row_valid = 1'b0;
   logic                      row_lane;
   logic                      row_last;
@@ -48,6 +49,8 @@ module wgu_tile_tb;
   logic                      cfg_start = 1'b0;
   logic                      cfg_row_buffer = 1'b0;
   logic                      cfg_col_buffer = 1'b0;
+  logic [8:0]                cfg_row_limit = 9'd256;
+  logic [L-1:0]              cfg_row_extra = '0;
   logic                      cfg_drain_start = 1'b0;
   logic [10:0]               cfg_drain_count = '0;
   logic                      cfg_drain_clear = 1'b0;
@@ -81,6 +84,7 @@ module wgu_tile_tb;
     .load_addr       (load_addr),
     .load_data       (load_data),
     .load_credit     (load_credit),
+    .row_flush       (row_flush),
     .row_valid       (row_valid),
     .row_lane        (row_lane),
     .row_last        (row_last),
@@ -90,6 +94,8 @@ module wgu_tile_tb;
     .cfg_start       (cfg_start),
     .cfg_row_buffer  (cfg_row_buffer),
     .cfg_col_buffer  (cfg_col_buffer),
+    .cfg_row_limit   (cfg_row_limit),
+    .cfg_row_extra   (cfg_row_extra),
     .cfg_drain_start (cfg_drain_start),
     .cfg_drain_count (cfg_drain_count),
     .cfg_drain_clear (cfg_drain_clear),
@@ -317,12 +323,13 @@ module wgu_tile_tb;
   int row_credits [L];
   int row_next    [L];
   bit rows_enabled = 0;
+  bit credit_hold  = 0;
   int row_turn = 0;
 
   always @(posedge clk) begin
     int chosen;
     for (int l = 0; l < L; l++) begin
-      if (monitoring && row_credit[l]) begin
+      if (monitoring && row_credit[l] && !credit_hold) begin
         row_credits[l]++;
       end
     end
@@ -456,11 +463,53 @@ module wgu_tile_tb;
     repeat (count) @(posedge clk);
   endtask
 
-  task automatic run_pass(input int row_buffer, input int col_buffer, input int grants);
+  // Requests, clamps and idle cycles a lane should show for a slot limit.
+  // Ends clamp in list order, and rows at or past the limit are skipped
+  // afterwards, as in the walker.
+  int expected_requests [L];
+  int expected_clamps   [L];
+  int expected_bubbles  [L];
+
+  task automatic expect_rows(input int limit, input logic [L-1:0] extra);
+    for (int l = 0; l < L; l++) begin
+      int queued;
+      int position;
+      queued   = 0;
+      position = 0;
+      expected_clamps[l]  = 0;
+      expected_bubbles[l] = 0;
+      for (int r = 0; r < lane_rows[l]; r++) begin
+        int  row_end;
+        int  clamped;
+        bit  clamp;
+        row_end = int'(row_end_list[l][r]);
+        clamp   = (row_end > 1024) || (row_end < queued);
+        clamped = (row_end > 1024) ? 1024 : ((row_end < queued) ? queued : row_end);
+        if (int'(row_slot_list[l][r]) < limit + int'(extra[l]) && (clamp || clamped > queued)) begin
+          if (clamp) begin
+            expected_clamps[l]++;
+          end
+          if (clamp && clamped == queued) begin
+            expected_bubbles[l]++;
+          end
+          position = clamped;
+        end
+        queued = clamped;
+      end
+      expected_requests[l] = position;
+    end
+  endtask
+
+  task automatic run_pass(input int row_buffer, input int col_buffer, input int grants,
+                          input bit prefetch = 1'b0, input int limit = 256,
+                          input logic [L-1:0] extra = '0);
     int start_cycle;
     grant_percent  = grants;
     cfg_row_buffer <= 1'(row_buffer);
     cfg_col_buffer <= 1'(col_buffer);
+    cfg_row_limit  <= 9'(limit);
+    cfg_row_extra  <= extra;
+    expect_rows(limit, extra);
     for (int l = 0; l < L; l++) begin
       row_next[l]      = 0;
       requests_seen[l] = 0;
@@ -468,6 +517,12 @@ module wgu_tile_tb;
       clamp_seen[l]    = 0;
     end
     @(posedge clk);
+
+    // Rows sent ahead of the pass wait in the lane queues
+    if (prefetch) begin
+      rows_enabled = 1;
+      wait_cycles(200);
+    end
     start_cycle = cycle;
     cfg_start <= 1'b1;
     @(posedge clk);
@@ -490,23 +545,45 @@ module wgu_tile_tb;
                l, requests_seen[l], WARM_UP, first_request[l] - start_cycle, last_request[l] - start_cycle,
                bubbles, pass_end_time[l] - last_request[l]);
       checks++;
-      if (requests_seen[l] != lane_nonzeros[l]) begin
-        $error("lane %0d: %0d requests, expected %0d", l, requests_seen[l], lane_nonzeros[l]);
+      if (requests_seen[l] != expected_requests[l]) begin
+        $error("lane %0d: %0d requests, expected %0d", l, requests_seen[l], expected_requests[l]);
         errors++;
       end
       checks++;
-      if (clamp_seen[l] != lane_clamps[l]) begin
-        $error("lane %0d: %0d clamps, expected %0d", l, clamp_seen[l], lane_clamps[l]);
+      if (clamp_seen[l] != expected_clamps[l]) begin
+        $error("lane %0d: %0d clamps, expected %0d", l, clamp_seen[l], expected_clamps[l]);
         errors++;
       end
+
+      // A clamped row that ends up empty takes one walker cycle
       if (grants == 100) begin
         checks++;
-        if (bubbles != 0) begin
+        if (bubbles > expected_bubbles[l]) begin
           $error("lane %0d: %0d idle cycles with every request granted", l, bubbles);
           errors++;
         end
       end
     end
+  endtask
+
+  // Fill the queues with the whole list and flush them. Credits come back to
+  // the queue depth after the flush has settled, as the sequencer does it.
+  task automatic flush_rows();
+    for (int l = 0; l < L; l++) begin
+      row_next[l] = 0;
+    end
+    rows_enabled = 1;
+    wait_cycles(200);
+    rows_enabled = 0;
+    row_flush <= 1'b1;
+    credit_hold = 1;
+    @(posedge clk);
+    row_flush <= 1'b0;
+    wait_cycles(12);
+    for (int l = 0; l < L; l++) begin
+      row_credits[l] = ROW_QUEUE_DEPTH;
+    end
+    credit_hold = 0;
   endtask
 
   task automatic run_drain(input int count, input logic clear);
@@ -637,6 +714,37 @@ module wgu_tile_tb;
     end
     run_drain(1024, 1'b0);
     check_drained(1024, "loaded during a pass");
+
+    // Flushed rows, then prefetched rows cut by a slot limit in the middle
+    // of the list. At size 2 the second lane takes one more slot. Row buffer
+    // 1 holds the second row set since the load during a pass.
+    run_drain(1024, 1'b1);
+    check_drained(1024, "before the flush");
+    for (int l = 0; l < L; l++) begin
+      for (int k = 0; k < 1024; k++) begin
+        expected[l][k] = 0;
+      end
+    end
+    flush_rows();
+    run_pass(1, 1, 100, 1'b1, int'(row_slot_list[0][lane_rows[0] / 2]), (L == 2) ? 2'b10 : '0);
+    for (int l = 0; l < L; l++) begin
+      $display("lane %0d: slot limit kept %0d of %0d nonzeros", l, expected_requests[l], lane_nonzeros[l]);
+      for (int k = 0; k < expected_requests[l]; k++) begin
+        expected[l][k] = dot(l, k, 2, 1);
+      end
+    end
+    run_drain(1024, 1'b1);
+    check_drained(1024, "slot limit");
+
+    // Prefetched rows in full, with contention
+    run_pass(0, 1, 75, 1'b1);
+    for (int l = 0; l < L; l++) begin
+      for (int k = 0; k < 1024; k++) begin
+        expected[l][k] = (k < lane_nonzeros[l]) ? dot(l, k, 0, 1) : 0;
+      end
+    end
+    run_drain(1024, 1'b0);
+    check_drained(1024, "prefetched");
 
     for (int l = 0; l < L; l++) begin
       checks++;

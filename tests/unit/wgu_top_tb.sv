@@ -40,6 +40,8 @@ module wgu_top_tb;
   int           failures;
   int           rows_seen [NLANES];
   int           tokens_seen [NLANES];
+  int           stream_slots [NLANES][$];
+  int           pass_rows;
 
   always #(CORE_PERIOD / 2) clk = !clk;
   always #(REGISTER_PERIOD / 2) reg_clk = !reg_clk;
@@ -165,16 +167,34 @@ module wgu_top_tb;
   // --------------------------------------------------------------------------
   // Row command monitor
   // --------------------------------------------------------------------------
+  // Rows may be sent ahead of the pass, past its row count and after the
+  // previous end token, so a lane's rows are counted at its end token, below
+  // the row count of the pass. A flush or a reset discards them.
   always @(posedge clk) begin
     for (int tile = 0; tile < 4; tile++) begin
+      for (int local_lane = 0; local_lane < LANES_PER_TILE; local_lane++) begin
+        if (!rst_n || u_top.row_flush[tile]) begin
+          stream_slots[tile * LANES_PER_TILE + local_lane].delete();
+        end
+      end
       if (u_top.row_valid[tile] && rst_n) begin
         int lane;
         lane = tile * LANES_PER_TILE + int'(u_top.row_lane[tile]);
+        check(!u_top.row_flush[tile], "row command in the cycle of a flush");
         if (u_top.row_last[tile]) begin
           tokens_seen[lane]++;
+          rows_seen[lane] = 0;
+          foreach (stream_slots[lane][i]) begin
+            if (stream_slots[lane][i] * NLANES + lane < pass_rows) begin
+              rows_seen[lane]++;
+            end
+          end
+          stream_slots[lane].delete();
         end else begin
-          rows_seen[lane]++;
-          check(tokens_seen[lane] == 0, "row after the end token");
+          if (stream_slots[lane].size() > 0) begin
+            check(int'(u_top.row_slot[tile]) > stream_slots[lane][$], "row slots out of order");
+          end
+          stream_slots[lane].push_back(int'(u_top.row_slot[tile]));
           check(int'(u_top.row_slot[tile]) * NLANES + lane < 1024, "row slot out of range");
           check(u_top.row_end[tile] == row_table[int'(u_top.row_slot[tile]) * NLANES + lane],
                 "row end differs from the table");
@@ -282,6 +302,7 @@ module wgu_top_tb;
     check(value == 32'h0, $sformatf("STATUS after reset %h", value));
 
     // Pass of zero rows
+    pass_rows = 0;
     register_write(16'h0008, 32'h0000_0001);
     wait_done(value);
     check(value[1] && !value[0], $sformatf("zero-row pass not done, STATUS %h", value));
@@ -356,6 +377,7 @@ module wgu_top_tb;
       rows_seen[lane]   = 0;
       tokens_seen[lane] = 0;
     end
+    pass_rows = 1000;
     register_write(16'h0008, {5'b0, 11'd1000, 16'h0001});
     wait_done(value);
     check(value[1] && !value[3], $sformatf("pass of 1,000 rows: STATUS %h", value));
@@ -376,6 +398,7 @@ module wgu_top_tb;
       rows_seen[lane]   = 0;
       tokens_seen[lane] = 0;
     end
+    pass_rows = 8;
     register_write(16'h0008, {5'b0, 11'd8, 16'h0001});
     repeat (3) register_read(16'h000C, value);
     check(value[0] && !value[1], $sformatf("pass ran with its buffer open, STATUS %h", value));
@@ -442,6 +465,7 @@ module wgu_top_tb;
     check(value == 32'h1, "IRQ_ENABLE lost in a core reset");
 
     // Register reset alone: IRQ_ENABLE returns to 0 and the core state stays
+    pass_rows = 0;
     register_write(16'h0008, 32'h0000_0001);
     wait_done(value);
     @(negedge reg_clk);
