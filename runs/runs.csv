@@ -37,3 +37,4 @@ run,level,stage,cells,registers,area_um2,slvt_pct,estimate_slack_ns,wns_ns,tns_n
 120,wgu_fifo (row queue 32x20),synthesis,1943,656,297.8,2.2,0.029,n/a,n/a,not timed,n/a,n/a,120_row_prefetch.rst
 090,wgu_tile,final,38848,7917,5961.4,8.9,n/a,0.0003,0.000,0.011,1,0,090_tile_port_timing.rst
 121,wgu_top (cycle model against RTL),simulation,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,121_model_calibration.rst
+135,wgu_top (RTL bench),simulation,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,135_bench_review_cases.rst

@@ -203,6 +203,8 @@ module wgu_tb;
   bit     load_abort;
   bit     load_lock;
   bit     load_hold_last;
+  int     load_stop_beat = -1;
+  bit     load_stopped;
   int     load_gap_percent;
   longint headers_taken;
   longint payload_taken;
@@ -278,8 +280,17 @@ module wgu_tb;
     bit taken;
     wait (load_go);
     drive_beat(header(load_kind, load_buffer, load_lane, load_first, load_junk), load_count == 0, taken);
-    for (int i = 0; i < load_count && taken; i++)
+    for (int i = 0; i < load_count && taken; i++) begin
+      if (i == load_stop_beat) begin
+        #(hold_clk());
+        load_valid   = 1'b0;
+        load_stopped = 1'b1;
+        wait (load_stop_beat != i);
+        load_stopped = 1'b0;
+        @(posedge clk);
+      end
       drive_beat(plan_beat(load_kind, load_buffer, load_lane, load_first + i), i == load_count - 1, taken);
+    end
     if (taken) #(hold_clk());
     load_valid = 1'b0;
     load_go    = 1'b0;
@@ -382,6 +393,8 @@ module wgu_tb;
   int           drain_ready_percent;
   int           drain_count;
   int           drain_seen;
+  int           drain_stall_at = -1;
+  longint       drain_last_cycle;
   bit           drain_clear;
   bit           drain_unchecked;
   bit           drain_hold;
@@ -390,7 +403,8 @@ module wgu_tb;
 
   always @(posedge clk) begin
     #(hold_clk());
-    drain_ready = (drain_ready_percent >= 100) || chance(STREAM_DRAIN, drain_ready_percent);
+    drain_ready = (drain_stall_at < 0 || drain_seen < drain_stall_at)
+               && ((drain_ready_percent >= 100) || chance(STREAM_DRAIN, drain_ready_percent));
   end
 
   task automatic check_drain_beat(input logic [255:0] data, input logic last);
@@ -415,6 +429,7 @@ module wgu_tb;
       if (drain_clear) accumulator[lane][entry] = 32'd0;
     end
     drain_seen++;
+    drain_last_cycle = clk_cycle;
   endtask
 
   always @(posedge clk) begin
@@ -489,16 +504,16 @@ module wgu_tb;
       reg_req            = 1'b1;
       request_cycle      = clk_cycle;
       payload_at_request = payload_taken;
-      deadline           = ((reg_cycle > reg_release_cycle + REG_COPY_RELEASE) ? reg_cycle
-                            : reg_release_cycle + REG_COPY_RELEASE) + bound + 2;
+      deadline           = ((reg_cycle > reg_release_cycle + longint'(REG_COPY_RELEASE)) ? reg_cycle
+                            : reg_release_cycle + longint'(REG_COPY_RELEASE)) + longint'(bound) + 2;
       low_samples        = 0;
       forever begin
         @(posedge reg_clk);
         if (reg_rst_n !== 1'b1) break;
         if (rst_n !== 1'b1) low_samples++;
         else low_samples = 0;
-        if (clk_domain(access_address) && (rst_n !== 1'b1 || reg_cycle < reg_release_cycle + REG_COPY_RELEASE))
-          deadline = reg_cycle + REG_COPY_RELEASE + bound + 2;
+        if (clk_domain(access_address) && (rst_n !== 1'b1 || reg_cycle < reg_release_cycle + longint'(REG_COPY_RELEASE)))
+          deadline = reg_cycle + longint'(REG_COPY_RELEASE) + longint'(bound) + 2;
         if (reg_ack === 1'b1) begin
           access_result     = reg_rdata;
           acknowledge_cycle = clk_cycle;
@@ -520,7 +535,7 @@ module wgu_tb;
       reg_req = 1'b0;
 
       // reg_irq shows a write to IRQ_ENABLE or STATUS at the next edge
-      deadline = reg_cycle + ACK_FALL + 2;
+      deadline = reg_cycle + longint'(ACK_FALL) + 2;
       if (access_ok) begin
         @(posedge reg_clk);
         if (access_write && access_address[15:2] == ADDR_IRQ_ENABLE[15:2]) irq_enabled = access_data[0];
@@ -814,7 +829,7 @@ module wgu_tb;
   task automatic plan_random(input int rows, input int per_lane, input int column_limit);
     use_rows(0, ROWS - 1, 1'b0);
     use_rows(0, rows - 1, 1'b1);
-    model_call(MODEL_MASK, per_lane, column_limit, -1, 1'b0);
+    model_call(MODEL_MASK, per_lane, column_limit, -1, 0);
   endtask
 
   // ==========================================================================
@@ -837,7 +852,7 @@ module wgu_tb;
     $display("full pass: PASS_CYCLES %0d, %0d clk cycles from the command's request to reg_irq", cycles, outside);
     if (outside < longint'(cycles))
       fail($sformatf("PASS_CYCLES %0d is more than the %0d cycles seen at the ports", cycles, outside));
-    if (slack > reg_in_clk(IRQ_DELAY + 2))
+    if (slack > longint'(reg_in_clk(IRQ_DELAY + 2)))
       fail($sformatf("PASS_CYCLES %0d is %0d cycles short of what the ports show", cycles, slack));
     $display("FIGURE pass_cycles %0d", cycles);
 
@@ -854,7 +869,7 @@ module wgu_tb;
     model_call(MODEL_OPERANDS, 1);
     use_rows(0, ROWS - 1, 1'b0);
     use_rows(0, 255, 1'b1);
-    model_call(MODEL_MASK, 96, 512, -1, 1'b1);
+    model_call(MODEL_MASK, 96, 512, -1, 1);
     drain_ready_percent = 35;
 
     // Every kind with gaps, odd packet splits and junk in unused header bits
@@ -938,7 +953,7 @@ module wgu_tb;
     wait_done(1000, "pass behind an open activation packet");
     wait (!load_lock);
     reg_read(ADDR_PASS_CYCLES, cycles);
-    allowed = packet_end - command_request + WRITE_MARGIN + PASS_LIMIT;
+    allowed = packet_end - command_request + longint'(WRITE_MARGIN) + longint'(PASS_LIMIT);
     $display("pass on buffer %0d behind an open packet: PASS_CYCLES %0d, packet ended %0d cycles after the request",
              buffer, cycles, packet_end - command_request);
     if (longint'(cycles) > allowed)
@@ -1017,8 +1032,68 @@ module wgu_tb;
     end
     if (reads < 3) fail($sformatf("%s: the pass ended before the load could be watched", what));
     if (must_move == 0 && moved != 0) fail($sformatf("%s: %0d payload beats were taken while the pass ran", what, moved));
-    if (must_move > 0 && moved < must_move)
+    if (must_move > 0 && moved < longint'(must_move))
       fail($sformatf("%s: %0d payload beats were taken while the pass ran, expected %0d", what, moved, must_move));
+  endtask
+
+  // A pass written while a row-pointer or column-index packet is part way
+  // through. With late < 0 the packet stops after stop_beat beats for longer
+  // than a full pass, so that a pass which did not wait would read old
+  // entries. Otherwise beats 2 to 31 go first, and beats 0 and 1, which the
+  // walker reads first, are offered late clk cycles after the command's
+  // request so that they are taken shortly before the apply. The apply is
+  // not visible at the ports, so the distances to the request and the
+  // acknowledge are printed.
+  localparam int STOP_CYCLES = 1600;
+  localparam int LATE_BEATS [3] = '{16, 20, 22};
+
+  task automatic pass_during_packet(input int kind, input int lane, input int stop_beat, input int late,
+                                    input string what);
+    logic [31:0] status;
+    longint      request;
+    if (late >= 0) begin
+      send_load(kind, 0, lane, 2, 30);
+      load_stop_beat = 0;
+      fork send_load(kind, 0, lane, 0, 2); join_none
+    end else begin
+      load_stop_beat = stop_beat;
+      fork send_load(kind, 0, lane, 0, 32); join_none
+    end
+    wait (load_stopped);
+    if (late >= 0) begin
+      fork
+        begin
+          wait (reg_req === 1'b1);
+          request = clk_cycle;
+          clk_wait(late);
+          load_stop_beat = -1;
+        end
+      join_none
+      start_pass(ROWS, 0, 0);
+    end else begin
+      start_pass(ROWS, 0, 0);
+      reg_read(ADDR_STATUS, status);
+      if (status[1:0] !== 2'b01)
+        fail($sformatf("%s: STATUS %h with %0d of 32 beats sent, expected the pass busy and waiting", what, status,
+                       stop_beat));
+      clk_wait(STOP_CYCLES);
+      reg_read(ADDR_STATUS, status);
+      if (status[1:0] !== 2'b01)
+        fail($sformatf("%s: STATUS %h after %0d cycles with %0d of 32 beats sent, expected the pass still waiting",
+                       what, status, STOP_CYCLES, stop_beat));
+      load_stop_beat = -1;
+    end
+    wait (!load_lock);
+    if (late >= 0) begin
+      $display("%s: last beat taken %0d clk cycles after the command's request, %0d before its acknowledge", what,
+               last_payload_cycle - request, command_acknowledge - last_payload_cycle);
+      if (last_payload_cycle >= command_acknowledge)
+        fail($sformatf("%s: the last beat was taken after the command was acknowledged", what));
+    end
+    model_call(MODEL_PASS, ROWS, 0, 0);
+    check_model("pass");
+    wait_done(1000, what);
+    run_drain(DRAIN_MAX, 1'b1);
   endtask
 
   task automatic test_busy_buffer();
@@ -1101,6 +1176,23 @@ module wgu_tb;
     check_model("pass");
     wait_done(1000, "pass after an open load");
     run_drain(DRAIN_MAX, 1'b0);
+
+    // Pass against a half-delivered index list of lane 3
+    plan_random(ROWS, ENTRIES, COLUMNS);
+    reload_all(ROWS, COLUMNS);
+    for (int k = 0; k < ENTRIES; k++) plan_index[3][k] = 16'(below(STREAM_TEST, COLUMNS));
+    pass_during_packet(KIND_INDICES, 3, 16, -1, "pass during a half-sent index packet");
+
+    // Last index beats taken just before the command, at three distances
+    foreach (LATE_BEATS[i]) begin
+      for (int k = 0; k < ENTRIES; k++) plan_index[3][k] = 16'(below(STREAM_TEST, COLUMNS));
+      pass_during_packet(KIND_INDICES, 3, 0, LATE_BEATS[i], "pass just after an index packet");
+    end
+
+    // Pass against a half-delivered row-pointer table
+    plan_random(ROWS, ENTRIES, COLUMNS);
+    for (int lane = 0; lane < NLANES; lane++) load_indices(lane, ENTRIES);
+    pass_during_packet(KIND_POINTERS, 0, 16, -1, "pass during a half-sent row-pointer packet");
   endtask
 
   // ==========================================================================
@@ -1115,7 +1207,7 @@ module wgu_tb;
     // Every lane on one bank
     use_rows(0, ROWS - 1, 1'b0);
     use_rows(0, 127, 1'b1);
-    model_call(MODEL_MASK, 64, COLUMNS, bank, 1'b0);
+    model_call(MODEL_MASK, 64, COLUMNS, bank, 0);
     load_mask(128);
     load_rows(0, 128);
     load_columns(0, COLUMNS);
@@ -1143,7 +1235,7 @@ module wgu_tb;
   // ==========================================================================
   task automatic shape_pass(input int rows, input int per_lane, input string what, input bit backwards = 1'b0);
     logic [31:0] cycles;
-    model_call(MODEL_MASK, per_lane, COLUMNS, -1, 1'b0);
+    model_call(MODEL_MASK, per_lane, COLUMNS, -1, 0);
     if (backwards) begin
       for (int beat = ROWS / 32 - 1; beat >= 0; beat--) send_load(KIND_POINTERS, 0, 0, beat, 1);
       for (int lane = 0; lane < NLANES; lane++) load_indices(lane, plan_total[lane]);
@@ -1155,6 +1247,63 @@ module wgu_tb;
     reg_read(ADDR_PASS_CYCLES, cycles);
     $display("%s: PASS_CYCLES %0d", what, cycles);
     if (cycles > PASS_LIMIT) fail($sformatf("%s: PASS_CYCLES %0d is over %0d", what, cycles, PASS_LIMIT));
+  endtask
+
+  // Lane 0 around the first slot of row-pointer beat 1: ends rise to
+  // BOUNDARY - 1 below it, take the six given values from slot BOUNDARY - 1
+  // and rise to 24 after them
+  localparam int BOUNDARY = 32 / NLANES;
+
+  task automatic plan_lane0(input int around [6]);
+    int end_offset;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (slot < BOUNDARY - 1) end_offset = slot + 1;
+      else if (slot <= BOUNDARY + 4) end_offset = around[slot - BOUNDARY + 1];
+      else end_offset = (around[5] + slot - BOUNDARY - 4 < 24) ? around[5] + slot - BOUNDARY - 4 : 24;
+      plan_pointer[slot * NLANES] = 16'(end_offset);
+    end
+    plan_total[0] = 24;
+  endtask
+
+  task automatic partial_pointer_pass(input string what);
+    logic [31:0] cycles;
+    run_pass(ROWS, 0, 0);
+    reg_read(ADDR_PASS_CYCLES, cycles);
+    $display("%s: PASS_CYCLES %0d", what, cycles);
+    run_drain(32 / PER_BEAT, 1'b1);
+  endtask
+
+  // Every lane full: one nonzero in each of slots 0, 4, ..., 120 and the
+  // other 993 in slot 127
+  task automatic short_rows_pass(input bit table_last, input string what);
+    logic [31:0] cycles;
+    int          slot;
+    for (int r = 0; r < ROWS; r++) begin
+      slot = r / NLANES;
+      if (slot <= 120) plan_pointer[r] = 16'(slot / 4 + 1);
+      else if (slot < 127) plan_pointer[r] = 16'd31;
+      else plan_pointer[r] = 16'(ENTRIES);
+    end
+    for (int lane = 0; lane < NLANES; lane++) begin
+      plan_total[lane] = ENTRIES;
+      for (int k = 0; k < ENTRIES; k++) plan_index[lane][k] = 16'(below(STREAM_TEST, COLUMNS));
+    end
+    if (table_last) begin
+      for (int lane = 0; lane < NLANES; lane++) load_indices(lane, ENTRIES);
+      load_pointers(ROWS);
+    end else begin
+      load_pointers(ROWS);
+      for (int lane = 0; lane < NLANES; lane++) load_indices(lane, ENTRIES);
+      load_rows(0, ROWS);
+      wait (!load_lock);
+      clk_wait(200);
+    end
+    run_pass(ROWS, 0, 0);
+    reg_read(ADDR_PASS_CYCLES, cycles);
+    $display("NOTE short_rows_pass_cycles %0d", cycles);
+    if (cycles > PASS_LIMIT)
+      fail($sformatf("short rows first, %s: PASS_CYCLES %0d is over the specification's %0d for a full pass", what,
+                     cycles, PASS_LIMIT));
   endtask
 
   task automatic test_mask_shapes();
@@ -1198,7 +1347,7 @@ module wgu_tb;
     $display("zero rows: PASS_CYCLES %0d", cycles);
     if (cycles > PASS_LIMIT) fail($sformatf("a pass of zero rows took %0d cycles", cycles));
     use_rows(0, ROWS - 1, 1'b0);
-    model_call(MODEL_MASK, 0, COLUMNS, -1, 1'b0);
+    model_call(MODEL_MASK, 0, COLUMNS, -1, 0);
     load_pointers(ROWS);
     wait (!load_lock);
     run_pass(ROWS, 0, 0);
@@ -1211,11 +1360,61 @@ module wgu_tb;
     shape_pass(37, 24, "37 rows of a longer mask");
     shape_pass(1, 24, "one row");
     run_drain(DRAIN_MAX, 1'b0);
+
+    // Beat 0 of the table reloaded alone, moving two entries into the next row
+    use_rows(0, ROWS - 1, 1'b1);
+    model_call(MODEL_MASK, 24, COLUMNS, -1, 0);
+    plan_lane0('{10, 10, 12, 12, 12, 12});
+    load_mask(ROWS);
+    wait (!load_lock);
+    partial_pointer_pass("table loaded in order");
+    plan_lane0('{8, 10, 12, 12, 12, 12});
+    send_load(KIND_POINTERS, 0, 0, 0, 1);
+    wait (!load_lock);
+    partial_pointer_pass("beat 0 reloaded alone");
+
+    // Beat 1 loaded before beat 0
+    plan_lane0('{10, 10, 10, 10, 10, 10});
+    load_pointers(ROWS);
+    plan_lane0('{8, 10, 12, 12, 12, 12});
+    send_load(KIND_POINTERS, 0, 0, 1, 1);
+    send_load(KIND_POINTERS, 0, 0, 0, 1);
+    wait (!load_lock);
+    partial_pointer_pass("beat 1 loaded before beat 0");
+
+    // The reload gives entries to a word that was loaded empty
+    plan_lane0('{10, 10, 10, 10, 10, 12});
+    load_pointers(ROWS);
+    wait (!load_lock);
+    partial_pointer_pass("table with an empty word");
+    plan_lane0('{8, 10, 10, 10, 10, 12});
+    send_load(KIND_POINTERS, 0, 0, 0, 1);
+    wait (!load_lock);
+    partial_pointer_pass("beat 0 reloaded into an empty word");
+
+    // Short rows ahead of one long row, table loaded last and long before
+    short_rows_pass(1'b1, "table loaded just before the command");
+    short_rows_pass(1'b0, "table loaded long before the command");
+    run_drain(DRAIN_MAX, 1'b0);
   endtask
 
   // ==========================================================================
   // drain_clear
   // ==========================================================================
+  // A command written while another runs is dropped with command_error and
+  // leaves busy set
+  task automatic command_while_busy(input logic [31:0] word, input string what);
+    logic [31:0] status;
+    logic [31:0] expected;
+    reg_write_word(ADDR_COMMAND, word);
+    command_error = 1'b1;
+    expected      = expected_status(1'b0) | 32'h0000_0001;
+    reg_read(ADDR_STATUS, status);
+    if (status !== expected) fail($sformatf("%s: STATUS %h, expected %h", what, status, expected));
+    reg_write_word(ADDR_STATUS, 32'h0000_0010);
+    write_status(32'h0000_0010);
+  endtask
+
   task automatic test_drain_clear();
     start_up();
     model_call(MODEL_OPERANDS, 0);
@@ -1236,6 +1435,30 @@ module wgu_tb;
     run_clear();
     drain_ready_percent = 80;
     run_drain(256, 1'b0);
+
+    // Pass, then commands against a drain stalled at beat 100
+    drain_ready_percent = 100;
+    run_pass(ROWS, 0, 0);
+    drain_stall_at = 100;
+    drain_count    = DRAIN_MAX;
+    drain_seen     = 0;
+    drain_clear    = 1'b1;
+    send_command(command_word(OP_DRAIN, DRAIN_MAX, 0, 0, 1'b1));
+    for (int cycle = 0; cycle < 4000 && drain_seen < 100; cycle++) @(posedge clk);
+    clk_wait(20);
+    if (drain_seen != 100) fail($sformatf("stalled drain: %0d beats taken, expected 100", drain_seen));
+    command_while_busy(command_word(OP_PASS, ROWS, 0, 0, 1'b0), "pass during a stalled drain");
+    command_while_busy(command_word(OP_CLEAR, 0, 0, 0, 1'b0), "clear during a stalled drain");
+    command_while_busy(command_word(OP_DRAIN, 8, 0, 0, 1'b0), "drain during a stalled drain");
+    drain_stall_at = -1;
+    for (int cycle = 0; cycle < 40 * DRAIN_MAX && drain_seen < DRAIN_MAX; cycle++) @(posedge clk);
+    if (drain_seen != DRAIN_MAX) fail($sformatf("stalled drain: %0d of %0d beats arrived", drain_seen, DRAIN_MAX));
+    wait_done(1000, "stalled drain");
+    if (irq_cycle < drain_last_cycle) fail("stalled drain: done was seen before the last beat");
+    drain_count = 0;
+    drain_seen  = 0;
+    clk_wait(200);
+    run_drain(DRAIN_MAX, 1'b0);
   endtask
 
   // ==========================================================================
@@ -1322,7 +1545,7 @@ module wgu_tb;
     // End offsets past 1,024 and below the previous end
     use_rows(0, ROWS - 1, 1'b0);
     use_rows(0, 63, 1'b1);
-    model_call(MODEL_MASK, 32, 512, -1, 1'b0);
+    model_call(MODEL_MASK, 32, 512, -1, 0);
     plan_pointer[NLANES]         = 16'd4;
     plan_pointer[2 * NLANES]     = 16'd2;
     plan_pointer[3 * NLANES]     = 16'd10;
@@ -1356,6 +1579,7 @@ module wgu_tb;
     reg_write_word(ADDR_COMMAND, command_word(OP_CLEAR, 0, 0, 0, 1'b0));
     reg_write_word(ADDR_COMMAND, command_word(OP_PASS, 8, 1, 1, 1'b0));
     command_error = 1'b1;
+    expect_read(ADDR_STATUS, expected_status(1'b0) | 32'h0000_0001, "STATUS after commands written during a pass");
     wait_done(1000, "pass with commands written while busy");
     reg_write_word(ADDR_STATUS, 32'h0000_0010);
     write_status(32'h0000_0010);
@@ -1462,6 +1686,96 @@ module wgu_tb;
   // ==========================================================================
   // reset_reg
   // ==========================================================================
+  // Repeats activation beat 0 of buffer 0 as one-beat packets. Once a pass
+  // on that buffer is applied the next packet holds its payload, which shows
+  // at the port that the pass has begun. Row-pointer beats would not do,
+  // because each takes several table writes and stalls the port anyway.
+  localparam int PROBE_HELD = 6;
+
+  bit probe_stop;
+
+  task automatic column_probe();
+    while (!probe_stop) send_load(KIND_COLUMNS, 0, 0, 0, 1);
+  endtask
+
+  // A pass command cut by reg_rst_n after the pass has begun. The requester
+  // either keeps reg_req and its data high through the reset or lowers
+  // reg_req during it; either way the pass must run once.
+  localparam int REQUEST_HELD = 40;
+
+  task automatic command_across_reg_reset(input bit keep_request, input string what);
+    int     held;
+    bit     started;
+    longint request;
+    run_clear();
+    probe_stop = 1'b0;
+    fork column_probe(); join_none
+    clk_wait(20);
+
+    // Own handshake, so that the request can outlive the reset
+    wait (!reg_lock);
+    reg_lock = 1'b1;
+    @(posedge reg_clk);
+    #(hold_reg());
+    reg_write = 1'b1;
+    reg_addr  = ADDR_COMMAND;
+    reg_wdata = command_word(OP_PASS, 64, 0, 0, 1'b0);
+    reg_req   = 1'b1;
+    request   = clk_cycle;
+    held      = 0;
+    started   = 1'b0;
+    for (int cycle = 0; cycle < 2000 && !started && reg_ack !== 1'b1; cycle++) begin
+      @(posedge clk);
+      if (load_valid && load_ready !== 1'b1 && packet_open && packet_kind == KIND_COLUMNS) held++;
+      else held = 0;
+      started = held >= PROBE_HELD;
+    end
+    probe_stop = 1'b1;
+    if (started) $display("%s: pass seen to begin %0d clk cycles after the request", what, clk_cycle - request);
+    else fail($sformatf("%s: the pass was not seen to begin before reg_ack, so the reset was not placed", what));
+
+    // reg_rst_n alone, inside the access
+    #(hold_clk());
+    reg_rst_n   = 1'b0;
+    irq_enabled = 1'b0;
+    #(clk_period * 0.05);
+    if (reg_ack !== 1'b0) fail($sformatf("%s: reg_ack did not fall with reg_rst_n", what));
+    if (!keep_request) begin
+      reg_wait(2);
+      #(hold_reg());
+      reg_req = 1'b0;
+    end
+    hold_reset();
+    reg_rst_n         = 1'b1;
+    reg_release_cycle = reg_cycle;
+
+    // No acknowledge until reg_req has been seen low
+    if (keep_request) begin
+      for (int cycle = 0; cycle < REQUEST_HELD; cycle++) begin
+        @(posedge reg_clk);
+        if (reg_ack !== 1'b0) begin
+          fail($sformatf("%s: reg_ack rose %0d reg_clk cycles after reg_rst_n for a request held through the reset",
+                         what, cycle + 1));
+          break;
+        end
+      end
+      #(hold_reg());
+      reg_req = 1'b0;
+      reg_wait(ACK_FALL + 2);
+    end
+    reg_write = 1'b0;
+    reg_lock  = 1'b0;
+
+    // First access after the reset, then one pass's result
+    expect_read(ADDR_IRQ_ENABLE, 32'd0, $sformatf("%s: IRQ_ENABLE", what));
+    reg_write_word(ADDR_IRQ_ENABLE, 32'd1);
+    model_call(MODEL_PASS, 64, 0, 0);
+    check_model("pass");
+    wait_done(1000, what);
+    wait (!load_lock);
+    run_drain(32 / PER_BEAT, 1'b0);
+  endtask
+
   task automatic test_reset_reg();
     logic [31:0] status;
     logic [31:0] unused;
@@ -1516,6 +1830,15 @@ module wgu_tb;
     wait (!load_lock);
     run_pass(ROWS, 1, 1);
     run_drain(DRAIN_MAX, 1'b0);
+
+    // Pass command cut by reg_rst_n once the pass has begun
+    use_rows(0, ROWS - 1, 1'b0);
+    use_rows(0, 63, 1'b1);
+    model_call(MODEL_MASK, 8, COLUMNS, -1, 0);
+    load_mask(64);
+    wait (!load_lock);
+    command_across_reg_reset(1'b0, "pass command with reg_req dropped during reg_rst_n");
+    command_across_reg_reset(1'b1, "pass command with reg_req held through reg_rst_n");
   endtask
 
   // ==========================================================================
@@ -1529,7 +1852,7 @@ module wgu_tb;
     bit          ok;
     longint      stop;
     traffic_running = 1'b1;
-    stop = clk_cycle + cycles;
+    stop = clk_cycle + longint'(cycles);
     while (clk_cycle < stop && !traffic_stop) begin
       case (below(STREAM_TEST, 6))
         0: send_load(below(STREAM_TEST, 16), below(STREAM_TEST, 2), below(STREAM_TEST, 8), below(STREAM_TEST, 600),
@@ -1636,11 +1959,11 @@ module wgu_tb;
     reg_read(ADDR_STATUS, data);
     span = acknowledge_cycle - request_cycle;
     $display("a STATUS read takes %0d clk cycles from request to acknowledge", span);
-    for (int delay = 0; delay <= span + 2; delay++) begin
+    for (int delay = 0; longint'(delay) <= span + 2; delay++) begin
       case (delay % 3)
-        0: reset_in_crossing(delay, 1'b1, 1'b1, delay % 2);
-        1: reset_in_crossing(delay, 1'b1, 1'b0, delay % 2);
-        default: reset_in_crossing(delay, 1'b0, 1'b1, delay % 2);
+        0: reset_in_crossing(delay, 1'b1, 1'b1, 1'(delay % 2));
+        1: reset_in_crossing(delay, 1'b1, 1'b0, 1'(delay % 2));
+        default: reset_in_crossing(delay, 1'b0, 1'b1, 1'(delay % 2));
       endcase
     end
 
@@ -1677,7 +2000,7 @@ module wgu_tb;
         result = dot_accumulate(vectors[base + 1], vector_operand(base + 2), vector_operand(base + 6), even[0], flags);
         if (result !== vectors[base + 10 + 2 * even] || 32'(flags) !== vectors[base + 11 + 2 * even])
           fail($sformatf("vector %0d (%s): testbench gives %h flags %b, model %h flags %0h", i,
-                         even ? "even" : "away", result, flags, vectors[base + 10 + 2 * even], vectors[base + 11 + 2 * even]));
+                         (even != 0) ? "even" : "away", result, flags, vectors[base + 10 + 2 * even], vectors[base + 11 + 2 * even]));
       end
       if (vectors[base] === 32'd2) begin
         result = dot_accumulate(32'd0, vector_operand(base + 14), vector_operand(base + 18), 1'b0, flags);

@@ -44,8 +44,10 @@ package wgu_tb_model_pkg;
     static longint unsigned state [3];
 
     static function void seed_all(input int seed);
+      longint mix;
       for (int i = 0; i < 3; i++) begin
-        state[i] = 64'h9E37_79B9_7F4A_7C15 * longint'(seed * 3 + i + 1) ^ 64'hD1B5_4A32_D192_ED03;
+        mix      = longint'(seed) * 3 + longint'(i) + 1;
+        state[i] = 64'h9E37_79B9_7F4A_7C15 * mix ^ 64'hD1B5_4A32_D192_ED03;
         if (state[i] == 0) state[i] = 1;
       end
     endfunction
