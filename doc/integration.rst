@@ -130,7 +130,7 @@ the following table.
 ======================================= ======= =========================
 Credit                                  Value   Held by
 ======================================= ======= =========================
-row commands                            32      top, per lane
+row commands                            64      top, per lane
 column requests                         8       lane
 drain words                             8       lane
 tile load writes                        4       top, per tile

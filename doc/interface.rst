@@ -490,7 +490,7 @@ model's pass must be at most 1,370 cycles.
 
 Rows reach the lanes ahead of the pass. Once the row-pointer table has been
 written after a ``clk`` reset, and 12 cycles after its last write, the top
-streams each lane's rows into the lane's row queue of 32 entries without
+streams each lane's rows into the lane's row queue of 64 entries without
 waiting for a pass command. The pass command cuts each lane's stream at the
 pass's row count, and rows already queued beyond it are dropped unused. After
 a lane's end token, the stream for the next pass starts behind it. A
@@ -500,12 +500,14 @@ how far its rows were prefetched.
 
 The 1,400-cycle bound holds for a full pass whose command is applied at least
 300 cycles after the last row-pointer write, with no ``clk`` reset since that
-write. The streams need at most 256 row-command cycles at each tile port, at
-either size, to fill the queues.
+write.
+
 Without that lead, a mask whose first rows are short can take longer,
-because the table gives out one word a cycle to all lanes. Model run 120
-gives 1,518 cycles for one short row in every table word at size 2 without
-the lead, and 1,291 with it.
+because the table gives out one word a cycle to all lanes. A full pass whose
+command is applied less than 300 cycles after the last row-pointer write
+must still take at most 1,700 cycles. With one short row in every table word
+at size 2, a pass applied as the table load ends takes about 1,630 cycles,
+and one applied 300 cycles later about 1,300.
 
 Loads for the next pass hide behind a full pass. When the 256 row-operand
 beats and 512 activation beats for the other buffers are offered without

@@ -460,7 +460,7 @@ takes one row command a cycle. A mask with a short row in every table word
 therefore starves the lanes at the start of a pass. With every lane full, one
 nonzero in each of slots 0, 4, ..., 120 and the other 993 in slot 127, all
 31 short words of every lane are read and sent before a long row starts, and
-model run 120 gives 1,518 cycles at size 2.
+run 121 measured 1,639 cycles on the RTL at size 2 with queues of 4 entries.
 
 The sequencer therefore sends rows before the pass command. Once the table
 has been written, it opens a stream that serves every lane's nonempty words
@@ -485,23 +485,40 @@ Row-pointer loads wait for every pass, so a flush never meets a running
 walker. After a ``clk`` reset no stream opens until the table is written
 again, so that an unwritten table is never read ahead.
 
-The queue depth was set with the model over masks with one to four short
-rows in every table word and with short leading rows, with and without time
-to prefetch and for back-to-back passes. The worst pass of those masks with
-prefetch is given in the following table for each depth.
+The queue depth was set with the cycle model after it had been calibrated to
+the RTL's pass lengths (runs 121 and 122). Each depth was run on 20 masks of
+every full-mask family and 150 random masks at both sizes, with round-robin
+arbitration and the command applied once the prefetch had come to rest. The
+worst full pass over all families except the random one is given in the
+following table for each depth, in cycles.
 
 =========== ============ ============
 Depth       Size 2       Size 1
 =========== ============ ============
-16          1,423        1,334
-24          1,402        1,294
-32          1,386        1,263
-48          1,362        1,223
+32          1,455        1,407
+48          1,411        1,348
+64          1,375        1,302
+96          1,361        1,220
 =========== ============ ============
 
-A depth of 32 is the smallest that keeps every one of these masks within
-1,400 cycles at both sizes. An entry holds 21 bits (end token, clamp, slot
-and clamped end). In the synthesis of the tile, the two queues of 32 entries
-add 5,083 cells, 1,238 of them registers, and 688 um² to the tile's 30,183
-cells with queues of 4 entries. A pass whose command follows the table load
-at once has no time to prefetch and gains little.
+The depth is set to 64, the smallest swept depth that keeps every full mask
+within 1,400 cycles at size 2. A depth of 48 would suffice at size 1. The
+worst mask at size 2 has short leading rows, and at size 1 three short rows
+in every table word. Back-to-back passes over the same table take at most
+1,367 cycles at size 2 and 1,302 at size 1. An entry holds 21 bits (end
+token, clamp, slot and clamped end). In the synthesis of the tile, the two
+queues of 64 entries bring the tile to 39,726 cells, against 35,266 with 32
+entries and 30,183 with 4, and the synthesis estimate meets the 714 ps clock
+with 5 ps to spare.
+
+The prefetch needs time before the pass command. In the model, every full
+mask at size 2 stays within 1,400 cycles when the table is stable 208 cycles
+before the command (192 at size 1), and one short row in every table word is
+the limiting mask. On the RTL, counted from the last row-pointer beat to the
+edge that applies the command, the same mask needed up to 242 cycles at
+size 2 and 236 at size 1. The lead is therefore specified as 300 cycles. A command
+applied as the table load ends gets no prefetch, and the worst such pass
+took at most 1,629 cycles at size 2 and 1,625 at size 1 on the RTL, over three
+masks of every family. The specification bounds it at 1,700 cycles. Random masks
+are not helped by the depth. Their worst pass at size 2 is 1,376 cycles with
+prefetch and 1,387 without, against the specification's 1,370.

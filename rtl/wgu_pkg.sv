@@ -19,7 +19,7 @@ package wgu_pkg;
   // ---------------------------------------------------------------------------
   // Queue depths and credits
   // ---------------------------------------------------------------------------
-  localparam int ROW_QUEUE_DEPTH    = 32;
+  localparam int ROW_QUEUE_DEPTH    = 64;
   localparam int COL_QUEUE_DEPTH    = 8;
   localparam int DRAIN_FIFO_DEPTH   = 8;
   localparam int TILE_LOAD_CREDITS  = 4;

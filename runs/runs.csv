@@ -38,3 +38,4 @@ run,level,stage,cells,registers,area_um2,slvt_pct,estimate_slack_ns,wns_ns,tns_n
 090,wgu_tile,final,38848,7917,5961.4,8.9,n/a,0.0003,0.000,0.011,1,0,090_tile_port_timing.rst
 121,wgu_top (cycle model against RTL),simulation,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,121_model_calibration.rst
 135,wgu_top (RTL bench),simulation,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,135_bench_review_cases.rst
+122,wgu_top (row queue 64),simulation,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,122_row_queue_64.rst
