@@ -495,8 +495,10 @@ waiting for a pass command. The pass command cuts each lane's stream at the
 pass's row count, and rows already queued beyond it are dropped unused. After
 a lane's end token, the stream for the next pass starts behind it. A
 row-pointer write discards every queued row that no pass has taken, and the
-stream starts again after the write. The results of a pass never depend on
-how far its rows were prefetched.
+stream starts again after the write. The stream reads only table words
+written since the last ``clk`` reset, and a lane's stream waits at its first
+word that was not until the pass command arrives. The results of a pass
+never depend on how far its rows were prefetched.
 
 The 1,400-cycle bound holds for a full pass whose command is applied at least
 300 cycles after the last row-pointer write, with no ``clk`` reset since that

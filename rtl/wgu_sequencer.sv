@@ -67,6 +67,7 @@ module wgu_sequencer
   logic                              flag_value;
 
   logic [NLANES-1:0][WORDS-1:0]      nonempty_flag;
+  logic [NLANES-1:0][WORDS-1:0]      word_written;
   logic [NLANES-1:0][15:0]           last_end;
   logic [NLANES-1:0]                 last_known;
   word_t [NLANES-1:0]                expected_word;
@@ -91,6 +92,8 @@ module wgu_sequencer
   word_t [NLANES-1:0]                search_target;
   logic [NLANES-1:0][WORDS-1:0]      pending;
   word_t [NLANES-1:0]                pending_first;
+  logic [NLANES-1:0]                 pending_first_written;
+  logic [NLANES-1:0]                 search_written;
 
   logic [NLANES-1:0]                 has_credit;
   logic [NLANES-1:0]                 eligible;
@@ -223,6 +226,20 @@ module wgu_sequencer
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Words written since reset
+  // --------------------------------------------------------------------------
+  // A speculative stream reads only words written since the clk reset. A word
+  // never written holds whatever the macro powered up with, and its ends would
+  // steer the lane's queue and credits before the row count can discard them.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      word_written <= '0;
+    end else if (write_valid_q) begin
+      word_written[write_lane_q][write_word_q] <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (write_valid_q) begin
       last_end[write_lane_q]      <= write_entry[3];
@@ -314,6 +331,10 @@ module wgu_sequencer
   // registered a cycle later still. A served lane therefore sits out two
   // cycles of arbitration. Bounding a stream keeps only the pending words
   // below the row count. Rows already sent past it are dropped by the lane.
+  // An unbounded stream stops at a lane's first pending word that was not
+  // written since reset and goes on from there once the pass bounds it. It
+  // must not skip the word, because the walker takes each row's start from
+  // the end of the row before it.
   for (genvar l = 0; l < NLANES; l++) begin : g_search
     for (genvar i = 0; i < WORDS; i++) begin : g_word
       logic served;
@@ -332,10 +353,12 @@ module wgu_sequencer
     end
 
     always_comb begin
-      pending_first[l] = '0;
+      pending_first[l]         = '0;
+      pending_first_written[l] = 1'b0;
       for (int i = WORDS - 1; i >= 0; i--) begin
         if (pending[l][i]) begin
-          pending_first[l] = word_t'(i);
+          pending_first[l]         = word_t'(i);
+          pending_first_written[l] = word_written[l][i];
         end
       end
     end
@@ -349,16 +372,17 @@ module wgu_sequencer
     end
 
     always_ff @(posedge clk) begin
-      search_found[l]  <= |pending[l];
-      search_target[l] <= pending_first[l];
+      search_found[l]   <= |pending[l];
+      search_target[l]  <= pending_first[l];
+      search_written[l] <= pending_first_written[l];
     end
   end
 
   // --------------------------------------------------------------------------
   // Lane service
   // --------------------------------------------------------------------------
-  assign eligible = {NLANES{streaming}} & search_valid & search_found & ~buffer_valid
-                  & ~inflight & has_credit;
+  assign eligible = {NLANES{streaming}} & search_valid & search_found
+                  & (search_written | {NLANES{bounded}}) & ~buffer_valid & ~inflight & has_credit;
 
   // Round robin by a mask of the lanes after the last one served. Two
   // priority picks and a select are faster than a rotation.

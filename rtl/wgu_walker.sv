@@ -319,6 +319,8 @@ module wgu_walker
         else $error("wgu_walker: row flush during a pass");
       assert (!(row_queue_push && queue_count == QUEUE_COUNT_BITS'(ROW_QUEUE_DEPTH) && !row_pop))
         else $error("wgu_walker: row command into a full queue");
+      assert (!(row_push && !row_last && $isunknown(row_end)))
+        else $error("wgu_walker: row end unknown, read from a table word never written");
     end
   end
 `endif
