@@ -591,3 +591,37 @@ signoff:
 	step xcheck $(SIGNOFF_MAKE) xcheck; \
 	echo; echo "Sign-off summary"; cat $(SIGNOFF_LOGS)/summary.txt; \
 	! grep -q 'FAIL$$' $(SIGNOFF_LOGS)/summary.txt
+
+# ----------------------------------------------------------------------------
+# Short rows without prefetch lead
+# ----------------------------------------------------------------------------
+
+# mask_shapes at the sign-off size, holding the pass without lead to 1,400
+# cycles. This is a known miss kept outside the sign-off bench, so the target
+# fails until the sequencer meets 1,400 without lead.
+NO_LEAD_DIR      = $(CHECK_DIR)/no_lead
+NO_LEAD_LIMIT    = 1400
+NO_LEAD_TOP      = $(call top_description,bench.top)
+NO_LEAD_FILES    = $(call top_description,files) $(CHECK_MODELS) $(call top_description,bench.files)
+NO_LEAD_INCLUDES = $(call top_description,inc bench.inc)
+NO_LEAD_DEFINES  = $(call top_description,defines bench.defines)
+NO_LEAD_LOG      = $(NO_LEAD_DIR)/mask_shapes.log
+
+.PHONY: bench-no-lead
+
+bench-no-lead:
+	@test -f design.json || { echo "bench-no-lead: design.json is missing"; exit 1; }
+	@test -n "$(NO_LEAD_TOP)" || { echo "bench-no-lead: design.json names no bench"; exit 1; }
+	@rm -rf $(NO_LEAD_DIR)/obj
+	@mkdir -p $(NO_LEAD_DIR)
+	timeout 1800 $(BENCH_SIZE1_CMD) --top-module $(NO_LEAD_TOP) --Mdir $(NO_LEAD_DIR)/obj -o bench \
+	  $(addprefix +incdir+,$(NO_LEAD_INCLUDES)) $(addprefix +define+,$(NO_LEAD_DEFINES)) \
+	  $(NO_LEAD_FILES) > $(NO_LEAD_DIR)/build.log 2>&1 || { tail -30 $(NO_LEAD_DIR)/build.log; echo "bench-no-lead: build failed"; exit 1; }
+	timeout 600 $(NO_LEAD_DIR)/obj/bench +test=mask_shapes +seed=6 +period_ns=0.714 +short_rows_limit=$(NO_LEAD_LIMIT) \
+	  > $(NO_LEAD_LOG) 2>&1 || { tail -30 $(NO_LEAD_LOG); echo "bench-no-lead: the run failed"; exit 1; }
+	@grep -E 'NOTE short_rows|ERROR|BENCH' $(NO_LEAD_LOG) || true
+	@cycles=$$(sed -n 's/^NOTE short_rows_late_pass_cycles \([0-9]*\)$$/\1/p' $(NO_LEAD_LOG)); \
+	test -n "$$cycles" || { echo "bench-no-lead: no PASS_CYCLES figure for the pass without lead in $(NO_LEAD_LOG)"; exit 1; }; \
+	test "$$cycles" -le $(NO_LEAD_LIMIT) || { echo "bench-no-lead: FAIL, short rows without lead took PASS_CYCLES $$cycles, over the limit of $(NO_LEAD_LIMIT)"; exit 1; }
+	@test "$$(grep -v '^- ' $(NO_LEAD_LOG) | tail -1)" = "BENCH PASS" || { echo "bench-no-lead: no BENCH PASS line"; exit 1; }
+	@! grep -q -E 'BENCH FAIL|%Error|^ERROR' $(NO_LEAD_LOG) || { echo "bench-no-lead: errors in $(NO_LEAD_LOG)"; exit 1; }

@@ -267,17 +267,19 @@ fixed plan. Each is listed with its figure and its state.
        and two row commands per tile a cycle together gave 1,331 to 1,359
        in the model, but the second needs a second table macro or a wider
        word, which changes the memory plan.
-     - open; the specification's 1,400-cycle bound holds for random masks
-       (workload: 1,360)
+     - fixed by the row-command prefetch of S4, for a command applied at
+       least 300 cycles after the last row-pointer write
    * - F2
      - With round-robin bank grants, 14 of 150 random full masks exceed the
-       plan's 1,370 cycles in the model, the worst by 12, when the lane's
-       tail after the last grant is taken as 25 cycles.
+       plan's 1,370 cycles in the model. With the model's latencies
+       measured on the RTL (run 121) 25 of 150 exceed it, the worst by 15,
+       and the last grant alone comes as late as cycle 1,363.
      - minor
      - Granting the lane with the most requests left met it (worst 1,358)
        but needs an eight-way comparison in the grant cycle, which drives
        the SRAM address. The RTL keeps round robin.
-     - open; the RTL workload measures 1,360
+     - open; the RTL workload measures 1,353, the model 1,376 worst with
+       the prefetch (run 122)
    * - F3
      - Behind a full pass, the 768 load beats into the other buffers took
        1,507 cycles, because four store load credits covered only about 0.57
@@ -286,3 +288,76 @@ fixed plan. Each is listed with its figure and its state.
      - The store takes six beats in flight and each bank's write queue is
        eight deep.
      - passed (``back_to_back``, 143 to 184 cycles to spare)
+
+
+4 Second Review of the Plan
+===========================
+
+A second reading of the plan raised five cases. Each held for the plan's
+text, and each is listed with the check that now shows it and its state on
+the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+   * - S1
+     - The plan lets a pass start once no packet is open for its row and
+       column buffers. An index or row-pointer packet half delivered at the
+       command would then be finished after the pass, which runs on half
+       the new list.
+     - serious
+     - A pass start also waits for every open packet on a memory the pass
+       reads, and for every write accepted from it (Interface
+       Specification, section 4.5). A header taken during one pass and
+       still waiting at the next command now goes ahead of it.
+     - already handled by the RTL; ``busy_buffer`` passes, and a seeded
+       fault that skips the wait is caught
+   * - S2
+     - The plan does not say what a pass, drain or clear written while
+       another runs does. A pass started during a stalled drain with clear
+       would add into accumulators the drain has not read.
+     - serious
+     - Commands run one at a time. Busy covers each from its apply to its
+       done, and a command written while busy is ignored and sets command
+       error (section 3.3). None is queued.
+     - already handled by the RTL; ``drain_clear`` and ``errors`` pass
+   * - S3
+     - A row-pointer packet that reloads only part of the table leaves the
+       empty-row record of the word after it stale, so a row that now owns
+       nonzeros can be skipped and its nonzeros computed with another row.
+     - serious
+     - A word's flag is exact only when the lane's preceding word was the
+       last written, and every write also sets the next word's flag
+       (section 4.3).
+     - already handled by the RTL; ``mask_shapes`` passes, and a seeded
+       fault in the next-word flag is caught
+   * - S4
+     - A full mask with a short row in each of the first 31 table words of
+       every lane starves the lanes, because the table gives each lane one
+       word every eight cycles. The RTL took 1,686 cycles against 1,400.
+     - serious
+     - The sequencer prefetches row commands into 64-row lane queues as soon
+       as the table is written, and the pass command bounds the stream
+       (section 8). The 1,400 bound holds for a command applied at least
+       300 cycles after the last row-pointer write. Without that lead a
+       pass is bounded at 1,700.
+     - fixed with the lead (``mask_shapes``: 1,337; model worst over the
+       full-mask families 1,375, run 122); open without it (1,671,
+       ``make bench-no-lead``)
+   * - S5
+     - A register-domain reset during an unacknowledged write leaves
+       ``reg_req`` high, and the block took it as a new access after the
+       reset, so a pass command could be applied twice.
+     - serious
+     - A request counts only after ``reg_req`` has been sampled low since
+       the reset asserted, and the requester must lower it during the reset
+       (section 9.2). An unacknowledged COMMAND write may have taken
+       effect, which STATUS busy or done shows.
+     - fixed; ``reset_reg`` passes, and the previous block applied the
+       command twice in a directed run

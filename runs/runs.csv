@@ -40,3 +40,4 @@ run,level,stage,cells,registers,area_um2,slvt_pct,estimate_slack_ns,wns_ns,tns_n
 135,wgu_top (RTL bench),simulation,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,135_bench_review_cases.rst
 122,wgu_top (row queue 64),simulation,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,122_row_queue_64.rst
 136,wgu_top (RTL bench four-state),simulation,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,136_four_state_bench.rst
+137,wgu_top (RTL bench),simulation,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,137_bench_no_lead.rst

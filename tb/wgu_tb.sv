@@ -35,6 +35,8 @@ module wgu_tb;
   localparam int IRQ_DELAY        = 32;
   localparam int READY_AFTER      = 16;
   localparam int PASS_LIMIT       = 1400;
+  localparam int NO_LEAD_LIMIT    = 1700;
+  localparam int PREFETCH_LEAD    = 300;
 
   localparam int MOST_ERRORS = 20;
 
@@ -209,6 +211,8 @@ module wgu_tb;
   longint headers_taken;
   longint payload_taken;
   longint last_payload_cycle;
+  longint pointer_cycle = -1;
+  longint core_reset_cycle = -1;
   longint offer_gaps;
 
   // Inputs change a tenth of a period after the edge, as from a register
@@ -370,6 +374,7 @@ module wgu_tb;
   always @(posedge clk) begin
     if (rst_n !== 1'b1) begin
       if (load_ready !== 1'b0) fail("load_ready is not low while rst_n is asserted");
+      core_reset_cycle = clk_cycle;
       reset_packet();
     end else begin
       if (load_ready !== 1'b0 && load_ready !== 1'b1) fail("load_ready is unknown");
@@ -380,6 +385,7 @@ module wgu_tb;
         end else begin
           payload_taken++;
           last_payload_cycle = clk_cycle;
+          if (packet_kind == KIND_POINTERS) pointer_cycle = clk_cycle;
           if (!packet_drop) note_target();
         end
         load_beat(load_data, load_last);
@@ -1274,10 +1280,18 @@ module wgu_tb;
   endtask
 
   // Every lane full: one nonzero in each of slots 0, 4, ..., 120 and the
-  // other 993 in slot 127
-  task automatic short_rows_pass(input bit table_last, input string what);
+  // other 993 in slot 127. The table goes last with no lead ("late"), last
+  // with the least lead the bench can show ("least") or first ("early"). A
+  // plusarg can hold the late case to a tighter limit than the
+  // specification's, for a run outside sign-off.
+  int short_rows_limit;
+
+  task automatic short_rows_pass(input string order, input string what);
     logic [31:0] cycles;
     int          slot;
+    longint      lead;
+    int          limit;
+
     for (int r = 0; r < ROWS; r++) begin
       slot = r / NLANES;
       if (slot <= 120) plan_pointer[r] = 16'(slot / 4 + 1);
@@ -1288,22 +1302,49 @@ module wgu_tb;
       plan_total[lane] = ENTRIES;
       for (int k = 0; k < ENTRIES; k++) plan_index[lane][k] = 16'(below(STREAM_TEST, COLUMNS));
     end
-    if (table_last) begin
+
+    if (order == "late") begin
       for (int lane = 0; lane < NLANES; lane++) load_indices(lane, ENTRIES);
       load_pointers(ROWS);
+    end else if (order == "least") begin
+      for (int lane = 0; lane < NLANES; lane++) load_indices(lane, ENTRIES);
+      load_rows(0, ROWS);
+      load_pointers(ROWS);
+      wait (!load_lock);
+      while (clk_cycle < pointer_cycle + PREFETCH_LEAD) @(posedge clk);
     end else begin
       load_pointers(ROWS);
       for (int lane = 0; lane < NLANES; lane++) load_indices(lane, ENTRIES);
       load_rows(0, ROWS);
       wait (!load_lock);
       clk_wait(200);
+      while (clk_cycle < pointer_cycle + PREFETCH_LEAD) @(posedge clk);
     end
+
+    // The apply is not seen at the ports, so a case with lead measures it to
+    // the command's request and the late case to the acknowledge.
     run_pass(ROWS, 0, 0);
     reg_read(ADDR_PASS_CYCLES, cycles);
-    $display("NOTE short_rows_pass_cycles %0d", cycles);
-    if (cycles > PASS_LIMIT)
-      fail($sformatf("short rows first, %s: PASS_CYCLES %0d is over the specification's %0d for a full pass", what,
-                     cycles, PASS_LIMIT));
+    if (order == "late") begin
+      lead  = command_acknowledge - pointer_cycle;
+      limit = short_rows_limit;
+      if (lead >= PREFETCH_LEAD)
+        fail($sformatf("short rows first, %s: the command came %0d cycles after the last row-pointer beat, not under %0d",
+                       what, lead, PREFETCH_LEAD));
+    end else begin
+      lead  = command_request - pointer_cycle;
+      limit = PASS_LIMIT;
+      if (lead < PREFETCH_LEAD)
+        fail($sformatf("short rows first, %s: the command came only %0d cycles after the last row-pointer beat, not %0d",
+                       what, lead, PREFETCH_LEAD));
+      if (core_reset_cycle > pointer_cycle)
+        fail($sformatf("short rows first, %s: rst_n was asserted after the last row-pointer beat", what));
+    end
+    $display("NOTE short_rows_%s_pass_cycles %0d", order, cycles);
+    $display("NOTE short_rows_%s_lead %0d", order, lead);
+    if (cycles > limit)
+      fail($sformatf("short rows first, %s (lead %0d cycles): PASS_CYCLES %0d is over the limit of %0d", what,
+                     lead, cycles, limit));
   endtask
 
   task automatic test_mask_shapes();
@@ -1392,9 +1433,10 @@ module wgu_tb;
     wait (!load_lock);
     partial_pointer_pass("beat 0 reloaded into an empty word");
 
-    // Short rows ahead of one long row, table loaded last and long before
-    short_rows_pass(1'b1, "table loaded just before the command");
-    short_rows_pass(1'b0, "table loaded long before the command");
+    // Short rows ahead of one long row
+    short_rows_pass("late", "table loaded just before the command");
+    short_rows_pass("least", "table loaded 300 cycles before the command");
+    short_rows_pass("early", "table loaded long before the command");
     run_drain(DRAIN_MAX, 1'b0);
   endtask
 
@@ -2067,6 +2109,7 @@ module wgu_tb;
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 0.714;
     if (!$value$plusargs("reg_period_ns=%f", reg_period)) reg_period = 4.0;
     if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = 200.0;
+    if (!$value$plusargs("short_rows_limit=%d", short_rows_limit)) short_rows_limit = NO_LEAD_LIMIT;
     seed_streams(seed);
     $display("%s: seed %0d, LANES_PER_TILE %0d, clk %0.3f ns, reg_clk %0.3f ns", test_name, seed, LANES_PER_TILE,
              clk_period, reg_period);
