@@ -35,12 +35,14 @@ set ::env(MAX_ROUTING_LAYER)     M6
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# 150.12 x 146.34 um holds the scan netlist at about 59% and leaves three
-# points for repair, clock tree and hold buffers under the 62% target. The
-# height is half the store's less the channel between the tile rows.
+# 160.92 x 152.82 um holds the scan netlist with its 64-row queues at about
+# 60% and leaves two points for repair, clock tree and hold buffers under
+# the 62% target. The height is half the store's less the channel between
+# the tile rows, and both sides grew by multiples of 2.16 um, so macro rows
+# and lane port tracks keep their grid.
 set ::env(PLACE_SITE)            asap7sc7p5t
-set ::env(DIE_AREA)              "0 0 150.12 146.34"
-set ::env(CORE_AREA)             "1.08 1.08 149.04 145.26"
+set ::env(DIE_AREA)              "0 0 160.92 152.82"
+set ::env(CORE_AREA)             "1.08 1.08 159.84 151.74"
 set ::env(UTILIZATION_TARGET)    62
 
 # SRAMs stand in one band along the south edge, pin edge west, each with
@@ -66,7 +68,7 @@ set ::env(TAP_DISTANCE)          25
 # along the north edge
 set ::env(PIN_LAYER_HORIZONTAL)  M4
 set ::env(PIN_LAYER_VERTICAL)    M5
-set ::env(LANE_PORT_TOP)         140.028
+set ::env(LANE_PORT_TOP)         146.508
 set ::env(LANE_PORT_PITCH)       0.144
 
 # ----------------------------------------------------------------------------
