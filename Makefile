@@ -160,13 +160,24 @@ $(BUILD_DIR)/5_route.odb: $(STAMP_DIR)/5_route
 	@mkdir -p $(BUILD_DIR)/logs
 	INPUT_DB=$(BUILD_DIR)/4_cts.odb OUTPUT_DB=$@ $(PNR_CMD) -log $(BUILD_DIR)/logs/5_route.log flow/route.tcl
 
+# Timing ECO on the routed database
+$(STAMP_DIR)/5_eco: $(BUILD_DIR)/5_route.odb flow/eco.tcl $(LAYOUT_COMMON) FORCE
+	$(call content_stamp,$(LEVEL),$(filter-out FORCE,$^))
+
+$(BUILD_DIR)/5_eco.odb: $(STAMP_DIR)/5_eco
+	@mkdir -p $(BUILD_DIR)/logs
+	INPUT_DB=$(BUILD_DIR)/5_route.odb OUTPUT_DB=$@ $(PNR_CMD) -log $(BUILD_DIR)/logs/5_eco.log flow/eco.tcl
+
+.PHONY: eco
+eco: $(BUILD_DIR)/5_eco.odb
+
 # Final database, DEF and GDS
-$(STAMP_DIR)/6_final: $(BUILD_DIR)/5_route.odb flow/final.tcl $(LAYOUT_COMMON) FORCE
+$(STAMP_DIR)/6_final: $(BUILD_DIR)/5_eco.odb flow/final.tcl $(LAYOUT_COMMON) FORCE
 	$(call content_stamp,$(LEVEL),$(filter-out FORCE,$^))
 
 $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/6_final
 	@mkdir -p $(BUILD_DIR)/logs
-	INPUT_DB=$(BUILD_DIR)/5_route.odb OUTPUT_DB=$@ $(PNR_CMD) -log $(BUILD_DIR)/logs/6_final.log flow/final.tcl
+	INPUT_DB=$(BUILD_DIR)/5_eco.odb OUTPUT_DB=$@ $(PNR_CMD) -log $(BUILD_DIR)/logs/6_final.log flow/final.tcl
 
 # ----------------------------------------------------------------------------
 # Hand-off views

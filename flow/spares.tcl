@@ -212,7 +212,9 @@ set sets_left [expr {max(0, $total_sets - $sets_per_cluster * [llength $clusters
 
 # Every input of a set goes to the set's own tie cell, so an ECO can free
 # any pin by its net alone. Gates and ties are dont_touch. Flops are left
-# free, because a dont_touch flop stops the clock tree builder.
+# free, because a dont_touch flop stops the clock tree builder. The tie cell
+# and its net take different names, since a Verilog netlist reader refuses
+# an instance named like a wire.
 proc add_cluster {block cluster sets} {
   global set_masters tie_master spare_prefix
   lassign $cluster name x y orient
@@ -231,8 +233,8 @@ proc add_cluster {block cluster sets} {
   set instances {}
   for {set index 0} {$index < $sets} {incr index} {
     set stem $spare_prefix${name}_$index
-    set tie [odb::dbInst_create $block $tie_master ${stem}_tie]
-    set net [odb::dbNet_create $block ${stem}_tie]
+    set tie [odb::dbInst_create $block $tie_master ${stem}_tie_cell]
+    set net [odb::dbNet_create $block ${stem}_tie_net]
     [$tie findITerm L] connect $net
     lappend instances $tie
     foreach master $set_masters {

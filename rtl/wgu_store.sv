@@ -219,23 +219,37 @@ module wgu_store
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
+`ifndef SYNTHESIS
+  // From a random start state the synchronized reset can read 1 before rst_n
+  // has been applied, so the checks wait until rst_n has been seen low.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A request granted straight from the input register answers at the pin
   // three cycles later, and no answer comes without a grant.
   for (genvar l = 0; l < NLANES; l++) begin : g_check
-    assert property (@(posedge clk) disable iff (!reset_n)
+    assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
       $past(request_valid[l] && queue_empty[l] && lane_granted[l], 3) |-> col_rsp_valid[l]);
 
-    assert property (@(posedge clk) disable iff (!reset_n)
+    assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
       col_rsp_valid[l] |-> $past(lane_granted[l], 3));
 
-    assert property (@(posedge clk) disable iff (!reset_n)
+    assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
       lane_granted[l] |-> head_valid[l]);
 
-    assert property (@(posedge clk) disable iff (!reset_n)
+    assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
       !queue_overflow[l]);
   end
 
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     !load_overflow);
+`endif
 
 endmodule

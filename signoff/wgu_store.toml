@@ -68,9 +68,14 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops and stitched into four chains after placement; the RTL ties scan_out low"
 
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the store's clock gates take their test enable from scan_en, so test_mode has no load here; the port is kept so that every partition has the same test ports"
+
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"

@@ -77,4 +77,4 @@ reason = "flops are swapped for scan flops and stitched into four chains after p
 # ----------------------------------------------------------------------------
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"

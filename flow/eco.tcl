@@ -1,0 +1,349 @@
+# ============================================================================
+# eco.tcl
+# Timing ECO on the routed database
+# ============================================================================
+
+source $::env(SETTINGS)
+set level     $::env(DESIGN_NAME)
+set build_dir $::env(BUILD_DIR)
+set report    $build_dir/reports/5_eco
+
+file mkdir $build_dir/reports
+set_thread_count $::env(THREADS)
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+define_corners slow fast
+foreach file [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+  read_liberty -corner slow $file
+}
+foreach file [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+  read_liberty -corner fast $file
+}
+if {[info exists ::env(PARTITION_LIB_FILES)]} {
+  foreach file $::env(PARTITION_LIB_FILES) {
+    read_liberty -corner slow $file
+    read_liberty -corner fast [string map {_ss.lib _ff.lib} $file]
+  }
+}
+
+read_db $::env(INPUT_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set_routing_layers \
+  -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+
+if {[info exists ::env(ECO_NETS)]} {
+  set_dont_touch [get_nets $::env(ECO_NETS)]
+}
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Parasitics and constraints
+# ----------------------------------------------------------------------------
+
+# ASAP7 has one set of extraction rules. The result is read for each corner.
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef  $build_dir/5_eco.spef
+
+proc read_parasitics {rules spef} {
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc slack_figures {} {
+  set figures {}
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    lappend figures ${corner}_setup_ps [expr {[sta::worst_slack_scene $scene max] * 1e12}]
+    lappend figures ${corner}_tns_ps   [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}]
+    lappend figures ${corner}_hold_ps  [expr {[sta::worst_slack_scene $scene min] * 1e12}]
+  }
+  return $figures
+}
+
+# The SDC is read after the parasitics, so that the register that the port
+# budgets refer to is picked from routed clock arrivals. Picked before them,
+# it sat 7 ps early at SS on the store's tree, and every input port read
+# 7 ps better than at sign-off. The parasitics are read again for the port
+# loads that the SDC sets.
+read_parasitics $rules $spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+
+set before [slack_figures]
+puts "before the ECO: $before"
+
+# ----------------------------------------------------------------------------
+# Cells and connections before the repair
+# ----------------------------------------------------------------------------
+
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  dict set nets_before [$net getName] [net_pins $net]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Levels that set no margins of their own keep those of the route stage.
+# Cells stay where they are, so that only new and resized cells need wire.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : $::env(SETUP_MARGIN)}]
+set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_MARGIN)}]
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -skip_cell_moves -skip_placing_again
+
+# Hold repair passes by some ends that miss, such as an input port whose
+# register is fed by a lone buffer. Each such end gets a delay cell at its
+# register pin, where setup leaves room for the cell at the slow corner.
+set delay_cells 0
+if {[info exists ::env(ECO_HOLD_CELL)]} {
+  set short {}
+  foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 500 \
+                      -endpoint_path_count 1 -sort_by_slack] {
+    if {[$path_end slack] * 1e12 >= $hold_margin} break
+    lappend short [get_full_name [$path_end endpoint]]
+  }
+  foreach name $short {
+    set pin [get_pins $name]
+    set setup_path [lindex [find_timing_paths -to $pin -path_delay max -scenes slow] 0]
+    if {$setup_path eq "" || [$setup_path slack] * 1e12 < $setup_margin + $::env(ECO_HOLD_CELL_ROOM)} continue
+    insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin \
+      -buffer_name eco_hold -net_name eco_hold_net
+    incr delay_cells
+  }
+  puts "ECO: [llength $short] ends short of the hold margin, $delay_cells delay cells added"
+}
+set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+
+# ----------------------------------------------------------------------------
+# Hold buffers on late paths
+# ----------------------------------------------------------------------------
+
+# Setup repair leaves the hold buffers alone. Where an end still misses the
+# setup margin, each hold buffer on its path takes the fastest of the trim
+# cells that keeps the end's hold margin. Input ports need this, since the
+# route stage padded them for hold against a reference register that it
+# picked before extraction.
+# Only cells no wider than the buffer are tried, because a wider one moved
+# up to 10 um among the locked cells and lost more on its wires than it
+# gained.
+proc end_slacks {pin} {
+  set setup_path [lindex [find_timing_paths -to $pin -path_delay max -scenes slow] 0]
+  set hold_path  [lindex [find_timing_paths -to $pin -path_delay min -scenes fast] 0]
+  return [list [expr {[$setup_path slack] * 1e12}] [expr {[$hold_path slack] * 1e12}]]
+}
+
+set trimmed 0
+if {[info exists ::env(ECO_TRIM_CELLS)]} {
+  set late {}
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 5000 \
+                      -endpoint_path_count 1 -sort_by_slack] {
+    if {[$path_end slack] * 1e12 >= $setup_margin} break
+    set buffers {}
+    foreach point [$path_end points] {
+      set cell [get_cells -quiet -of_objects [$point pin]]
+      if {$cell ne "" && [string match hold* [get_full_name $cell]] && [get_full_name $cell] ni $buffers} {
+        lappend buffers [get_full_name $cell]
+      }
+    }
+    lappend late [list [get_full_name [$path_end endpoint]] $buffers]
+  }
+
+  foreach entry $late {
+    lassign $entry pin_name buffers
+    set pin [get_pins $pin_name]
+    foreach name $buffers {
+      lassign [end_slacks $pin] setup hold
+      if {$setup >= $setup_margin} break
+      set cell [get_cells $name]
+      set master [get_property $cell ref_name]
+      set width [[[ord::get_db] findMaster $master] getWidth]
+      set best $master
+      set best_setup $setup
+      foreach candidate $::env(ECO_TRIM_CELLS) {
+        if {$candidate eq $master || [[[ord::get_db] findMaster $candidate] getWidth] > $width} continue
+        replace_cell $cell $candidate
+        lassign [end_slacks $pin] trial_setup trial_hold
+        if {$trial_hold >= $hold_margin && $trial_setup > $best_setup} {
+          set best $candidate
+          set best_setup $trial_setup
+        }
+      }
+      replace_cell $cell $best
+      if {$best ne $master} {
+        incr trimmed
+      }
+    }
+  }
+  puts "ECO: [llength $late] ends short of the setup margin, $trimmed hold buffers trimmed"
+}
+
+# Unchanged cells are locked while the new and resized ones are legalized,
+# so that no routed neighbour moves
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Touched nets
+# ----------------------------------------------------------------------------
+
+# A net whose pins changed, or whose cells were resized or moved, loses its
+# wires and is routed again from the incremental global routes
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
+    lappend changed_cells $inst
+  }
+}
+
+set touched [dict create]
+foreach inst $changed_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [llength $changed_cells] cells changed, [dict size $touched] nets routed again"
+
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+# Existing wires are loaded as they are and only the open nets are routed
+file delete -force $report.drc.rpt
+set router_violations 0
+if {[dict size $touched] > 0} {
+  detailed_route -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1
+  set input [open $report.drc.rpt]
+  foreach line [split [read $input] "\n"] {
+    if {[string match "violation type*" [string trim $line]]} {
+      incr router_violations
+    }
+  }
+  close $input
+}
+
+# Written before extraction, which drops the router's patches
+write_db $::env(OUTPUT_DB)
+write_def [file rootname $::env(OUTPUT_DB)].def
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+read_parasitics $rules $spef
+
+set cells 0
+set buffers 0
+set cell_area 0.0
+set fixed_area 0.0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    set fixed_area [expr {$fixed_area + $area}]
+    continue
+  }
+  incr cells
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt_cells
+  }
+  if {[regexp {^(BUF|HB)} [$master getName]]} {
+    incr buffers
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+
+set out [open $report.txt w]
+puts $out [format "%-24s %s" level $level]
+puts $out [format "%-24s %d" cells $cells]
+puts $out [format "%-24s %d" buffers $buffers]
+puts $out [format "%-24s %.1f" cell_area_um2 $cell_area]
+puts $out [format "%-24s %.1f" utilization_pct [expr {100 * ($cell_area + $fixed_area) / $core_area}]]
+puts $out [format "%-24s %.1f" slvt_pct [expr {100.0 * $slvt_cells / $cells}]]
+puts $out [format "%-24s %d" changed_cells [llength $changed_cells]]
+puts $out [format "%-24s %d" delay_cells $delay_cells]
+puts $out [format "%-24s %d" trimmed_buffers $trimmed]
+puts $out [format "%-24s %d" rerouted_nets [dict size $touched]]
+puts $out [format "%-24s %d" router_violations $router_violations]
+foreach {key value} $before {
+  puts $out [format "%-24s %.1f" before_$key $value]
+}
+foreach {key value} [slack_figures] {
+  puts $out [format "%-24s %.1f" $key $value]
+}
+close $out
+
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} \
+  -digits 1 > $report.paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $report.hold.txt
+puts [read [open $report.txt]]
