@@ -76,13 +76,17 @@ SIGNOFF_SDC_DIR   = /opt/signoff
 # have written them, and by their ports alone before that
 SYNTH_BLACKBOX_LIB_FILES =
 ifeq ($(LEVEL),wgu_top)
-SYNTH_BLACKBOX_LIB_FILES = $(wildcard build/wgu_tile/wgu_tile_ss.lib build/wgu_store/wgu_store_ss.lib)
+SYNTH_BLACKBOX_LIB_FILES = $(wildcard $(PARTITION_VIEW_DIR)/wgu_tile/wgu_tile_ss.lib $(PARTITION_VIEW_DIR)/wgu_store/wgu_store_ss.lib)
 endif
+
+# The top reads its partitions' views from their build folders, or from a
+# folder that holds one set while the partitions are rebuilt
+PARTITION_VIEW_DIR ?= build
 
 export LEVEL BUILD_DIR SETTINGS SDC_FUNC SDC_SHIFT THREADS
 export RTL_FILES VERILOG_INCLUDE_DIRS VERILOG_DEFINES
 export PLATFORM_DIR SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES
-export SYNTH_LIB_FILES SYNTH_BLACKBOX_LIB_FILES SIGNOFF_SDC_DIR
+export SYNTH_LIB_FILES SYNTH_BLACKBOX_LIB_FILES SIGNOFF_SDC_DIR PARTITION_VIEW_DIR
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -128,8 +132,9 @@ LAYOUT_COMMON = $(SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk
 
 # Floorplan
 $(STAMP_DIR)/2_floorplan: $(BUILD_DIR)/synth.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl $(LAYOUT_COMMON) \
-  $(if $(filter wgu_top,$(LEVEL)),$(wildcard $(foreach block,wgu_tile wgu_store,build/$(block)/$(block).lef build/$(block)/$(block)_ss.lib \
-    build/$(block)/$(block)_place.lef build/$(block)/$(block)_place_ss.lib))) FORCE
+  $(if $(filter wgu_top,$(LEVEL)),$(wildcard $(foreach block,wgu_tile wgu_store,$(PARTITION_VIEW_DIR)/$(block)/$(block).lef \
+    $(PARTITION_VIEW_DIR)/$(block)/$(block)_ss.lib $(PARTITION_VIEW_DIR)/$(block)/$(block)_place.lef \
+    $(PARTITION_VIEW_DIR)/$(block)/$(block)_place_ss.lib))) FORCE
 	$(call content_stamp,$(LEVEL),$(filter-out FORCE,$^))
 
 $(BUILD_DIR)/2_floorplan.odb: $(STAMP_DIR)/2_floorplan
@@ -193,8 +198,10 @@ CELL_LEF_FILES  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 CELL_GDS_FILES  = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 ifeq ($(LEVEL),wgu_top)
-CELL_LEF_FILES += build/wgu_tile/wgu_tile.lef build/wgu_store/wgu_store.lef
-CELL_GDS_FILES += build/wgu_tile/6_final.gds build/wgu_store/6_final.gds
+# The merge reads a relative LEF path from the DEF's folder, so the block
+# abstracts are named in full
+CELL_LEF_FILES += $(abspath $(PARTITION_VIEW_DIR)/wgu_tile/wgu_tile.lef $(PARTITION_VIEW_DIR)/wgu_store/wgu_store.lef)
+CELL_GDS_FILES += $(PARTITION_VIEW_DIR)/wgu_tile/6_final.gds $(PARTITION_VIEW_DIR)/wgu_store/6_final.gds
 TIMING_VIEWS    =
 else
 TIMING_VIEWS    = $(foreach corner,ss tt ff,$(BUILD_DIR)/$(LEVEL)_$(corner).lib)

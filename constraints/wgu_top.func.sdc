@@ -94,6 +94,15 @@ set_input_delay  {*}$register_edge -min    0 $register_scan_input
 set_output_delay {*}$register_edge -max 2000 $register_scan_output
 set_output_delay {*}$register_edge -min    0 $register_scan_output
 
+# Scan data is captured only while scan_en is 1, which this mode never sets.
+# Every scan_in port drives scan inputs of flops alone, at the top and in the
+# partitions, so its setup is not checked here. Hold stays checked.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+
+# Every scan_out port is driven by the last flop of its chain and is read only
+# by the tester in shift, so its setup is not checked here. Hold stays checked.
+set_false_path -setup -to [get_ports {scan_out[*]}]
+
 # ----------------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------------

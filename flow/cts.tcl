@@ -278,6 +278,13 @@ close $out
 
 report_clock_skew -setup -digits 1 > $report.skew.txt
 report_clock_skew -hold -digits 1 >> $report.skew.txt
+report_clock_latency -include_internal_latency -digits 1 >> $report.skew.txt
+
+# Partition registers against the top's
+if {[info exists ::env(PARTITION_LIB_FILES)]} {
+  source [file join [file dirname [info script]] partition_clocks.tcl]
+}
+
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} \
   -digits 1 > $report.paths.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $report.hold.txt

@@ -79,10 +79,23 @@ write_verilog $stem.v
 # Parasitics and timing
 # ----------------------------------------------------------------------------
 
-# ASAP7 has one set of extraction rules, which serves both corners
+# ASAP7 has one set of extraction rules, which serves both corners. The
+# result is read for each corner, because read once for both it left setup
+# at SS 17 ps worse than sign-off's reading (run 105).
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $stem.spef
-read_spef $stem.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $stem.spef
+}
+
+# The constraints are read again on the extracted clock tree, so that the
+# port budgets count from the register nearest the routed mean arrival. The
+# parasitics follow once more for the port loads that the constraints set.
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $stem.spef
+}
 write_sdc $stem.sdc
 
 set cells 0
@@ -120,6 +133,13 @@ close $out
 
 report_clock_skew -setup -digits 1 > $report.skew.txt
 report_clock_skew -hold -digits 1 >> $report.skew.txt
+report_clock_latency -include_internal_latency -digits 1 >> $report.skew.txt
+
+# Partition registers against the top's
+if {[info exists ::env(PARTITION_LIB_FILES)]} {
+  source [file join [file dirname [info script]] partition_clocks.tcl]
+}
+
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} \
   -digits 1 > $report.paths.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $report.hold.txt

@@ -108,7 +108,9 @@ detailed_route -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules
 write_spef $build_dir/5_route.spef
-read_spef $build_dir/5_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/5_route.spef
+}
 
 # New and moved cells are routed again from what is left of their wires
 global_route -start_incremental
@@ -143,7 +145,9 @@ write_def [file rootname $::env(OUTPUT_DB)].def
 
 extract_parasitics -ext_model_file $rules
 write_spef $build_dir/5_route.spef
-read_spef $build_dir/5_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/5_route.spef
+}
 
 set cells 0
 set buffers 0

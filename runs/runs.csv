@@ -38,6 +38,11 @@ run,level,stage,cells,registers,area_um2,slvt_pct,estimate_slack_ns,wns_ns,tns_n
 090,wgu_tile,final,38848,7917,5961.4,8.9,n/a,0.0003,0.000,0.011,1,0,090_tile_port_timing.rst
 121,wgu_top (cycle model against RTL),simulation,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,121_model_calibration.rst
 135,wgu_top (RTL bench),simulation,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,135_bench_review_cases.rst
+101,wgu_top,place,33820,8659,5624.0,6.5,n/a,-0.038,-0.071,not timed,0,n/a,101_top_scan_ports.rst
+102,wgu_top,global route,35896,8659,5855.7,9.1,n/a,0.000,0.000,0.006,6005,stopped (DRT-0073),102_top_pin_access.rst
+103,wgu_top,cts,36325,8659,5856.5,6.0,n/a,-0.038,-0.041,0.002,n/a,n/a,103_top_pin_registers.rst
+104,wgu_top,final,49688,8659,6938.5,12.4,n/a,0.000,0.000,0.012,8612,0,100_top_route.rst
 122,wgu_top (row queue 64),simulation,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,122_row_queue_64.rst
 136,wgu_top (RTL bench four-state),simulation,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,136_four_state_bench.rst
 137,wgu_top (RTL bench),simulation,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,137_bench_no_lead.rst
+105,wgu_top,final,49279,8659,6896.4,13.6,n/a,0.015,0.000,0.012,8622,0,100_top_route.rst

@@ -6,6 +6,10 @@
 include = "signoff/wgu_top.limits.toml"
 design  = "design.json"
 
+# Folder of the partitions' views, which a run may point at a held copy
+[vars]
+views = "build"
+
 [files]
 synth = "build/wgu_top/synth.v"
 def   = "build/wgu_top/6_final.def"
@@ -27,8 +31,8 @@ sdc  = ["constraints/wgu_top.shift.sdc"]
 # Port budgets
 # ----------------------------------------------------------------------------
 
-# Scan data carries the functional budget of its clock, the tester a fifth of
-# the shift period
+# Scan data keeps the functional budget of its clock in func, where only its
+# hold is checked, and the tester takes a fifth of the shift period
 [[timing.port]]
 name      = ["scan_in", "scan_out"]
 modes     = ["func"]
@@ -71,15 +75,25 @@ model = ["sim/fakeram_256x128.sv"]
 # Hardened partitions, with the views their own layouts write
 [[macro]]
 name = "wgu_tile"
-lef  = "build/wgu_tile/wgu_tile.lef"
-gds  = "build/wgu_tile/6_final.gds"
-lib  = { slow = "build/wgu_tile/wgu_tile_ss.lib", typical = "build/wgu_tile/wgu_tile_tt.lib", fast = "build/wgu_tile/wgu_tile_ff.lib" }
+lef  = "$views/wgu_tile/wgu_tile.lef"
+gds  = "$views/wgu_tile/6_final.gds"
+lib  = { slow = "$views/wgu_tile/wgu_tile_ss.lib", typical = "$views/wgu_tile/wgu_tile_tt.lib", fast = "$views/wgu_tile/wgu_tile_ff.lib" }
 
 [[macro]]
 name = "wgu_store"
-lef  = "build/wgu_store/wgu_store.lef"
-gds  = "build/wgu_store/6_final.gds"
-lib  = { slow = "build/wgu_store/wgu_store_ss.lib", typical = "build/wgu_store/wgu_store_tt.lib", fast = "build/wgu_store/wgu_store_ff.lib" }
+lef  = "$views/wgu_store/wgu_store.lef"
+gds  = "$views/wgu_store/6_final.gds"
+lib  = { slow = "$views/wgu_store/wgu_store_ss.lib", typical = "$views/wgu_store/wgu_store_tt.lib", fast = "$views/wgu_store/wgu_store_ff.lib" }
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+
+# Registers are 32-bit words at byte addresses, so the byte offset is ignored
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register map addresses 32-bit words, so the two byte-offset bits of reg_addr are ignored"
 
 # ----------------------------------------------------------------------------
 # Crossings
@@ -89,6 +103,13 @@ lib  = { slow = "build/wgu_store/wgu_store_ss.lib", typical = "build/wgu_store/w
 scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
 reason = "asserted asynchronously, released through a reset synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_store.scan_in", "u_tile*.scan_in"]
+modes  = ["func"]
+reason = "scan data is captured only while scan_en is 1, which the functional mode never sets, and every scan_in port reaches only the scan inputs of flops through buffers, so its setup is not timed in that mode"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -115,4 +136,4 @@ reason = "flops are swapped for scan flops and stitched after placement into the
 # ----------------------------------------------------------------------------
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"

@@ -36,38 +36,52 @@ set ::env(MAX_ROUTING_LAYER)     M7
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Outline 544.104 x 335.07 um (1.62 to 1). The west column of 32 um holds the
+# Outline 565.704 x 348.03 um (1.63 to 1). The west column of 32 um holds the
 # register block, crossings, sequencer and row-pointer table, and the south
 # strip of 22 um the stream port registers, load decoder and drain collector.
 # Every channel between partitions, and to the north and east edges, is
 # about 10 um.
 set ::env(PLACE_SITE)            asap7sc7p5t
-set ::env(DIE_AREA)              "0 0 544.104 335.07"
-set ::env(CORE_AREA)             "1.08 1.08 543.024 333.99"
+set ::env(DIE_AREA)              "0 0 565.704 348.03"
+set ::env(CORE_AREA)             "1.08 1.08 564.624 346.95"
 
 # Partitions and the row-pointer table by master, index, orientation and
 # lower-left corner. Tiles 1 and 2 are mirrored top to bottom and tiles 2
 # and 3 left to right, so that every tile's lane ports face the store near
 # the horizontal centre line and both tiles of a column face the channel
 # between them.
+#
+# Every block pin must lie on a track of the top, or the router finds no
+# access point. The partitions' pins sit on their own M4 and M5 tracks, and
+# the SRAM's on M4, at 0.012 um past a multiple of 0.048 um. A partition's x
+# corner is therefore 1.296 um past a multiple of 0.432 um (sites and M5
+# together). A y corner is a multiple of 2.16 um (rows and M4), or 1.62 um
+# past one for the tiles that are mirrored top to bottom, whose height of
+# 152.82 um ends 0.036 um past an M4 pitch.
 set ::env(MACRO_HALO)            "1.08 1.08"
 set ::env(MACRO_PLACES) {
-  {wgu_tile        0 R0    32.022  22.14}
-  {wgu_tile        1 MX    32.022 178.74}
-  {wgu_tile        2 R180 384.102 178.74}
-  {wgu_tile        3 MY   384.102  22.14}
-  {wgu_store       0 R0   192.186  22.14}
-  {fakeram_256x64  0 R0    14.202 150.12}
+  {wgu_tile        0 R0    31.968  21.60}
+  {wgu_tile        1 MX    31.968 185.22}
+  {wgu_tile        2 R180 394.848 185.22}
+  {wgu_tile        3 MY   394.848  21.60}
+  {wgu_store       0 R0   203.040  21.60}
+  {fakeram_256x64  0 R0    14.202 149.04}
 }
 
 # Each partition enters by the abstract and slow view of its final stage,
-# or by those of its placement until the final stage has written newer ones
+# or by those of its placement until the final stage has written newer ones.
+# The views are read from the partitions' build folders, or from the folder
+# that PARTITION_VIEW_DIR names, which holds one set while the partitions
+# are being rebuilt.
 set ::env(PARTITION_MASTERS)     "wgu_tile wgu_store"
+if {![info exists ::env(PARTITION_VIEW_DIR)]} {
+  set ::env(PARTITION_VIEW_DIR)  build
+}
 set lef_files {}
 set lib_files {}
 set view_stages {}
 foreach partition_master $::env(PARTITION_MASTERS) {
-  set view_stem build/$partition_master/$partition_master
+  set view_stem $::env(PARTITION_VIEW_DIR)/$partition_master/$partition_master
   set view_stage place
   if {[file exists $view_stem.lef] && [file exists ${view_stem}_ss.lib]} {
     set view_stage final
@@ -121,8 +135,11 @@ set ::env(PLACE_DENSITY)         0.60
 # pins during global placement. The drain registers then take their words
 # straight down over the tiles on M7, and the configuration registers, which
 # every tile shares, sit at the middle of the strip instead of in the west
-# column, 500 um from the east tiles.
-set ::env(PIN_REGISTERS)         "u_drain_collector.* u_control.cfg_*"
+# column, 500 um from the east tiles. The sequencer's second row-command
+# register and first row-credit register exist to break the wire to the
+# tiles, so they stand below the tiles' pins too.
+set ::env(PIN_REGISTERS)         "u_drain_collector.* u_control.cfg_* u_sequencer.row_* u_sequencer.credit_in_q*
+                                  u_load_decoder.tile_load_valid*"
 
 # test_mode runs from its port to every partition with no cell between
 set ::env(PIN_BUFFER_PORTS)      test_mode
@@ -179,8 +196,10 @@ set ::env(CTS_SRAM_MASTERS)      fakeram_*
 set ::env(CTS_SRAM_BUF)          BUFx12f_ASAP7_75t_L
 set ::env(CTS_SRAM_REACH)        40
 
-# Margins in ps. Hold takes its full margin after global routing.
-set ::env(SETUP_MARGIN)          0
+# Margins in ps. Hold takes its full margin after global routing. Sign-off's
+# extraction read the routed column bus to the east tiles 11 ps slower than
+# the flow's (run 104), so setup keeps 15 ps in hand.
+set ::env(SETUP_MARGIN)          15
 set ::env(CTS_HOLD_MARGIN)       0
 set ::env(HOLD_MARGIN)           10
 
