@@ -35,12 +35,12 @@ set ::env(MAX_ROUTING_LAYER)     M6
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# 181.872 x 302.94 um holds the placed netlist at about 54% and leaves room
+# 181.872 x 315.9 um holds the placed netlist at about 52% and leaves room
 # for the hold buffers on 2,192 SRAM inputs under the 56% target. The height
 # spans both tile rows and the channel between them.
 set ::env(PLACE_SITE)            asap7sc7p5t
-set ::env(DIE_AREA)              "0 0 181.872 302.94"
-set ::env(CORE_AREA)             "1.08 1.08 180.792 301.86"
+set ::env(DIE_AREA)              "0 0 181.872 315.9"
+set ::env(CORE_AREA)             "1.08 1.08 180.792 314.82"
 set ::env(UTILIZATION_TARGET)    56
 
 # Banks 0 to 7 stand along the south edge and 8 to 15 along the north edge,
@@ -70,7 +70,7 @@ set ::env(TAP_DISTANCE)          25
 # on M4 facing each tile's own lane ports across the channel
 set ::env(PIN_LAYER_HORIZONTAL)  M4
 set ::env(PIN_LAYER_VERTICAL)    M5
-set ::env(LANE_PORT_TOP)         140.028
+set ::env(LANE_PORT_TOP)         146.508
 set ::env(LANE_PORT_PITCH)       0.144
 
 # ----------------------------------------------------------------------------
@@ -129,9 +129,11 @@ set ::env(CTS_SRAM_MASTERS)      fakeram_*
 set ::env(CTS_SRAM_BUF)          BUFx12f_ASAP7_75t_L
 set ::env(CTS_SRAM_REACH)        40
 
-# Margins in ps. Hold inside a partition reads 4 to 6 ps worse in flat timing
-# of the hierarchy than alone, and takes its full margin after global routing.
-set ::env(SETUP_MARGIN)          0
+# Margins in ps. Setup is repaired with 6 ps in hand, because the detailed
+# route after the last repair moved the SRAM write-data paths by 3 ps. Hold
+# inside a partition reads 4 to 6 ps worse in flat timing of the hierarchy
+# than alone, and takes its full margin after global routing.
+set ::env(SETUP_MARGIN)          6
 set ::env(CTS_HOLD_MARGIN)       0
 set ::env(HOLD_MARGIN)           10
 
@@ -153,6 +155,25 @@ set ::env(SHIFT_PORTS)           "scan_en test_mode"
 # Share of each layer's tracks that global routing leaves to the detailed
 # router for pin access and vias
 set ::env(GRT_LAYER_ADJUSTMENTS) "M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.25"
+
+# ----------------------------------------------------------------------------
+# Timing ECO
+# ----------------------------------------------------------------------------
+
+# The ECO reads the port budgets against the register nearest the mean
+# clock arrival of the routed tree, as sign-off does, so it keeps small
+# margins. Input ports leave about 25 ps between setup at SS and hold at FF.
+set ::env(ECO_SETUP_MARGIN)      3
+set ::env(ECO_HOLD_MARGIN)       2
+
+# Delay cell for ends that hold repair leaves short, and the setup slack in
+# ps that an end must have to take it (the cell takes about 28 ps at SS)
+set ::env(ECO_HOLD_CELL)         HB1xp67_ASAP7_75t_L
+set ::env(ECO_HOLD_CELL_ROOM)    35
+
+# Cells that a hold buffer on a late path may take instead
+set ::env(ECO_TRIM_CELLS)        "BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+                                  BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL"
 
 # ----------------------------------------------------------------------------
 # Final
