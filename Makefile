@@ -467,7 +467,7 @@ scan-check-all:
 # The last stage that CI builds at each level: as far as the level routes
 CI_STAGE_wgu_tile  = final
 CI_STAGE_wgu_store = final
-CI_STAGE_wgu_top   = place
+CI_STAGE_wgu_top   = route
 CI_STAGE           = $(CI_STAGE_$(LEVEL))
 CI_DIR             = build/ci
 
@@ -481,11 +481,22 @@ ci: ci-model ci-function ci-flow
 
 ci-model:
 	python3 -m unittest discover -s tests/model
+	python3 -m unittest discover -s tests/checks
 	$(MAKE) --no-print-directory xcheck
 
+# The three levels' function checks run side by side, each in its own folder
 ci-function:
-	@failed=""; \
-	  for level in $(LEVELS); do $(MAKE) --no-print-directory ci-function-level LEVEL=$$level || failed="$$failed $$level"; done; \
+	@mkdir -p $(CI_DIR)
+	@pids=""; \
+	  for level in $(LEVELS); do \
+	    $(MAKE) --no-print-directory ci-function-level LEVEL=$$level > $(CI_DIR)/function-$$level.make.log 2>&1 & \
+	    pids="$$pids $$level:$$!"; \
+	  done; \
+	  failed=""; \
+	  for entry in $$pids; do \
+	    wait $${entry#*:} || failed="$$failed $${entry%%:*}"; \
+	    cat $(CI_DIR)/function-$${entry%%:*}.make.log; \
+	  done; \
 	  test -z "$$failed" || { echo "ci-function: failed at$$failed"; exit 1; }
 
 ci-function-level:
@@ -494,9 +505,11 @@ ci-function-level:
 	  > $(CI_DIR)/function-$(LEVEL).log 2>&1 || { tail -40 $(CI_DIR)/function-$(LEVEL).log; exit 1; }
 	@tail -3 $(CI_DIR)/function-$(LEVEL).log
 
-# Mutants run once, at the top, whose bench tests the partitions where they stand
-CI_FUNCTION_CHECKS = lock,design,bench$(if $(filter wgu_top,$(LEVEL)),$(CI_MUTANTS))
+# Mutants and coverage run once, at the top, whose bench tests the
+# partitions where they stand. Coverage runs from the RTL freeze on.
+CI_FUNCTION_CHECKS = lock,design,bench$(if $(filter wgu_top,$(LEVEL)),$(CI_MUTANTS)$(CI_COVERAGE))
 CI_MUTANTS ?= ,mutants
+CI_COVERAGE ?= ,coverage
 
 ci-flow:
 	@mkdir -p $(CI_DIR)
