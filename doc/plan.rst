@@ -169,7 +169,7 @@ Every timing and power figure that depends on these views is an estimate.
 4.1 Outline and partitions
 --------------------------
 
-The outline is about 533 by 338 um (1.6 to 1). The partitions are placed as
+The outline is 565.704 by 348.03 um (1.63 to 1). The partitions are placed as
 in the following sketch, north up.
 
 ::
@@ -194,17 +194,25 @@ counts of section 9, at about 0.13 to 0.15 um² a cell.
 =========== ================ ============= =========== ============ ==================
 Partition   Macro area       Cell area     Target      Area needed  Outline
 =========== ================ ============= =========== ============ ==================
-tile        7,020 um²        7,500 um²     62%         23,400 um²   156 x 150 um
-store       22,470 um²       5,750 um²     56%         50,400 um²   161 x 312 um
+tile        7,020 um²        7,650 um²     62%         23,700 um²   160.92 x 152.82 um
+store       22,470 um²       7,980 um²     56%         54,400 um²   181.872 x 315.9 um
 =========== ================ ============= =========== ============ ==================
 
-The widths add up as follows: a west column of 32 um, a tile of 156 um, a
-channel of 12 um, the store of 161 um, a channel of 12 um, a tile of 156 um
-and 4 um to the east edge, which gives 533 um. The heights add up as a south
-strip of 22 um, two tiles of 150 um with a 12 um channel between them (the
-store's 312 um) and 4 um to the north edge, which gives 338 um. Every gap
-between partitions, and between a partition and the north or east edge, is
-at most 12 um.
+The cell areas are those of the routed partitions in the trial flow of the
+64-row queues (section 12.1), and the outlines are rounded up to multiples
+of 2.16 um, so that macro rows and lane port tracks keep their grid. The
+tile routed at 61.8% and the store at 54.7%. The first plan gave the tile
+156 x 150 um and the store 161 x 312 um, from cell areas of 7,500 and
+5,750 um².
+
+The widths add up as follows: a west column of 32 um, a tile of 160.9 um, a
+channel of 10.2 um, the store of 181.9 um, a channel of 9.9 um, a tile of
+160.9 um and 9.9 um to the east edge, which gives 565.7 um. The heights add
+up as a south strip of 21.6 um, two tiles of 152.8 um with a 10.8 um channel
+between them (the store's 315.9 um) and 10 um to the north edge, which gives
+348.0 um. Every corner lies on the top's routing tracks. Every gap between
+partitions, and between a partition and the north or east edge, is at most
+12 um.
 
 4.2 Top regions
 ---------------
@@ -397,6 +405,24 @@ added to reach the first estimate, so the planned size of the block is
 corrected to about 200,000 placed cells before clock trees and hold repair.
 The store's placed count includes about 8,500 cells of repair on the SRAM
 inputs and on the grant-to-address paths.
+
+The row-command prefetch of section 12.1 then gave every lane a queue of 64
+rows, which took the tile's synthesis to 39,726 cells. In the trial flow of
+the current outlines the routed levels hold the logic cells (fill, taps and
+decap excluded) of the following table.
+
+=========== =========== ================ ================
+Level       Instances   Routed, each     All instances
+=========== =========== ================ ================
+wgu_tile    4           49,767           199,068
+wgu_store   1           56,589           56,589
+wgu_top     1           49,893           49,893
+total       6                            305,550
+=========== =========== ================ ================
+
+The block therefore comes to about 306,000 routed cells, 5% over the first
+estimate of 290,000, and the earlier correction to 200,000 no longer
+applies. The top's figure is from detailed routing before its ECO stage.
 
 
 10 Arithmetic Window
