@@ -46,3 +46,6 @@ run,level,stage,cells,registers,area_um2,slvt_pct,estimate_slack_ns,wns_ns,tns_n
 136,wgu_top (RTL bench four-state),simulation,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,136_four_state_bench.rst
 137,wgu_top (RTL bench),simulation,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,137_bench_no_lead.rst
 105,wgu_top,final,49279,8659,6896.4,13.6,n/a,0.015,0.000,0.012,8622,0,100_top_route.rst
+140,wgu_tile,final,49767,10551,7653.6,7.1,n/a,0.006,0.000,0.011,n/a,0,140_queue_floorplan.rst
+140,wgu_store,final,56589,8933,7979.9,18.5,n/a,-0.016,-0.016,0.002,n/a,0,140_queue_floorplan.rst
+140,wgu_top,route,49893,n/a,7091.2,14.0,n/a,0.013,0.000,0.011,n/a,50,140_queue_floorplan.rst
