@@ -9,32 +9,41 @@ ports, register block, row-pointer table and sequencer, four tile partitions
 (`wgu_tile`, two lanes each) and one store partition (`wgu_store`, 16
 activation banks behind a 128-bit crossbar). It holds 49 SRAM macros.
 
-![Placed top level](doc/figures/wgu_top_placed.png)
+![Routed top level](doc/figures/wgu_top_layout.png)
 
-**Status: not signed off.** The tile has had one whole sign-off run (SIGNOFF
-FAIL, runs/070_tile_signoff.rst); the store and the top have not. The table
-gives each target against what has been measured, with the run that measured
-it. Figures are from commit a1db5d1 or the run named; figures that rest on the
-typical-only SRAM views are estimates.
+**Status: not signed off.** No level has a SIGNOFF PASS. The table gives each
+target against what has been measured, with the run that measured it.
+Figures are from the runs named, on the commits those records give; figures
+that rest on the typical-only SRAM views are estimates. The layout picture
+is of run 105, in the floorplan before the wider tiles.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 0.714 ns, slack >= 0 | tile routed -3.0 ps (sign-off), store routed -2.9 ps (flow), top placed -314.5 ps (scan-port paths) | runs 070, 060 |
-| Hold at SS and FF | slack >= 0 | tile +11.8 ps (sign-off); store +19.1/+0.2 ps (flow) | runs 070, runs.csv |
-| Pass with every lane full, random columns | <= 1,400 cycles | 1,361 cycles (workload); 1,182 at size 1 | testbench, `make bench-size1` |
-| Random masks, model | <= 1,370 cycles | worst 1,382 with round-robin grants (miss) | runs/model_throughput.rst |
-| Every full mask, model | <= 1,400 cycles | masks led by one-nonzero rows: worst 1,445 (miss) | runs/model_throughput.rst |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 17 of 20 | function run with mutants |
-| SLVT share | <= 35% of cells | tile 10.5%, store 15.8% (routed) | runs.csv |
-| Utilization | 62% tiles, 56% store | tile 61.3%, store 53.2% | runs.csv |
-| Top channels | <= 12 um | 12 um; global route without overflow | runs/030_top_congestion.rst |
-| Routing layers | M6 partitions, M7 top | partitions routed M2 to M6, no signal on M1; top not routed | runs 070, 012 |
-| DRC, LVS | clean | tile clean | run 070 |
-| Static IR drop | 0.6% each partition, 2.4% top | not run (power workload misnamed) | run 070 |
+| Core clock, setup at SS | 0.714 ns, slack >= 0 | tile +6.0 ps, store -15.8 ps (one output), top +12.9 ps at detailed routing (flow, run 140); top +15.7 ps by sign-off in the old floorplan (run 105) | runs 140, 105 |
+| Hold at SS and FF | slack >= 0 | tile +34.8/+10.9 ps, store +16.9/+2.0 ps, top +32.6/+10.5 ps (flow) | run 140 |
+| Pass with every lane full, random columns | <= 1,400 cycles | 1,353 cycles (workload); 1,175 at size 1 | testbench, `make bench-size1` |
+| Every full mask, command 300 cycles after the table load | <= 1,400 cycles | model worst 1,375 over every family (64-row queues); testbench 1,381 and 1,346 on the short-rows mask | runs 122, 137 |
+| Full mask, command straight after the table load | <= 1,700 cycles (1,400 asked by the review) | 1,671 on the short-rows mask (`make bench-no-lead` fails at 1,400) | run 137 |
+| Random masks, model | <= 1,370 cycles | worst 1,376 with round-robin grants (miss) | run 122 |
+| Mutants | 85% overall, 70% control | 30 of 30, 18 of 20 (survivors 104 and 109) | CI function run |
+| Coverage | 90% of lines and branches | 100% of 1,514 lines and 629 branches | CI function run |
+| SLVT share | <= 35% of cells | tile 7.1%, store 18.5%, top 14.0% | run 140 |
+| Utilization | 62% tiles, 56% store | tile 61.8%, store 54.7% | run 140 |
+| Top channels | <= 12 um | at most 10.8 um | doc/plan.rst section 4.1 |
+| Routing layers | M6 partitions, M7 top | partitions M2 to M6, top M2 to M7, no signal on M1 | runs 140, 105 |
+| DRC, LVS | clean | tile clean in run 070; router: tile and store 0, top 50 M5 spacing faults | runs 070, 140 |
+| Static IR drop | 0.6% each partition, 2.4% top | not yet read on the current layouts | |
 | Spare cells | >= 2% of area, <= 30 um to a spare flop | 2.5%, 2.8%, 2.7% at placement; 25 to 27 um | runs/050_spares.rst |
 | Scan | 24 chains, shift simulation | stitched, every chain flushed without error | runs/040_scan.rst |
-| Size | about 290,000 placed cells, 49 macros | about 200,000 at placement; plan corrected | doc/plan.rst section 9 |
+| Size | about 290,000 placed cells, 49 macros | 305,550 routed logic cells over the six instances | run 140 |
 | A1 stepping | metal-only, signed off | not started | |
+
+**RTL freeze** is declared at commit f9741d6. Its logic last changed in
+df68f5f; f9741d6 changed only simulation assertions of the store. Coverage
+was 100% of lines and branches on d476287, whose logic equals the freeze's,
+and CI runs the coverage check. The whole block
+holds 305,550 routed logic cells (run 140). After the freeze an RTL change
+needs a reason from a report, a review or a failing test, recorded in runs/.
 
 ## Use
 
@@ -45,11 +54,14 @@ folder. The test command, which CI runs, is:
 
     make ci
 
-Other targets: `make synth|floorplan|place|cts|route|final LEVEL=<level>`
-builds a level stage by stage (`wgu_tile`, `wgu_store`, `wgu_top`), `make
-xcheck` runs the four-state reset check, `make bench-size1` the workload at
-`LANES_PER_TILE` = 1, and `make signoff-level LEVEL=<level>` the whole
-sign-off of a level.
+Other targets: `make synth|floorplan|place|cts|route|eco|final|views
+LEVEL=<level>` builds a level stage by stage (`wgu_tile`, `wgu_store`,
+`wgu_top`). `make xcheck` runs the four-state reset check, `make
+bench-size1` the workload at `LANES_PER_TILE` = 1, `make bench-no-lead` the
+short-rows pass without prefetch lead held to 1,400 cycles (a listed miss,
+which fails), `make flat-timing` the timing of the whole hierarchy, `make
+test-checks` the tests of the project's own checks, and `make signoff` every
+level's flow, whole sign-off and own checks in turn.
 
 ## Documents
 
@@ -62,9 +74,23 @@ sign-off of a level.
 
 ## Open
 
-Everything listed in signoff/pending is open. The main items are the top's
-placed timing (scan-port paths timed in the functional mode), its clock tree
-and routing, a whole sign-off of the store and the top, the four open items
-of the tile's sign-off (run 070), the A1 stepping, and the two throughput
-criteria of the model that the plan does not meet (doc/design_review.rst,
-section 3). CI (`.ci/run`, `make ci`) has not yet been run end to end.
+Everything listed in signoff/pending is open, with its figure. The main
+items are these.
+
+- No whole sign-off has run on the current layouts. The tile's run on its
+  new layout was started last; the store's and the top's whole runs (runs
+  104 and the store's run on its previous outline) were on older RTL and
+  outlines, and the top's was stopped in drc.
+- The store misses setup by 15.8 ps at SS on its output `load_credit` in the
+  taller outline, and the top has 50 M5 spacing faults along tile 0's north
+  edge and no final database in the current floorplan (run 140).
+- The specification's 1,370 cycles on random masks in the model (1,376),
+  and 1,400 for a pass commanded straight after the row-pointer load (1,671,
+  `make bench-no-lead`), are not met.
+- Mutant survivors 104 (the walker's busy term for owed credits) and 109 (a
+  bank's SRAM enabled on every cycle) have no test that catches them. The
+  second changes only power at the ports. The first may only delay credits,
+  and no test shows that either.
+- Flat timing of the hierarchy ran only on the placed top (func setup
+  -38.2 ps, hold -9.1 ps at SS, estimate); IR drop, shift-mode hold repair
+  and the A1 stepping have not been run on the current layouts.
