@@ -75,10 +75,13 @@ if {[llength $sram_masters] > 0} {
 # Partitions
 # ----------------------------------------------------------------------------
 
-# The top's M7 straps cross each partition's M6 supply pins
+# The top's M7 straps cross each partition's M6 supply pins. The top's own
+# M5 and M6 straps stop a halo short of every partition edge. Without it an
+# M6 strap that lands just outside an edge keeps the M5 straps' ends beside
+# the partition's M5 pins, whose escapes then break end-of-line spacing.
 if {[info exists ::env(PARTITION_MASTERS)]} {
   define_pdn_grid -name partition -voltage_domains CORE -macro \
-    -cells $::env(PARTITION_MASTERS) -halo 0
+    -cells $::env(PARTITION_MASTERS) -halo [list $halo_x $halo_y $halo_x $halo_y]
   add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 }
 

@@ -49,3 +49,4 @@ run,level,stage,cells,registers,area_um2,slvt_pct,estimate_slack_ns,wns_ns,tns_n
 140,wgu_tile,final,49767,10551,7653.6,7.1,n/a,0.006,0.000,0.011,n/a,0,140_queue_floorplan.rst
 140,wgu_store,final,56589,8933,7979.9,18.5,n/a,-0.016,-0.016,0.002,n/a,0,140_queue_floorplan.rst
 140,wgu_top,route,49893,n/a,7091.2,14.0,n/a,0.013,0.000,0.011,n/a,50,140_queue_floorplan.rst
+106,wgu_top,final,47674,9200,7153.9,21.0,n/a,0.043,0.000,0.013,n/a,0,106_top_grid_halo.rst

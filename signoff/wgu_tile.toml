@@ -72,6 +72,16 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops and stitched into four chains after placement; the RTL ties scan_out low"
 
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the tile's clock gates take their test enable from scan_en, so test_mode has no load here; the port is kept so that every partition has the same test ports"
+
+[[allow]]
+what   = "unread_input"
+names  = ["load_addr[7]"]
+reason = "the row-operand address bit 7 selects the row buffer macro only at one lane per tile; at two lanes each lane has its own macro and the bit is unused"
+
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
