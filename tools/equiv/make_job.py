@@ -24,6 +24,8 @@ def main():
     parser.add_argument("--constant", action="append", default=[], help="NAME=VALUE")
     parser.add_argument("--threads", type=int, required=True)
     parser.add_argument("--wall", type=int, required=True, help="budget in seconds")
+    parser.add_argument("--golden-x", choices=("free", "dont_care"), default="free",
+                        help="what an unknown value of the reference may be")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
@@ -49,7 +51,7 @@ def main():
         f"verilog_design2_top: {arguments.top}",
         f"liberty_files: {quoted(arguments.lib)}",
         "mode: replace",
-        "golden_x: free",
+        f"golden_x: {arguments.golden_x}",
         "coarse_cells: true",
         f"clock: {quoted(clocks)}",
     ]
