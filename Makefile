@@ -340,7 +340,7 @@ EQUIV_BLACKBOXES = $(shell echo 'source $(SETTINGS); puts $$::env(SYNTH_BLACKBOX
 # stamp and was built from the netlist or checkpoint now in place, so the
 # search ends at a stage that failed or was left behind. Edits to scripts and
 # settings alone do not stop it, because they leave the netlist as it is.
-EQUIV_STAGES = 2_floorplan 3_place 4_cts 5_route 6_final
+EQUIV_STAGES = 2_floorplan 3_place 4_cts 5_route 5_eco 6_final
 
 .PHONY: equiv
 equiv:

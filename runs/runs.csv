@@ -50,3 +50,8 @@ run,level,stage,cells,registers,area_um2,slvt_pct,estimate_slack_ns,wns_ns,tns_n
 140,wgu_store,final,56589,8933,7979.9,18.5,n/a,-0.016,-0.016,0.002,n/a,0,140_queue_floorplan.rst
 140,wgu_top,route,49893,n/a,7091.2,14.0,n/a,0.013,0.000,0.011,n/a,50,140_queue_floorplan.rst
 106,wgu_top,final,47674,9200,7153.9,21.0,n/a,0.043,0.000,0.013,n/a,0,106_top_grid_halo.rst
+080,wgu_store,final,58264,8931,8104.6,15.8,n/a,-0.0029,-0.0122,0.0002,2653,0,080_store_signoff.rst
+081,wgu_store,route,57940,8931,8071.6,16.0,n/a,0.0000,0.0000,0.0012,2459,0,080_store_signoff.rst
+082,wgu_store,final (timing ECO),57978,8931,8073.2,16.6,n/a,0.0019,0.0000,0.0021,2459,0,080_store_signoff.rst
+083,wgu_store (315.9 um outline),final (timing ECO),56589,8933,7979.9,18.5,n/a,-0.0158,-0.0158,0.0020,1991,0,080_store_signoff.rst
+084,wgu_store (pin order trial),timing ECO,62944,8933,8535.6,20.5,n/a,0.0029,0.0000,0.0020,3016,0,080_store_signoff.rst
