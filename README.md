@@ -11,16 +11,20 @@ activation banks behind a 128-bit crossbar). It holds 49 SRAM macros.
 
 ![Routed top level](doc/figures/wgu_top_layout.png)
 
-**Status: not signed off.** No level has a SIGNOFF PASS. The table gives each
+**Status: not signed off.** No level has a SIGNOFF PASS. The tile's whole
+sign-off on its current layout (run 141) passed every real item and failed
+only on pending rows that it showed to be stale, now removed; its record run
+has not been made. The table gives each
 target against what has been measured, with the run that measured it.
 Figures are from the runs named, on the commits those records give; figures
 that rest on the typical-only SRAM views are estimates. The layout picture
-is of run 105, in the floorplan before the wider tiles.
+is of run 105, in the floorplan before the wider tiles; the store's picture
+(doc/figures/wgu_store_layout.png) is of run 083.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 0.714 ns, slack >= 0 | tile +6.0 ps, store -15.8 ps (one output), top +12.9 ps at detailed routing (flow, run 140); top +15.7 ps by sign-off in the old floorplan (run 105) | runs 140, 105 |
-| Hold at SS and FF | slack >= 0 | tile +34.8/+10.9 ps, store +16.9/+2.0 ps, top +32.6/+10.5 ps (flow) | run 140 |
+| Core clock, setup at SS | 0.714 ns, slack >= 0 | tile met by sign-off (run 141); store -15.8 ps on one output (flow, run 083); top +43.0 ps (flow, run 106), +15.7 ps by sign-off in the old floorplan (run 105) | runs 141, 083, 106, 105 |
+| Hold at SS and FF | slack >= 0 | tile met by sign-off (run 141); store +16.9/+2.0 ps, top +36.5/+12.5 ps (flow) | runs 141, 140, 106 |
 | Pass with every lane full, random columns | <= 1,400 cycles | 1,353 cycles (workload); 1,175 at size 1 | testbench, `make bench-size1` |
 | Every full mask, command 300 cycles after the table load | <= 1,400 cycles | model worst 1,375 over every family (64-row queues); testbench 1,381 and 1,346 on the short-rows mask | runs 122, 137 |
 | Full mask, command straight after the table load | <= 1,700 cycles (1,400 asked by the review) | 1,671 on the short-rows mask (`make bench-no-lead` fails at 1,400) | run 137 |
@@ -31,8 +35,8 @@ is of run 105, in the floorplan before the wider tiles.
 | Utilization | 62% tiles, 56% store | tile 61.8%, store 54.7% | run 140 |
 | Top channels | <= 12 um | at most 10.8 um | doc/plan.rst section 4.1 |
 | Routing layers | M6 partitions, M7 top | partitions M2 to M6, top M2 to M7, no signal on M1 | runs 140, 105 |
-| DRC, LVS | clean | tile clean in run 070; router: tile and store 0, top 50 M5 spacing faults | runs 070, 140 |
-| Static IR drop | 0.6% each partition, 2.4% top | not yet read on the current layouts | |
+| DRC, LVS | clean | tile clean (run 141, drc on the windows the deck drew); store clean on its previous outline (run 082); router: 0 at every level (runs 140, 106) | runs 141, 082, 106 |
+| Static IR drop | 0.6% each partition, 2.4% top | tile passed (run 141); store 0.25% on its previous outline (run 082); top not read | runs 141, 082 |
 | Spare cells | >= 2% of area, <= 30 um to a spare flop | 2.5%, 2.8%, 2.7% at placement; 25 to 27 um | runs/050_spares.rst |
 | Scan | 24 chains, shift simulation | stitched, every chain flushed without error | runs/040_scan.rst |
 | Size | about 290,000 placed cells, 49 macros | 305,550 routed logic cells over the six instances | run 140 |
@@ -77,13 +81,15 @@ level's flow, whole sign-off and own checks in turn.
 Everything listed in signoff/pending is open, with its figure. The main
 items are these.
 
-- No whole sign-off has run on the current layouts. The tile's run on its
-  new layout was started last; the store's and the top's whole runs (runs
-  104 and the store's run on its previous outline) were on older RTL and
-  outlines, and the top's was stopped in drc.
+- The store and the top have no whole sign-off on their current layouts.
+  The store's last (run 082) was on its previous outline, and the top's (run
+  104) on older RTL and floorplan, stopped in drc. The tile's record run has
+  not been made.
 - The store misses setup by 15.8 ps at SS on its output `load_credit` in the
-  taller outline, and the top has 50 M5 spacing faults along tile 0's north
-  edge and no final database in the current floorplan (run 140).
+  taller outline (run 083). A pin order that closed it in a trial (run 084)
+  and a further ECO step have not landed.
+- The top's static IR drop with its grid held off the partitions (run 106)
+  is not measured.
 - The specification's 1,370 cycles on random masks in the model (1,376),
   and 1,400 for a pass commanded straight after the row-pointer load (1,671,
   `make bench-no-lead`), are not met.
