@@ -129,8 +129,15 @@ repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -skip_cell_moves -skip_placing_again
 
 # Hold repair passes by some ends that miss, such as an input port whose
-# register is fed by a lone buffer. Each such end gets a delay cell at its
-# register pin, where setup leaves room for the cell at the slow corner.
+# register is fed by a lone buffer. Each such end gets one cell at its
+# register pin: of the delay cell and the trim cells, the one that keeps the
+# most hold while setup stays in margin. Where none helps, it comes out again.
+proc end_slacks {pin} {
+  set setup_path [lindex [find_timing_paths -to $pin -path_delay max -scenes slow] 0]
+  set hold_path  [lindex [find_timing_paths -to $pin -path_delay min -scenes fast] 0]
+  return [list [expr {[$setup_path slack] * 1e12}] [expr {[$hold_path slack] * 1e12}]]
+}
+
 set delay_cells 0
 if {[info exists ::env(ECO_HOLD_CELL)]} {
   set short {}
@@ -141,13 +148,27 @@ if {[info exists ::env(ECO_HOLD_CELL)]} {
   }
   foreach name $short {
     set pin [get_pins $name]
-    set setup_path [lindex [find_timing_paths -to $pin -path_delay max -scenes slow] 0]
-    if {$setup_path eq "" || [$setup_path slack] * 1e12 < $setup_margin + $::env(ECO_HOLD_CELL_ROOM)} continue
-    insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin \
-      -buffer_name eco_hold -net_name eco_hold_net
+    set hold_before [lindex [end_slacks $pin] 1]
+    set cell [get_cells [get_full_name [insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) \
+      -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net]]]
+    set best ""
+    set best_hold $hold_before
+    foreach candidate [concat $::env(ECO_HOLD_CELL) $::env(ECO_TRIM_CELLS)] {
+      replace_cell $cell $candidate
+      lassign [end_slacks $pin] setup hold
+      if {$setup >= $setup_margin && $hold > $best_hold} {
+        set best $candidate
+        set best_hold $hold
+      }
+    }
+    if {$best eq ""} {
+      remove_buffers [get_full_name $cell]
+      continue
+    }
+    replace_cell $cell $best
     incr delay_cells
   }
-  puts "ECO: [llength $short] ends short of the hold margin, $delay_cells delay cells added"
+  puts "ECO: [llength $short] ends short of the hold margin, $delay_cells cells added"
 }
 set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 
@@ -163,12 +184,6 @@ set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 # Only cells no wider than the buffer are tried, because a wider one moved
 # up to 10 um among the locked cells and lost more on its wires than it
 # gained.
-proc end_slacks {pin} {
-  set setup_path [lindex [find_timing_paths -to $pin -path_delay max -scenes slow] 0]
-  set hold_path  [lindex [find_timing_paths -to $pin -path_delay min -scenes fast] 0]
-  return [list [expr {[$setup_path slack] * 1e12}] [expr {[$hold_path slack] * 1e12}]]
-}
-
 set trimmed 0
 if {[info exists ::env(ECO_TRIM_CELLS)]} {
   set late {}

@@ -145,9 +145,12 @@ switch $::env(DESIGN_NAME) {
       lappend south {*}[port_bits $port]
     }
     lappend south {*}[port_bits load_data 0 255]
-    lappend south clk rst_n
+    # The load handshake outputs stand beside the clock at the edge's centre:
+    # their registers sit amid the write queues, and from the east end their
+    # wire took 107 ps of the 194 ps budget
+    lappend south clk rst_n load_credit load_idle
     lappend south {*}[port_bits load_data 256 511]
-    foreach port {load_credit load_idle scan_out} {
+    foreach port {scan_out} {
       lappend south {*}[port_bits $port]
     }
     spread_pins $south south [expr {$die_x0 + 4}] [expr {$die_x1 - 4}]

@@ -166,10 +166,8 @@ set ::env(GRT_LAYER_ADJUSTMENTS) "M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.25"
 set ::env(ECO_SETUP_MARGIN)      3
 set ::env(ECO_HOLD_MARGIN)       2
 
-# Delay cell for ends that hold repair leaves short, and the setup slack in
-# ps that an end must have to take it (the cell takes about 28 ps at SS)
+# Delay cell first tried at ends that hold repair leaves short
 set ::env(ECO_HOLD_CELL)         HB1xp67_ASAP7_75t_L
-set ::env(ECO_HOLD_CELL_ROOM)    35
 
 # Cells that a hold buffer on a late path may take instead
 set ::env(ECO_TRIM_CELLS)        "BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
