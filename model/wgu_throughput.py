@@ -40,6 +40,9 @@ FULL_LIMIT   = 1400
 RANDOM_LIMIT = 1370
 
 ARBITERS = ("round-robin", "most-left")
+# Further policies are studied on request only, so the default tables keep their rows
+ARBITER_CHOICES = ARBITERS + ("oldest-first",)
+BANK_MAPS = ("modulo", "xor")
 PREFETCH = ("off", "on", "back-to-back")
 
 
@@ -53,6 +56,10 @@ class Settings:
     drop_empty_rows:  bool = True  # the lane drops an empty row at its queue input
     prefetch:         str = "off"
     prefetch_cycles:  int = None  # table stable to command, or until the prefetch rests
+    request_credits:  int = COL_QUEUE_DEPTH  # walker requests outstanding at the store
+    store_window:     int = 1   # queued requests of a lane a bank may grant, from the head
+    banks:            int = BANKS
+    bank_map:         str = "modulo"
 
 
 # ------------------------------------------------------------------------------
@@ -150,13 +157,24 @@ def make_columns(family, rng, lanes_per_tile):
     return columns
 
 
-def banks_of(columns):
-    return [[[column % BANKS for column in row] for row in slots] for slots in columns]
+def bank_of(column, banks=BANKS, bank_map="modulo"):
+    if bank_map == "xor":
+        folded = 0
+        while column:
+            folded ^= column % banks
+            column //= banks
+        return folded
+    return column % banks
 
 
-def make_mask(family, rng, lanes_per_tile):
+def banks_of(columns, banks=BANKS, bank_map="modulo"):
+    return [[[bank_of(column, banks, bank_map) for column in row] for row in slots]
+            for slots in columns]
+
+
+def make_mask(family, rng, lanes_per_tile, banks=BANKS, bank_map="modulo"):
     """Per lane, per slot, the banks of the row's nonzeros."""
-    return banks_of(make_columns(family, rng, lanes_per_tile))
+    return banks_of(make_columns(family, rng, lanes_per_tile), banks, bank_map)
 
 
 # ------------------------------------------------------------------------------
@@ -213,13 +231,13 @@ def read_mask(directory, lanes_per_tile):
 # Pass simulation
 # ------------------------------------------------------------------------------
 
-def simulate(mask, lanes_per_tile, arbiter, settings=Settings()):
+def simulate(mask, lanes_per_tile, arbiter, settings=Settings(), trace=None):
     """Cycles from the pass command to done for one mask."""
     passes = 2 if settings.prefetch == "back-to-back" else 1
-    return run_passes(mask, lanes_per_tile, arbiter, settings, passes)[-1]
+    return run_passes(mask, lanes_per_tile, arbiter, settings, passes, trace)[-1]
 
 
-def run_passes(mask, lanes_per_tile, arbiter, settings, passes):
+def run_passes(mask, lanes_per_tile, arbiter, settings, passes, trace=None):
     """Cycles from command to done of each of a run of passes over one mask."""
     nlanes = 4 * lanes_per_tile
     tiles = 4
@@ -244,7 +262,9 @@ def run_passes(mask, lanes_per_tile, arbiter, settings, passes):
     row_credits = [settings.row_queue_depth] * nlanes
     row_queue = [deque() for _ in range(nlanes)]
     current = [None] * nlanes
-    request_credits = [COL_QUEUE_DEPTH] * nlanes
+    request_credits = [settings.request_credits] * nlanes
+    issued = [0] * nlanes
+    requests = [passes * sum(len(row) for row in slots) for slots in mask]
     store_queue = [deque() for _ in range(nlanes)]
     # A dropped row returns its credit earlier in its path than a popped one,
     # and the lane sends one credit a cycle, so returns are kept in a heap
@@ -260,7 +280,7 @@ def run_passes(mask, lanes_per_tile, arbiter, settings, passes):
 
     table_pointer = 0
     port_pointer = [0] * tiles
-    bank_pointer = [0] * BANKS
+    bank_pointer = [0] * settings.banks
     last_grant = [[None] * nlanes for _ in range(passes)]
     token_pop = [[None] * nlanes for _ in range(passes)]
     command = [None] * passes
@@ -302,25 +322,53 @@ def run_passes(mask, lanes_per_tile, arbiter, settings, passes):
                     token_due[lane] = False
 
         # Bank grant
-        contenders = {}
-        for lane in range(nlanes):
-            queue = store_queue[lane]
-            if queue and queue[0][0] <= cycle:
-                contenders.setdefault(queue[0][1], []).append(lane)
-        for bank, lanes in contenders.items():
-            if len(lanes) == 1:
-                winner = lanes[0]
-            elif arbiter == "round-robin":
-                winner = min(lanes, key=lambda lane: (lane - bank_pointer[bank]) % nlanes)
-            else:
-                winner = min(lanes, key=lambda lane: (-left[lane],
-                                                      (lane - bank_pointer[bank]) % nlanes))
-            bank_pointer[bank] = (winner + 1) % nlanes
-            number = store_queue[winner].popleft()[2]
-            request_credit_returns.append((cycle + CREDIT_LATENCY, winner))
-            left[winner] -= 1
-            last_grant[number][winner] = cycle
-            outstanding[number] -= 1
+        # With a window, requests behind a losing head are offered in order of
+        # their place in the queue, each lane taking at most one grant a cycle.
+        granted_banks = set()
+        granted_lanes = set()
+        for place in range(settings.store_window):
+            contenders = {}
+            for lane in range(nlanes):
+                queue = store_queue[lane]
+                if (lane not in granted_lanes and len(queue) > place
+                        and queue[place][0] <= cycle and queue[place][1] not in granted_banks):
+                    contenders.setdefault(queue[place][1], []).append(lane)
+            for bank, lanes in contenders.items():
+                if len(lanes) == 1:
+                    winner = lanes[0]
+                elif arbiter == "round-robin":
+                    winner = min(lanes, key=lambda lane: (lane - bank_pointer[bank]) % nlanes)
+                elif arbiter == "oldest-first":
+                    winner = min(lanes, key=lambda lane: (store_queue[lane][place][0],
+                                                          (lane - bank_pointer[bank]) % nlanes))
+                else:
+                    winner = min(lanes, key=lambda lane: (-left[lane],
+                                                          (lane - bank_pointer[bank]) % nlanes))
+                bank_pointer[bank] = (winner + 1) % nlanes
+                number = store_queue[winner][place][2]
+                del store_queue[winner][place]
+                granted_banks.add(bank)
+                granted_lanes.add(winner)
+                request_credit_returns.append((cycle + CREDIT_LATENCY, winner))
+                left[winner] -= 1
+                last_grant[number][winner] = cycle
+                outstanding[number] -= 1
+
+        # Store state of each lane for the stall breakdown
+        # A losing head counts as blocked when a ready request behind it is
+        # for a bank that granted nobody in the cycle.
+        if trace is not None:
+            for lane in range(nlanes):
+                ready = [entry for entry in store_queue[lane] if entry[0] <= cycle]
+                if lane in granted_lanes:
+                    state = "grant"
+                elif not ready:
+                    state = "empty"
+                elif any(entry[1] not in granted_banks for entry in ready[1:]):
+                    state = "blocked"
+                else:
+                    state = "lost"
+                trace["store"][lane][cycle] = state
 
         # Walkers
         # A row popped in a cycle issues from the next one, and the next row is
@@ -333,6 +381,11 @@ def run_passes(mask, lanes_per_tile, arbiter, settings, passes):
                 if row and request_credits[lane] > 0:
                     store_queue[lane].append((cycle + REQUEST_LATENCY, row.popleft(), number))
                     request_credits[lane] -= 1
+                    issued[lane] += 1
+                    if trace is not None:
+                        trace["walker"][lane][cycle] = "issue"
+                elif row and trace is not None:
+                    trace["walker"][lane][cycle] = "credit"
                 finishing = not row
             if finishing:
                 current[lane] = None
@@ -349,6 +402,19 @@ def run_passes(mask, lanes_per_tile, arbiter, settings, passes):
                     outstanding[number] -= 1
                 else:
                     current[lane] = (number, deque(row))
+
+        # Walker state of each lane for the stall breakdown
+        if trace is not None:
+            for lane in range(nlanes):
+                walker = trace["walker"][lane]
+                if cycle in walker:
+                    continue
+                if command[0] is None or cycle <= command[0] + LANE_START_LATENCY:
+                    walker[cycle] = "start"
+                elif issued[lane] == requests[lane]:
+                    walker[cycle] = "idle"
+                else:
+                    walker[cycle] = "row"
 
         # Table reads
         # A lane's word buffer empties at the edge after its last row command,
@@ -416,7 +482,83 @@ def run_passes(mask, lanes_per_tile, arbiter, settings, passes):
             break
         cycle += 1
 
+    if trace is not None:
+        trace["command"] = command[0]
     return [done[number] - command[number] for number in range(passes)]
+
+
+# ------------------------------------------------------------------------------
+# Stall breakdown
+# ------------------------------------------------------------------------------
+
+STALLS = ("lost", "blocked", "row", "credit")
+
+
+def breakdown(mask, lanes_per_tile, arbiter, settings=Settings()):
+    """Pass of one mask split into the last lane's bound and its stall cycles."""
+    nlanes = 4 * lanes_per_tile
+    trace = {"store": [{} for _ in range(nlanes)], "walker": [{} for _ in range(nlanes)]}
+    cycles = simulate(mask, lanes_per_tile, arbiter, settings, trace)
+    command = trace["command"]
+
+    # A cycle without a ready request traces back to the walker's state in
+    # the cycle that request would have been issued
+    lanes = []
+    for lane in range(nlanes):
+        store = trace["store"][lane]
+        grants = sorted(cycle for cycle, state in store.items() if state == "grant")
+        counts = dict.fromkeys(("start", "grant", "idle", "issue") + STALLS, 0)
+        for cycle in range(command, grants[-1] + 1 if grants else command):
+            state = store.get(cycle, "empty")
+            if state == "empty":
+                state = trace["walker"][lane].get(cycle - REQUEST_LATENCY, "start")
+            counts[state] += 1
+        counts["lane"] = lane
+        counts["last"] = grants[-1] - command if grants else None
+        lanes.append(counts)
+
+    if any(counts["idle"] or counts["issue"] for counts in lanes):
+        raise RuntimeError("stall breakdown lost track of a request")
+    last = max(lanes, key=lambda counts: -1 if counts["last"] is None else counts["last"])
+    bound = last["start"] + last["grant"] - 1 + cycles - last["last"]
+    if bound + sum(last[stall] for stall in STALLS) != cycles:
+        raise RuntimeError("stall breakdown does not add up to the pass")
+    return {
+        "cycles": cycles,
+        "lane": last["lane"],
+        "start": last["start"],
+        "grants": last["grant"],
+        "end": cycles - last["last"],
+        "bound": bound,
+        "stalls": {stall: last[stall] for stall in STALLS},
+        "lane_stalls": [sum(counts[stall] for stall in STALLS) for counts in lanes],
+    }
+
+
+def format_breakdown(entries, count):
+    header = ("Mask", "Pass", "Lane", "Bound", "Lost", "Blocked", "Row", "Credit",
+              "Lane min", "Lane mean")
+    rows = []
+    ranked = sorted(entries, key=lambda entry: (-entry[1]["cycles"], entry[0]))
+    for index, entry in ranked[:count]:
+        lane_stalls = entry["lane_stalls"]
+        rows.append((str(index), str(entry["cycles"]), str(entry["lane"]), str(entry["bound"]))
+                    + tuple(str(entry["stalls"][stall]) for stall in STALLS)
+                    + (str(min(lane_stalls)), "%.1f" % statistics.mean(lane_stalls)))
+    every = [entry for _, entry in entries]
+    rows.append(("mean", "%.1f" % statistics.mean(entry["cycles"] for entry in every), "",
+                 "%.1f" % statistics.mean(entry["bound"] for entry in every))
+                + tuple("%.1f" % statistics.mean(entry["stalls"][stall] for entry in every)
+                        for stall in STALLS)
+                + ("%.1f" % statistics.mean(min(entry["lane_stalls"]) for entry in every),
+                   "%.1f" % statistics.mean(statistics.mean(entry["lane_stalls"])
+                                            for entry in every)))
+    widths = [max(len(row[index]) for row in rows + [header]) for index in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(text.rjust(width) for text, width in zip(header, widths)), rule]
+    lines += ["  ".join(text.rjust(width) for text, width in zip(row, widths)) for row in rows]
+    lines.append(rule)
+    return "\n".join(lines)
 
 
 # ------------------------------------------------------------------------------
@@ -431,7 +573,7 @@ def run_study(seed, random_masks, other_masks, sizes, families, settings, arbite
             count = random_masks if family == "random" else other_masks
             cycles = {arbiter: [] for arbiter in arbiters}
             for _ in range(count):
-                mask = make_mask(family, rng, lanes_per_tile)
+                mask = make_mask(family, rng, lanes_per_tile, settings.banks, settings.bank_map)
                 for arbiter in arbiters:
                     cycles[arbiter].append(simulate(mask, lanes_per_tile, arbiter, settings))
             for arbiter in arbiters:
@@ -498,7 +640,17 @@ def main():
     parser.add_argument("--prefetch-cycles", type=int,
                         help="cycles from the end of the table load to the first command "
                              "(default: until the prefetch rests)")
-    parser.add_argument("--arbiters", nargs="+", default=list(ARBITERS), choices=ARBITERS)
+    parser.add_argument("--request-credits", type=int, default=Settings.request_credits)
+    parser.add_argument("--store-window", type=int, default=Settings.store_window,
+                        help="queued requests of a lane, from the head, that the banks may grant")
+    parser.add_argument("--banks", type=int, default=Settings.banks)
+    parser.add_argument("--bank-map", default=Settings.bank_map, choices=BANK_MAPS,
+                        help="bank from the column modulo the banks, or from its digits "
+                             "in that base folded by exclusive or")
+    parser.add_argument("--arbiters", nargs="+", default=list(ARBITERS), choices=ARBITER_CHOICES)
+    parser.add_argument("--breakdown", type=int, metavar="COUNT",
+                        help="split the longest passes of the first family at the first size "
+                             "and first arbiter into bound and stalls, and run nothing else")
     parser.add_argument("--table", help="write the result table to this file")
     parser.add_argument("--write-mask", metavar="DIRECTORY",
                         help="write the first mask of the first family and size at the seed, "
@@ -510,7 +662,9 @@ def main():
     settings = Settings(arguments.row_queue_depth, arguments.row_buffer_words,
                         arguments.table_reads, arguments.row_commands,
                         arguments.pipeline_latency, not arguments.keep_empty_rows,
-                        arguments.prefetch, arguments.prefetch_cycles)
+                        arguments.prefetch, arguments.prefetch_cycles,
+                        arguments.request_credits, arguments.store_window,
+                        arguments.banks, arguments.bank_map)
 
     if arguments.write_mask:
         os.makedirs(arguments.write_mask, exist_ok=True)
@@ -520,10 +674,25 @@ def main():
         return 0
 
     if arguments.mask:
-        mask = banks_of(read_mask(arguments.mask, arguments.sizes[0]))
+        mask = banks_of(read_mask(arguments.mask, arguments.sizes[0]), settings.banks,
+                        settings.bank_map)
         for arbiter in arguments.arbiters:
             print("%s: %d cycles" % (arbiter, simulate(mask, arguments.sizes[0], arbiter, settings)))
         return 0
+    if arguments.breakdown:
+        if settings.prefetch == "back-to-back":
+            parser.error("--breakdown takes a single pass")
+        rng = random.Random(arguments.seed)
+        family = arguments.families[0]
+        count = arguments.random_masks if family == "random" else arguments.other_masks
+        entries = []
+        for index in range(count):
+            mask = make_mask(family, rng, arguments.sizes[0], settings.banks, settings.bank_map)
+            entries.append((index, breakdown(mask, arguments.sizes[0], arguments.arbiters[0],
+                                             settings)))
+        print(format_breakdown(entries, arguments.breakdown))
+        return 0
+
     results = run_study(arguments.seed, arguments.random_masks, arguments.other_masks,
                         arguments.sizes, arguments.families, settings, arguments.arbiters)
     table = format_table(results)
