@@ -123,6 +123,23 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP
 set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_MARGIN)}]
 
 global_route -start_incremental
+
+# Rounding paths of the metal-only change
+# The kept nets must reach their registers with room for the spare gates of
+# the change. Their paths are tightened by that room for one repair and then
+# freed again, because the incrementer behind result_lsb left it short.
+if {[info exists ::env(ECO_NET_SLACK)]} {
+  set kept_nets [get_nets $::env(ECO_NETS)]
+  set period [get_property [get_clocks clk] period]
+  set_max_delay [expr {$period - $::env(ECO_NET_SLACK)}] -through $kept_nets
+  repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again
+  unset_path_exceptions -setup -through $kept_nets
+  foreach net $kept_nets {
+    set path [lindex [find_timing_paths -through $net -path_delay max -scenes slow] 0]
+    puts [format "ECO: kept net %s %.1f ps" [get_full_name $net] [expr {[$path slack] * 1e12}]]
+  }
+}
+
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \

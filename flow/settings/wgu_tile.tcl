@@ -135,6 +135,7 @@ set ::env(CTS_SRAM_REACH)        40
 # are. Each needs 110 ps of slack at SS after routing for two spare gates
 # and their detour.
 set ::env(ECO_NETS)              "*u_accum_adder.guard *u_accum_adder.round *u_accum_adder.sticky *u_accum_adder.round_or_sticky *u_accum_adder.result_lsb"
+set ::env(ECO_NET_SLACK)         110
 
 # Margins in ps. The flow's extraction and its choice of reference register
 # read the port paths up to 4.9 ps better than sign-off, so setup repair aims
