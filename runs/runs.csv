@@ -57,3 +57,4 @@ run,level,stage,cells,registers,area_um2,slvt_pct,estimate_slack_ns,wns_ns,tns_n
 084,wgu_store (pin order trial),timing ECO,62944,8933,8535.6,20.5,n/a,0.0029,0.0000,0.0020,3016,0,080_store_signoff.rst
 123,wgu_top (random mask study),simulation,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,123_random_mask_limit.rst
 142,wgu_tile,signoff,49767,10358,7653.6,7.1,n/a,0.004,0.000,0.010,n/a,0,142_tile_record.rst
+138,wgu_top (RTL bench mutants),simulation,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,138_mutant_survivors.rst

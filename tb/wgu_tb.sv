@@ -1204,6 +1204,42 @@ module wgu_tb;
   // ==========================================================================
   // collisions
   // ==========================================================================
+  // A bank grants one waiting request in every cycle, so NLANES lanes that
+  // share one bank take at most (NLANES - 1) * BANK_ENTRIES cycles longer
+  // than the same pass with a bank for each lane. BANK_MARGIN allows for
+  // the lanes starting and finishing out of step.
+  localparam int BANK_ENTRIES = 64;
+  localparam int BANK_MARGIN  = 32;
+
+  task automatic bank_indices(input int bank);
+    for (int lane = 0; lane < NLANES; lane++) begin
+      for (int k = 0; k < BANK_ENTRIES; k++)
+        plan_index[lane][k] = 16'(below(STREAM_TEST, COLUMNS / 16) * 16 + ((bank < 0) ? lane : bank));
+      load_indices(lane, BANK_ENTRIES);
+    end
+    wait (!load_lock);
+  endtask
+
+  task automatic bank_passes();
+    logic [31:0] own;
+    logic [31:0] shared;
+    longint      limit;
+    bank_indices(-1);
+    run_pass(128, 0, 0);
+    reg_read(ADDR_PASS_CYCLES, own);
+    limit = longint'(own) + longint'((NLANES - 1) * BANK_ENTRIES + BANK_MARGIN);
+    $display("a bank for each lane: PASS_CYCLES %0d", own);
+    for (int bank = 0; bank < 16; bank++) begin
+      bank_indices(bank);
+      run_pass(128, 0, 0);
+      reg_read(ADDR_PASS_CYCLES, shared);
+      $display("every lane on bank %0d: PASS_CYCLES %0d", bank, shared);
+      if (longint'(shared) > limit)
+        fail($sformatf("every lane on bank %0d: PASS_CYCLES %0d is over %0d, so the bank left a cycle without a grant",
+                       bank, shared, limit));
+    end
+  endtask
+
   task automatic test_collisions();
     int bank;
     start_up();
@@ -1233,6 +1269,9 @@ module wgu_tb;
     load_mask(128);
     wait (!load_lock);
     run_pass(128, 0, 0);
+
+    // Every bank in turn against a pass with each lane on a bank of its own
+    bank_passes();
     run_drain(64 / PER_BEAT, 1'b0);
   endtask
 
@@ -1253,6 +1292,26 @@ module wgu_tb;
     reg_read(ADDR_PASS_CYCLES, cycles);
     $display("%s: PASS_CYCLES %0d", what, cycles);
     if (cycles > PASS_LIMIT) fail($sformatf("%s: PASS_CYCLES %0d is over %0d", what, cycles, PASS_LIMIT));
+  endtask
+
+  // The last row of every group of four slots is empty, so the table marks
+  // every group as holding nonzeros and the lanes receive the empty rows.
+  // A pass of two rows then leaves a full queue of prefetched rows to be
+  // dropped, while the next stream's rows, empty ones among them, arrive
+  // behind its end token.
+  task automatic plan_gapped_mask();
+    int per_row;
+    int end_offset;
+    per_row = ENTRIES / (SLOTS * 3 / 4);
+    for (int lane = 0; lane < NLANES; lane++) begin
+      end_offset = 0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (slot % 4 != 3) end_offset += per_row;
+        plan_pointer[slot * NLANES + lane] = 16'(end_offset);
+      end
+      plan_total[lane] = end_offset;
+      for (int k = 0; k < ENTRIES; k++) plan_index[lane][k] = 16'(below(STREAM_TEST, COLUMNS));
+    end
   endtask
 
   // Lane 0 around the first slot of row-pointer beat 1: ends rise to
@@ -1400,6 +1459,17 @@ module wgu_tb;
     use_rows(0, ROWS - 1, 1'b1);
     shape_pass(37, 24, "37 rows of a longer mask");
     shape_pass(1, 24, "one row");
+    run_drain(DRAIN_MAX, 1'b0);
+
+    // Two rows of a prefetched mask, then the whole mask on the same table
+    plan_gapped_mask();
+    load_mask(ROWS);
+    wait (!load_lock);
+    clk_wait(PREFETCH_LEAD);
+    run_pass(2 * NLANES, 0, 0);
+    run_pass(ROWS, 0, 0);
+    reg_read(ADDR_PASS_CYCLES, cycles);
+    $display("gapped mask after a pass of two rows: PASS_CYCLES %0d", cycles);
     run_drain(DRAIN_MAX, 1'b0);
 
     // Beat 0 of the table reloaded alone, moving two entries into the next row
@@ -2064,6 +2134,69 @@ module wgu_tb;
     write_status(32'hFFFF_FFFF);
   endtask
 
+  // Cases 0 to 4 put a sum of one bit, window bit k, 2^40 below the
+  // accumulator 2^45, so the sum leaves the adder's frame and only the
+  // inexact flag shows it. Cases 5 and 6 cancel two products of the
+  // smallest exponent sum (2) exactly, with a zero operand in every other
+  // sample, so a zero product that entered the window would show as an
+  // inexact result.
+  localparam int DIRECTED_CASES = 7;
+
+  localparam logic [15:0] BF16_ONE       = 16'h3F80;
+  localparam logic [15:0] BF16_MINUS_ONE = 16'hBF80;
+  localparam logic [15:0] BF16_TINY      = 16'h0080;
+  localparam logic [15:0] BF16_ZEROS [4] = '{16'h0000, 16'h8000, 16'h007F, 16'h0055};
+
+  function automatic logic [15:0] bf16_power(input int unbiased);
+    return {1'b0, 8'(unbiased + 127), 7'd0};
+  endfunction
+
+  task automatic directed_case(input int number, input int lane);
+    logic [15:0] build_row [8];
+    logic [15:0] build_column [8];
+    logic [15:0] row [8];
+    logic [15:0] column [8];
+    int          first;
+    for (int s = 0; s < 8; s++) begin
+      build_row[s]    = 16'h0000;
+      build_column[s] = 16'h0000;
+      row[s]          = 16'h0000;
+      column[s]       = 16'h0000;
+    end
+
+    if (number < 5) begin
+      build_row[0]    = bf16_power(22);
+      build_column[0] = bf16_power(23);
+      row[0]          = BF16_ONE;
+      column[0]       = BF16_ONE;
+      row[1]          = BF16_MINUS_ONE;
+      column[1]       = BF16_ONE;
+      row[2]          = BF16_ONE;
+      column[2]       = bf16_power(number - 30);
+    end else begin
+      if (number == 5) begin
+        build_row[0]    = BF16_ONE;
+        build_column[0] = BF16_ONE;
+      end
+      first = (number == 5) ? 0 : 6;
+      for (int s = 0; s < 8; s++) begin
+        row[s]    = BF16_ZEROS[s % 4];
+        column[s] = (s % 2 == 0) ? BF16_ONE : 16'h407F;
+      end
+      row[first]        = BF16_TINY;
+      column[first]     = BF16_TINY;
+      row[first + 1]    = BF16_TINY | 16'h8000;
+      column[first + 1] = BF16_TINY;
+    end
+
+    for (int s = 0; s < 8; s++) begin
+      plan_row[0][lane][16*s +: 16]    = build_row[s];
+      plan_column[0][lane][16*s +: 16] = build_column[s];
+      plan_row[1][lane][16*s +: 16]    = row[s];
+      plan_column[1][lane][16*s +: 16] = column[s];
+    end
+  endtask
+
   task automatic test_arith();
     int base;
     $readmemh("tests/cases/tb_arith_vectors.hex", vectors);
@@ -2096,6 +2229,21 @@ module wgu_tb;
       check_lane_flags("flags of the build step");
       run_pass(NLANES, 1, 1);
       check_lane_flags("flags of the vector step");
+      run_drain(1, 1'b1);
+    end
+
+    // Directed cases, each one in every lane
+    for (int group = 0; group < DIRECTED_CASES; group++) begin
+      for (int lane = 0; lane < NLANES; lane++) directed_case((group + lane) % DIRECTED_CASES, lane);
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        load_rows(buffer, NLANES);
+        load_columns(buffer, NLANES);
+      end
+      wait (!load_lock);
+      run_pass(NLANES, 0, 0);
+      check_lane_flags("flags of a directed build step");
+      run_pass(NLANES, 1, 1);
+      check_lane_flags("flags of a directed vector step");
       run_drain(1, 1'b1);
     end
   endtask
