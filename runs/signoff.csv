@@ -1,4 +1,18 @@
 name,figure,value
+wgu_store,bench_pass_cycles,1353
+wgu_store,cell_area_um2,8535.92
+wgu_store,core_area_um2,56382.8
+wgu_store,die_area_um2,57453.4
+wgu_store,excepted_endpoints,8
+wgu_store,exceptions,8
+wgu_store,hold_slack_ns,0.001511
+wgu_store,max_delays_ns,0.194
+wgu_store,period_ns,0.714
+wgu_store,power_mw,119.284
+wgu_store,setup_slack_ns,0.001809
+wgu_store,synth_cells,34558
+wgu_store,timed_endpoints,41416
+wgu_store,wire_length_um,1.13456e+06
 wgu_tile,bench_pass_cycles,1353
 wgu_tile,cell_area_um2,7653.58
 wgu_tile,core_area_um2,23918.8
