@@ -70,6 +70,31 @@ foreach port $::env(RESET_SYNC_AT_PIN) {
   }
 }
 
+# A synchronizer whose output gates ports is held beside the first of them,
+# since its reset port has the whole cycle to reach it
+if {[info exists ::env(SYNC_BESIDE_PORT)]} {
+  foreach {instance port} $::env(SYNC_BESIDE_PORT) {
+    set bterm [$block findBTerm $port]
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $dbu)}]
+    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - $dbu)}]
+    set stages 0
+    foreach inst [$block getInsts] {
+      set name [string map {\\ ""} [$inst getName]]
+      if {[string match "$instance.*" $name] && [[$inst getMaster] isSequential]} {
+        $inst setLocation [expr {int($x)}] [expr {int($y)}]
+        $inst setPlacementStatus FIRM
+        lappend synchronizers $inst
+        incr stages
+      }
+    }
+    if {$stages == 0} {
+      error "SYNC_BESIDE_PORT: no register of $instance"
+    }
+  }
+}
+
 # Registers that a partition pin reaches through buffers and inverters alone
 proc pin_registers_of {net patterns depth} {
   set found {}

@@ -149,6 +149,10 @@ set ::env(PIN_BUFFER_CELL)       BUFx4_ASAP7_75t_L
 # left where the placer puts them
 set ::env(RESET_SYNC_AT_PIN)     ""
 
+# The port reset forces load_ready and drain_valid low. Left to the placer,
+# its register sat far from them and took 200 ps of buffers to the ports.
+set ::env(SYNC_BESIDE_PORT)      "u_port_reset load_ready"
+
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
