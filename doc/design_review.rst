@@ -71,7 +71,8 @@ The findings are listed in the following table.
        at SS after routing.
      - slack report on the rounding nets of every routed A0 tile, A1 trial
        run on a copy of the routed A0 database
-     - tile routed: rounding nets at 192 ps or more (run 012); A1 trial not run
+     - tile routed: rounding nets at 117.9 ps or more in every lane, alone
+       and in the top's flat timing (run 143); A1 trial not run
    * - R4
      - Products range from about 2^-266 to 2^256, so an exact eight-term sum
        rounded once needs about 520 bits (products 2^100, -2^100 and 2^-120
@@ -347,9 +348,9 @@ the RTL.
        (section 8). The 1,400 bound holds for a command applied at least
        300 cycles after the last row-pointer write. Without that lead a
        pass is bounded at 1,700.
-     - fixed with the lead (``mask_shapes``: 1,337; model worst over the
-       full-mask families 1,375, run 122); open without it (1,671,
-       ``make bench-no-lead``)
+     - fixed with the lead (``mask_shapes``: 1,360 and 1,357, run 138;
+       model worst over the full-mask families 1,375, run 122); open
+       without it (1,658, ``make bench-no-lead``, run 138)
    * - S5
      - A register-domain reset during an unacknowledged write leaves
        ``reg_req`` high, and the block took it as a new access after the

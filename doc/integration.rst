@@ -105,7 +105,8 @@ Port                Dir   Width     Meaning
 ---------
 
 The ports of ``wgu_store`` are listed in the following table. The load ports,
-``clk``, ``rst_n`` and the scan ports sit on the south edge. The lane ports
+``clk``, ``rst_n`` and the scan ports sit on the south edge, with
+``load_credit`` and ``load_idle`` beside ``clk`` at its centre. The lane ports
 of tiles 0 and 1 sit on the west edge and those of tiles 2 and 3 on the east
 edge, in the middle band.
 

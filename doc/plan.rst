@@ -407,22 +407,24 @@ The store's placed count includes about 8,500 cells of repair on the SRAM
 inputs and on the grant-to-address paths.
 
 The row-command prefetch of section 12.1 then gave every lane a queue of 64
-rows, which took the tile's synthesis to 39,726 cells. In the trial flow of
-the current outlines the routed levels hold the logic cells (fill, taps and
-decap excluded) of the following table.
+rows, which took the tile's synthesis to 39,726 cells. In the routed
+layouts of runs 142, 085 and 144 the levels hold the logic cells (fill, taps
+and decap excluded) of the following table.
 
 =========== =========== ================ ================
 Level       Instances   Routed, each     All instances
 =========== =========== ================ ================
 wgu_tile    4           49,767           199,068
-wgu_store   1           56,589           56,589
-wgu_top     1           49,893           49,893
-total       6                            305,550
+wgu_store   1           62,944           62,944
+wgu_top     1           55,330           55,330
+total       6                            317,342
 =========== =========== ================ ================
 
-The block therefore comes to about 306,000 routed cells, 5% over the first
+The block therefore comes to about 317,000 routed cells, 9% over the first
 estimate of 290,000, and the earlier correction to 200,000 no longer
-applies. The top's figure is from detailed routing before its ECO stage.
+applies. Hold buffers make most of the growth after placement: the top's
+routing stage adds about 15,500 cells, and the store's about 6,300 more
+than in its earlier outline.
 
 
 10 Arithmetic Window
