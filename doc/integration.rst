@@ -203,7 +203,9 @@ static drop allowed in the block (3% per rail, of which 2.4% at the top and
 7 Delivery Status
 =================
 
-No level has been placed, routed or signed off yet, so none of the views of
-section 2 has been produced, and the pin positions of section 5 have not been
-checked in a layout. Until sign-off passes at every level, the block is
-delivered as not signed off, with the open items listed by sign-off.
+Every level has been routed and has a GDS, and the views of section 2 are
+written from the routed partitions, one corner to a session. The store has
+passed sign-off. The block is delivered as not signed off until every level
+has passed, with the open items listed by sign-off. The floorplan check
+holds the routed top's pins to the sides and the south-edge order of
+section 5.

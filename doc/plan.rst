@@ -408,7 +408,7 @@ inputs and on the grant-to-address paths.
 
 The row-command prefetch of section 12.1 then gave every lane a queue of 64
 rows, which took the tile's synthesis to 39,726 cells. In the routed
-layouts of runs 142, 085 and 144 the levels hold the logic cells (fill, taps
+layouts of runs 145, 085 and 144 the levels hold the logic cells (fill, taps
 and decap excluded) of the following table.
 
 =========== =========== ================ ================

@@ -14,7 +14,7 @@ wgu_store,synth_cells,34558
 wgu_store,timed_endpoints,41416
 wgu_store,wire_length_um,1.13456e+06
 wgu_tile,bench_pass_cycles,1353
-wgu_tile,cell_area_um2,7653.58
+wgu_tile,cell_area_um2,7653.76
 wgu_tile,core_area_um2,23918.8
 wgu_tile,die_area_um2,24591.8
 wgu_tile,excepted_endpoints,8
@@ -22,8 +22,8 @@ wgu_tile,exceptions,8
 wgu_tile,hold_slack_ns,0.010434
 wgu_tile,max_delays_ns,0.194
 wgu_tile,period_ns,0.714
-wgu_tile,power_mw,52.0421
-wgu_tile,setup_slack_ns,0.004261
+wgu_tile,power_mw,52.0427
+wgu_tile,setup_slack_ns,0.00413
 wgu_tile,synth_cells,39718
 wgu_tile,timed_endpoints,43090
-wgu_tile,wire_length_um,317550
+wgu_tile,wire_length_um,317551
