@@ -16,8 +16,8 @@ run signoff/wgu_tile.toml --record`` on commit f6114f3, in 29 minutes.
    SIGNOFF PASS wgu_tile: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 The record check wrote the run's 14 main figures to ``runs/signoff.csv``.
-Against run 142, only the setup slack moved (4.261 to 4.130 ps) and the
-cell area (7,653.6 to 7,653.8 um²). The figures of the run are given in
+Against run 142, the setup slack moved from 4.261 to 4.130 ps, and cell
+area, power and wire length by less than 0.01%. The figures of the run are given in
 the following table.
 
 ==============================  ==========================================
