@@ -154,8 +154,20 @@ module wgu_accumulators (
   // Checks
   // --------------------------------------------------------------------------
 `ifndef SYNTHESIS
+  // From a random start state reset_n can read 1 before any reset has been
+  // applied, so the checks wait until it has been seen low.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && reset_seen) begin
       assert (!(clear_active && (read_enable || write_enable || !(&queue_empty))))
         else $error("wgu_accumulators: access during a clear");
     end

@@ -80,8 +80,20 @@ module wgu_fifo #(
   // Checks
   // --------------------------------------------------------------------------
 `ifndef SYNTHESIS
+  // From a random start state rst_n can read 1 before any reset has been
+  // applied, so the checks wait until it has been seen low.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && full && !pop))
         else $error("wgu_fifo: push into a full FIFO");
       assert (!(pop && empty))

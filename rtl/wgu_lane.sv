@@ -441,8 +441,20 @@ module wgu_lane
   // Checks
   // --------------------------------------------------------------------------
 `ifndef SYNTHESIS
+  // From a random start state reset_n can read 1 before any reset has been
+  // applied, so the checks wait until it has been seen low.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge gated_clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (reset_n && reset_seen) begin
       assert (adder_valid == stage_valid[WRITE_STAGE])
         else $error("wgu_lane: adder output out of step with the index line");
       assert (!(stage_valid[READ_STAGE] && drain_read))

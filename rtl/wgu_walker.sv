@@ -311,8 +311,20 @@ module wgu_walker
   // Checks
   // --------------------------------------------------------------------------
 `ifndef SYNTHESIS
+  // From a random start state reset_n can read 1 before any reset has been
+  // applied, so the checks wait until it has been seen low.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && reset_seen) begin
       assert (!(request_credit && credits == CREDIT_BITS'(COL_QUEUE_DEPTH)))
         else $error("wgu_walker: request credit above the queue depth");
       assert (!(row_flush && running))
