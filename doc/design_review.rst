@@ -72,7 +72,10 @@ The findings are listed in the following table.
      - slack report on the rounding nets of every routed A0 tile, A1 trial
        run on a copy of the routed A0 database
      - tile routed: rounding nets at 117.9 ps or more in every lane, alone
-       and in the top's flat timing (run 143); A1 trial not run
+       and in the top's flat timing (run 143); A1 trial on a copy of the
+       routed tile closed at SS and FF with three spare gates a lane, 0
+       router violations, no cell or M1 change, proved equal to the A1
+       RTL (run 146)
    * - R4
      - Products range from about 2^-266 to 2^256, so an exact eight-term sum
        rounded once needs about 520 bits (products 2^100, -2^100 and 2^-120

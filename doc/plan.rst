@@ -124,6 +124,11 @@ flag, and the round-or-sticky term is kept as the net ``round_or_sticky``.
 Each of them must reach the rounding register with at least 110 ps of slack
 at SS after routing, which is the delay of two spare gates (a spare OA21 at
 about 50 ps, and a NOR2 and INV at about 40 ps) and their detour.
+The trial of the change on a copy of the routed tile (run 146) showed that
+this slack does not bound the changed path, because the late sticky term
+then drives the select and its 270 ps of decode. One OA21 a lane missed by
+26.5 ps. The change closes with three spare gates a lane (a NAND2 and two
+OA21) placed beside the sticky logic, with the tile's worst slack unchanged.
 
 
 3 Memories
