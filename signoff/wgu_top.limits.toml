@@ -72,3 +72,11 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_pass_cycles"
 max    = 1400
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 197000
