@@ -6,6 +6,7 @@
 
 import argparse
 import heapq
+import itertools
 import os
 import random
 import statistics
@@ -36,6 +37,16 @@ PIPELINE_LATENCY    = 19  # last bank grant to the lane's end pulse
 DONE_LATENCY        = 3   # last lane end pulse to done
 LANE_START_LATENCY  = 7   # command applied to the walkers' first pop
 
+# Table load, from the load decoder and sequencer RTL (not measured)
+BEAT_WRITES          = 8   # table words written from one row-pointer beat, one a cycle
+PACKET_GAP           = 2   # cycles without a table write at each packet's header
+LAST_BEAT_LATENCY    = 16  # last beat accepted to its last table write, behind another beat
+SINGLE_BEAT_LATENCY  = 9   # the same for a packet of one beat
+TABLE_OPEN_LATENCY   = 17  # last table write to the first table read (12 of flush hold)
+WRITE_ROW_LATENCY    = 2   # table write to the first row command of its word, on write
+READ_BACK_LATENCY    = 4   # table write to the first read of that word
+FLUSH_HOLD           = 12  # payload held behind a header that flushes the lane queues
+
 FULL_LIMIT   = 1400
 RANDOM_LIMIT = 1370
 
@@ -44,6 +55,16 @@ ARBITERS = ("round-robin", "most-left")
 ARBITER_CHOICES = ARBITERS + ("oldest-first",)
 BANK_MAPS = ("modulo", "xor")
 PREFETCH = ("off", "on", "back-to-back")
+
+# Beats of each row-pointer packet of a table load
+LOAD_ORDERS = {
+    "in order": [list(range(32))],
+    "four packets": [list(range(first, first + 8)) for first in range(0, 32, 8)],
+    "twice": [list(range(32)), list(range(32))],
+    "backwards": [[beat] for beat in range(31, -1, -1)],
+    "beat 0 again": [list(range(32)), [0]],
+    "beat 31 again": [list(range(32)), [31]],
+}
 
 
 @dataclass(frozen=True)
@@ -60,6 +81,10 @@ class Settings:
     store_window:     int = 1   # queued requests of a lane a bank may grant, from the head
     banks:            int = BANKS
     bank_map:         str = "modulo"
+    lead:             int = None  # last row-pointer beat to command, with the load modelled
+    load_order:       str = "in order"
+    stream_on_write:  bool = False  # lane streams taken from the table writes
+    lanes_alternate:  bool = False  # size 1 beat written one word of each lane in turn
 
 
 # ------------------------------------------------------------------------------
@@ -116,6 +141,13 @@ def lane_lengths(family, rng, slots, nlanes):
         lengths[slots - 1] = NONZEROS_PER_LANE - (words - 1) * count
         return lengths
 
+    if family == BENCH_SHORT_ROWS:
+        lengths = [0] * slots
+        for slot in range(0, 121, ROWS_PER_WORD):
+            lengths[slot] = 1
+        lengths[slots - 1] = NONZEROS_PER_LANE - sum(lengths)
+        return lengths
+
     if family in ("long row", "long last row"):
         slot = slots - 1 if family == "long last row" else rng.randrange(slots)
         lengths = [0] * slots
@@ -134,6 +166,10 @@ SHORT_ROWS_PER_WORD = {
     "4 short rows per word": 4,
 }
 
+# One nonzero in each of slots 0, 4, ..., 120 and the rest in the last slot,
+# with every column drawn alone from all 2,048 as the top-level testbench does
+BENCH_SHORT_ROWS = "short rows to slot 120"
+
 FAMILIES = (
     "random",
     "empty leading band",
@@ -146,6 +182,10 @@ FAMILIES = (
 ) + tuple(SHORT_ROWS_PER_WORD)
 
 
+# Families studied on request only, so the default study draws the same masks
+FAMILY_CHOICES = FAMILIES + (BENCH_SHORT_ROWS,)
+
+
 def make_columns(family, rng, lanes_per_tile):
     """Per lane, per slot, the columns of the row's nonzeros."""
     nlanes = 4 * lanes_per_tile
@@ -153,7 +193,12 @@ def make_columns(family, rng, lanes_per_tile):
     columns = []
     for _ in range(nlanes):
         lengths = lane_lengths(family, rng, slots, nlanes)
-        columns.append([row_columns(rng, length) for length in lengths])
+        if family == BENCH_SHORT_ROWS:
+            entries = [rng.randrange(COLUMNS) for _ in range(NONZEROS_PER_LANE)]
+            ends = list(itertools.accumulate(lengths))
+            columns.append([entries[end - length:end] for end, length in zip(ends, lengths)])
+        else:
+            columns.append([row_columns(rng, length) for length in lengths])
     return columns
 
 
@@ -228,6 +273,91 @@ def read_mask(directory, lanes_per_tile):
 
 
 # ------------------------------------------------------------------------------
+# Table load
+# ------------------------------------------------------------------------------
+
+def packet_writes(beats, lanes_per_tile, lanes_alternate=False):
+    """Table words of a row-pointer packet as (lane, word), in the order written.
+
+    At size 1 a beat holds two words of every lane, written back to back, or
+    with lanes_alternate the first word of every lane and then the second.
+    """
+    writes = []
+    for beat in beats:
+        for index in range(BEAT_WRITES):
+            if lanes_per_tile == 2:
+                writes.append((index, beat))
+            elif lanes_alternate:
+                writes.append((index % 4, 2 * beat + index // 4))
+            else:
+                writes.append((index // 2, 2 * beat + index % 2))
+    return writes
+
+
+class TableLoad:
+    """Row-pointer packets written into the table one word a cycle."""
+
+    def __init__(self, mask, lanes_per_tile, order, lanes_alternate=False):
+        nlanes = 4 * lanes_per_tile
+        self.contents = [[slots[index:index + ROWS_PER_WORD]
+                          for index in range(0, len(slots), ROWS_PER_WORD)] for slots in mask]
+        self.words = len(self.contents[0])
+        self.packets = deque(packet_writes(beats, lanes_per_tile, lanes_alternate)
+                             for beats in LOAD_ORDERS[order])
+        self.last_packet_beats = len(LOAD_ORDERS[order][-1])
+        self.pending = deque()
+        self.hold = 0
+        self.checked = True
+        self.flags = [[True] * self.words for _ in range(nlanes)]
+        self.written = [[None] * self.words for _ in range(nlanes)]
+        self.last_word = [None] * nlanes
+        self.last_write = None
+
+    def open(self):
+        return bool(self.pending) or bool(self.packets)
+
+    def step(self, cycle, flush=None):
+        """Table write (lane, word) of this cycle, or None.
+
+        Each packet starts with its header cycles. At the last of them
+        flush(writes) tells whether the packet restarts the lane streams, and
+        the payload is then held while the queues are flushed.
+        """
+        if not self.pending and self.packets:
+            self.pending = deque(self.packets.popleft())
+            self.hold = PACKET_GAP
+            self.checked = flush is None
+        if self.hold:
+            self.hold -= 1
+            if not self.hold and not self.checked:
+                self.checked = True
+                if flush(self.pending):
+                    self.hold = FLUSH_HOLD
+            return None
+        if not self.pending:
+            return None
+        lane, word = self.pending.popleft()
+        self.write(lane, word, cycle)
+        if not self.open():
+            self.last_write = cycle
+        return lane, word
+
+    def write(self, lane, word, cycle):
+        # A word's flag is exact only when the lane's previous word was the
+        # last one written to it, and every write also marks the next word.
+        known = word == 0 or self.last_word[lane] == word - 1
+        self.flags[lane][word] = not known or any(self.contents[lane][word])
+        if word + 1 < self.words:
+            self.flags[lane][word + 1] = True
+        self.written[lane][word] = cycle
+        self.last_word[lane] = word
+
+    def command_before_write(self):
+        """Cycles from the edge accepting the last beat to the last table write."""
+        return LAST_BEAT_LATENCY if self.last_packet_beats > 1 else SINGLE_BEAT_LATENCY
+
+
+# ------------------------------------------------------------------------------
 # Pass simulation
 # ------------------------------------------------------------------------------
 
@@ -249,6 +379,16 @@ def run_passes(mask, lanes_per_tile, arbiter, settings, passes, trace=None):
                       for index in range(0, len(slots), ROWS_PER_WORD)]
         table.append([word for word in lane_words if any(word)])
 
+    # Table load ahead of the command
+    load = None
+    if settings.lead is not None:
+        if settings.prefetch != "on" or passes != 1:
+            raise ValueError("a modelled table load takes one pass with prefetch on")
+        load = TableLoad(mask, lanes_per_tile, settings.load_order, settings.lanes_alternate)
+    on_write = settings.stream_on_write
+    if on_write and load is None:
+        raise ValueError("streams on write need the table load (a lead)")
+
     # Work of a pass: one grant a nonzero and one end token a lane
     nonzeros = sum(len(row) for slots in mask for row in slots)
     outstanding = [nonzeros + nlanes] * passes
@@ -256,6 +396,7 @@ def run_passes(mask, lanes_per_tile, arbiter, settings, passes, trace=None):
     words = [deque() for _ in range(nlanes)]
     left = [passes * sum(len(row) for row in slots) for slots in mask]
     row_buffer = [deque() for _ in range(nlanes)]
+    buffer_rows = [deque() for _ in range(nlanes)]
     table_arrival = [None] * nlanes
     table_data = [None] * nlanes
     token_due = [False] * nlanes
@@ -284,23 +425,83 @@ def run_passes(mask, lanes_per_tile, arbiter, settings, passes, trace=None):
     last_grant = [[None] * nlanes for _ in range(passes)]
     token_pop = [[None] * nlanes for _ in range(passes)]
     command = [None] * passes
+    lane_start = [None] * passes
     done = [None] * passes
 
     # Sequencer start
-    if settings.prefetch == "off":
+    # With the load modelled, the table opens, the command is applied and the
+    # tokens are allowed only once its last write is known.
+    cycle = 0
+    if load is not None:
+        table_start = None
+    elif settings.prefetch == "off":
         command[0] = 0
-        cycle = 0
         table_start = START_LATENCY
     else:
         command[0] = settings.prefetch_cycles
-        cycle = 0
         table_start = 0
+    if command[0] is not None:
+        lane_start[0] = command[0] + LANE_START_LATENCY
+    token_start = table_start
     reading = 0
     for lane in range(nlanes):
-        words[lane].extend((0, word) for word in table[lane])
+        if load is None:
+            words[lane].extend((0, word) for word in table[lane])
         token_due[lane] = True
 
+    # Streams on write
+    # A lane takes the word just written when it is the next word of its
+    # stream and its buffer has room, and otherwise reads it back once the
+    # load has ended. A packet that writes below a lane's stream flushes them.
+    next_word = [0] * nlanes
+    intakes = deque()
+
+    def candidate(lane):
+        word = next_word[lane]
+        while word < load.words and not load.flags[lane][word]:
+            word += 1
+        if not load.open():
+            next_word[lane] = word
+        return word if word < load.words else None
+
+    def flush_streams(writes):
+        first = {}
+        for lane, word in writes:
+            first.setdefault(lane, word)
+        if all(next_word[lane] <= word for lane, word in first.items()):
+            return False
+        for lane in range(nlanes):
+            row_queue[lane].clear()
+            row_buffer[lane].clear()
+            buffer_rows[lane].clear()
+            table_arrival[lane] = None
+            next_word[lane] = 0
+            row_credits[lane] = settings.row_queue_depth
+            credit_pulses[lane].clear()
+        row_credit_returns.clear()
+        intakes.clear()
+        return True
+
     while True:
+
+        # Table write
+        write = None
+        if load is not None and load.open():
+            write = load.step(cycle, flush_streams if on_write else None)
+            if write is not None and on_write:
+                intakes.append((cycle + WRITE_ROW_LATENCY - 1, write))
+            if load.last_write == cycle:
+                command[0] = cycle - load.command_before_write() + settings.lead
+                pass_start = max(command[0], cycle)
+                lane_start[0] = pass_start + LANE_START_LATENCY
+                token_start = pass_start + START_LATENCY
+                if not on_write:
+                    table_start = cycle + TABLE_OPEN_LATENCY
+                    token_start = max(token_start, table_start)
+                    for lane in range(nlanes):
+                        words[lane].extend((0, load.contents[lane][index])
+                                           for index in range(load.words)
+                                           if load.flags[lane][index])
 
         # Arrivals
         while row_credit_returns and row_credit_returns[0][0] <= cycle:
@@ -311,13 +512,14 @@ def run_passes(mask, lanes_per_tile, arbiter, settings, passes, trace=None):
             if table_arrival[lane] is not None and table_arrival[lane] <= cycle:
                 number, word = table_data[lane]
                 row_buffer[lane].extend((number, row) for row in word)
+                buffer_rows[lane].append(len(word))
                 table_arrival[lane] = None
 
         # End token once the lane's last word is sent
-        if cycle >= table_start:
+        if token_start is not None and cycle >= token_start:
             for lane in range(nlanes):
-                if (token_due[lane] and not words[lane] and not row_buffer[lane]
-                        and table_arrival[lane] is None):
+                if (token_due[lane] and not row_buffer[lane] and table_arrival[lane] is None
+                        and not (candidate(lane) is not None if on_write else words[lane])):
                     row_buffer[lane].append((reading, None))
                     token_due[lane] = False
 
@@ -392,8 +594,7 @@ def run_passes(mask, lanes_per_tile, arbiter, settings, passes, trace=None):
             if not finishing or not row_queue[lane]:
                 continue
             arrival, number, row = row_queue[lane][0]
-            started = (command[number] is not None
-                       and cycle >= command[number] + LANE_START_LATENCY)
+            started = lane_start[number] is not None and cycle >= lane_start[number]
             if arrival <= cycle and started:
                 row_queue[lane].popleft()
                 return_row_credit(lane, cycle)
@@ -409,7 +610,7 @@ def run_passes(mask, lanes_per_tile, arbiter, settings, passes, trace=None):
                 walker = trace["walker"][lane]
                 if cycle in walker:
                     continue
-                if command[0] is None or cycle <= command[0] + LANE_START_LATENCY:
+                if lane_start[0] is None or cycle <= lane_start[0]:
                     walker[cycle] = "start"
                 elif issued[lane] == requests[lane]:
                     walker[cycle] = "idle"
@@ -419,8 +620,33 @@ def run_passes(mask, lanes_per_tile, arbiter, settings, passes, trace=None):
         # Table reads
         # A lane's word buffer empties at the edge after its last row command,
         # so the lane competes for the table from the cycle after that command.
+        # On write, the table is read back only while no row-pointer packet
+        # is open, and then in each cycle without a write.
         reads = 0
-        for step in range(nlanes if cycle >= table_start else 0):
+        if on_write and write is None and not load.open():
+            bounded = token_start is not None and cycle >= token_start
+            for step in range(nlanes):
+                lane = (table_pointer + step) % nlanes
+                if (table_arrival[lane] is not None or row_credits[lane] <= 0
+                        or len(buffer_rows[lane]) >= settings.row_buffer_words):
+                    continue
+                word = candidate(lane)
+                if word is None:
+                    continue
+                written = load.written[lane][word]
+                if written is None and not bounded:
+                    continue
+                if written is not None and written > cycle - READ_BACK_LATENCY:
+                    continue
+                table_arrival[lane] = cycle + TABLE_LATENCY
+                table_data[lane] = (0, load.contents[lane][word])
+                next_word[lane] = word + 1
+                table_pointer = (lane + 1) % nlanes
+                reads += 1
+                if reads == settings.table_reads:
+                    break
+        ready = table_start is not None and cycle >= table_start
+        for step in range(nlanes if ready and not on_write else 0):
             lane = (table_pointer + step) % nlanes
             room = len(row_buffer[lane]) <= (settings.row_buffer_words - 1) * ROWS_PER_WORD
             if (words[lane] and table_arrival[lane] is None and room
@@ -441,6 +667,10 @@ def run_passes(mask, lanes_per_tile, arbiter, settings, passes, trace=None):
                     lane = tile * lanes_per_tile + local
                     if row_buffer[lane] and row_credits[lane] > 0:
                         number, row = row_buffer[lane].popleft()
+                        if row is not None:
+                            buffer_rows[lane][0] -= 1
+                            if not buffer_rows[lane][0]:
+                                buffer_rows[lane].popleft()
                         push = cycle + ROW_COMMAND_LATENCY
                         if row is None or row or not settings.drop_empty_rows:
                             row_queue[lane].append((push + 1, number, row))
@@ -451,13 +681,30 @@ def run_passes(mask, lanes_per_tile, arbiter, settings, passes, trace=None):
                         sent = True
                         break
 
+        # Words taken from the write path
+        # The word buffer loads in the cycle in which it is empty or sends its
+        # last row, so the word's first row can go in the next cycle.
+        while intakes and intakes[0][0] <= cycle:
+            _, (lane, word) = intakes.popleft()
+            if word != next_word[lane]:
+                continue
+            if not load.flags[lane][word]:
+                next_word[lane] += 1
+            elif (len(buffer_rows[lane]) + (table_arrival[lane] is not None)
+                  < settings.row_buffer_words):
+                row_buffer[lane].extend((0, row) for row in load.contents[lane][word])
+                buffer_rows[lane].append(len(load.contents[lane][word]))
+                next_word[lane] += 1
+
         stream_sent = not any(words[lane] or row_buffer[lane] or table_arrival[lane] is not None
                               or token_due[lane] for lane in range(nlanes))
 
         # Command after a prefetch that has come to rest
-        if command[0] is None and not reads and not sent and not row_credit_returns:
+        if (command[0] is None and load is None and not reads and not sent
+                and not row_credit_returns):
             if all(entry[0] <= cycle for queue in row_queue for entry in queue):
                 command[0] = cycle + 1
+                lane_start[0] = command[0] + LANE_START_LATENCY
 
         # Next pass's prefetch once this pass's stream is sent
         if stream_sent and reading + 1 < passes:
@@ -478,6 +725,7 @@ def run_passes(mask, lanes_per_tile, arbiter, settings, passes, trace=None):
                 done[number] = max(lane_ends) + DONE_LATENCY
                 if number + 1 < passes:
                     command[number + 1] = done[number]
+                    lane_start[number + 1] = done[number] + LANE_START_LATENCY
         if done[-1] is not None:
             break
         cycle += 1
@@ -626,7 +874,7 @@ def main():
     parser.add_argument("--random-masks", type=int, default=150)
     parser.add_argument("--other-masks", type=int, default=20)
     parser.add_argument("--sizes", type=int, nargs="+", default=[2, 1], choices=[1, 2])
-    parser.add_argument("--families", nargs="+", default=list(FAMILIES), choices=FAMILIES)
+    parser.add_argument("--families", nargs="+", default=list(FAMILIES), choices=FAMILY_CHOICES)
     parser.add_argument("--row-queue-depth", type=int, default=Settings.row_queue_depth)
     parser.add_argument("--row-buffer-words", type=int, default=Settings.row_buffer_words)
     parser.add_argument("--table-reads", type=int, default=Settings.table_reads)
@@ -640,6 +888,19 @@ def main():
     parser.add_argument("--prefetch-cycles", type=int,
                         help="cycles from the end of the table load to the first command "
                              "(default: until the prefetch rests)")
+    parser.add_argument("--lead", type=int, metavar="CYCLES",
+                        help="model the row-pointer load and apply the command this many "
+                             "cycles after the edge that accepts its last beat (prefetch on)")
+    parser.add_argument("--load-order", default=Settings.load_order, choices=list(LOAD_ORDERS),
+                        help="row-pointer packets of the load: the table in one packet, in "
+                             "four in beat order, twice, beat by beat from the last, or "
+                             "followed by one beat again")
+    parser.add_argument("--stream-on-write", action="store_true",
+                        help="lanes take their words from the table writes as they are "
+                             "accepted, and read back the words they miss after the load")
+    parser.add_argument("--lanes-alternate", action="store_true",
+                        help="at size 1, write the first word of every lane of a beat and "
+                             "then the second, instead of each lane's two words together")
     parser.add_argument("--request-credits", type=int, default=Settings.request_credits)
     parser.add_argument("--store-window", type=int, default=Settings.store_window,
                         help="queued requests of a lane, from the head, that the banks may grant")
@@ -664,7 +925,14 @@ def main():
                         arguments.pipeline_latency, not arguments.keep_empty_rows,
                         arguments.prefetch, arguments.prefetch_cycles,
                         arguments.request_credits, arguments.store_window,
-                        arguments.banks, arguments.bank_map)
+                        arguments.banks, arguments.bank_map,
+                        lead=arguments.lead, load_order=arguments.load_order,
+                        stream_on_write=arguments.stream_on_write,
+                        lanes_alternate=arguments.lanes_alternate)
+    if settings.lead is not None and settings.prefetch != "on":
+        parser.error("--lead models the prefetch of one pass and needs --prefetch on")
+    if settings.stream_on_write and settings.lead is None:
+        parser.error("--stream-on-write needs --lead")
 
     if arguments.write_mask:
         os.makedirs(arguments.write_mask, exist_ok=True)

@@ -43,14 +43,18 @@ from model.wgu_model import (  # noqa: E402
 )
 from model.wgu_throughput import (  # noqa: E402
     DONE_LATENCY,
+    FULL_LIMIT,
     LANE_START_LATENCY,
+    LAST_BEAT_LATENCY,
     PIPELINE_LATENCY,
     REQUEST_LATENCY,
     ROW_COMMAND_LATENCY,
     SHORT_ROWS_PER_WORD,
     START_LATENCY,
     TABLE_LATENCY,
+    TABLE_OPEN_LATENCY,
     Settings,
+    TableLoad,
     banks_of,
     make_columns,
     make_mask,
@@ -619,6 +623,69 @@ class ThroughputTest(unittest.TestCase):
         for prefetch in ("on", "back-to-back"):
             settings = Settings(prefetch=prefetch)
             self.assertEqual(simulate(self.empty_mask(), 2, "round-robin", settings), expected)
+
+
+class StreamOnWriteTest(unittest.TestCase):
+
+    @staticmethod
+    def late(mask, lanes_per_tile, **options):
+        settings = Settings(row_queue_depth=64, prefetch="on", lead=0, **options)
+        return simulate(mask, lanes_per_tile, "round-robin", settings)
+
+    def test_table_flags_follow_the_write_order(self):
+        # In order every empty word is known, from the last beat down none is
+        mask = make_mask("empty middle band", random.Random(2), 2)
+        exact = [any(mask[0][4 * word:4 * word + 4]) for word in range(32)]
+        for order, expected in (("in order", exact), ("backwards", [True] * 32)):
+            load = TableLoad(mask, 2, order)
+            cycle = 0
+            while load.open():
+                load.step(cycle)
+                cycle += 1
+            self.assertEqual(load.flags[0], expected, order)
+            self.assertEqual(load.last_write, cycle - 1)
+
+    def test_empty_table_after_the_load(self):
+        # The walkers wait for the last table write. On write, the tokens go
+        # once the pass bounds the stream, and otherwise once the table opens.
+        empty = [[[] for _ in range(128)] for _ in range(8)]
+        tail = 1 + ROW_COMMAND_LATENCY + 1 + 1 + DONE_LATENCY
+        self.assertEqual(self.late(empty, 2, stream_on_write=True),
+                         LAST_BEAT_LATENCY + START_LATENCY + tail)
+        self.assertEqual(self.late(empty, 2), LAST_BEAT_LATENCY + TABLE_OPEN_LATENCY + tail)
+
+    def test_queues_fill_during_the_load(self):
+        # With every short row queued by the last write, a pass applied as the
+        # last beat is accepted takes only the write time over one at rest
+        for lanes_per_tile in (2, 1):
+            mask = make_mask("1 short row per word", random.Random(6), lanes_per_tile)
+            rest = simulate(mask, lanes_per_tile, "round-robin",
+                            Settings(row_queue_depth=64, prefetch="on"))
+            on_write = self.late(mask, lanes_per_tile, stream_on_write=True, lanes_alternate=True)
+            self.assertEqual(on_write, rest + LAST_BEAT_LATENCY)
+            self.assertGreater(self.late(mask, lanes_per_tile), FULL_LIMIT)
+
+    def test_second_word_of_a_lane_at_size_1(self):
+        # Back to back, a lane's second word of a beat finds its one word
+        # buffer busy and is read back after the load
+        mask = make_mask("1 short row per word", random.Random(7), 1)
+        alternate = self.late(mask, 1, stream_on_write=True, lanes_alternate=True)
+        two_words = self.late(mask, 1, stream_on_write=True, row_buffer_words=2)
+        together = self.late(mask, 1, stream_on_write=True)
+        self.assertEqual(alternate, two_words)
+        self.assertGreater(together, FULL_LIMIT)
+
+    def test_rewritten_words_restart_the_streams(self):
+        # A second load of the whole table flushes at its header and is
+        # followed again. Beat 0 alone leaves the other words to be read back.
+        mask = make_mask("1 short row per word", random.Random(8), 2)
+        once = self.late(mask, 2, stream_on_write=True)
+        twice = self.late(mask, 2, stream_on_write=True, load_order="twice")
+        again = self.late(mask, 2, stream_on_write=True, load_order="beat 0 again")
+        today = self.late(mask, 2, load_order="beat 0 again")
+        self.assertEqual(twice, once)
+        self.assertGreater(again, FULL_LIMIT)
+        self.assertLess(again, today)
 
 
 if __name__ == "__main__":
