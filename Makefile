@@ -207,10 +207,17 @@ else
 TIMING_VIEWS    = $(foreach corner,ss tt ff,$(BUILD_DIR)/$(LEVEL)_$(corner).lib)
 endif
 
-$(BUILD_DIR)/$(LEVEL)_%.lib: $(BUILD_DIR)/6_final.odb flow/views.tcl
-	VIEW_CORNER=$* INPUT_DB=$< $(PNR_CMD) -log $(BUILD_DIR)/logs/6_view_$*.log flow/views.tcl
+# The views follow the content of the final database and of what they are
+# merged with, not the dates of the files, so a database that was rebuilt
+# without its views is never read beside views of an earlier one
+$(STAMP_DIR)/6_views: $(BUILD_DIR)/6_final.odb flow/views.tcl flow/gds_merge.py \
+  $(if $(filter wgu_top,$(LEVEL)),$(filter-out $(PLATFORM_DIR)/%,$(CELL_LEF_FILES) $(CELL_GDS_FILES))) FORCE
+	$(call content_stamp,$(LEVEL),$(filter-out FORCE,$^))
 
-$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb flow/gds_merge.py
+$(BUILD_DIR)/$(LEVEL)_%.lib: $(STAMP_DIR)/6_views
+	VIEW_CORNER=$* INPUT_DB=$(BUILD_DIR)/6_final.odb $(PNR_CMD) -log $(BUILD_DIR)/logs/6_view_$*.log flow/views.tcl
+
+$(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/6_views
 	$(KLAYOUT_PYTHON) flow/gds_merge.py --def $(BUILD_DIR)/6_final.def \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(CELL_LEF_FILES) \
 	  --gds $(CELL_GDS_FILES) --allow-empty 'fakeram_.*' --output $@

@@ -71,6 +71,159 @@ foreach inst [$block getInsts] {
 puts "SRAM clock pins taken off the tree: [llength $sram_clocks]"
 
 # ----------------------------------------------------------------------------
+# Port register spine
+# ----------------------------------------------------------------------------
+
+# The stream ports' registers are judged against their own mean arrival at
+# every corner. Left to the tree builder, they hung from two branches that
+# run apart for 200 um, one of them up a channel and back, and their
+# arrivals differed by 60 ps at FF after routing. They get a spine of their
+# own along the south strip instead: equal wire and equal cells on every
+# branch, so the arrivals stay together at every corner. The tree builder
+# then sees the spine's root as one sink with the spine's insertion delay.
+
+# Registers that a port reaches through logic, in either direction
+proc port_registers {ports} {
+  set block [ord::get_db_block]
+  set registers [dict create]
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+    set queue [list [$bterm getNet]]
+    set seen [dict create]
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      if {[dict exists $seen $net]} continue
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        if {$output != [$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[$master isSequential]} {
+          if {[regexp {^(DFF|SDF)} [$master getName]]} {
+            dict set registers $inst 1
+          }
+          continue
+        }
+        foreach next [$inst getITerms] {
+          if {[$next isInputSignal] == $output && [$next getNet] ne "NULL"
+              && [[$next getNet] getSigType] eq "SIGNAL"} {
+            lappend queue [$next getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+# A buffer at a point, driving the given pins
+proc spine_buffer {cell pins x y} {
+  set names {}
+  foreach pin $pins {
+    set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+    set found [get_pins -quiet $name]
+    if {[llength $found] != 1} {
+      error "port spine: no single pin $name"
+    }
+    lappend names $found
+  }
+  set buffer [insert_buffer -buffer_cell $cell -load_pins $names -location [list $x $y] \
+    -buffer_name port_spine -net_name port_spine_net]
+  lappend ::spine_buffers $buffer
+  return [[ord::get_db_block] findInst [get_full_name $buffer]]
+}
+
+if {[info exists ::env(CTS_SPINE_PORTS)]} {
+  set ::spine_buffers {}
+  set port_names {}
+  foreach pattern $::env(CTS_SPINE_PORTS) {
+    foreach bterm [$block getBTerms] {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend port_names [$bterm getName]
+      }
+    }
+  }
+
+  # Clock pins of the registers, in the order of their place along the strip
+  set sinks {}
+  foreach register [port_registers $port_names] {
+    set clock_pin [$register findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    lassign [$register getLocation] x y
+    lappend sinks [list $x $y $clock_pin]
+  }
+  set sinks [lsort -integer -index 0 $sinks]
+  if {[llength $sinks] == 0} {
+    error "CTS_SPINE_PORTS: no register at the ports $::env(CTS_SPINE_PORTS)"
+  }
+
+  # Leaf buffers over runs of neighbouring registers
+  set leaves {}
+  set per_leaf $::env(CTS_SPINE_LEAF_SINKS)
+  for {set first 0} {$first < [llength $sinks]} {incr first $per_leaf} {
+    set group [lrange $sinks $first [expr {$first + $per_leaf - 1}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $group {
+      set sum_x [expr {$sum_x + [lindex $sink 0]}]
+      set sum_y [expr {$sum_y + [lindex $sink 1]}]
+    }
+    set x [expr {$sum_x / [llength $group] / $dbu}]
+    set y [expr {$sum_y / [llength $group] / $dbu}]
+    set leaf [spine_buffer $::env(CTS_SPINE_LEAF_BUF) [lmap sink $group {lindex $sink 2}] $x $y]
+    lappend leaves [list [expr {$x * $dbu}] [$leaf findITerm A]]
+  }
+
+  # Halve the strip's span until each part holds a few leaves. Every part
+  # gets a buffer at its middle, at every level, so every leaf has the
+  # same cells and the same wire above it.
+  set span_x0 [lindex $sinks 0 0]
+  set span_x1 [lindex $sinks end 0]
+  set spine_y [expr {$::env(CTS_SPINE_Y) * $dbu}]
+  set levels $::env(CTS_SPINE_LEVELS)
+  set parts [expr {1 << $levels}]
+  set width [expr {double($span_x1 - $span_x0 + 1) / $parts}]
+  set inputs {}
+  for {set part 0} {$part < $parts} {incr part} {
+    set pins {}
+    foreach leaf $leaves {
+      if {int(([lindex $leaf 0] - $span_x0) / $width) == $part
+          || ($part == $parts - 1 && [lindex $leaf 0] >= $span_x0 + $parts * $width)} {
+        lappend pins [lindex $leaf 1]
+      }
+    }
+    lappend inputs $pins
+  }
+  for {set level $levels} {$level >= 0} {incr level -1} {
+    set parts [expr {1 << $level}]
+    set width [expr {double($span_x1 - $span_x0 + 1) / $parts}]
+    set outputs {}
+    for {set part 0} {$part < $parts} {incr part} {
+      set pins [lindex $inputs $part]
+      if {[llength $pins] == 0} {
+        lappend outputs {}
+        continue
+      }
+      set x [expr {($span_x0 + ($part + 0.5) * $width) / $dbu}]
+      set node [spine_buffer $::env(CTS_SPINE_BUF) $pins $x [expr {$spine_y / $dbu}]]
+      lappend outputs [$node findITerm A]
+    }
+    set inputs {}
+    for {set part 0} {$part < [llength $outputs]} {incr part 2} {
+      lappend inputs [lsearch -all -inline -not [lrange $outputs $part [expr {$part + 1}]] {}]
+    }
+  }
+  # Held, so that the tree builder and repair leave the spine as built
+  foreach buffer $::spine_buffers {
+    set_dont_touch $buffer
+  }
+  puts [format "Port register spine: %d registers, %d leaves, %d levels above them" \
+    [llength $sinks] [llength $leaves] [expr {$levels + 1}]]
+}
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 

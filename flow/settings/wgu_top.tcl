@@ -69,10 +69,12 @@ set ::env(MACRO_PLACES) {
 }
 
 # Each partition enters by the abstract and slow view of its final stage,
-# or by those of its placement until the final stage has written newer ones.
-# The views are read from the partitions' build folders, or from the folder
-# that PARTITION_VIEW_DIR names, which holds one set while the partitions
-# are being rebuilt.
+# or by those of its placement until it has final ones. Dates decide
+# nothing here, because a stage that is run again with the same inputs
+# rewrites its views. PARTITION_VIEW_STAGE = place takes the placement's
+# views on purpose. The views are read from the partitions' build folders,
+# or from the folder that PARTITION_VIEW_DIR names, which holds one set
+# while the partitions are being rebuilt.
 set ::env(PARTITION_MASTERS)     "wgu_tile wgu_store"
 if {![info exists ::env(PARTITION_VIEW_DIR)]} {
   set ::env(PARTITION_VIEW_DIR)  build
@@ -85,10 +87,9 @@ foreach partition_master $::env(PARTITION_MASTERS) {
   set view_stage place
   if {[file exists $view_stem.lef] && [file exists ${view_stem}_ss.lib]} {
     set view_stage final
-    if {[file exists ${view_stem}_place_ss.lib]
-        && [file mtime ${view_stem}_place_ss.lib] > [file mtime ${view_stem}_ss.lib]} {
-      set view_stage place
-    }
+  }
+  if {[info exists ::env(PARTITION_VIEW_STAGE)]} {
+    set view_stage $::env(PARTITION_VIEW_STAGE)
   }
   set view_suffix [expr {$view_stage eq "final" ? "" : "_place"}]
   lappend lef_files $view_stem$view_suffix.lef
@@ -194,6 +195,16 @@ set ::env(SPARE_TARGETS) {
 set ::env(CTS_BUF_LIST)          "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L"
 set ::env(CTS_ROOT_BUF)          BUFx16f_ASAP7_75t_L
 
+# The stream ports' registers hang from a spine of their own along the south
+# strip: 32 registers a leaf, 16 parts of the strip's span, on the strip's
+# middle row
+set ::env(CTS_SPINE_PORTS)       "load_valid load_last load_data* drain_ready load_ready drain_valid drain_last drain_data*"
+set ::env(CTS_SPINE_LEAF_SINKS)  32
+set ::env(CTS_SPINE_LEAF_BUF)    BUFx8_ASAP7_75t_L
+set ::env(CTS_SPINE_BUF)         BUFx12f_ASAP7_75t_L
+set ::env(CTS_SPINE_LEVELS)      4
+set ::env(CTS_SPINE_Y)           11
+
 # The row-pointer SRAM leaves the tree builder and joins the register tree
 # through a buffer of its own
 set ::env(CTS_SRAM_MASTERS)      fakeram_*
@@ -206,6 +217,11 @@ set ::env(CTS_SRAM_REACH)        40
 set ::env(SETUP_MARGIN)          15
 set ::env(CTS_HOLD_MARGIN)       0
 set ::env(HOLD_MARGIN)           10
+
+# The ECO on the routed top aims higher, because sign-off read the column
+# bus from the load decoder to the east tiles 12 ps slower than the flow's
+# own extraction (run 154)
+set ::env(ECO_SETUP_MARGIN)      25
 
 # The SRAM asks 55 ps of hold on every input, which the delay cells cover
 # with far fewer instances than BUFx2
