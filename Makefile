@@ -600,6 +600,9 @@ SIGNOFF_LOGS = build/checks/signoff
 # without running any step
 SIGNOFF_MAKE = $(MAKE_COMMAND) --no-print-directory THREADS=$(THREADS)
 
+# RECORD=1 keeps each level's figures in runs/signoff.csv
+SIGNOFF_RECORD = $(if $(filter 1,$(RECORD)),--record)
+
 .PHONY: signoff
 
 signoff:
@@ -613,7 +616,7 @@ signoff:
 	}; \
 	for level in $(LEVELS); do \
 	  step $$level-build $(SIGNOFF_MAKE) final views LEVEL=$$level; \
-	  step $$level-signoff bash -c "flock $(SIGNOFF_LOCK) signoff run signoff/$$level.toml --out build/signoff-full-$$level \
+	  step $$level-signoff bash -c "flock $(SIGNOFF_LOCK) signoff run signoff/$$level.toml $(SIGNOFF_RECORD) --out build/signoff-full-$$level \
 	    2>&1 | tee $(SIGNOFF_LOGS)/$$level-run.out; tail -1 $(SIGNOFF_LOGS)/$$level-run.out | grep -qx 'SIGNOFF PASS'"; \
 	  step $$level-floorplan python3 scripts/check_floorplan.py $$level --def build/$$level/6_final.def; \
 	  step $$level-spares $(SIGNOFF_MAKE) spare-check LEVEL=$$level; \
@@ -627,16 +630,39 @@ signoff:
 	  --slack-report $(FLAT_DIR)/wgu_tile_ss.txt \
 	  --slack-report $(FLAT_DIR)/wgu_top_ss.txt:u_tile0,u_tile1,u_tile2,u_tile3; \
 	step xcheck $(SIGNOFF_MAKE) xcheck; \
+	step bench-no-lead $(SIGNOFF_MAKE) bench-no-lead; \
+	step model-random $(SIGNOFF_MAKE) model-random; \
 	echo; echo "Sign-off summary"; cat $(SIGNOFF_LOGS)/summary.txt; \
 	! grep -q 'FAIL$$' $(SIGNOFF_LOGS)/summary.txt
+
+# ----------------------------------------------------------------------------
+# Random masks in the cycle model
+# ----------------------------------------------------------------------------
+
+# The calibrated model of the design as built (round-robin grants, 64-row
+# queues, prefetch at rest) on 150 random full masks at both sizes, against
+# the specification's 1,370 cycles. The model exits 1 on a pass over the
+# limit, so the target fails while the miss stands.
+MODEL_RANDOM_LOG = $(CHECK_DIR)/model_random.txt
+
+.PHONY: model-random
+
+model-random:
+	@mkdir -p $(CHECK_DIR)
+	python3 model/wgu_throughput.py --seed 1 --random-masks 150 --sizes 2 1 --families random \
+	  --arbiters round-robin --row-queue-depth 64 --prefetch on > $(MODEL_RANDOM_LOG) 2>&1; status=$$?; \
+	  tail -8 $(MODEL_RANDOM_LOG); \
+	  grep -q -E '^round-robin arbiter: (PASS|FAIL)$$' $(MODEL_RANDOM_LOG) || { echo "model-random: no verdict in $(MODEL_RANDOM_LOG)"; exit 1; }; \
+	  test $$status -eq 0 || { echo "model-random: FAIL, a random mask is over 1,370 cycles"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Short rows without prefetch lead
 # ----------------------------------------------------------------------------
 
-# mask_shapes at the sign-off size, holding the pass without lead to 1,400
-# cycles. This is a known miss kept outside the sign-off bench, so the target
-# fails until the sequencer meets 1,400 without lead.
+# mask_shapes at the sign-off size, with the pass commanded straight after
+# the row-pointer load held to 1,400 cycles as every full pass is. The
+# sign-off bench holds it there too. The target fails while the design
+# misses that bound.
 NO_LEAD_DIR      = $(CHECK_DIR)/no_lead
 NO_LEAD_LIMIT    = 1400
 NO_LEAD_TOP      = $(call top_description,bench.top)

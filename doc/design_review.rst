@@ -271,8 +271,9 @@ fixed plan. Each is listed with its figure and its state.
        and two row commands per tile a cycle together gave 1,331 to 1,359
        in the model, but the second needs a second table macro or a wider
        word, which changes the memory plan.
-     - fixed by the row-command prefetch of S4, for a command applied at
-       least 300 cycles after the last row-pointer write
+     - fixed by the row-command prefetch of S4 for a command applied at
+       least 300 cycles after the last row-pointer write; open without
+       that lead (S4)
    * - F2
      - With round-robin bank grants, 14 of 150 random full masks exceed the
        plan's 1,370 cycles in the model. With the model's latencies
@@ -348,12 +349,12 @@ the RTL.
      - serious
      - The sequencer prefetches row commands into 64-row lane queues as soon
        as the table is written, and the pass command bounds the stream
-       (section 8). The 1,400 bound holds for a command applied at least
-       300 cycles after the last row-pointer write. Without that lead a
-       pass is bounded at 1,700.
-     - fixed with the lead (``mask_shapes``: 1,360 and 1,357, run 138;
-       model worst over the full-mask families 1,375, run 122); open
-       without it (1,658, ``make bench-no-lead``, run 138)
+       (section 8). The 1,400 bound holds for every full pass, also for a
+       command applied straight after the last row-pointer write.
+     - fixed for a command 300 cycles or more after the last row-pointer
+       write (``mask_shapes``: 1,360 and 1,357, run 138; model worst over
+       the full-mask families 1,375, run 122); open without that lead
+       (1,658 cycles, the sign-off bench fails, run 138)
    * - S5
      - A register-domain reset during an unacknowledged write leaves
        ``reg_req`` high, and the block took it as a new access after the

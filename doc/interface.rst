@@ -500,16 +500,9 @@ written since the last ``clk`` reset, and a lane's stream waits at its first
 word that was not until the pass command arrives. The results of a pass
 never depend on how far its rows were prefetched.
 
-The 1,400-cycle bound holds for a full pass whose command is applied at least
-300 cycles after the last row-pointer write, with no ``clk`` reset since that
-write.
-
-Without that lead, a mask whose first rows are short can take longer,
-because the table gives out one word a cycle to all lanes. A full pass whose
-command is applied less than 300 cycles after the last row-pointer write
-must still take at most 1,700 cycles. With one short row in every table word
-at size 2, a pass applied as the table load ends takes about 1,630 cycles,
-and one applied 300 cycles later about 1,300.
+Rows that are streamed before the command shorten the pass, but the bound
+does not depend on them. The 1,400-cycle bound holds for every full pass,
+whenever its command is applied after the last row-pointer write.
 
 Loads for the next pass hide behind a full pass. When the 256 row-operand
 beats and 512 activation beats for the other buffers are offered without
@@ -634,9 +627,11 @@ depends on it.
        share a word and are never in flight together, and passes, drains and
        clears never overlap.
    * - Two lanes on one bank
-     - The bank grants one request a cycle and the other lane waits. The
-       order of grants between lanes is free. Each lane's requests are served
-       in its own order.
+     - The bank grants one request a cycle and the other lanes wait. The
+       grants are fair: while a lane's request to a bank waits, the bank
+       grants every other lane at most once, so the request is granted
+       after at most NLANES - 1 grants to other lanes.
+       Each lane's requests are served in its own order.
    * - Drain or clear against a load
      - Independent. Loads never touch accumulators, and neither waits for
        the other.

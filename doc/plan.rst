@@ -549,9 +549,11 @@ mask at size 2 stays within 1,400 cycles when the table is stable 208 cycles
 before the command (192 at size 1), and one short row in every table word is
 the limiting mask. On the RTL, counted from the last row-pointer beat to the
 edge that applies the command, the same mask needed up to 242 cycles at
-size 2 and 236 at size 1. The lead is therefore specified as 300 cycles. A command
-applied as the table load ends gets no prefetch, and the worst such pass
-took at most 1,629 cycles at size 2 and 1,625 at size 1 on the RTL, over three
-masks of every family. The specification bounds it at 1,700 cycles. Random masks
+size 2 and 236 at size 1. A command applied as the table load ends gets
+no prefetch, and the worst such pass took up to 1,629 cycles at size 2 and
+1,625 at size 1 on the RTL, over three masks of every family. The
+specification bounds every full pass at 1,400 cycles, so this case is an
+open miss of the design (1,658 cycles in the sign-off bench, run 138).
+Random masks
 are not helped by the depth. Their worst pass at size 2 is 1,376 cycles with
 prefetch and 1,387 without, against the specification's 1,370.

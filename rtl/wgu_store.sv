@@ -250,6 +250,32 @@ module wgu_store
 
   assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     !load_overflow);
+
+  // Bank fairness
+  // While a lane waits at a bank, each other lane may be granted there once,
+  // so the wait ends within NLANES - 1 grants to other lanes.
+  logic [15:0][NLANES-1:0][NLANES-1:0] granted_in_wait;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 16; b++) begin
+      for (int l = 0; l < NLANES; l++) begin
+        if (!reset_n || !bank_request[b][l] || bank_grant[b][l]) begin
+          granted_in_wait[b][l] <= '0;
+        end else begin
+          granted_in_wait[b][l] <= granted_in_wait[b][l] | bank_grant[b];
+        end
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 16; b++) begin : g_fair_bank
+    for (genvar l = 0; l < NLANES; l++) begin : g_fair_lane
+      assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
+        (bank_request[b][l] && !bank_grant[b][l]) |-> (granted_in_wait[b][l] & bank_grant[b]) == '0)
+      else $error("bank %0d granted lane(s) %b a second time while lane %0d waited", b,
+                  granted_in_wait[b][l] & bank_grant[b], l);
+    end
+  end
 `endif
 
 endmodule

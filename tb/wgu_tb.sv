@@ -35,7 +35,6 @@ module wgu_tb;
   localparam int IRQ_DELAY        = 32;
   localparam int READY_AFTER      = 16;
   localparam int PASS_LIMIT       = 1400;
-  localparam int NO_LEAD_LIMIT    = 1700;
   localparam int PREFETCH_LEAD    = 300;
 
   localparam int MOST_ERRORS = 20;
@@ -1340,9 +1339,9 @@ module wgu_tb;
 
   // Every lane full: one nonzero in each of slots 0, 4, ..., 120 and the
   // other 993 in slot 127. The table goes last with no lead ("late"), last
-  // with the least lead the bench can show ("least") or first ("early"). A
-  // plusarg can hold the late case to a tighter limit than the
-  // specification's, for a run outside sign-off.
+  // with the least lead the bench can show ("least") or first ("early").
+  // Every case is held to the pass limit. A plusarg can hold the late case to
+  // a tighter one, never a looser one.
   int short_rows_limit;
 
   task automatic short_rows_pass(input string order, input string what);
@@ -1386,10 +1385,7 @@ module wgu_tb;
     reg_read(ADDR_PASS_CYCLES, cycles);
     if (order == "late") begin
       lead  = command_acknowledge - pointer_cycle;
-      limit = short_rows_limit;
-      if (lead >= PREFETCH_LEAD)
-        fail($sformatf("short rows first, %s: the command came %0d cycles after the last row-pointer beat, not under %0d",
-                       what, lead, PREFETCH_LEAD));
+      limit = (short_rows_limit < PASS_LIMIT) ? short_rows_limit : PASS_LIMIT;
     end else begin
       lead  = command_request - pointer_cycle;
       limit = PASS_LIMIT;
@@ -2257,7 +2253,7 @@ module wgu_tb;
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 0.714;
     if (!$value$plusargs("reg_period_ns=%f", reg_period)) reg_period = 4.0;
     if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = 200.0;
-    if (!$value$plusargs("short_rows_limit=%d", short_rows_limit)) short_rows_limit = NO_LEAD_LIMIT;
+    if (!$value$plusargs("short_rows_limit=%d", short_rows_limit)) short_rows_limit = PASS_LIMIT;
     seed_streams(seed);
     $display("%s: seed %0d, LANES_PER_TILE %0d, clk %0.3f ns, reg_clk %0.3f ns", test_name, seed, LANES_PER_TILE,
              clk_period, reg_period);
