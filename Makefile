@@ -334,6 +334,7 @@ bench-size1:
 # ----------------------------------------------------------------------------
 
 include tools/equiv.mk
+include a1.mk
 
 # The checker takes no path through a symbolic link and no input in its own
 # folder, so it runs in the real build folder with its inputs one folder down
