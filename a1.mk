@@ -171,3 +171,43 @@ a1-layout-all:
 a1-masks:
 	@test -n "$(A1_ECO)" || { echo "a1-masks: $(LEVEL) has no A1 change"; exit 1; }
 	$(KLAYOUT_PYTHON) scripts/compare_masks.py $(BUILD_DIR)/6_final.gds $(A1_LAYOUT_DIR)/$(A1_ECO).gds
+
+# ----------------------------------------------------------------------------
+# Flat timing and scan of the A1 hierarchy
+# ----------------------------------------------------------------------------
+
+# The A1 top with the A1 tile and the A0 store, at SS and FF in both modes
+A1_FLAT_ARGS = FLAT_DIR=$(A1_DIR)/checks/flat FLAT_TOP_STAGE=final \
+               FLAT_PARTITIONS="$(A1_DIR)/wgu_tile:a1_rounding build/wgu_store" \
+               FLAT_TOP_FILES="$(A1_DIR)/wgu_top/a1_status.v $(A1_DIR)/wgu_top/a1_status.spef"
+
+.PHONY: a1-flat-timing
+a1-flat-timing:
+	@failed=""; \
+	  for corner in $(FLAT_CORNERS); do \
+	    $(MAKE) --no-print-directory flat-timing-corner FLAT_CORNER=$$corner $(A1_FLAT_ARGS) || failed="$$failed $$corner"; \
+	  done; \
+	  test -z "$$failed" || { echo "a1-flat-timing: failed at$$failed"; exit 1; }
+
+# The shift test reads every level's layout and chain description from one
+# folder, so the A1 top, the A1 tile and the A0 store are linked there
+A1_SCAN_SOURCE = $(A1_DIR)/scan
+A1_SCAN_LAYOUT_wgu_tile  = $(A1_DIR)/wgu_tile/a1_rounding.odb $(A1_DIR)/wgu_tile/scan_chains.txt
+A1_SCAN_LAYOUT_wgu_store = build/wgu_store/6_final.odb build/wgu_store/scan_chains.txt
+A1_SCAN_LAYOUT_wgu_top   = $(A1_DIR)/wgu_top/a1_status.odb $(A1_DIR)/wgu_top/scan_chains.txt
+
+.PHONY: a1-scan-check
+a1-scan-check:
+	@for level in $(LEVELS); do \
+	  mkdir -p $(A1_SCAN_SOURCE)/$$level; \
+	  set -- $(foreach level,$(LEVELS),$(level) $(A1_SCAN_LAYOUT_$(level))); \
+	  while [ $$# -gt 0 ]; do \
+	    if [ $$1 = $$level ]; then \
+	      ln -sfn $(CURDIR)/$$2 $(A1_SCAN_SOURCE)/$$level/final.odb; \
+	      ln -sfn $(CURDIR)/$$3 $(A1_SCAN_SOURCE)/$$level/scan_chains.txt; \
+	    fi; \
+	    shift 3; \
+	  done; \
+	done
+	$(MAKE) --no-print-directory scan-check LEVEL=$(LEVEL) SCAN_SOURCE_DIR=$(A1_SCAN_SOURCE) SCAN_STAGE=final \
+	  SCAN_DIR=$(A1_DIR)/scan/check

@@ -57,16 +57,23 @@ if {[info exists ::env(FLAT_ESTIMATE)]} {
 set top_netlist $::env(FLAT_TOP_NETLIST)
 set top_spef    $::env(FLAT_TOP_SPEF)
 
+# A partition is named by its build folder, whose final netlist and SPEF
+# are read, or by the stem of another pair of them (an A1 layout), as
+# folder/module:stem
 set partition_files {}
-foreach directory $partitions {
+foreach entry $partitions {
+  lassign [split $entry :] directory stem
+  if {$stem eq ""} {
+    set stem 6_final
+  }
   set module [file tail $directory]
-  foreach file [list $directory/6_final.v $directory/6_final.spef] {
+  foreach file [list $directory/$stem.v $directory/$stem.spef] {
     if {![file exists $file]} {
       error "$file is missing"
     }
   }
-  read_verilog $directory/6_final.v
-  dict set partition_files $module $directory/6_final.spef
+  read_verilog $directory/$stem.v
+  dict set partition_files $module $directory/$stem.spef
 }
 foreach file [list $top_netlist $top_spef] {
   if {![file exists $file]} {
