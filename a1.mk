@@ -7,7 +7,8 @@
 # the A1 copy, and each level builds in build/a1/<level>
 A1_DIR     = build/a1
 A1_RTL_DIR = $(A1_DIR)/rtl
-A1_PATCHES = eco/a1_rounding.patch eco/a1_status.patch
+A1_PATCHES = eco/a1_rounding.patch eco/a1_status.patch eco/a1_tb.patch
+A1_TB_DIR  = $(A1_DIR)/tb
 A1_DESIGNS = design.json designs/wgu_tile.json designs/wgu_store.json
 
 # Levels whose RTL the patches change
@@ -31,6 +32,7 @@ a1-rtl:
 	rm -rf $(A1_STAGING)
 	mkdir -p $(A1_STAGING)
 	cp -r rtl $(A1_STAGING)/rtl
+	cp -r tb $(A1_STAGING)/tb
 	@for patch in $(A1_PATCHES); do \
 	  output=$$(patch -d $(A1_STAGING) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -i $(CURDIR)/$$patch 2>&1); \
 	  status=$$?; \
@@ -38,8 +40,10 @@ a1-rtl:
 	  test $$status -eq 0 || { echo "a1-rtl: $$patch does not apply"; exit 1; }; \
 	  ! echo "$$output" | grep -q -i -E 'offset|fuzz|reversed' || { echo "a1-rtl: $$patch does not apply cleanly"; exit 1; }; \
 	done
-	python3 scripts/a1_design.py --rtl $(A1_RTL_DIR) --copy $(A1_STAGING)/rtl --output $(A1_STAGING) $(A1_DESIGNS)
+	python3 scripts/a1_design.py --rtl $(A1_RTL_DIR) --copy $(A1_STAGING)/rtl --tb $(A1_TB_DIR) \
+	  --tb-copy $(A1_STAGING)/tb --define WGU_A1 --output $(A1_STAGING) $(A1_DESIGNS)
 	rsync -r --checksum --delete $(A1_STAGING)/rtl/ $(A1_RTL_DIR)/
+	rsync -r --checksum --delete $(A1_STAGING)/tb/ $(A1_TB_DIR)/
 	rsync -r --checksum --delete $(A1_STAGING)/designs/ $(A1_DIR)/designs/
 	rsync --checksum $(A1_STAGING)/design.json $(A1_DIR)/design.json
 

@@ -31,6 +31,9 @@ Patch                    Level       Change
                                      clears it. The bit drives STATUS bit 5, which crosses to
                                      ``reg_clk`` with the rest of the word. ``wgu_top.sv``: the
                                      term is wired from the decoder to the control.
+``a1_tb.patch``          all         ``wgu_tb.sv`` and ``wgu_tb_model_pkg.sv``: directed checks of
+                                     round to nearest even in every lane and of STATUS bit 5, and
+                                     the reference model's rounding by stepping
 =======================  ==========  ===============================================================
 
 The store has no A1 change.
@@ -65,8 +68,11 @@ patch was written against. Only files whose content changed then replace
 those in ``build/a1``, so a run that reads the A1 RTL meanwhile never finds
 it missing. The A1 descriptions are the A0 ones with every ``rtl/`` path
 moved to ``build/a1/rtl`` (``scripts/a1_design.py``), including the RTL that
-the partitions' testbench runs around them. The testbench itself is the A0
-one.
+the partitions' testbench runs around them. The testbench is patched in the
+same way (``a1_tb.patch``, into ``build/a1/tb``) and built with the define
+``WGU_A1``, under which its reference model rounds ties to even and expects
+STATUS bit 5. The plusarg ``+stepping=A0`` or ``+stepping=A1`` overrides the
+define.
 
 The top is synthesized with the partitions' A0 timing views, as in A0.
 Both proofs take their hints from the A1 synthesis. ``A1_LAYOUT`` names the

@@ -68,3 +68,4 @@ run,level,stage,cells,registers,area_um2,slvt_pct,estimate_slack_ns,wns_ns,tns_n
 154,wgu_top (port register spine),final,53476,9200,7396.1,18.3,n/a,0.011,0.000,0.012,n/a,0,154_port_register_spine.rst
 155,wgu_top (RTL bench),simulation,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,155_full_pass_bound_and_fairness.rst
 149,all levels (hold buffer count),final,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,149_hold_buffers.rst
+153,wgu_top (A1 directed tests),simulation,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,153_a1_tests.rst

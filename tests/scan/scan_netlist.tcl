@@ -3,6 +3,15 @@
 # Netlist of a stitched database for the scan test
 # ============================================================================
 
-# Tap cells carry no logic and have no simulation model
+# Tap, filler and decap cells carry no logic and have no simulation model
 read_db $::env(INPUT_DB)
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $::env(OUTPUT_NETLIST)
+
+set empty_cells {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend empty_cells [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $empty_cells $::env(OUTPUT_NETLIST)
