@@ -69,3 +69,4 @@ run,level,stage,cells,registers,area_um2,slvt_pct,estimate_slack_ns,wns_ns,tns_n
 155,wgu_top (RTL bench),simulation,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,155_full_pass_bound_and_fairness.rst
 149,all levels (hold buffer count),final,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,149_hold_buffers.rst
 153,wgu_top (A1 directed tests),simulation,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,153_a1_tests.rst
+157,wgu_tile and wgu_store (drc seed 2),signoff,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,0,157_drc_second_draw.rst
