@@ -204,8 +204,42 @@ static drop allowed in the block (3% per rail, of which 2.4% at the top and
 =================
 
 Every level has been routed and has a GDS, and the views of section 2 are
-written from the routed partitions, one corner to a session. The store has
-passed sign-off. The block is delivered as not signed off until every level
-has passed, with the open items listed by sign-off. The floorplan check
+written from the routed partitions, one corner to a session. The closing
+sign-off of run 156 judged all three levels on their current layouts. The
+block is delivered as not signed off: a full pass commanded straight after
+the row-pointer load takes 1,658 cycles against 1,400, and sign-off lists
+that miss and what follows from it at every level. The floorplan check
 holds the routed top's pins to the sides and the south-edge order of
 section 5.
+
+
+8 A1 Stepping
+=============
+
+The A1 stepping is the A0 layout with two metal-only changes, built from
+the routed A0 databases by ``make a1-layout-all``. Cells, their places and
+every layer up to M1 are those of A0. Only V1 and above differ. The changes
+are given in the following table, with the spare cells that each uses.
+
+=========== ================================================ ============= ==============
+Level       Change                                           Spares used   Spares left
+=========== ================================================ ============= ==============
+wgu_tile    accumulate rounding to nearest even, every lane  6             1,538
+wgu_top     sticky STATUS bit 5, set by an activation        13            1,331
+            header for the column buffer of a running pass
+wgu_store   none                                             0             1,728
+=========== ================================================ ============= ==============
+
+The A1 tile keeps the A0 tile's LEF abstract, pins and clock pin, and its
+timing views are written again from the patched layout, one corner to a
+session. The top's A1 layout reads the partitions' A0 abstracts, and its GDS
+takes the A1 tile's layout and the A0 store's. The new status flop takes its
+clock from a leaf of the top's tree in the south strip and joins scan chain
+21, which grows by one flop. The STATUS word's bit 5 crosses to ``reg_clk``
+with the rest of the word.
+
+The hand-off files of A1 are those of section 2, from ``build/a1/<level>/``
+(``a1_rounding`` and ``a1_status`` databases, DEF, netlist, SPEF and GDS).
+The comparison of A0 and A1 GDS found no difference below V1 at the tile and
+the top (``make a1-masks``, run 158). The A1 levels have not been signed
+off.

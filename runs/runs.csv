@@ -70,3 +70,5 @@ run,level,stage,cells,registers,area_um2,slvt_pct,estimate_slack_ns,wns_ns,tns_n
 149,all levels (hold buffer count),final,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,149_hold_buffers.rst
 153,wgu_top (A1 directed tests),simulation,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,153_a1_tests.rst
 157,wgu_tile and wgu_store (drc seed 2),signoff,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,0,157_drc_second_draw.rst
+158,wgu_tile and wgu_top (A1 on the closing A0 layouts),metal-only ECO,n/a,n/a,n/a,n/a,n/a,0.004,0.000,0.006,n/a,0,158_a1_on_current_a0.rst
+150,wgu_tile wgu_store wgu_top (mutant survivor proofs),equivalence,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,150_mutant_proofs.rst
