@@ -56,6 +56,7 @@ Check                                  Result                                   
                                        FF; shift setup +219.1 ps, hold +5.6 ps
 ``make a1-scan-check LEVEL=wgu_top``   every chain of the A1 top, A1 tile and A0   minutes
                                        store shifted without error
+``--only frozen``, tile and top        10 of 10 items at each level                218 s, 338 s
 =====================================  ==========================================  ============
 
 The shapes that differ on V1 and above are counted in the following table.
@@ -67,6 +68,15 @@ Level      M2         V1         M3         M4         M5         M6, M7
 wgu_tile   106        78         93         35         15         2, 0
 wgu_top    622        434        538        223        118        64, 33
 =========  =========  =========  =========  =========  =========  =========
+
+The frozen check of the sign-off command (``--only frozen`` with each A1
+configuration, against the A0 DEF) passed 10 of 10 items at both levels:
+cells added, removed, moved and resized 0, nets rerouted 20 at the tile and
+41 at the top, where the detailed router also moved six neighbours. The
+top's list of excepted nets, written for the layout of run 152, named nets
+that the change no longer touches here and missed four that it does, so it
+failed once and was written again for this layout. Its except names are
+therefore tied to the A0 top of run 154.
 
 In the A1 hierarchy the rounding paths keep at least 16.1 ps of setup
 slack at SS in every lane (the sticky net of lane 0 in each tile; 32.7 ps
@@ -82,6 +92,6 @@ filler and decap cells too.
 
 The A1 sign-off runs of the tile and the top were not made, so the A1
 stepping is not signed off: its bench, gate-level simulation, coverage and
-mutants with the A1 testbench patch, drc, lvs, IR drop and the frozen check
-against these A0 layouts. The A1 tile's views were not compared with the
+mutants with the A1 testbench patch, drc, lvs, IR drop and timing in
+sign-off's own extraction. The A1 tile's views were not compared with the
 A0 views. No hand-off target packs the files of either stepping.

@@ -11,46 +11,47 @@ activation banks behind a 128-bit crossbar). It holds 49 SRAM macros.
 
 ![Routed top level](doc/figures/wgu_top_layout.png)
 
-**Status: not signed off as a block.** The tile (run 147) and the store
-(run 085) each have a SIGNOFF PASS from a whole sign-off run on their
-current layouts. The top's first whole run (run 144) failed on the port
-skew of its clock at TT and FF and on the store's run predating the last
-RTL change, and passed every other check once its GDS was merged again. The table gives each
-target against what has been measured, with the run that measured it.
-Figures are from the runs named, on the commits those records give; figures
-that rest on the typical-only SRAM views are estimates. The pictures are of
-the routed top and store at commit e79a5c1 (runs 144 and 085).
+**Status: not signed off.** The closing `make signoff RECORD=1` of run 156
+(commit 06ced09) judged every level on its current layout: the tile and the
+store are SIGNOFF OPEN and the top is TOP_VERDICT. Everything open at the
+three levels follows from one miss of the design, a full pass commanded
+straight after the row-pointer load (1,658 cycles against the 1,400 that
+every full pass must meet). Because the sign-off bench fails that case,
+gate-level simulation fails it too, and coverage and mutants cannot be
+measured. Each of these items stands in signoff/pending with its figure.
+The top's port skew, its failure in run 144, is mended by a clock spine for
+the stream port registers (run 154). The table gives each target against
+what has been measured, with the run that measured it. Figures that rest on
+the typical-only SRAM views are estimates. The picture shows the routed top
+of run 154.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 0.714 ns, slack >= 0 | tile +4.1 ps, store +1.8 ps (sign-off); top +2.5 ps (sign-off); flat hierarchy +4.4 ps | runs 145, 085, 144, 143 |
-| Hold at SS and FF | slack >= 0 | tile +10.4 ps, store +1.5 ps at FF (sign-off); top +11.5 ps at FF (sign-off); flat hierarchy +10.9 ps at FF | runs 145, 085, 144, 143 |
-| Pass with every lane full, random columns | <= 1,400 cycles | 1,353 cycles (workload); 1,175 at size 1 | runs 145, 085; `make bench-size1` |
-| Every full mask, command 300 cycles after the table load | <= 1,400 cycles | model worst 1,375 over every family (64-row queues); testbench 1,360 and 1,357 on the short-rows mask | runs 122, 138 |
-| Full mask, command straight after the table load | <= 1,700 cycles (1,400 asked by the review) | 1,658 on the short-rows mask (`make bench-no-lead` fails at 1,400) | run 138 |
-| Random masks, model | <= 1,370 cycles | worst 1,376 with round-robin grants (miss); 1,360 oldest-first and 1,179 with a two-request window in the model only | runs 122, 123 |
-| Mutants | 85% overall, 70% control | tile 90.0%/85.0%, store 93.3%/90.0% (sign-off); top 30 of 30, 19 of 20 | runs 145, 085, 138 |
-| Coverage | 90% of lines and branches | 100% of lines and branches | runs 145, 085 |
-| SLVT share | <= 35% of cells | tile 7.1%, store 20.5%, top 19.1% | runs 145, 085, 143 |
-| Utilization | 62% tiles, 56% store | tile 61.9%, store 55.7% | runs 145, 085 |
-| Top channels | <= 12 um | at most 10.8 um | doc/plan.rst section 4.1 |
-| Routing layers | M6 partitions, M7 top | partitions M2 to M6, top M2 to M7, no signal on M1 | run 143 (floorplan check) |
-| DRC, LVS | clean | tile and store: 0 judged on the windows the deck drew, LVS passed; top: 0 judged on 399 of 1,995 windows, LVS passed to the partitions' pins (run 144, alone after the GDS was merged again); router: 0 at every level | runs 145, 085, 144 |
-| Static IR drop | 0.6% each partition, 2.4% top | tile 0.18%, store 0.30%; top 1.91% from its M9 pins | runs 145, 085, 144 |
-| Rounding nets for A1 | >= 110 ps at SS | 117.9 ps or more in every lane, alone and in flat timing | run 143 |
-| Spare cells | >= 2% of area, <= 30 um to a spare flop | 2.5%, 2.8%, 2.7% at placement; 25 to 27 um; spare check passed on the routed levels | runs/050_spares.rst, run 143 |
-| Scan | 24 chains, shift simulation | stitched, every chain flushed without error on the routed levels | runs/040_scan.rst, run 143 |
-| Size | about 290,000 placed cells, 49 macros | 317,342 routed logic cells over the six instances (109%) | run 143 |
-| A1 stepping | metal-only, signed off | rounding change tried on a copy of the routed tile: closes at SS and FF with three spare gates a lane, no cell or M1 change, proved equal to the A1 RTL; the status-bit change and A1 sign-off not started | run 146 |
+| Core clock, setup at SS | 0.714 ns, slack >= 0 | tile +4.1 ps, store STORE_SETUP, top TOP_SETUP (sign-off); flat hierarchy FLAT_SETUP | run 156 |
+| Hold at SS and FF | slack >= 0 | tile +10.4 ps, store STORE_HOLD, top TOP_HOLD at FF (sign-off); flat hierarchy FLAT_HOLD at FF | run 156 |
+| Port skew of `clk` at the top | 5% of the period (35.7 ps) | 7.8 / 8.2 / 9.4 ps at SS / TT / FF (35.0 / 38.0 / 40.4 before) | runs 154, 144 |
+| Every full pass | <= 1,400 cycles | 1,658 with the command straight after the table load (miss); 1,360 with 305 cycles of lead; workload 1,353 | runs 155, 156 |
+| Random masks, model | <= 1,370 cycles | worst 1,376 with round-robin grants (miss, `make model-random`) | runs 122, 123 |
+| Bank grant fairness | each other lane granted at most once while a lane waits | assertion in every bench run, fires on an unfair arbiter | run 155 |
+| Mutants | 85% overall, 70% control | not measured while the bench fails (before: tile 90.0%/85.0%, store 93.3%/90.0%, top 100%/95%) | runs 147, 085, 144 |
+| Coverage | 90% of lines and branches | not measured while the bench fails (before: 100%) | runs 147, 085 |
+| SLVT share | <= 35% of cells | tile 7.1%, store 20.5%, top 18.3% | run 156 |
+| Utilization | 62% tiles, 56% store | tile 61.9%, store 55.7% | run 156 |
+| Outline | tile 24,600, store 57,500, top 197,000 um2 | 24,592, 57,453, 196,882 um2 | run 156 |
+| Routing layers | M6 partitions, M7 top | partitions M2 to M6, top M2 to M7, no signal on M1 | run 156 (floorplan check) |
+| DRC, LVS | clean | 0 judged and LVS passed at every level in run 156 (tile 55 of 272 windows, store STORE_WINDOWS, top TOP_WINDOWS); a second draw of windows (seed 2) also 0 at the tile and the store | runs 156, 157 |
+| Static IR drop | 0.6% each partition, 2.4% top | tile 0.18%, store STORE_IR, top TOP_IR | run 156 |
+| Size | about 290,000 placed cells, 49 macros | CELL_SUM routed logic cells over the six instances | run 156 |
+| Hold buffers | (cause to be known) | 48,710 (15% of the block), 18,412 of them on scan hops between clock nets; fixes tried, not applied | run 149 |
+| A1 stepping | metal-only, signed off | both changes built on the current A0 layouts, proved equal to the A1 RTL, every layer below V1 unchanged, flat timing passes (rounding paths +16.1 ps or more at SS); A1 sign-off not run | runs 151 to 153, 158 |
 
 **RTL freeze** is declared at commit f9741d6. Its logic last changed in
-df68f5f. After it, f9741d6 and de62a03 changed only simulation checks (the
-store's and then the tile's wait for their reset to be seen low), for
-failing gate-level simulations from a random start state; the synthesized
-netlists stayed the same byte for byte. Coverage is 100% of lines and
-branches (runs 145 and 085), and CI runs the coverage check. The whole block
-holds 317,342 routed logic cells (run 143). After the freeze an RTL change
-needs a reason from a report, a review or a failing test, recorded in runs/.
+df68f5f. After it, f9741d6, de62a03 and 06ced09 changed only simulation
+checks (the store's and the tile's wait for their reset to be seen low, and
+the store's bank fairness assertion of run 155), and the synthesized
+netlists stayed the same byte for byte. After the freeze an RTL change
+needs a reason from a report, a review or a failing test, recorded in
+runs/.
 
 ## Use
 
@@ -65,10 +66,20 @@ Other targets: `make synth|floorplan|place|cts|route|eco|final|views
 LEVEL=<level>` builds a level stage by stage (`wgu_tile`, `wgu_store`,
 `wgu_top`). `make xcheck` runs the four-state reset check, `make
 bench-size1` the workload at `LANES_PER_TILE` = 1, `make bench-no-lead` the
-short-rows pass without prefetch lead held to 1,400 cycles (a listed miss,
-which fails), `make flat-timing` the timing of the whole hierarchy, `make
-test-checks` the tests of the project's own checks, and `make signoff` every
-level's flow, whole sign-off and own checks in turn.
+short-rows pass commanded straight after the table load against 1,400
+cycles, and `make model-random` the random masks in the cycle model against
+1,370 (both fail while those misses stand), `make flat-timing` the timing
+of the whole hierarchy, `make test-checks` the tests of the project's own
+checks, and `make signoff` every level's flow, views, whole sign-off and own
+checks in turn (`RECORD=1` keeps the figures in runs/signoff.csv).
+
+The A1 stepping is built from the A0 databases by the targets of `a1.mk`:
+`make a1-rtl` (the patches of eco/ on a copy of the RTL and testbench),
+`a1-layout-all` (the metal-only changes on copies of the routed tile and
+top), `a1-equiv LEVEL=<level>`, `a1-masks LEVEL=<level>`, `a1-flat-timing`
+and `a1-scan-check LEVEL=wgu_top`. The A1 sign-off configurations are
+signoff/wgu_tile-a1.toml and signoff/wgu_top-a1.toml; the store has no A1
+change, and the top's A1 run reads the store's A0 run.
 
 ## Documents
 
@@ -84,31 +95,31 @@ level's flow, whole sign-off and own checks in turn.
 Everything listed in signoff/pending is open, with its figure. The main
 items are these.
 
-- The top's port registers miss the port-skew bound of its clock at TT
-  (38.0 ps) and FF (40.4 ps) against 35.7 ps, from a 67 ps spread of the
-  drain collector's data registers along the south strip (run 144).
-- The store's whole sign-off (run 085) predates commit de62a03, which
-  changed only simulation checks of the tile, so the top's levels check
-  fails on it until it is run again.
-- The specification's 1,370 cycles on random masks are not met in the model
-  (1,376 with round-robin grants, run 123). The limit is head-of-line
-  blocking at the banks, not the lane rate. An oldest-first grant (1,360) or
-  a two-request window (1,179) meets it in the model; neither is built.
-- A pass commanded straight after the row-pointer load takes up to 1,658
-  cycles (`make bench-no-lead` fails at 1,400); the specification bounds it
-  at 1,700 and keeps 1,400 for a command 300 cycles after the load.
-- Mutant store 29 (grant order on one bank) survives: the specification
-  leaves the order free. Nine other survivors are argued, not proved, to
-  change nothing at the ports (run 138).
-- The drc check judged only the windows the deck drew at each level (55 of
-  272 at the tile, 122 of 608 at the store, 399 of 1,995 at the top), and
-  the top's drc and LVS passed in a run of their own, not in its whole
-  run, whose GDS was stale.
-- The routing stage adds many hold buffers (about 15,500 cells at the top,
-  6,300 more at the store than in its earlier outline); the cause is not
-  understood.
-- A1: the rounding trial ran on a copy of the tile only (run 146); the top
-  was not timed with it, and the patched tile was not signed off. The
-  sticky status bit, the A1 RTL, A1 sign-off and the equivalence of a
-  whole A1 level are not started. The kept-net check holds an A0 rule and
-  would fail an A1 tile.
+- A full pass commanded straight after the row-pointer load takes 1,658
+  cycles against 1,400. It fails the sign-off bench at every level, and with
+  it gate-level simulation, while coverage and mutants cannot be measured.
+  Two attempts are recorded: the row prefetch (runs 120 to 122, which meets
+  the bound with about 300 cycles of lead) and rows taken from the table
+  writes (run 148, in the model only, which meets it for tables loaded in
+  beat order but not for reloads, and is not built).
+- Random masks take up to 1,376 cycles in the model against 1,370 (runs
+  122, 123). An oldest-first grant or a request window meets it in the
+  model; neither is built.
+- Hold buffers are 15% of the block (run 149). Regrouping the scan chains
+  by clock net, repairing only ends under the margin and freeing the RVT
+  delay cells saved 3,855 cells a tile and 12,775 in the store in trials;
+  they change every layout and are not applied.
+- Store mutant 29 now meets a fairness assertion (run 155). Of the other
+  survivors of run 138, tile 4 is proved equivalent at its module's ports;
+  tile 9, 15 and 109, store 26, 100 and 93 and top 109 change their
+  module's ports and have no catching test yet; tile 93 and 94 are
+  undecided (run 150). The mutant check itself cannot run while the bench
+  fails.
+- A1: the sign-off runs of the A1 tile and top, its gate-level simulation,
+  coverage and mutants, and the hand-off target are not run or not built.
+- The drc check judged the windows that its draws picked (two draws at the
+  tile and the store, one at the top), not the whole die.
+- Local CI (`.ci/run` with an empty HOME and a fresh build folder) passed
+  on commit 397bf9d in 75 min 38 s, on a machine that carried the closing
+  run. Later commits change documents, run records, the A1 testbench patch
+  and the mutant proof targets, which `make ci` does not run.
