@@ -78,6 +78,13 @@ that the change no longer touches here and missed four that it does, so it
 failed once and was written again for this layout. Its except names are
 therefore tied to the A0 top of run 154.
 
+Two more checks of the sign-off command ran on the A1 levels alone. At the
+tile, ``--only slack`` passed 42 of 42 items (setup +4.5 ps at SS, hold
++10.4 ps at FF). At the top, ``--only bench`` with the A1 testbench passed
+15 of 16 items and failed only the late short-rows case of
+``mask_shapes`` (1,658 cycles), the miss that A1 shares with A0; it now
+stands in signoff/pending for the A1 top as well.
+
 In the A1 hierarchy the rounding paths keep at least 16.1 ps of setup
 slack at SS in every lane (the sticky net of lane 0 in each tile; 32.7 ps
 in lane 1), and the new select net ``round_up`` 129.0 ps.
