@@ -28,16 +28,16 @@ wgu_tile,synth_cells,39718
 wgu_tile,timed_endpoints,43090
 wgu_tile,wire_length_um,317551
 wgu_top,bench_pass_cycles,1353
-wgu_top,cell_area_um2,7638.26
+wgu_top,cell_area_um2,7396.11
 wgu_top,core_area_um2,194913
 wgu_top,die_area_um2,196882
 wgu_top,excepted_endpoints,388
 wgu_top,exceptions,22
-wgu_top,hold_slack_ns,0.011492
+wgu_top,hold_slack_ns,0.012092
 wgu_top,max_delays_ns,4.714
 wgu_top,period_ns,0.714
-wgu_top,power_mw,359.125
-wgu_top,setup_slack_ns,0.002549
+wgu_top,power_mw,359.132
+wgu_top,setup_slack_ns,0.011105
 wgu_top,synth_cells,28685
 wgu_top,timed_endpoints,41814
-wgu_top,wire_length_um,715397
+wgu_top,wire_length_um,697866

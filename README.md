@@ -12,8 +12,9 @@ activation banks behind a 128-bit crossbar). It holds 49 SRAM macros.
 ![Routed top level](doc/figures/wgu_top_layout.png)
 
 **Status: not signed off.** The closing `make signoff RECORD=1` of run 156
-(commit 06ced09) judged every level on its current layout: the tile and the
-store are SIGNOFF OPEN and the top's run had not ended when this table was written (its setup, hold and port skew below are from the checks of run 154 on the same layout). Everything open at the
+(commit 06ced09) judged every level on its current layout. The tile, the
+store and the top are SIGNOFF OPEN, and every own check of `make signoff`
+passed except the two that measure listed misses. Everything open at the
 three levels follows from one miss of the design, a full pass commanded
 straight after the row-pointer load (1,658 cycles against the 1,400 that
 every full pass must meet). Because the sign-off bench fails that case,
@@ -27,21 +28,21 @@ of run 154.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 0.714 ns, slack >= 0 | tile +4.1 ps, store +1.8 ps (sign-off); top +11.1 ps (sign-off slack check) | runs 156, 154 |
-| Hold at SS and FF | slack >= 0 | tile +10.4 ps, store +1.5 ps, top +12.1 ps at FF (sign-off) | runs 156, 154 |
-| Port skew of `clk` at the top | 5% of the period (35.7 ps) | 7.8 / 8.2 / 9.4 ps at SS / TT / FF (35.0 / 38.0 / 40.4 before) | runs 154, 144 |
+| Core clock, setup at SS | 0.714 ns, slack >= 0 | tile +4.1 ps, store +1.8 ps, top +11.1 ps (sign-off); flat hierarchy +4.4 ps | run 156 |
+| Hold at SS and FF | slack >= 0 | tile +10.4 ps, store +1.5 ps, top +12.1 ps at FF (sign-off); flat hierarchy +5.6 ps at FF | run 156 |
+| Port skew of `clk` at the top | 5% of the period (35.7 ps) | 7.6 / 8.4 / 9.5 ps at SS / TT / FF (35.0 / 38.0 / 40.4 before the spine) | runs 156, 144 |
 | Every full pass | <= 1,400 cycles | 1,658 with the command straight after the table load (miss); 1,360 with 305 cycles of lead; workload 1,353 | runs 155, 156 |
 | Random masks, model | <= 1,370 cycles | worst 1,376 with round-robin grants (miss, `make model-random`) | runs 122, 123 |
 | Bank grant fairness | each other lane granted at most once while a lane waits | assertion in every bench run, fires on an unfair arbiter | run 155 |
 | Mutants | 85% overall, 70% control | not measured while the bench fails (before: tile 90.0%/85.0%, store 93.3%/90.0%, top 100%/95%) | runs 147, 085, 144 |
 | Coverage | 90% of lines and branches | not measured while the bench fails (before: 100%) | runs 147, 085 |
-| SLVT share | <= 35% of cells | tile 7.1%, store 20.5%, top 18.3% | run 156 |
+| SLVT share | <= 35% of cells | tile 7.1%, store 20.5%, top 18.3%; 11.7% over the six instances | run 156 |
 | Utilization | 62% tiles, 56% store | tile 61.9%, store 55.7% | run 156 |
 | Outline | tile 24,600, store 57,500, top 197,000 um2 | 24,592, 57,453, 196,882 um2 | run 156 |
 | Routing layers | M6 partitions, M7 top | partitions M2 to M6, top M2 to M7, no signal on M1 | run 156 (floorplan check) |
-| DRC, LVS | clean | 0 judged and LVS passed at the tile (55 of 272 windows) and the store (122 of 608) in run 156; a second draw of windows (seed 2) also 0 at both; the top's drc and LVS of run 144 (0 on 399 of 1,995 windows) predate its spine | runs 156, 157, 144 |
-| Static IR drop | 0.6% each partition, 2.4% top | tile 0.18%, store 0.30% (run 156); top 1.91% before the spine (run 144) | runs 156, 144 |
-| Size | about 290,000 placed cells, 49 macros | 317,342 routed logic cells over the six instances before the spine, which took 1,854 cells off the top | runs 143, 154 |
+| DRC, LVS | clean | 0 judged and LVS passed at every level in run 156 (tile 55 of 272 windows, store 122 of 608, top 399 of 1,995); a second draw (seed 2) also 0 at the tile and the store; router 0 | runs 156, 157 |
+| Static IR drop | 0.6% each partition, 2.4% top | tile 0.18%, store 0.30%, top 1.91% from its M9 pins | run 156 |
+| Size | about 290,000 placed cells, 49 macros | 315,488 routed logic cells over the six instances (108.8%, cell limit 319,000) | run 156 |
 | Hold buffers | (cause to be known) | 48,710 (15% of the block), 18,412 of them on scan hops between clock nets; fixes tried, not applied | run 149 |
 | A1 stepping | metal-only, signed off | both changes built on the current A0 layouts, proved equal to the A1 RTL, every layer below V1 unchanged, flat timing passes (rounding paths +16.1 ps or more at SS); A1 sign-off not run | runs 151 to 153, 158 |
 
