@@ -43,7 +43,7 @@ of run 154.
 | DRC, LVS | clean | 0 judged and LVS passed at every level in run 156 (tile 55 of 272 windows, store 122 of 608, top 399 of 1,995); a second draw (seed 2) also 0 at the tile and the store; router 0 | runs 156, 157 |
 | Static IR drop | 0.6% each partition, 2.4% top | tile 0.18%, store 0.30%, top 1.91% from its M9 pins | run 156 |
 | Size | about 290,000 placed cells, 49 macros | 315,488 routed logic cells over the six instances (108.8%, cell limit 319,000) | run 156 |
-| Hold buffers | (cause to be known) | 48,710 (15% of the block), 18,412 of them on scan hops between clock nets; fixes tried, not applied | run 149 |
+| Hold buffers | no bound; their cause to be found | 48,710 (15% of the block), 18,412 of them on scan hops between clock nets; fixes tried, not applied | run 149 |
 | A1 stepping | metal-only, signed off | both changes built on the current A0 layouts, proved equal to the A1 RTL, every layer below V1 unchanged, flat timing passes (rounding paths +16.1 ps or more at SS); A1 sign-off not run | runs 151 to 153, 158 |
 
 **RTL freeze** is declared at commit f9741d6. Its logic last changed in
