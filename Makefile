@@ -278,8 +278,9 @@ clean:
 # ----------------------------------------------------------------------------
 
 # Keys of the top's design description, in order and without repeats
+TOP_DESCRIPTION ?= design.json
 top_description = $(shell python3 -c 'import json, sys, functools; \
-  top = json.load(open("design.json")); \
+  top = json.load(open("$(TOP_DESCRIPTION)")); \
   found = []; \
   [found.extend([f"{k}={v}" for k, v in value.items()] if isinstance(value, dict) else \
                 [value] if isinstance(value, str) else value) \
@@ -298,7 +299,7 @@ XCHECK_LOG      = $(CHECK_DIR)/xcheck.log
 .PHONY: xcheck bench-size1
 
 xcheck:
-	@test -f design.json || { echo "xcheck: design.json is missing"; exit 1; }
+	@test -f $(TOP_DESCRIPTION) || { echo "xcheck: $(TOP_DESCRIPTION) is missing"; exit 1; }
 	@mkdir -p $(CHECK_DIR)
 	timeout 600 $(XCHECK_CMD) $(addprefix +incdir+,$(XCHECK_INCLUDES)) $(addprefix +define+,$(XCHECK_DEFINES)) \
 	  $(XCHECK_FILES) > $(XCHECK_LOG) 2>&1 || { tail -30 $(XCHECK_LOG); echo "xcheck: the simulator failed"; exit 1; }
@@ -335,6 +336,7 @@ bench-size1:
 
 include tools/equiv.mk
 include a1.mk
+include handoff.mk
 
 # The checker takes no path through a symbolic link and no input in its own
 # folder, so it runs in the real build folder with its inputs one folder down

@@ -166,6 +166,31 @@ a1-layout-all:
 	$(MAKE) --no-print-directory a1-layout LEVEL=wgu_tile
 	$(MAKE) --no-print-directory a1-layout LEVEL=wgu_top
 
+# Both changes are laid out again when the content of an A0 layout that they
+# start from, or of what they are made with, has changed
+A1_LAYOUT_INPUTS = $(foreach level,$(LEVELS),build/$(level)/6_final.odb build/$(level)/6_final.gds) \
+                   $(foreach level,$(A1_LEVELS),flow/$(A1_ECO_$(level)).tcl flow/settings/$(level).tcl \
+                     constraints/$(level).func.sdc constraints/$(level).shift.sdc) \
+                   flow/views.tcl flow/gds_merge.py tools/tools.mk a1.mk
+
+.PHONY: a1-current
+a1-current: $(A1_DIR)/stamps/a1_layout_done
+
+$(A1_DIR)/stamps/a1_layout: $(A1_LAYOUT_INPUTS) FORCE
+	$(call content_stamp,a1,$(filter-out FORCE,$^))
+
+$(A1_DIR)/stamps/a1_layout_done: $(A1_DIR)/stamps/a1_layout
+	$(MAKE) --no-print-directory a1-layout-all
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Four-state reset run of the A1 RTL
+# ----------------------------------------------------------------------------
+
+.PHONY: a1-xcheck
+a1-xcheck: a1-rtl
+	$(MAKE) --no-print-directory xcheck TOP_DESCRIPTION=$(A1_DIR)/design.json CHECK_DIR=$(A1_DIR)/xcheck
+
 # ----------------------------------------------------------------------------
 # Mask comparison
 # ----------------------------------------------------------------------------

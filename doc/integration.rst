@@ -25,23 +25,57 @@ both share the cell layers and M1.
 2 Hand-off Views
 ================
 
-The views in the following table are built by make from the routed database
-of each level, for A0 and for A1. The corners are SS (0.63 V, 100 C) for
-setup and SS and FF for hold.
+``make handoff`` writes the views of both steppings of every level into
+``build/handoff/<stepping>/<level>/`` (``a0`` or ``a1``), from the final
+routed database of each. It first brings A0 to its final views and A1 to
+its patched layouts, each rebuilt only when the content of its inputs has
+changed. The files of one level are given in the following table, with
+LEVEL the level's name.
 
-================ ===================================================== ================
-View             Contents                                              Levels
-================ ===================================================== ================
-GDS              layout, partitions and macros merged                  top, tile, store
-LEF              abstract with pins, blockages and supply pins          top, tile, store
-Liberty          timing model, one file per corner                     top, tile, store
-netlist          gate-level Verilog with scan chains                   top, tile, store
-SPEF             extracted parasitics, one file per corner             top, tile, store
-SDC              constraints of the ``func`` and ``shift`` modes       top, tile, store
-================ ===================================================== ================
+======================== ===================================================== =================
+File                     Contents                                              Written by
+======================== ===================================================== =================
+``LEVEL.gds``            layout, partitions and macros merged                  KLayout
+``LEVEL.lef``            abstract with pins, blockages and supply pins          router's shell
+``LEVEL_ss.lib``         timing model at SS, and likewise at TT and FF          router's shell
+``LEVEL.v``              gate-level Verilog with the scan chains                router's shell
+``LEVEL_ss.spef``        extracted parasitics for SS, and likewise TT and FF    router's shell
+``LEVEL.func.sdc``       constraints of the ``func`` mode                      router's shell
+``LEVEL.shift.sdc``      constraints of the ``shift`` mode                     router's shell
+``MD5SUMS``              sum of every file above                               make
+======================== ===================================================== =================
 
-Timing and power in every view rest on the typical-only SRAM views and are
-estimates.
+A level's folder is written by ``make handoff-<stepping>-<level>``, which
+ends by checking that every file is there and readable as its kind. The
+corners are given in the following table. Setup is signed off at SS and
+hold at SS and FF. TT serves power and the chip's own typical timing.
+
+======= ========= ============= ===================================
+Corner  Supply    Temperature   Cell libraries
+======= ========= ============= ===================================
+SS      0.63 V    100 C         ASAP7 SS, LVT, RVT and SLVT
+TT      0.70 V    25 C          ASAP7 TT, LVT, RVT and SLVT
+FF      0.77 V    0 C           ASAP7 FF, LVT, RVT and SLVT
+======= ========= ============= ===================================
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+hold the same extraction, named once for each corner. Timing and power in
+every view rest on the SRAMs' typical-only views and are estimates.
+
+Each timing model is written in a session of its own, with the cell
+libraries of one corner and, at the top, the partitions' models of the same
+corner. With several corners loaded in one session, the fast model took the
+slow clock-to-output delays, which would hide hold misses in the chip. The
+models are written from the ``func`` constraints without the inputs'
+driving cell, which would otherwise count into every arc from a port. The
+partitions' models are those that the top was built and signed off with.
+The constraints of each mode are written from the routed database as the
+extracted clock tree resolves them, so the port budgets count from the
+register that the constraints take as the tree's reference.
+
+The pins of each partition are given in section 3, and the top's order on
+the south edge in section 5. The top's ports and their registers are
+specified in the Sieg-WGU Interface Specification.
 
 
 3 Partition Ports
@@ -167,6 +201,21 @@ register port signals               reg_clk     2.0 ns       2.0 ns
 
 Every input is timed as driven by a BUFx4_ASAP7_75t_R cell, and every output
 as loaded with 5 fF.
+
+The insertion delays of the routed clock trees, from each level's clock port
+to the earliest and the latest sink, are given in the following table in
+ps. They were read from the sessions that wrote the A0 timing models of the
+layouts signed off in run 156. At the top the earliest sink of ``clk`` is
+the store's clock pin, behind which the store's own tree follows.
+
+=========== ========= ============= ============= =============
+Level       Clock     SS            TT            FF
+=========== ========= ============= ============= =============
+wgu_top     clk       88.7-486.0    70.1-376.3    59.6-317.2
+wgu_top     reg_clk   124.3-151.2   95.0-114.9    78.2-94.3
+wgu_tile    clk       175.3-229.5   131.7-172.0   105.3-140.5
+wgu_store   clk       220.7-326.0   171.4-254.1   142.0-215.3
+=========== ========= ============= ============= =============
 
 
 5 South-Edge Pin Order

@@ -4,8 +4,10 @@
 # ============================================================================
 
 import os
+import shutil
 import subprocess
 import sys
+import tempfile
 import unittest
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
@@ -117,6 +119,57 @@ class KeptNets(unittest.TestCase):
         self.assertIn("FAIL  tile lane 0 result_lsb by name", output)
         self.assertIn("pass  tile lane 1 result_lsb by name", output)
         self.assertIn("FAIL  top busy_column_load by name", output)
+
+
+class Handoff(unittest.TestCase):
+
+    FILES = {
+        "wgu_tile.lef": "MACRO wgu_tile\n  PIN clk\n  END clk\nEND wgu_tile\n",
+        "wgu_tile.v": "module wgu_tile (clk);\n  input clk;\nendmodule\n",
+        "wgu_tile_ss.lib": "library (wgu_tile_ss) {\n  cell (wgu_tile) {\n    pin (q) {\n      timing () {\n      }\n    }\n  }\n}\n",
+        "wgu_tile_ss.spef": "*SPEF \"IEEE 1481-1998\"\n*DESIGN \"wgu_tile\"\n",
+        "wgu_tile.func.sdc": "create_clock -name clk -period 714.0000 [get_ports {clk}]\n",
+    }
+
+    def setUp(self):
+        self.folder = tempfile.mkdtemp()
+        for name, text in self.FILES.items():
+            with open(os.path.join(self.folder, name), "w") as output:
+                output.write(text)
+        with open(os.path.join(self.folder, "wgu_tile.gds"), "wb") as output:
+            output.write(b"\x00\x06\x00\x02\x02\x58")
+
+    def tearDown(self):
+        shutil.rmtree(self.folder)
+
+    def check(self):
+        return run("check_handoff.py", self.folder, "--level", "wgu_tile",
+                   "--corners", "ss", "--modes", "func")
+
+    def test_complete(self):
+        status, output = self.check()
+        self.assertEqual(status, 0, output)
+        self.assertIn("pass, 6 files", output)
+
+    def test_missing_view(self):
+        os.remove(os.path.join(self.folder, "wgu_tile_ss.lib"))
+        status, output = self.check()
+        self.assertEqual(status, 1)
+        self.assertRegex(output, r"FAIL  wgu_tile_ss.lib +missing")
+
+    def test_wrong_macro(self):
+        with open(os.path.join(self.folder, "wgu_tile.lef"), "w") as output:
+            output.write("MACRO wgu_store\n  PIN clk\nEND wgu_store\n")
+        status, output = self.check()
+        self.assertEqual(status, 1)
+        self.assertRegex(output, r"FAIL  wgu_tile.lef +no MACRO wgu_tile")
+
+    def test_text_as_gds(self):
+        with open(os.path.join(self.folder, "wgu_tile.gds"), "w") as output:
+            output.write("not a stream file\n")
+        status, output = self.check()
+        self.assertEqual(status, 1)
+        self.assertRegex(output, r"FAIL  wgu_tile.gds +no GDSII header record")
 
 
 if __name__ == "__main__":
