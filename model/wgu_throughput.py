@@ -47,6 +47,13 @@ WRITE_ROW_LATENCY    = 2   # table write to the first row command of its word, o
 READ_BACK_LATENCY    = 4   # table write to the first read of that word
 FLUSH_HOLD           = 12  # payload held behind a header that flushes the lane queues
 
+# Lane word stores, from the register stages of the load, row and walker paths (not measured)
+BEAT_STORE_LATENCY  = 7   # beat accepted to its words readable in the lane stores
+STORE_PORT_CYCLES   = 2   # row-port cycles of one table word, sent half a word a cycle
+STORE_ROW_LATENCY   = 2   # store read to the push of the row into the walker's stage
+STAGE_DEPTH         = 4   # rows between a lane's store and its walker
+STORE_SOURCES       = ("beats", "writes")
+
 FULL_LIMIT   = 1400
 RANDOM_LIMIT = 1370
 
@@ -85,6 +92,9 @@ class Settings:
     load_order:       str = "in order"
     stream_on_write:  bool = False  # lane streams taken from the table writes
     lanes_alternate:  bool = False  # size 1 beat written one word of each lane in turn
+    lane_store:       bool = False  # every lane keeps its table words, written in place
+    lane_store_words: int = None  # words a lane store holds (default: the whole lane)
+    store_source:     str = "beats"  # stores written from the load beats or the table writes
 
 
 # ------------------------------------------------------------------------------
@@ -312,6 +322,8 @@ class TableLoad:
         self.written = [[None] * self.words for _ in range(nlanes)]
         self.last_word = [None] * nlanes
         self.last_write = None
+        self.position = 0
+        self.beat_accepted = None
 
     def open(self):
         return bool(self.pending) or bool(self.packets)
@@ -327,6 +339,7 @@ class TableLoad:
             self.pending = deque(self.packets.popleft())
             self.hold = PACKET_GAP
             self.checked = flush is None
+            self.position = 0
         if self.hold:
             self.hold -= 1
             if not self.hold and not self.checked:
@@ -338,6 +351,13 @@ class TableLoad:
             return None
         lane, word = self.pending.popleft()
         self.write(lane, word, cycle)
+
+        # The first beat of a packet is written as soon as it is accepted and
+        # every later one waits behind the beat before it
+        if self.position % BEAT_WRITES == 0:
+            latency = SINGLE_BEAT_LATENCY if self.position == 0 else LAST_BEAT_LATENCY
+            self.beat_accepted = cycle - latency + BEAT_WRITES - 1
+        self.position += 1
         if not self.open():
             self.last_write = cycle
         return lane, word
@@ -388,6 +408,9 @@ def run_passes(mask, lanes_per_tile, arbiter, settings, passes, trace=None):
     on_write = settings.stream_on_write
     if on_write and load is None:
         raise ValueError("streams on write need the table load (a lead)")
+    store = settings.lane_store
+    if store and (load is None or on_write):
+        raise ValueError("lane stores need the table load (a lead) and no streams on write")
 
     # Work of a pass: one grant a nonzero and one end token a lane
     nonzeros = sum(len(row) for slots in mask for row in slots)
@@ -481,6 +504,50 @@ def run_passes(mask, lanes_per_tile, arbiter, settings, passes, trace=None):
         row_credit_returns.clear()
         intakes.clear()
         return True
+
+    # Lane word stores
+    # The load is written out first, because the stores take every write in
+    # place and nothing in it depends on the pass. A store smaller than the
+    # lane holds the lowest words, and the table gives out the words above
+    # it one a cycle as the rows of the words below them leave.
+    if store:
+        lane_words = load.words
+        capacity = min(settings.lane_store_words or lane_words, lane_words)
+        schedule = []
+        while load.open():
+            write = load.step(cycle)
+            if write is not None:
+                schedule.append((cycle, write, load.beat_accepted))
+            cycle += 1
+        cycle = 0
+        command[0] = load.last_write - load.command_before_write() + settings.lead
+        lane_start[0] = command[0] + LANE_START_LATENCY
+
+        port_free = [0] * tiles
+        store_complete = 0
+        for written, (lane, word), accepted in schedule:
+            if word >= capacity:
+                continue
+            if settings.store_source == "beats":
+                ready_at = accepted + BEAT_STORE_LATENCY
+            else:
+                tile = lane // lanes_per_tile
+                start = max(written + WRITE_ROW_LATENCY, port_free[tile])
+                port_free[tile] = start + STORE_PORT_CYCLES
+                ready_at = start + STORE_PORT_CYCLES + ROW_COMMAND_LATENCY
+            store_complete = max(store_complete, ready_at)
+        issue_start = max(lane_start[0] - STORE_ROW_LATENCY - 1, store_complete)
+        read_back_start = load.last_write + READ_BACK_LATENCY
+
+        issue_rows = [deque((slot // ROWS_PER_WORD, row) for slot, row in enumerate(slots) if row)
+                      for slots in mask]
+        issue_word = [0] * nlanes
+        known_words = [capacity] * nlanes
+        read_backs = [deque() for _ in range(nlanes)]
+        next_read_back = [capacity] * nlanes
+        word_passed = [[None] * lane_words for _ in range(nlanes)]
+        token_issued = [False] * nlanes
+        row_port_free = [0] * tiles
 
     while True:
 
@@ -597,7 +664,8 @@ def run_passes(mask, lanes_per_tile, arbiter, settings, passes, trace=None):
             started = lane_start[number] is not None and cycle >= lane_start[number]
             if arrival <= cycle and started:
                 row_queue[lane].popleft()
-                return_row_credit(lane, cycle)
+                if not store:
+                    return_row_credit(lane, cycle)
                 if row is None:
                     token_pop[number][lane] = cycle
                     outstanding[number] -= 1
@@ -616,6 +684,51 @@ def run_passes(mask, lanes_per_tile, arbiter, settings, passes, trace=None):
                     walker[cycle] = "idle"
                 else:
                     walker[cycle] = "row"
+
+        # Store issue
+        # From the pass start each lane sends its next nonempty row a cycle,
+        # skipping empty rows and words, while its stage has room. It passes
+        # a word that is not yet in the store only once the table has given it.
+        if store and cycle >= issue_start:
+            for lane in range(nlanes):
+                while read_backs[lane] and read_backs[lane][0][0] <= cycle:
+                    known_words[lane] = read_backs[lane].popleft()[1] + 1
+                if trace is not None:
+                    held = trace.setdefault("store_words", [0] * nlanes)
+                    held[lane] = max(held[lane], known_words[lane] - issue_word[lane])
+                rows = issue_rows[lane]
+                target = min(rows[0][0] if rows else lane_words, known_words[lane])
+                for word in range(issue_word[lane], target):
+                    word_passed[lane][word] = cycle
+                issue_word[lane] = max(issue_word[lane], target)
+                if len(row_queue[lane]) >= STAGE_DEPTH:
+                    continue
+                if rows and rows[0][0] < known_words[lane]:
+                    row_queue[lane].append((cycle + STORE_ROW_LATENCY + 1, 0, rows.popleft()[1]))
+                elif not rows and known_words[lane] == lane_words and not token_issued[lane]:
+                    row_queue[lane].append((cycle + STORE_ROW_LATENCY + 1, 0, None))
+                    token_issued[lane] = True
+
+        # Store read-back
+        # The table gives out one word a cycle above a store that is smaller
+        # than the lane, into the entry of the word a store size below it once
+        # the lane has passed that word. Words flagged empty take a cycle too.
+        if store and capacity < lane_words and cycle >= read_back_start:
+            for step in range(nlanes):
+                lane = (table_pointer + step) % nlanes
+                word = next_read_back[lane]
+                if word >= lane_words:
+                    continue
+                passed = word_passed[lane][word - capacity]
+                if passed is None or passed > cycle - ROW_CREDIT_LATENCY:
+                    continue
+                tile = lane // lanes_per_tile
+                start = max(cycle + TABLE_LATENCY, row_port_free[tile])
+                row_port_free[tile] = start + STORE_PORT_CYCLES
+                read_backs[lane].append((start + STORE_PORT_CYCLES + ROW_COMMAND_LATENCY, word))
+                next_read_back[lane] += 1
+                table_pointer = (lane + 1) % nlanes
+                break
 
         # Table reads
         # A lane's word buffer empties at the edge after its last row command,
@@ -901,6 +1014,14 @@ def main():
     parser.add_argument("--lanes-alternate", action="store_true",
                         help="at size 1, write the first word of every lane of a beat and "
                              "then the second, instead of each lane's two words together")
+    parser.add_argument("--lane-store", action="store_true",
+                        help="every lane keeps its table words in the tile, written in place "
+                             "by every load, and sends its rows from there")
+    parser.add_argument("--lane-store-words", type=int, metavar="WORDS",
+                        help="table words a lane store holds (default: the whole lane)")
+    parser.add_argument("--store-source", default=Settings.store_source, choices=STORE_SOURCES,
+                        help="lane stores written from each accepted row-pointer beat, or from "
+                             "the table writes over the row port")
     parser.add_argument("--request-credits", type=int, default=Settings.request_credits)
     parser.add_argument("--store-window", type=int, default=Settings.store_window,
                         help="queued requests of a lane, from the head, that the banks may grant")
@@ -928,11 +1049,16 @@ def main():
                         arguments.banks, arguments.bank_map,
                         lead=arguments.lead, load_order=arguments.load_order,
                         stream_on_write=arguments.stream_on_write,
-                        lanes_alternate=arguments.lanes_alternate)
+                        lanes_alternate=arguments.lanes_alternate,
+                        lane_store=arguments.lane_store,
+                        lane_store_words=arguments.lane_store_words,
+                        store_source=arguments.store_source)
     if settings.lead is not None and settings.prefetch != "on":
         parser.error("--lead models the prefetch of one pass and needs --prefetch on")
     if settings.stream_on_write and settings.lead is None:
         parser.error("--stream-on-write needs --lead")
+    if settings.lane_store and (settings.lead is None or settings.stream_on_write):
+        parser.error("--lane-store needs --lead and excludes --stream-on-write")
 
     if arguments.write_mask:
         os.makedirs(arguments.write_mask, exist_ok=True)

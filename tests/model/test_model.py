@@ -42,17 +42,23 @@ from model.wgu_model import (  # noqa: E402
     unpack_fields,
 )
 from model.wgu_throughput import (  # noqa: E402
+    BEAT_STORE_LATENCY,
     DONE_LATENCY,
     FULL_LIMIT,
     LANE_START_LATENCY,
     LAST_BEAT_LATENCY,
+    LOAD_ORDERS,
     PIPELINE_LATENCY,
     REQUEST_LATENCY,
     ROW_COMMAND_LATENCY,
     SHORT_ROWS_PER_WORD,
+    SINGLE_BEAT_LATENCY,
     START_LATENCY,
+    STORE_PORT_CYCLES,
+    STORE_ROW_LATENCY,
     TABLE_LATENCY,
     TABLE_OPEN_LATENCY,
+    WRITE_ROW_LATENCY,
     Settings,
     TableLoad,
     banks_of,
@@ -686,6 +692,66 @@ class StreamOnWriteTest(unittest.TestCase):
         self.assertEqual(twice, once)
         self.assertGreater(again, FULL_LIMIT)
         self.assertLess(again, today)
+
+
+class LaneStoreTest(unittest.TestCase):
+
+    @staticmethod
+    def store(mask, lanes_per_tile, lead=0, trace=None, **options):
+        settings = Settings(row_queue_depth=64, prefetch="on", lead=lead, lane_store=True,
+                            **options)
+        return simulate(mask, lanes_per_tile, "round-robin", settings, trace)
+
+    def test_any_load_order_after_the_last_beat(self):
+        # Every load order leaves each store holding the table 7 cycles after
+        # the last beat, so the pass is the one at rest plus 3 cycles
+        late = BEAT_STORE_LATENCY + STORE_ROW_LATENCY + 1 - LANE_START_LATENCY
+        self.assertEqual(late, 3)
+        for lanes_per_tile in (2, 1):
+            mask = make_mask("short rows to slot 120", random.Random(9), lanes_per_tile)
+            rest = self.store(mask, lanes_per_tile, lead=300)
+            for order in LOAD_ORDERS:
+                self.assertEqual(self.store(mask, lanes_per_tile, load_order=order), rest + late,
+                                 "%s, size %d" % (order, lanes_per_tile))
+            self.assertLessEqual(rest + late, FULL_LIMIT)
+
+    def test_only_nonempty_rows_reach_the_walker(self):
+        # One row in slot 124 of lane 0 is popped as the walkers start, and the
+        # 124 empty rows before it take no walker cycle
+        mask = [[[] for _ in range(128)] for _ in range(8)]
+        mask[0][124] = [k % 16 for k in range(1024)]
+        expected = (LANE_START_LATENCY + 1 + REQUEST_LATENCY + 1023 + PIPELINE_LATENCY
+                    + DONE_LATENCY)
+        self.assertEqual(expected, 1055)
+        self.assertEqual(self.store(mask, 2, lead=300), expected)
+
+    def test_window_holds_its_words(self):
+        # A store of 32 words at size 1 takes each word above it only after
+        # the lane has passed the word 32 below. Rows of 8 nonzeros in the
+        # lower half keep the lanes there while the table could give out the
+        # empty upper half at once.
+        mask = [[[(8 * slot + k) % 16 for k in range(8)] if slot < 128 else []
+                 for slot in range(256)] for _ in range(4)]
+        trace = {"store": [{} for _ in range(4)], "walker": [{} for _ in range(4)]}
+        self.store(mask, 1, trace=trace, lane_store_words=32)
+        self.assertEqual(max(trace["store_words"]), 32)
+
+        # With one short row a word the lane waits for the table above the store
+        mask = make_mask("1 short row per word", random.Random(10), 1)
+        self.assertGreater(self.store(mask, 1, lane_store_words=32), self.store(mask, 1))
+
+    def test_table_writes_share_the_row_port(self):
+        # From the table writes, a tile's two words of the last beat go half a
+        # word a cycle, the second behind the first, and reach the store 8
+        # cycles after the last table write
+        arrival = WRITE_ROW_LATENCY + 2 * STORE_PORT_CYCLES - 1 + ROW_COMMAND_LATENCY
+        self.assertEqual(arrival, 8)
+        mask = make_mask("1 short row per word", random.Random(11), 2)
+        rest = self.store(mask, 2, lead=300)
+        for order, write in (("in order", LAST_BEAT_LATENCY), ("backwards", SINGLE_BEAT_LATENCY)):
+            late = write + arrival + STORE_ROW_LATENCY + 1 - LANE_START_LATENCY
+            self.assertEqual(self.store(mask, 2, load_order=order, store_source="writes"),
+                             rest + late, order)
 
 
 if __name__ == "__main__":
