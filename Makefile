@@ -471,6 +471,45 @@ scan-check-all:
 	  test -z "$$failed" || { echo "scan-check: failed at$$failed"; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Directed tests at the partitions' pins
+# ----------------------------------------------------------------------------
+
+# The runs that the partitions' sign-off configurations give these benches,
+# as test:seed
+PINS_DIR     = $(CHECK_DIR)/pins
+PINS_BENCHES = wgu_tile_pins_tb wgu_store_pins_tb
+PINS_RUNS_wgu_tile_pins_tb  = index_during_pass:1 index_after_last:2 pass_after_reset:3
+PINS_RUNS_wgu_store_pins_tb = reset_at_grant:1 reset_after_read:2
+PINS_BUILD_CMD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --build-jobs 2
+
+.PHONY: pins-bench
+
+pins-bench:
+	@test -f $(TOP_DESCRIPTION) || { echo "pins-bench: $(TOP_DESCRIPTION) is missing"; exit 1; }
+	@failed=""; \
+	  for bench in $(PINS_BENCHES); do \
+	    rm -rf $(PINS_DIR)/$$bench; mkdir -p $(PINS_DIR)/$$bench; \
+	    timeout 1800 $(PINS_BUILD_CMD) --top-module $$bench --Mdir $(PINS_DIR)/$$bench/obj -o bench \
+	      $(addprefix +incdir+,$(call top_description,inc)) $(addprefix +define+,$(call top_description,defines)) \
+	      $(call top_description,files) $(CHECK_MODELS) tests/unit/$$bench.sv > $(PINS_DIR)/$$bench/build.log 2>&1 || \
+	      { tail -20 $(PINS_DIR)/$$bench/build.log; failed="$$failed $$bench:build"; continue; }; \
+	    case $$bench in \
+	      wgu_tile_pins_tb) runs="$(PINS_RUNS_wgu_tile_pins_tb)";; \
+	      wgu_store_pins_tb) runs="$(PINS_RUNS_wgu_store_pins_tb)";; \
+	    esac; \
+	    for run in $$runs; do \
+	      log=$(PINS_DIR)/$$bench/$${run%%:*}.log; \
+	      timeout 600 $(PINS_DIR)/$$bench/obj/bench +test=$${run%%:*} +seed=$${run##*:} > $$log 2>&1; \
+	      if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|^ERROR' $$log; then \
+	        echo "pass  $$bench $${run%%:*}"; \
+	      else \
+	        tail -10 $$log; echo "FAIL  $$bench $${run%%:*}"; failed="$$failed $$bench:$${run%%:*}"; \
+	      fi; \
+	    done; \
+	  done; \
+	  test -z "$$failed" || { echo "pins-bench: failed at$$failed"; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -493,6 +532,7 @@ ci-model:
 	python3 -m unittest discover -s tests/model
 	python3 -m unittest discover -s tests/checks
 	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory pins-bench
 
 # The three levels' function checks run side by side, each in its own folder
 ci-function:

@@ -73,4 +73,5 @@ run,level,stage,cells,registers,area_um2,slvt_pct,estimate_slack_ns,wns_ns,tns_n
 158,wgu_tile and wgu_top (A1 on the closing A0 layouts),metal-only ECO,n/a,n/a,n/a,n/a,n/a,0.004,0.000,0.006,n/a,0,158_a1_on_current_a0.rst
 150,wgu_tile wgu_store wgu_top (mutant survivor proofs),equivalence,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,150_mutant_proofs.rst
 156,all levels (closing make signoff),signoff,n/a,n/a,n/a,n/a,n/a,0.004,0.000,0.006,n/a,0,156_closing_signoff.rst
+160,wgu_tile and wgu_store (mutant survivor tests),simulation,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,160_mutant_survivor_tests.rst
 159,wgu_top and wgu_tile (lane word store study),simulation,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,159_lane_word_store.rst

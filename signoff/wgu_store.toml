@@ -50,6 +50,18 @@ name  = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
 # ----------------------------------------------------------------------------
+# Benches at the partition's pins
+# ----------------------------------------------------------------------------
+
+# The level's bench drives the whole block, whose ports cannot show a
+# partition's index credits, pass latency or response word under reset, so
+# these directed tests drive the partition alone
+[[extra_bench]]
+top      = "wgu_store_pins_tb"
+files    = ["tests/unit/wgu_store_pins_tb.sv"]
+plusargs = ["+test=reset_at_grant +seed=1", "+test=reset_after_read +seed=2"]
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 

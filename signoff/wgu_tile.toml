@@ -54,6 +54,18 @@ name  = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
 
 # ----------------------------------------------------------------------------
+# Benches at the partition's pins
+# ----------------------------------------------------------------------------
+
+# The level's bench drives the whole block, whose ports cannot show a
+# partition's index credits, pass latency or response word under reset, so
+# these directed tests drive the partition alone
+[[extra_bench]]
+top      = "wgu_tile_pins_tb"
+files    = ["tests/unit/wgu_tile_pins_tb.sv"]
+plusargs = ["+test=index_during_pass +seed=1", "+test=index_after_last +seed=2", "+test=pass_after_reset +seed=3"]
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 
