@@ -366,3 +366,265 @@ the RTL.
        effect, which STATUS busy or done shows.
      - fixed; ``reset_reg`` passes, and the previous block applied the
        command twice in a directed run
+
+
+5 Review of the Lane Word Stores
+================================
+
+This review covers the change of the Sieg-WGU Plan, section 12, in which
+lane word stores replace the row prefetch, with the changed sections 4.3,
+4.5, 8, 9.1, 10 and 11 of the Sieg-WGU Interface Specification. It read the
+customer's requirements, the changed plan, the changed interface
+specification and the differences of those two documents against their
+previous version. It read nothing else (no RTL, reference model or run
+record), so every figure below is either the plan's own or derived here
+from the plan's rates, and no finding has been run. The change was not
+adopted: the plan and the specification keep the row prefetch, and the
+proposed text of the change is kept on the branch ``wordstore`` (commit
+2369b6b).
+
+A blocking finding breaks a requirement or a bound of the specification in
+a case that the plan itself describes, and the plan must resolve it before
+the RTL of the change is written. A finding marked "must fix before RTL" is
+a rule, a figure or a budget that the plan or the interface specification
+must state before the RTL is written. A note is kept for the checks that
+follow the layout.
+
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - W1
+     - A pass is commanded after a ``clk`` reset without a new row-pointer
+       load, at size 2, on the plan's tightest family (a short row in each
+       of the first 31 words of every lane and the other nonzeros in slot
+       127). The stores are empty, and the refill reads the single-port
+       table one word a cycle in lane round robin, so the last lane's word
+       31 leaves the table about 248 cycles after the command. Its long
+       row then needs about 993 / 0.75 = 1,324 cycles and the pipeline
+       about 25, which gives about 1,600 cycles. The plan's "about 1,500"
+       is low, because 220 cycles on top of its own 1,370 to 1,385 at rest
+       give 1,590 to 1,605. The Interface Specification promises 1,400 for
+       this pass in section 8 (its command comes after the last
+       row-pointer beat) and says in section 9.1 that only the length
+       changes. No refill from the table can meet the bound, because a
+       COMMAND write held through the reset is applied a few tens of
+       cycles after ``rst_n`` rises (section 9.2), against at least 248
+       table reads.
+     - blocking
+     - The plan must remove the refill from the pass. Either the stores
+       keep their words and flags through a ``clk`` reset as the macros
+       keep theirs, with their word clock gates exempt from the open gate
+       during reset (W9), another way of keeping power-up unknowns from the
+       walker, and a row-pointer load before the first pass after power-up
+       as for every memory. Or the specification makes the row pointers
+       undefined after ``rst_n`` until they are loaded again, so that the
+       bound holds from that load. Sections 8 and 9.1 of the Interface
+       Specification must then agree. A bound that holds only after a lead
+       from the reset would relax the target.
+     - ``reset_clk`` with this mask, the pass commanded in the first cycle
+       allowed after ``rst_n`` rises, both sizes, PASS_CYCLES against
+       1,400. Not run.
+   * - W2
+     - The tile's frozen outline (160.92 by 152.82 um) routed at 61.9%
+       against the 62% target (run 145), which leaves about 25 um². By the
+       plan's own estimate (section 12.5) the stores add about 380 um² with
+       enables (63.4%) and about 30 um² with word clock gates in the best
+       case (62.0%). Not counted are the clock tree of the 64 new gates a
+       tile, hold repair on the new store inputs, spare cells for the new
+       area, the half marks at size 1 and any register that the issue's
+       stage split adds (W5). The saving of the word gates assumes one
+       ``AO22x1`` removed per store flop, which no synthesis has shown.
+       Only word clock gates with trial F (run 149), which is not applied,
+       can stay under 62%.
+     - blocking
+     - The plan must show the tile within 62% with every item counted,
+       from a synthesis trial of the store, flags and issue, and decide on
+       trial F with its reason or take the area elsewhere in the tile. The
+       frozen outlines leave no room to grow the tile.
+     - synthesis trial of the lane with the stores, then the routed
+       tile's utilization in the floorplan check. Not run.
+   * - W3
+     - Random full masks miss the specification's 1,370 in the model with
+       the stores, at 1,379 over 150 masks and 1,382 over 1,000 masks at
+       size 2 (plan section 12.6), against 1,376 with the prefetch at rest.
+       The change does not cause the miss (F2), but it adds up to 6 cycles
+       and the plan gives no fix. Size 1 over 1,000 random masks was not
+       run.
+     - blocking
+     - The miss lies in the store's grant, not in row supply. The plan
+       must close it there (the grant to the lane with most requests left
+       gave 1,358 in F2 and needs a timing derivation of its eight-way
+       comparison in the grant cycle) or keep it listed as an open miss
+       with its figure.
+     - model throughput run over 1,000 random masks at both sizes. Not
+       run.
+   * - W4
+     - The full-mask margin at size 2 is 15 cycles (1,385 over 200 masks
+       of the tightest families), and it fell from 30 cycles between 20
+       and 200 masks, so a larger sample can reach 1,400. The margin moves
+       one cycle with every cycle from the last beat to the first row, and
+       the 7 cycles to the stores and 3 to the first pop were set from
+       logic that was not written. The pass start waits for the tile load
+       credits through ``pass_quiet`` (section 12.4), so the credit's trip
+       back to the top and ``cfg_start``'s trip to the tile, each through
+       two pin registers, follow the store write, and the plan does not
+       show that they are inside those 10 cycles. Back-to-back passes,
+       passes of fewer rows, reloads with new contents and the size-1
+       write-back wait were not run. The specification does not name the
+       column draw under which every full pass stays within 1,400, so the
+       tail of that bound cannot be verified as written.
+     - must fix before RTL
+     - Derive the latency from the last accepted beat to the first popped
+       row register by register, credit round trip included, and measure
+       the same path on the existing column-index load, which uses the
+       same tile queue and credits. Rerun the tightest families with at
+       least 1,000 masks each at both sizes, with back-to-back passes, N
+       below 1,024 and reloads of new contents, and state the margin left.
+       Interface Specification section 8 must name the column draw for the
+       1,400 bound.
+     - model throughput run, ``mask_shapes`` and ``back_to_back`` on the
+       RTL with PASS_CYCLES checked. Not run.
+   * - W5
+     - The issue finds the next nonempty word, reads it through a 32-to-1
+       multiplexer of 44 bits, picks the next row whose end differs from
+       the one before it, clamps it and registers it, all in one cycle.
+       That is a find-first over 32 flags (about 6 levels), the
+       multiplexer with its select buffered to 44 bits (about 6), three
+       11-bit compares and a four-way pick (about 6) and an 11-bit clamp
+       with its select (about 6), about 24 levels against the 12 to 16
+       that fit in about 470 ps (section 2.2). A word's flag on the write
+       path needs each of its four ends compared with the end before it,
+       not the two compares that the plan counts, unless a bit per row is
+       stored. The enables of the 64
+       word clock gates carry the write decode and the drop decision of a
+       row word and lose the gate-to-leaf insertion delay. None of these
+       paths was timed.
+     - must fix before RTL
+     - The plan must give the issue's stage split at one row a cycle, for
+       example a look-ahead find-first registered a cycle early and
+       cancelled when a row word arrives, a nonempty bit per row formed on
+       the write path (96 more flops a lane than the cost table) and the
+       clamp in the stage after the read. Every added cycle before the
+       first row comes off W4's margin and every added flop off W2's area.
+       The write compares and the gate enables are budgeted the same way.
+     - synthesis of the lane with the stores, slack of the issue, write
+       and gate-enable paths at SS. Not run.
+   * - W6
+     - "Each write recomputes the nonempty flag of the word after it" does
+       not say that the neighbour is found by word number. If word 31's
+       successor is taken as entry (31 + 1) mod 32, a table loaded in order
+       fails at size 2. A lane whose 1,024 nonzeros all lie in slot 0 has
+       word 0 = (1,024, 1,024, 1,024, 1,024) and word 31 ending at 1,024,
+       so the write of beat 31 clears word 0's flag, the issue skips word
+       0 and the lane computes nothing. At size 1 beat 15 does the same,
+       and the write of upper word 32 + i into entry i recomputes entry
+       i + 1, which holds word i + 1.
+     - must fix before RTL
+     - Define the neighbours by word number in the plan and in Interface
+       Specification section 11. Word 0 compares with offset 0, the lane's
+       last word has no successor, and at size 1 an entry's flag is
+       recomputed only when the entry holds the successor word by its half
+       mark, with word 32 compared with word 31.
+     - ``mask_shapes`` with all nonzeros in slot 0 under in-order,
+       backward and partial loads, and an assertion that every flag equals
+       its definition whenever the issue reads it. Not run.
+   * - W7
+     - The issue skips "by a find-first over the 32 nonempty flags" and
+       separately waits at a word that its entry does not hold. Taken as
+       written, the search steps over an entry that holds another word. At
+       size 1, pass P1 with W = 64 ends while the write-back of word 5 is
+       still owed, so entry 5 holds word 37 with its own flag. A
+       row-pointer packet then rewrites beats 16 to 31, which reach only
+       the table, and P2 is commanded. With entry 5's flag clear, the issue
+       skips word 5, whose rows may hold nonzeros, and credits entry 5. The
+       new word 37 is then dropped because entry 5 holds a word of the same
+       half, and P2 reads the old word 37, a stale row pointer. After a
+       reset at size 2 the same search steps over unwritten words.
+     - must fix before RTL
+     - State the search vector as "nonempty, or not holding the expected
+       word" (written flag and, at size 1, half mark), bounded by the slot
+       limit, in the plan and in Interface Specification section 11. At
+       size 1 the plan's own alternative, a 64-word store with the same
+       2,816 bits a tile as size 2 (1,194 cycles on every family and 1,199
+       on 1,000 random masks, section 12.6), removes the half marks, row
+       credits, upper-word reads and write-back, and with them this case,
+       the size-1 part of W6 and the back-to-back wait. The plan should
+       take it or give its reason.
+     - ``back_to_back`` at size 1 with W = 64, beats 16 to 31 reloaded
+       between the passes and the second command applied as early as
+       allowed. Not run.
+   * - W8
+     - Meetings at the row port lack a stated outcome or have a wrong
+       one. Interface Specification section 10 says the lane stores cannot
+       meet a read and a write, but refill words at size 2 and upper words
+       and write-backs at size 1 are written while the issue reads.
+       Section 11 says that a load write to the same lane waits one cycle
+       without saying whether row-operand and index writes wait too, which
+       decides whether loads still hide behind a pass at size 1. Section
+       3.3 does not say whether done waits for the refill and write-back,
+       and the plan does not say that the refill runs to its end apart
+       from the pass. If it stopped at done, a first pass after a reset
+       with N = 8 followed by a full pass would wait forever at an
+       unwritten word. W is not stated to be latched per pass in the top
+       and the tile. The conversion of ends above 1,024 to 2,047 is made in
+       the top for row words and in the tile for beats. At size 1,
+       sections 4.3 and 4.5 claim that every row-pointer beat reaches the
+       lane stores and that every flag is exact once the lane is loaded,
+       which beats 16 to 31 contradict.
+     - must fix before RTL
+     - Give each outcome once in sections 10 and 11. The issue takes a
+       word only from the edge after its write, the row word is written
+       first and only a row-pointer write waits, done does not wait for the
+       refill or write-back, the refill runs until every word is written,
+       W is latched at ``cfg_start``, and one conversion rule serves both
+       paths. Correct sections 4.3 and 4.5 for size 1.
+     - ``reset_clk`` with a short pass and then a full pass,
+       ``back_to_back`` at size 1 with loads into the other buffers. Not
+       run.
+   * - W9
+     - Plan section 11 holds every clock gate open while its domain's
+       reset is asserted. The word clock gates replace the store flops'
+       hold multiplexers, so during a ``clk`` reset every store word takes
+       the write data bus in each cycle. That agrees with "a ``clk`` reset
+       empties the lane stores", but the plan does not say it, and it rules
+       out the first fix of W1.
+     - note
+     - State which gates are held open during reset. The word gates hold
+       no reset flop and need not be. Their test enable stays on
+       ``scan_en``.
+     - four-state simulation from an unknown start and the scan shift
+       simulation. Not run.
+   * - W10
+     - At size 2 the row-pointer table is read only for the refill after
+       a ``clk`` reset (plan section 12.3), and either fix of W1 removes
+       even that read. The customer's memory list names the macro, and
+       every cell must serve the function.
+     - note
+     - The plan must say what the table serves after the change before
+       its read path is designed.
+     - none beyond the plan.
+   * - W11
+     - The change reopens the signed-off tile and top (run 156) and the A1
+       scripts. The rounding slack of R3 (110 ps after routing), the A1
+       trial on a copy of the routed tile (run 146), the spare-cell
+       distances, the scan chains and the top's south strip at about 60%
+       of its tracks were all set on the old layouts. The beat's
+       permutation adds a 512-bit multiplexer on each column holder's
+       input whose area and timing are not derived.
+     - note
+     - List these checks as work to redo on the new layouts, and derive
+       the load decoder's added path.
+     - R3's slack report, the A1 trial, the floorplan check and the top's
+       congestion map. Not run.
+
+The RTL of the change should not be written until the plan resolves W1
+and W2 and states W4 to W8. W3 lies in the store's grant and holds the
+random-mask bound open as before, whatever the row supply.

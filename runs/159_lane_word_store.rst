@@ -471,6 +471,35 @@ prefetch, and needs the design review before any RTL is written. The RTL is
 not changed in this run, so the pass without lead stays a listed miss of the
 design (``make bench-no-lead`` and the sign-off bench, 1,658 cycles).
 
+The change was then written into the plan's section 12 and the Interface
+Specification, and reviewed by a reviewer who read only the requirements
+and the changed documents (Sieg-WGU Design Review, section 5). The review
+found two blocking cases. A pass commanded after a ``clk`` reset without a
+new load must refill the stores from the single-port table, about 248
+reads, and takes about 1,600 cycles on the tightest family, against the
+1,400 that the specification holds it to. On the plan's own estimates the
+tile's utilization comes to 62.0% to 63.4% against its 62% target in the
+frozen outline. It also found that the one-cycle issue does not fit the
+1.4 GHz cycle as planned, and that five rules must be stated before RTL.
+The change was therefore not adopted, and the proposed plan text and the
+review are kept on the branch ``wordstore`` (commit 2369b6b).
+
+This is the third attempt at the bound, after the row prefetch (runs 120
+to 122, which needs about 300 cycles of lead) and the stream from the table
+writes (run 148, which misses after a reload). None meets 1,400 cycles for
+every full pass as specified, so the miss stands in signoff/pending with
+its best figure. The review names the fixes that a fourth attempt would
+need: a specification rule that the row pointers are loaded again after
+``rst_n``, or stores that keep their words through the reset, a synthesis
+trial of the tile with every item counted, and a two-stage issue.
+
+The same reasoning applies to today's sequencer. After a ``clk`` reset its
+record of empty rows reads "not empty" until the table is loaded again
+(Interface Specification, section 9.1), and its prefetch reads the table
+again from the pass command, so a pass commanded soon after the reset
+without a new load is the case without lead. No bench run covers it, and
+it was not run here.
+
 
 10 Not Checked
 ==============
