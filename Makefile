@@ -634,8 +634,10 @@ test-checks:
 # ----------------------------------------------------------------------------
 
 # Every level is built to its final views and judged by the sign-off command
-# and the project's own checks, tile and store before the top. A failed step
-# does not stop the rest, and the summary at the end lists every step.
+# and the project's own checks, tile and store before the top. A1 follows on
+# the A0 layouts of the same run. The store has no A1 change, so the A1 top
+# reads the store's A0 run. A failed step does not stop the rest, and the
+# summary at the end lists every step.
 SIGNOFF_LOCK = /var/cache/wgu-build/signoff.lock
 SIGNOFF_LOGS = build/checks/signoff
 
@@ -675,6 +677,17 @@ signoff:
 	step xcheck $(SIGNOFF_MAKE) xcheck; \
 	step bench-no-lead $(SIGNOFF_MAKE) bench-no-lead; \
 	step model-random $(SIGNOFF_MAKE) model-random; \
+	step a1-layout $(SIGNOFF_MAKE) a1-current; \
+	step a1-synth $(SIGNOFF_MAKE) a1-synth; \
+	for level in $(A1_LEVELS); do \
+	  step $$level-a1-signoff bash -c "flock $(SIGNOFF_LOCK) signoff run signoff/$$level-a1.toml $(SIGNOFF_RECORD) --out build/signoff-full-$$level-a1 \
+	    2>&1 | tee $(SIGNOFF_LOGS)/$$level-a1-run.out; tail -1 $(SIGNOFF_LOGS)/$$level-a1-run.out | grep -qx 'SIGNOFF PASS'"; \
+	  step $$level-a1-equiv $(SIGNOFF_MAKE) a1-equiv LEVEL=$$level; \
+	  step $$level-a1-masks $(SIGNOFF_MAKE) a1-masks LEVEL=$$level; \
+	done; \
+	step a1-flat-timing $(SIGNOFF_MAKE) a1-flat-timing; \
+	step a1-scan $(SIGNOFF_MAKE) a1-scan-check LEVEL=wgu_top; \
+	step a1-xcheck $(SIGNOFF_MAKE) a1-xcheck; \
 	echo; echo "Sign-off summary"; cat $(SIGNOFF_LOGS)/summary.txt; \
 	! grep -q 'FAIL$$' $(SIGNOFF_LOGS)/summary.txt
 
