@@ -65,3 +65,8 @@ SCAN_SIM_CMD = $(SIM_TOOL) sim --top wgu_scan_tb --seed 1 --threads 1 --build-th
 # registers then drift from the mean arrival
 CTS_ARGS = -max_skew 25 -max_slew 60
 export CTS_ARGS
+
+# Hold repair pads only the ends that miss the margin. Without the option it
+# also pads ends that meet it, by up to 0.6% of the cell area in each call.
+HOLD_REPAIR_ARGS = -hold_missed_only
+export HOLD_REPAIR_ARGS
