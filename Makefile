@@ -150,7 +150,7 @@ $(BUILD_DIR)/3_place.odb: $(STAMP_DIR)/3_place
 	INPUT_DB=$(BUILD_DIR)/2_floorplan.odb OUTPUT_DB=$@ $(PNR_CMD) -log $(BUILD_DIR)/logs/3_place.log flow/place.tcl
 
 # Clock tree
-$(STAMP_DIR)/4_cts: $(BUILD_DIR)/3_place.odb flow/cts.tcl $(LAYOUT_COMMON) FORCE
+$(STAMP_DIR)/4_cts: $(BUILD_DIR)/3_place.odb flow/cts.tcl flow/scan_regroup.tcl $(LAYOUT_COMMON) FORCE
 	$(call content_stamp,$(LEVEL),$(filter-out FORCE,$^))
 
 $(BUILD_DIR)/4_cts.odb: $(STAMP_DIR)/4_cts
@@ -424,10 +424,13 @@ spare-check-all:
 # Placement stitches the chains
 $(STAMP_DIR)/3_place: flow/scan_stitch.tcl
 
-# Every level is tested on the netlist of its stitched checkpoint, and the
-# top with its partitions' netlists of the same stage
+# Every level is tested on the netlist of its latest checkpoint, and the top
+# with its partitions' own. Placement stitches the chains and the clock tree
+# stage regroups them, so a checkpoint from before the regrouping does not
+# match the chain description and fails the test.
 SCAN_SOURCE_DIR ?= build
-SCAN_STAGE      ?= 3_place
+SCAN_STAGE      ?=
+SCAN_STAGES      = 6_final 5_eco 5_route 4_cts 3_place
 SCAN_DIR         = build/scan/check
 SCAN_PARTITIONS  = $(if $(filter wgu_top,$(LEVEL)),wgu_tile wgu_store)
 SCAN_NETLISTS    = $(foreach level,$(SCAN_PARTITIONS) $(LEVEL),$(SCAN_DIR)/$(level).v)
@@ -449,10 +452,17 @@ $(SCAN_DIR)/asap7_cells.v:
 scan-check: $(SCAN_MODELS)
 	@mkdir -p $(SCAN_DIR)/logs
 	@for level in $(SCAN_PARTITIONS) $(LEVEL); do \
-	  for file in $(SCAN_SOURCE_DIR)/$$level/$(SCAN_STAGE).odb $(SCAN_SOURCE_DIR)/$$level/scan_chains.txt; do \
+	  stage=$(SCAN_STAGE); \
+	  if [ -z "$$stage" ]; then \
+	    for stage in $(SCAN_STAGES); do \
+	      test -f $(SCAN_SOURCE_DIR)/$$level/$$stage.odb && break; \
+	    done; \
+	  fi; \
+	  for file in $(SCAN_SOURCE_DIR)/$$level/$$stage.odb $(SCAN_SOURCE_DIR)/$$level/scan_chains.txt; do \
 	    test -f $$file || { echo "scan-check: $$file is missing"; exit 1; }; \
 	  done; \
-	  INPUT_DB=$(SCAN_SOURCE_DIR)/$$level/$(SCAN_STAGE).odb OUTPUT_NETLIST=$(SCAN_DIR)/$$level.v \
+	  echo "scan-check: $$level from $$stage"; \
+	  INPUT_DB=$(SCAN_SOURCE_DIR)/$$level/$$stage.odb OUTPUT_NETLIST=$(SCAN_DIR)/$$level.v \
 	    $(PNR_CMD) -log $(SCAN_DIR)/logs/$$level.log tests/scan/scan_netlist.tcl > /dev/null || \
 	    { tail -20 $(SCAN_DIR)/logs/$$level.log; echo "scan-check: no netlist of $$level"; exit 1; }; \
 	done

@@ -335,6 +335,29 @@ and 10% of a tile's, which also covers short paths elsewhere at FF. The store
 budget assumes that the banks take part of the planned early skew of
 section 6.
 
+The routed layouts came to more than the budget, because hold repair also
+padded scan hops between two leaves of the clock tree and ends that already
+met the margin (run 149), and the store and the top repaired hold against
+the global routes, which read their clocks 30 and 55 ps late at FF (run
+161). The flow now regroups each scan chain by clock leaf after the tree is
+built, repairs only ends that miss the margin, frees the RVT delay cells for
+hold repair, and repairs the store's and the top's hold only on extracted
+wires. The hold cells of the routed layouts before and after these changes
+are given in the following table.
+
+=========== ================ ================ ================
+Level       Before           After (run 161)  Share after
+=========== ================ ================ ================
+wgu_tile    5,295            1,449            3.1%
+wgu_store   15,407           1,980            4.0%
+wgu_top     10,505           3,671            8.0%
+block       47,092           11,447           4.1%
+=========== ================ ================ ================
+
+The figures before are those of the layouts signed off in run 156 (runs
+147, 085 and 154), counted by name as in run 149. The block counts four
+tiles.
+
 
 8 Spare Cells and ECO Readiness
 ===============================
@@ -412,24 +435,24 @@ The store's placed count includes about 8,500 cells of repair on the SRAM
 inputs and on the grant-to-address paths.
 
 The row-command prefetch of section 12.1 then gave every lane a queue of 64
-rows, which took the tile's synthesis to 39,726 cells. In the routed
-layouts of runs 145, 085 and 144 the levels hold the logic cells (fill, taps
-and decap excluded) of the following table.
+rows, which took the tile's synthesis to 39,726 cells. The routed layouts
+of run 161, with the hold repair of section 7, hold the logic cells (fill,
+taps and decap excluded) of the following table, beside those of the
+layouts signed off in run 156.
 
-=========== =========== ================ ================
-Level       Instances   Routed, each     All instances
-=========== =========== ================ ================
-wgu_tile    4           49,767           199,068
-wgu_store   1           62,944           62,944
-wgu_top     1           55,330           55,330
-total       6                            317,342
-=========== =========== ================ ================
+=========== =========== ============ ============ ============ ============
+Level       Instances   Run 156,     Run 156,     Run 161,     Run 161,
+                        each         all          each         all
+=========== =========== ============ ============ ============ ============
+wgu_tile    4           49,767       199,068      46,057       184,228
+wgu_store   1           62,944       62,944       48,971       48,971
+wgu_top     1           53,476       53,476       45,801       45,801
+total       6                        315,488                   279,000
+=========== =========== ============ ============ ============ ============
 
-The block therefore comes to about 317,000 routed cells, 9% over the first
+The block therefore comes to about 279,000 routed cells, 4% under the first
 estimate of 290,000, and the earlier correction to 200,000 no longer
-applies. Hold buffers make most of the growth after placement: the top's
-routing stage adds about 15,500 cells, and the store's about 6,300 more
-than in its earlier outline.
+applies. Hold cells are 4.1% of them (section 7), against 15% before.
 
 
 10 Arithmetic Window

@@ -322,6 +322,12 @@ foreach entry $sram_clocks {
 }
 
 # ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] scan_regroup.tcl]
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 
@@ -373,11 +379,10 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 # Hold buffers go in after setup, at both corners. The margin is kept small
 # here and made up after global routing, because buffers put in against the
 # placement estimate cannot be taken out again where routing shifts the
-# clock. The delay cells, barred elsewhere, do the work of several buffers
-# on the SRAM inputs.
+# clock. The delay cells are freed for hold repair alone.
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) \
-  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) {*}$::env(HOLD_REPAIR_ARGS)
 set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 

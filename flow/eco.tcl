@@ -84,6 +84,14 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 
+# Inputs whose hold flat timing judges against an earlier reference take
+# their minimum delay that much lower for the repairs. Sign-off reads the
+# constraints as written.
+if {[info exists ::env(INPUT_HOLD_EXTRA)]} {
+  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::env(INPUT_HOLD_EXTRA)}] \
+    [get_ports $::env(INPUT_HOLD_PORTS)]
+}
+
 set before [slack_figures]
 puts "before the ECO: $before"
 
@@ -126,14 +134,31 @@ global_route -start_incremental
 
 # Rounding paths of the metal-only change
 # The kept nets must reach their registers with room for the spare gates of
-# the change. Their paths are tightened by that room for one repair and then
-# freed again, because the incrementer behind result_lsb left it short.
+# the change. Their paths are tightened for a repair and then freed again,
+# because the incrementer behind result_lsb left it short. The repair closes
+# a miss of under 4% of the period in full and gives up sooner on a larger
+# one, so the room is asked for 20 ps at a time. Asked for at once, it
+# left one lane's result_lsb at 62.5 ps of the 110.
+proc kept_net_slack {nets} {
+  set least 1e9
+  foreach net $nets {
+    set path [lindex [find_timing_paths -through $net -path_delay max -scenes slow] 0]
+    set least [expr {min($least, [$path slack] * 1e12)}]
+  }
+  return $least
+}
+
 if {[info exists ::env(ECO_NET_SLACK)]} {
   set kept_nets [get_nets $::env(ECO_NETS)]
   set period [get_property [get_clocks clk] period]
-  set_max_delay [expr {$period - $::env(ECO_NET_SLACK)}] -through $kept_nets
-  repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again
-  unset_path_exceptions -setup -through $kept_nets
+  for {set round 0} {$round < 8} {incr round} {
+    set least [kept_net_slack $kept_nets]
+    if {$least >= $::env(ECO_NET_SLACK)} break
+    set aim [expr {min($::env(ECO_NET_SLACK), $least + 20)}]
+    set_max_delay [expr {$period - $aim}] -through $kept_nets
+    repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again
+    unset_path_exceptions -setup -through $kept_nets
+  }
   foreach net $kept_nets {
     set path [lindex [find_timing_paths -through $net -path_delay max -scenes slow] 0]
     puts [format "ECO: kept net %s %.1f ps" [get_full_name $net] [expr {[$path slack] * 1e12}]]
@@ -143,7 +168,8 @@ if {[info exists ::env(ECO_NET_SLACK)]} {
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
-  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -skip_cell_moves -skip_placing_again
+  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -skip_cell_moves -skip_placing_again \
+  {*}$::env(HOLD_REPAIR_ARGS)
 
 # Hold repair passes by some ends that miss, such as an input port whose
 # register is fed by a lone buffer. Each such end gets one cell at its
@@ -186,6 +212,59 @@ if {[info exists ::env(ECO_HOLD_CELL)]} {
     incr delay_cells
   }
   puts "ECO: [llength $short] ends short of the hold margin, $delay_cells cells added"
+}
+
+# An input port whose window between setup and hold is narrow can be short
+# of hold by a few ps with no room in setup for one more cell. Such an end
+# has the hold cells on its path swapped instead, each for the cell that
+# keeps the most hold while setup stays in margin, at this end and over the
+# level.
+set swapped_cells 0
+if {[info exists ::env(ECO_HOLD_SWAP_CELLS)]} {
+  set scene_slow [sta::find_scene slow]
+  set short {}
+  foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 500 \
+                      -endpoint_path_count 1 -sort_by_slack] {
+    if {[$path_end slack] * 1e12 >= $hold_margin} break
+    lappend short [get_full_name [$path_end endpoint]]
+  }
+  foreach name $short {
+    set pin [get_pins $name]
+    set path_end [lindex [find_timing_paths -to $pin -path_delay min -scenes fast] 0]
+    set cells {}
+    foreach point [$path_end points] {
+      set cell [get_cells -quiet -of_objects [$point pin]]
+      if {$cell ne "" && [regexp {^(eco_)?hold[0-9]+$} [get_full_name $cell]]
+          && [get_full_name $cell] ni $cells} {
+        lappend cells [get_full_name $cell]
+      }
+    }
+    lassign [end_slacks $pin] setup hold
+    foreach cell_name $cells {
+      if {$hold >= $hold_margin} break
+      set cell [get_cells $cell_name]
+      set master [get_property $cell ref_name]
+      set level_setup [expr {min($setup_margin, [sta::worst_slack_scene $scene_slow max] * 1e12)}]
+      set best $master
+      set best_hold $hold
+      foreach candidate $::env(ECO_HOLD_SWAP_CELLS) {
+        if {$candidate eq $master} continue
+        replace_cell $cell $candidate
+        lassign [end_slacks $pin] trial_setup trial_hold
+        if {$trial_setup >= $setup_margin && $trial_hold > $best_hold
+            && [sta::worst_slack_scene $scene_slow max] * 1e12 >= $level_setup} {
+          set best $candidate
+          set best_hold $trial_hold
+        }
+      }
+      replace_cell $cell $best
+      if {$best ne $master} {
+        incr swapped_cells
+        lassign [end_slacks $pin] setup hold
+      }
+    }
+  }
+  puts "ECO: $swapped_cells hold cells swapped at ends still short of hold"
 }
 set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 
@@ -364,6 +443,7 @@ puts $out [format "%-24s %.1f" utilization_pct [expr {100 * ($cell_area + $fixed
 puts $out [format "%-24s %.1f" slvt_pct [expr {100.0 * $slvt_cells / $cells}]]
 puts $out [format "%-24s %d" changed_cells [llength $changed_cells]]
 puts $out [format "%-24s %d" delay_cells $delay_cells]
+puts $out [format "%-24s %d" swapped_hold_cells $swapped_cells]
 puts $out [format "%-24s %d" trimmed_buffers $trimmed]
 puts $out [format "%-24s %d" rerouted_nets [dict size $touched]]
 puts $out [format "%-24s %d" router_violations $router_violations]

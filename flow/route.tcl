@@ -75,8 +75,17 @@ global_route -start_incremental
 unset_case_analysis [get_ports $::env(SHIFT_PORTS)]
 repair_design
 set_case_analysis 0 [get_ports $::env(SHIFT_PORTS)]
-repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
-  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+
+# A level whose clock the global routes misjudge repairs setup alone here,
+# and hold only on the extracted wires below
+if {[info exists ::env(HOLD_AFTER_EXTRACTION)] && $::env(HOLD_AFTER_EXTRACTION)} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+} else {
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
+    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) {*}$::env(HOLD_REPAIR_ARGS)
+  set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
@@ -112,13 +121,34 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/5_route.spef
 }
 
+# The port budgets are read again, so that their reference register is
+# picked from the routed clock arrivals, as in the ECO and at sign-off.
+# Picked before routing, it read the tile's scan_in ends 3.6 ps better at FF
+# than the ECO did. The parasitics are read again for the port loads that
+# the constraints set.
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/5_route.spef
+}
+
+# Inputs whose hold flat timing judges against an earlier reference take
+# their minimum delay that much lower for the repairs. Sign-off reads the
+# constraints as written.
+if {[info exists ::env(INPUT_HOLD_EXTRA)]} {
+  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::env(INPUT_HOLD_EXTRA)}] \
+    [get_ports $::env(INPUT_HOLD_PORTS)]
+}
+
 # New and moved cells are routed again from what is left of their wires
 global_route -start_incremental
 unset_case_analysis [get_ports $::env(SHIFT_PORTS)]
 repair_design
 set_case_analysis 0 [get_ports $::env(SHIFT_PORTS)]
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
-  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) {*}$::env(HOLD_REPAIR_ARGS)
+set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

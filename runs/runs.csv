@@ -75,3 +75,4 @@ run,level,stage,cells,registers,area_um2,slvt_pct,estimate_slack_ns,wns_ns,tns_n
 156,all levels (closing make signoff),signoff,n/a,n/a,n/a,n/a,n/a,0.004,0.000,0.006,n/a,0,156_closing_signoff.rst
 160,wgu_tile and wgu_store (mutant survivor tests),simulation,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,160_mutant_survivor_tests.rst
 159,wgu_top and wgu_tile (lane word store study),simulation,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,159_lane_word_store.rst
+161,all levels (hold repair fixes),final,n/a,n/a,n/a,n/a,n/a,0.001,0.000,0.001,n/a,0,161_hold_buffer_fixes.rst

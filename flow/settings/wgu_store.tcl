@@ -137,9 +137,17 @@ set ::env(SETUP_MARGIN)          6
 set ::env(CTS_HOLD_MARGIN)       0
 set ::env(HOLD_MARGIN)           10
 
+# The global routes put the clock of the store's registers at FF about 30 ps
+# later at the ends that they find short of hold than extraction after
+# detailed routing does (run 161). Padded against them, the load_data ports
+# kept up to 13 ps of hold beyond the margin and missed setup at sign-off.
+# Hold is therefore repaired on the extracted wires alone.
+set ::env(HOLD_AFTER_EXTRACTION) 1
+
 # The SRAMs ask 55 ps of hold on every input, which the delay cells cover
-# with far fewer instances than BUFx2
-set ::env(HOLD_DELAY_CELLS)      "HB*_ASAP7_75t_L"
+# with far fewer instances than BUFx2. Hold repair picks its cells among the
+# RVT ones alone, so the LVT delay cells went unused.
+set ::env(HOLD_DELAY_CELLS)      "HB*_ASAP7_75t_R"
 set ::env(HOLD_BUFFER_PERCENT)   60
 
 # Buffer for a port that would otherwise meet logic directly
@@ -169,9 +177,19 @@ set ::env(ECO_HOLD_MARGIN)       2
 # Delay cell first tried at ends that hold repair leaves short
 set ::env(ECO_HOLD_CELL)         HB1xp67_ASAP7_75t_L
 
-# Cells that a hold buffer on a late path may take instead
+# Cells that a hold buffer on a late path may take instead. The smaller
+# delay cells are among them, because a load_data end with an HB3xp67 and
+# 13 ps of hold to spare missed setup at sign-off by 1.5 ps while no buffer
+# kept its hold (run 161).
 set ::env(ECO_TRIM_CELLS)        "BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
-                                  BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL"
+                                  BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL
+                                  HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R"
+
+# Cells that a hold cell on an input port path may become where one more
+# cell would break setup
+set ::env(ECO_HOLD_SWAP_CELLS)   "HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
+                                  BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
+                                  BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L"
 
 # ----------------------------------------------------------------------------
 # Final

@@ -146,8 +146,9 @@ set ::env(CTS_HOLD_MARGIN)       0
 set ::env(HOLD_MARGIN)           10
 
 # The SRAMs ask 55 ps of hold on every input, which the delay cells cover
-# with far fewer instances than BUFx2
-set ::env(HOLD_DELAY_CELLS)      "HB*_ASAP7_75t_L"
+# with far fewer instances than BUFx2. Hold repair picks its cells among the
+# RVT ones alone, so the LVT delay cells went unused.
+set ::env(HOLD_DELAY_CELLS)      "HB*_ASAP7_75t_R"
 set ::env(HOLD_BUFFER_PERCENT)   60
 
 # Buffer for a port that would otherwise meet logic directly

@@ -218,14 +218,29 @@ set ::env(SETUP_MARGIN)          15
 set ::env(CTS_HOLD_MARGIN)       0
 set ::env(HOLD_MARGIN)           10
 
+# The global routes put the top's clock at FF about 55 ps later at the ends
+# that they find short of hold than extraction after detailed routing does,
+# while the placement estimate is within 3 ps (run 161). Hold is therefore
+# repaired on the extracted wires alone.
+set ::env(HOLD_AFTER_EXTRACTION) 1
+
+# Flat timing of the hierarchy takes the stream inputs' budget from the mean
+# clock arrival over the partitions' registers too, which stood 19.4 ps
+# earlier at FF than the top's own, and read load_data[85] at -11.3 ps of
+# hold where the top alone read +8.1 ps (run 161). The repairs on extracted
+# wires take these inputs' minimum delay 20 ps lower.
+set ::env(INPUT_HOLD_PORTS)      "load_valid load_last load_data* drain_ready"
+set ::env(INPUT_HOLD_EXTRA)      20
+
 # The ECO on the routed top aims higher, because sign-off read the column
 # bus from the load decoder to the east tiles 12 ps slower than the flow's
 # own extraction (run 154)
 set ::env(ECO_SETUP_MARGIN)      25
 
 # The SRAM asks 55 ps of hold on every input, which the delay cells cover
-# with far fewer instances than BUFx2
-set ::env(HOLD_DELAY_CELLS)      "HB*_ASAP7_75t_L"
+# with far fewer instances than BUFx2. Hold repair picks its cells among the
+# RVT ones alone, so the LVT delay cells went unused.
+set ::env(HOLD_DELAY_CELLS)      "HB*_ASAP7_75t_R"
 set ::env(HOLD_BUFFER_PERCENT)   60
 
 # Buffer for a port that would otherwise meet logic directly
