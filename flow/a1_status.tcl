@@ -584,50 +584,42 @@ if {$reset_net eq ""} {
   error "no active-low copy of the core reset"
 }
 
-# Clock from the ungated leaf of the core clock with a register clock pin
-# nearest to the new flop
-set clock_net ""
+# Scan and clock: the link between two neighbouring flops of a chain that
+# hang on one ungated leaf of the core clock, and that the new flop
+# lengthens least. The new flop takes its clock from that leaf, because a
+# scan hop between two leaves sees their skew. Between two leaves of the
+# regrouped chains, the hop into the flop after it missed hold at FF by
+# 12.5 ps (run 162). The flop takes its scan enable from the flop after it.
 set clock_port clk
-set checked [dict create]
-foreach inst $registers {
-  set iterm [$inst findITerm CLK]
-  if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} continue
-  set name [$net getName]
-  if {![dict exists $checked $name]} {
-    lassign [source_port $net] port inverted gated
-    dict set checked $name [expr {$port eq $clock_port && !$inverted && !$gated && [driver_of $net] ne "NULL"}]
-  }
-  if {![dict get $checked $name]} continue
-  lassign [$iterm getAvgXY] valid x y
-  set here [distance [list $x $y] $bit_point]
-  if {$clock_net eq "" || $here < $clock_distance} {
-    set clock_net $net
-    set clock_distance $here
-  }
-}
-if {$clock_net eq ""} {
-  error "no ungated leaf of $clock_port"
-}
-
-# Scan: the link between two neighbouring flops of a chain on the same clock
-# that the new flop lengthens least. The flop takes its scan enable from the
-# flop after it.
+set clock_net ""
 set link ""
+set checked [dict create]
 dict for {number chain} $chains_before {
   lassign $chain kind clock flops
   if {$kind ne "own" || $clock ne $clock_port} continue
   for {set index 1} {$index < [llength $flops]} {incr index} {
-    set previous [inst_centre [lindex $flops $index-1]]
-    set next     [inst_centre [lindex $flops $index]]
+    set previous_flop [lindex $flops $index-1]
+    set next_flop     [lindex $flops $index]
+    set leaf [[$next_flop findITerm CLK] getNet]
+    if {$leaf eq "NULL" || [[$previous_flop findITerm CLK] getNet] ne $leaf} continue
+    set name [$leaf getName]
+    if {![dict exists $checked $name]} {
+      lassign [source_port $leaf] port inverted gated
+      dict set checked $name [expr {$port eq $clock_port && !$inverted && !$gated && [driver_of $leaf] ne "NULL"}]
+    }
+    if {![dict get $checked $name]} continue
+    set previous [inst_centre $previous_flop]
+    set next     [inst_centre $next_flop]
     set detour [expr {[distance $previous $bit_point] + [distance $bit_point $next] - [distance $previous $next]}]
     if {$link eq "" || $detour < $link_detour} {
       set link [list $number $index]
       set link_detour $detour
+      set clock_net $leaf
     }
   }
 }
 if {$link eq ""} {
-  error "no scan chain on $clock_port"
+  error "no scan hop within one ungated leaf of $clock_port"
 }
 lassign $link chain_number chain_index
 set chain_flops [lindex [dict get $chains_before $chain_number] 2]
