@@ -252,14 +252,16 @@ static drop allowed in the block (3% per rail, of which 2.4% at the top and
 7 Delivery Status
 =================
 
-Every level has been routed and has a GDS, and the views of section 2 are
-written from the routed partitions, one corner to a session. The closing
-sign-off of run 156 judged all three levels on their current layouts. The
-block is delivered as not signed off: a full pass commanded straight after
-the row-pointer load takes 1,658 cycles against 1,400, and sign-off lists
-that miss and what follows from it at every level. The floorplan check
-holds the routed top's pins to the sides and the south-edge order of
-section 5.
+The block is delivered as not signed off, in both steppings. A full pass
+commanded straight after the row-pointer load takes 1,658 cycles against
+1,400, and sign-off lists that miss and what follows from it at every
+level. The closing sign-off of run 156 judged all three A0 levels, and run
+162 the A1 tile and top, on the layouts built before the hold fixes of run
+161. The layouts of run 161 pass sign-off's timing checks and the project's
+own layout checks, and their whole sign-off is not run. The views of
+``make handoff`` come from whichever layouts the build folder holds. The
+floorplan check holds the routed top's pins to the sides and the
+south-edge order of section 5.
 
 
 8 A1 Stepping
@@ -287,8 +289,13 @@ clock from a leaf of the top's tree in the south strip and joins scan chain
 21, which grows by one flop. The STATUS word's bit 5 crosses to ``reg_clk``
 with the rest of the word.
 
-The hand-off files of A1 are those of section 2, from ``build/a1/<level>/``
-(``a1_rounding`` and ``a1_status`` databases, DEF, netlist, SPEF and GDS).
-The comparison of A0 and A1 GDS found no difference below V1 at the tile and
-the top (``make a1-masks``, run 158). The A1 levels have not been signed
-off.
+The hand-off files of A1 are those of section 2, written by ``make
+handoff`` into ``build/handoff/a1/`` from the patched databases
+(``a1_rounding`` at the tile, ``a1_status`` at the top). The A1 store is
+the A0 store, and its files are the same byte for byte. At the tile and
+the top, the LEF abstract and the constraints of each mode equal A0's, and
+the netlist, SPEF and GDS differ. The tile's timing models differ at TT and
+FF and not at SS. The A1 top's timing models are written with the A1
+tile's models and differ at every corner. The clock insertion delays of section 4
+hold for A1 to within 0.1 ps. The comparison of A0 and A1 GDS found no
+difference below V1 at the tile and the top (``make a1-masks``, run 158).

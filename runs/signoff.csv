@@ -27,6 +27,20 @@ wgu_tile,setup_slack_ns,0.00413
 wgu_tile,synth_cells,39718
 wgu_tile,timed_endpoints,43090
 wgu_tile,wire_length_um,317551
+wgu_tile-a1,bench_pass_cycles,1353
+wgu_tile-a1,cell_area_um2,7653.76
+wgu_tile-a1,core_area_um2,23918.8
+wgu_tile-a1,die_area_um2,24591.8
+wgu_tile-a1,excepted_endpoints,8
+wgu_tile-a1,exceptions,8
+wgu_tile-a1,hold_slack_ns,0.010434
+wgu_tile-a1,max_delays_ns,0.194
+wgu_tile-a1,period_ns,0.714
+wgu_tile-a1,power_mw,52.0447
+wgu_tile-a1,setup_slack_ns,0.004524
+wgu_tile-a1,synth_cells,39814
+wgu_tile-a1,timed_endpoints,43090
+wgu_tile-a1,wire_length_um,317690
 wgu_top,bench_pass_cycles,1353
 wgu_top,cell_area_um2,7396.11
 wgu_top,core_area_um2,194913
@@ -41,3 +55,17 @@ wgu_top,setup_slack_ns,0.011105
 wgu_top,synth_cells,28685
 wgu_top,timed_endpoints,41814
 wgu_top,wire_length_um,697866
+wgu_top-a1,bench_pass_cycles,1353
+wgu_top-a1,cell_area_um2,7396.11
+wgu_top-a1,core_area_um2,194913
+wgu_top-a1,die_area_um2,196882
+wgu_top-a1,excepted_endpoints,388
+wgu_top-a1,exceptions,22
+wgu_top-a1,hold_slack_ns,0.012092
+wgu_top-a1,max_delays_ns,4.714
+wgu_top-a1,period_ns,0.714
+wgu_top-a1,power_mw,359.143
+wgu_top-a1,setup_slack_ns,0.011097
+wgu_top-a1,synth_cells,28644
+wgu_top-a1,timed_endpoints,41818
+wgu_top-a1,wire_length_um,698732

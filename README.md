@@ -11,40 +11,45 @@ activation banks behind a 128-bit crossbar). It holds 49 SRAM macros.
 
 ![Routed top level](doc/figures/wgu_top_layout.png)
 
-**Status: not signed off.** The closing `make signoff RECORD=1` of run 156
-(commit 06ced09) judged every level on its current layout. The tile, the
-store and the top are SIGNOFF OPEN, and every own check of `make signoff`
-passed except the two that measure listed misses. Everything open at the
-three levels follows from one miss of the design, a full pass commanded
-straight after the row-pointer load (1,658 cycles against the 1,400 that
-every full pass must meet). Because the sign-off bench fails that case,
-gate-level simulation fails it too, and coverage and mutants cannot be
-measured. Each of these items stands in signoff/pending with its figure.
-The top's port skew, its failure in run 144, is mended by a clock spine for
-the stream port registers (run 154). The table gives each target against
-what has been measured, with the run that measured it. Figures that rest on
-the typical-only SRAM views are estimates. The picture shows the routed top
-of run 154.
+**Status: not signed off; release 1.0 is not declared.** Everything open
+at the three levels and in both steppings follows from one miss of the
+design: a full pass commanded straight after the row-pointer load takes
+1,658 cycles against the 1,400 that every full pass must meet. Because the
+sign-off bench fails that case, gate-level simulation fails it too, and
+coverage and mutants cannot be measured. Three attempts have missed the
+bound (runs 120 to 122, 148 and 159, the last stopped by its design review),
+so the miss stands in signoff/pending with its figure. The last whole
+sign-off of A0 is the closing `make signoff RECORD=1` of run 156 (commit
+06ced09): the tile, the store and the top are SIGNOFF OPEN on that miss.
+On those layouts the whole A1 runs of the tile and the top (run 162) are
+SIGNOFF OPEN on the same miss, and the top's drc passed a second draw.
+Since then the hold buffers have been fixed at their causes in the flow
+(run 161, commit fc5fbd9). Every level was built again and passes
+sign-off's timing checks, the project's own layout checks and the A1
+changes (run 162), but has no whole sign-off run yet, so the table gives
+both sets of figures. Local CI passed on fc5fbd9. Figures that rest on the
+typical-only SRAM views are estimates. The picture shows the routed top of
+run 161, drawn by flow/picture.tcl from its final DEF.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 0.714 ns, slack >= 0 | tile +4.1 ps, store +1.8 ps, top +11.1 ps (sign-off); flat hierarchy +4.4 ps | run 156 |
-| Hold at SS and FF | slack >= 0 | tile +10.4 ps, store +1.5 ps, top +12.1 ps at FF (sign-off); flat hierarchy +5.6 ps at FF | run 156 |
-| Port skew of `clk` at the top | 5% of the period (35.7 ps) | 7.6 / 8.4 / 9.5 ps at SS / TT / FF (35.0 / 38.0 / 40.4 before the spine) | runs 156, 144 |
-| Every full pass | <= 1,400 cycles | 1,658 with the command straight after the table load (miss); 1,360 with 305 cycles of lead; workload 1,353 | runs 155, 156 |
+| Core clock, setup at SS | 0.714 ns, slack >= 0 | run 156 layouts: tile +4.1 ps, store +1.8 ps, top +11.1 ps (sign-off), flat hierarchy +4.4 ps; run 161 layouts: tile +5.0, store +0.6, top +10.6 ps (sign-off timing only) | runs 156, 161 |
+| Hold at SS and FF | slack >= 0 | run 156 layouts: tile +10.4 ps, store +1.5 ps, top +12.1 ps at FF, flat +5.6 ps; run 161 layouts: +5.8, +1.3, +5.2 ps at FF, flat +5.9 ps | runs 156, 161 |
+| Port skew of `clk` at the top | 5% of the period (35.7 ps) | 7.6 / 8.4 / 9.5 ps at SS / TT / FF (35.0 / 38.0 / 40.4 before the spine); 13.3 ps at FF on the run 161 layout | runs 156, 144, 161 |
+| Every full pass | <= 1,400 cycles | 1,658 with the command straight after the table load (miss; three attempts); 1,360 with 305 cycles of lead; workload 1,353 | runs 155, 156, 159 |
 | Random masks, model | <= 1,370 cycles | worst 1,376 with round-robin grants (miss, `make model-random`) | runs 122, 123 |
 | Bank grant fairness | each other lane granted at most once while a lane waits | assertion in every bench run, fires on an unfair arbiter | run 155 |
-| Mutants | 85% overall, 70% control | not measured while the bench fails (before: tile 90.0%/85.0%, store 93.3%/90.0%, top 100%/95%) | runs 147, 085, 144 |
+| Mutants | 85% overall, 70% control | not measured while the bench fails (before: tile 90.0%/85.0%, store 93.3%/90.0%, top 100%/95%); six survivors now fail directed tests at the partitions' pins | runs 147, 085, 144, 160 |
 | Coverage | 90% of lines and branches | not measured while the bench fails (before: 100%) | runs 147, 085 |
 | SLVT share | <= 35% of cells | tile 7.1%, store 20.5%, top 18.3%; 11.7% over the six instances | run 156 |
 | Utilization | 62% tiles, 56% store | tile 61.9%, store 55.7% | run 156 |
 | Outline | tile 24,600, store 57,500, top 197,000 um2 | 24,592, 57,453, 196,882 um2 | run 156 |
 | Routing layers | M6 partitions, M7 top | partitions M2 to M6, top M2 to M7, no signal on M1 | run 156 (floorplan check) |
-| DRC, LVS | clean | 0 judged and LVS passed at every level in run 156 (tile 55 of 272 windows, store 122 of 608, top 399 of 1,995); a second draw (seed 2) also 0 at the tile and the store; router 0 | runs 156, 157 |
+| DRC, LVS | clean | 0 judged and LVS passed at every level in run 156 (tile 55 of 272 windows, store 122 of 608, top 399 of 1,995); a second draw (seed 2) also 0 at every level; router 0 | runs 156, 157, 162 |
 | Static IR drop | 0.6% each partition, 2.4% top | tile 0.18%, store 0.30%, top 1.91% from its M9 pins | run 156 |
-| Size | about 290,000 placed cells, 49 macros | 315,488 routed logic cells over the six instances (108.8%, cell limit 319,000) | run 156 |
-| Hold buffers | no bound; their cause to be found | 48,710 (15% of the block), 18,412 of them on scan hops between clock nets; fixes tried, not applied | run 149 |
-| A1 stepping | metal-only, signed off | both changes built on the current A0 layouts, proved equal to the A1 RTL, every layer below V1 unchanged, flat timing passes (rounding paths +16.1 ps or more at SS); A1 sign-off not run | runs 151 to 153, 158 |
+| Size | about 290,000 placed cells, 49 macros | 279,000 routed logic cells over the six instances on the run 161 layouts (96.2%); 315,488 (108.8%) before | runs 161, 156 |
+| Hold buffers | no bound; their cause to be found | 11,447 (4.1% of cells) after the fixes, from 47,092 (15%); scan hops between clock leaves, padding beyond the margin, unused delay cells and repair against the global routes | runs 149, 161 |
+| A1 stepping | metal-only, signed off | whole runs on the run 156 layouts SIGNOFF OPEN on the shared miss (tile and top 25 passed each, frozen 10 of 10, drc 0, LVS passed); on the run 161 layouts both changes proved equal to the A1 RTL, nothing below V1 changed, frozen 10 of 10, flat timing +7.5 ps SS / +5.9 ps FF | runs 158, 162 |
 
 **RTL freeze** is declared at commit f9741d6. Its logic last changed in
 df68f5f. After it, f9741d6, de62a03 and 06ced09 changed only simulation
@@ -77,10 +82,16 @@ checks in turn (`RECORD=1` keeps the figures in runs/signoff.csv).
 The A1 stepping is built from the A0 databases by the targets of `a1.mk`:
 `make a1-rtl` (the patches of eco/ on a copy of the RTL and testbench),
 `a1-layout-all` (the metal-only changes on copies of the routed tile and
-top), `a1-equiv LEVEL=<level>`, `a1-masks LEVEL=<level>`, `a1-flat-timing`
-and `a1-scan-check LEVEL=wgu_top`. The A1 sign-off configurations are
-signoff/wgu_tile-a1.toml and signoff/wgu_top-a1.toml; the store has no A1
-change, and the top's A1 run reads the store's A0 run.
+top; `a1-current` reruns them only when their A0 inputs changed),
+`a1-equiv LEVEL=<level>`, `a1-masks LEVEL=<level>`, `a1-flat-timing`,
+`a1-scan-check LEVEL=wgu_top` and `a1-xcheck`. The A1 sign-off
+configurations are signoff/wgu_tile-a1.toml and signoff/wgu_top-a1.toml;
+the store has no A1 change, and the top's A1 run reads the store's A0 run.
+`make signoff` runs the A1 stage after A0 and fails where any A1 step
+fails. `make handoff` writes the GDS, LEF, Liberty at SS, TT and FF,
+netlist, SPEF and SDC of each mode for both steppings and every level into
+build/handoff/ (doc/integration.rst, section 2). `make pins-bench` runs the
+directed tests at the tile's and the store's own pins.
 
 ## Documents
 
@@ -97,30 +108,37 @@ Everything listed in signoff/pending is open, with its figure. The main
 items are these.
 
 - A full pass commanded straight after the row-pointer load takes 1,658
-  cycles against 1,400. It fails the sign-off bench at every level, and with
-  it gate-level simulation, while coverage and mutants cannot be measured.
-  Two attempts are recorded: the row prefetch (runs 120 to 122, which meets
-  the bound with about 300 cycles of lead) and rows taken from the table
-  writes (run 148, in the model only, which meets it for tables loaded in
-  beat order but not for reloads, and is not built).
+  cycles against 1,400. It fails the sign-off bench at every level and in
+  both steppings, and with it gate-level simulation, while coverage and
+  mutants cannot be measured. Three attempts missed it: the row prefetch
+  (runs 120 to 122, which needs about 300 cycles of lead), rows taken from
+  the table writes (run 148, model, misses after a reload) and lane word
+  stores in the tiles (run 159, model meets it for every load order, but
+  its design review found a pass after a `clk` reset at about 1,600 cycles
+  and the tile over its utilization target, so it was not built; the
+  proposed plan is kept on the branch `wordstore`).
+- By the same reasoning, a pass commanded soon after a `clk` reset without
+  a new table load is the case without lead for today's sequencer too. No
+  bench run covers it, and it was not run.
 - Random masks take up to 1,376 cycles in the model against 1,370 (runs
   122, 123). An oldest-first grant or a request window meets it in the
   model; neither is built.
-- Hold buffers are 15% of the block (run 149). Regrouping the scan chains
-  by clock net, repairing only ends under the margin and freeing the RVT
-  delay cells saved 3,855 cells a tile and 12,775 in the store in trials;
-  they change every layout and are not applied.
-- Store mutant 29 now meets a fairness assertion (run 155). Of the other
-  survivors of run 138, tile 4 is proved equivalent at its module's ports;
-  tile 9, 15 and 109, store 26, 100 and 93 and top 109 change their
-  module's ports and have no catching test yet; tile 93 and 94 are
-  undecided (run 150). The mutant check itself cannot run while the bench
-  fails.
-- A1: the sign-off runs of the A1 tile and top, its gate-level simulation,
-  coverage and mutants, and the hand-off target are not run or not built.
-- The drc check judged the windows that its draws picked (two draws at the
-  tile and the store, one at the top), not the whole die.
+- The layouts of run 161 (hold fixes) have passed only sign-off's timing
+  checks and the project's own layout checks. Their whole sign-off, drc,
+  LVS, IR and a new closing `make signoff` with the A1 stage are not run.
+  Their hold is thinner than before (tile +5.8 ps, top +5.2 ps at FF) and
+  the top's port skew at FF rose to 13.3 ps. Their stages up to the clock
+  tree were kept by rewriting stamps where only later stages' inputs
+  changed, so the next clean build is the first to rebuild them.
+- Tile mutants 93 and 94 and store mutant 93 are argued equal at their
+  partitions' ports and have neither a catching test nor a proof (runs 150,
+  160). The new directed tests count in the command's coverage and mutant
+  checks but not at a release.
+- A1 gate-level simulation, coverage and mutants share the miss above.
+  Release 1.0 is not declared, and `signoff run --release` was not run,
+  because no level is free of open items.
+- The drc check judged the windows that its draws picked (two draws at
+  every level on the run 156 layouts), not the whole die.
 - Local CI (`.ci/run` with an empty HOME and a fresh build folder) passed
-  on commit 397bf9d in 75 min 38 s, on a machine that carried the closing
-  run. Later commits change documents, run records, the A1 testbench patch
-  and the mutant proof targets, which `make ci` does not run.
+  on commit fc5fbd9 in 3,238 s. Later commits change the A1 status script,
+  the A1 configurations, documents and run records.
