@@ -280,9 +280,8 @@ flat-timing, hold FF      +5.8 ps     +2.0 ps     +5.9 ps
 
 The whole sign-off was not run at any level, so DRC, LVS, the power grid,
 IR drop, crossings, the bench and the A1 stepping are not shown on the new
-layouts. The A1 metal-only scripts were not run on them, although the
-tile's rounding nets keep their 110 ps and the chain descriptions are
-written again for them. The regrouped chains were simulated in shift by
+layouts by this run. Run 162 applied the A1 changes to them and ran
+sign-off's layout checks there. The regrouped chains were simulated in shift by
 ``make scan-check`` only, without timing. Shift-mode hold was timed by
 sign-off's shift mode only. The store's chain wire doubled and was not
 judged against a limit. The top's analysis of the global-route clock used
@@ -292,4 +291,4 @@ global-route clock moved by 0.8 ps in run 149. A negative hold margin for
 the setup repair on the global routes, which would keep its own hold buffers
 out, was not tried. Hold stays under the flow's margins at sign-off in the
 tile (+5.8 ps at the ``scan_in`` ends), the store (+1.3 ps) and the top
-(+5.2 ps). The README's target table still gives the figures of run 156.
+(+5.2 ps).

@@ -133,7 +133,28 @@ passed at SS and FF in both modes: setup +7.5 ps at SS, hold +15.2 ps at
 SS and +5.9 ps at FF.
 
 
-5. Local CI
+5. Layout Checks of the Run 161 Layouts
+=======================================
+
+Sign-off's layout checks were run with ``--only`` on the A0 layouts of run
+161, each level in a folder of its own with three cores. The results at the
+time of this record are given in the following table. A dash marks a check
+that was not asked for, and "running" one that had not ended.
+
+=========  ======  =======  ======  =======  ========
+Level      lvs     routing  ir      clocks   drc
+=========  ======  =======  ======  =======  ========
+wgu_tile   pass    pass     pass    pass     pass
+wgu_store  pass    pass     pass    pass     running
+wgu_top    pass    running  running running  -
+=========  ======  =======  ======  =======  ========
+
+At the tile, the static drop was 0.17% on VDD and 0.18% on VSS, the port
+skew of ``clk`` 7.8, 7.4 and 8.3 ps at SS, TT and FF, and the deck found 0
+violations on 55 of 272 windows.
+
+
+6. Local CI
 ===========
 
 ``.ci/run`` with an empty HOME, a fresh clone of commit fc5fbd9 and a fresh
@@ -141,7 +162,7 @@ build folder passed in 3,238 s, on a machine that also carried the A1 top's
 sign-off and the top's second drc draw.
 
 
-6. Not Run
+7. Not Run
 ==========
 
 The whole sign-off of the run 161 layouts was not run at any level, in

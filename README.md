@@ -123,9 +123,11 @@ items are these.
 - Random masks take up to 1,376 cycles in the model against 1,370 (runs
   122, 123). An oldest-first grant or a request window meets it in the
   model; neither is built.
-- The layouts of run 161 (hold fixes) have passed only sign-off's timing
-  checks and the project's own layout checks. Their whole sign-off, drc,
-  LVS, IR and a new closing `make signoff` with the A1 stage are not run.
+- The layouts of run 161 (hold fixes) have passed sign-off's timing
+  checks, the project's own layout checks and, run by themselves, LVS,
+  routing, IR and clocks at the tile and the store, drc at the tile and
+  LVS at the top (run 162). Their whole sign-off and a new closing `make
+  signoff` with the A1 stage are not run.
   Their hold is thinner than before (tile +5.8 ps, top +5.2 ps at FF) and
   the top's port skew at FF rose to 13.3 ps. Their stages up to the clock
   tree were kept by rewriting stamps where only later stages' inputs
