@@ -145,13 +145,16 @@ that was not asked for, and "running" one that had not ended.
 Level      lvs     routing  ir      clocks   drc
 =========  ======  =======  ======  =======  ========
 wgu_tile   pass    pass     pass    pass     pass
-wgu_store  pass    pass     pass    pass     running
-wgu_top    pass    running  running running  -
+wgu_store  pass    pass     pass    pass     pass
+wgu_top    pass    pass     running running  -
 =========  ======  =======  ======  =======  ========
 
 At the tile, the static drop was 0.17% on VDD and 0.18% on VSS, the port
 skew of ``clk`` 7.8, 7.4 and 8.3 ps at SS, TT and FF, and the deck found 0
-violations on 55 of 272 windows.
+violations on 55 of 272 windows. At the store, the drop was 0.26% on VDD
+and 0.34% on VSS (0.24 and 0.30% before the fixes), the port skew 17.5,
+11.0 and 9.4 ps, and the deck found 0 violations on 122 of 608 windows.
+The top's IR and clocks checks had not ended when this was written.
 
 
 6. Local CI

@@ -125,8 +125,8 @@ items are these.
   model; neither is built.
 - The layouts of run 161 (hold fixes) have passed sign-off's timing
   checks, the project's own layout checks and, run by themselves, LVS,
-  routing, IR and clocks at the tile and the store, drc at the tile and
-  LVS at the top (run 162). Their whole sign-off and a new closing `make
+  routing, IR, clocks and drc at the tile and the store and LVS and
+  routing at the top (run 162). Their whole sign-off and a new closing `make
   signoff` with the A1 stage are not run.
   Their hold is thinner than before (tile +5.8 ps, top +5.2 ps at FF) and
   the top's port skew at FF rose to 13.3 ps. Their stages up to the clock
