@@ -686,6 +686,7 @@ signoff:
 	  --slack-report $(FLAT_DIR)/wgu_top_ss.txt:u_tile0,u_tile1,u_tile2,u_tile3; \
 	step xcheck $(SIGNOFF_MAKE) xcheck; \
 	step bench-no-lead $(SIGNOFF_MAKE) bench-no-lead; \
+	step bench-reset-no-reload $(SIGNOFF_MAKE) bench-reset-no-reload; \
 	step model-random $(SIGNOFF_MAKE) model-random; \
 	step a1-layout $(SIGNOFF_MAKE) a1-current; \
 	step a1-synth $(SIGNOFF_MAKE) a1-synth; \
@@ -755,3 +756,37 @@ bench-no-lead:
 	test "$$cycles" -le $(NO_LEAD_LIMIT) || { echo "bench-no-lead: FAIL, short rows without lead took PASS_CYCLES $$cycles, over the limit of $(NO_LEAD_LIMIT)"; exit 1; }
 	@test "$$(grep -v '^- ' $(NO_LEAD_LOG) | tail -1)" = "BENCH PASS" || { echo "bench-no-lead: no BENCH PASS line"; exit 1; }
 	@! grep -q -E 'BENCH FAIL|%Error|^ERROR' $(NO_LEAD_LOG) || { echo "bench-no-lead: errors in $(NO_LEAD_LOG)"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Full pass straight after a clk reset, without a new table load
+# ----------------------------------------------------------------------------
+
+# The short-rows mask of mask_shapes, passed once, then passed again straight
+# after rst_n on the table loaded before it. The pass after the reset is held
+# to 1,400 cycles as every full pass is. The target fails while the design
+# misses that bound.
+RESET_NO_RELOAD_DIR   = $(CHECK_DIR)/reset_no_reload
+RESET_NO_RELOAD_LIMIT = 1400
+RESET_NO_RELOAD_LOG   = $(RESET_NO_RELOAD_DIR)/reset_no_reload.log
+
+.PHONY: bench-reset-no-reload
+
+bench-reset-no-reload:
+	@test -f design.json || { echo "bench-reset-no-reload: design.json is missing"; exit 1; }
+	@test -n "$(NO_LEAD_TOP)" || { echo "bench-reset-no-reload: design.json names no bench"; exit 1; }
+	@rm -rf $(RESET_NO_RELOAD_DIR)/obj
+	@mkdir -p $(RESET_NO_RELOAD_DIR)
+	timeout 1800 $(BENCH_SIZE1_CMD) --top-module $(NO_LEAD_TOP) --Mdir $(RESET_NO_RELOAD_DIR)/obj -o bench \
+	  $(addprefix +incdir+,$(NO_LEAD_INCLUDES)) $(addprefix +define+,$(NO_LEAD_DEFINES)) \
+	  $(NO_LEAD_FILES) > $(RESET_NO_RELOAD_DIR)/build.log 2>&1 || \
+	  { tail -30 $(RESET_NO_RELOAD_DIR)/build.log; echo "bench-reset-no-reload: build failed"; exit 1; }
+	timeout 600 $(RESET_NO_RELOAD_DIR)/obj/bench +test=reset_no_reload +seed=6 +period_ns=0.714 \
+	  +short_rows_limit=$(RESET_NO_RELOAD_LIMIT) > $(RESET_NO_RELOAD_LOG) 2>&1 || \
+	  { tail -30 $(RESET_NO_RELOAD_LOG); echo "bench-reset-no-reload: the run failed"; exit 1; }
+	@grep -E 'NOTE reset_no_reload|ERROR|BENCH' $(RESET_NO_RELOAD_LOG) || true
+	@cycles=$$(sed -n 's/^NOTE reset_no_reload_pass_cycles \([0-9]*\)$$/\1/p' $(RESET_NO_RELOAD_LOG)); \
+	test -n "$$cycles" || { echo "bench-reset-no-reload: no PASS_CYCLES figure for the pass after rst_n in $(RESET_NO_RELOAD_LOG)"; exit 1; }; \
+	test "$$cycles" -le $(RESET_NO_RELOAD_LIMIT) || \
+	  { echo "bench-reset-no-reload: FAIL, the pass straight after rst_n took PASS_CYCLES $$cycles, over the limit of $(RESET_NO_RELOAD_LIMIT)"; exit 1; }
+	@test "$$(grep -v '^- ' $(RESET_NO_RELOAD_LOG) | tail -1)" = "BENCH PASS" || { echo "bench-reset-no-reload: no BENCH PASS line"; exit 1; }
+	@! grep -q -E 'BENCH FAIL|%Error|^ERROR' $(RESET_NO_RELOAD_LOG) || { echo "bench-reset-no-reload: errors in $(RESET_NO_RELOAD_LOG)"; exit 1; }
