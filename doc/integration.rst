@@ -256,14 +256,15 @@ static drop allowed in the block (3% per rail, of which 2.4% at the top and
 
 The block is delivered as not signed off, in both steppings. A full pass
 commanded straight after the row-pointer load takes 1,658 cycles against
-1,400, and sign-off lists that miss and what follows from it at every
-level. The closing sign-off of run 156 judged all three A0 levels, and run
-162 the A1 tile and top, on the layouts built before the hold fixes of run
-161. The layouts of run 161 pass sign-off's timing checks and the project's
-own layout checks, and their whole sign-off is not run. The views of
-``make handoff`` come from whichever layouts the build folder holds. The
-floorplan check holds the routed top's pins to the sides and the
-south-edge order of section 5.
+1,400, and one commanded straight after a ``clk`` reset on the table loaded
+before it takes 1,665. Sign-off lists that miss and what follows from it at
+every level. The closing sign-off of run 163 judged all three A0 levels on
+the layouts of run 161, which a build from an empty folder reproduced byte
+for byte, and found nothing open beyond that miss. The views of ``make
+handoff`` come from whichever layouts the build folder holds, and run 163
+built them on those layouts. The A1 tile and top were judged whole in run
+162 on the layouts of run 156. The floorplan check holds the routed top's
+pins to the sides and the south-edge order of section 5.
 
 
 8 A1 Stepping
