@@ -777,9 +777,9 @@ module wgu_tb;
     fail($sformatf("load_ready did not rise within %0d clk cycles of rst_n", READY_AFTER));
   endtask
 
-  // Minimum length, released just after a clk edge
+  // Minimum length from an assertion 0.05 clk periods before the call
   task automatic hold_reset();
-    #(clk_period * RESET_CYCLES - clk_period * 0.15);
+    #(((clk_period * RESET_CYCLES > reg_period * 8) ? clk_period * RESET_CYCLES : reg_period * 8) - clk_period * 0.05);
   endtask
 
   task automatic pulse_resets(input bit core, input bit registers);
@@ -1828,12 +1828,10 @@ module wgu_tb;
                      cycles, PASS_LIMIT));
     run_drain(DRAIN_MAX, 1'b1);
 
-    // rst_n alone for the minimum of 64 clk cycles. The extra tenth of a
-    // period makes up for the delay of the assertion after its edge.
+    // rst_n alone for the minimum length
     @(posedge clk);
     assert_resets(1'b1, 1'b0);
     hold_reset();
-    #(clk_period * 0.1);
     release_resets(1'b1, 1'b0);
     release_cycle = clk_cycle;
 
@@ -1908,12 +1906,14 @@ module wgu_tb;
     irq_enabled = 1'b0;
     #(clk_period * 0.05);
     if (reg_ack !== 1'b0) fail($sformatf("%s: reg_ack did not fall with reg_rst_n", what));
-    if (!keep_request) begin
-      reg_wait(2);
-      #(hold_reg());
-      reg_req = 1'b0;
-    end
-    hold_reset();
+    fork
+      hold_reset();
+      if (!keep_request) begin
+        reg_wait(2);
+        #(hold_reg());
+        reg_req = 1'b0;
+      end
+    join
     reg_rst_n         = 1'b1;
     reg_release_cycle = reg_cycle;
 

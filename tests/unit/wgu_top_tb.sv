@@ -472,7 +472,7 @@ module wgu_top_tb;
     reg_rst_n = 1'b0;
     #1;
     check(!reg_ack && !reg_irq, "register port active after the register reset was asserted");
-    repeat (10) @(posedge reg_clk);
+    #(64 * CORE_PERIOD - 1);
     reg_rst_n = 1'b1;
     register_read(16'h0004, value);
     check(value == 32'h0, "IRQ_ENABLE kept through the register reset");
