@@ -224,6 +224,119 @@ if {[info exists ::env(CTS_SPINE_PORTS)]} {
 }
 
 # ----------------------------------------------------------------------------
+# Partition clock trunks
+# ----------------------------------------------------------------------------
+
+# Registers inside a partition see its clock pin plus its own insertion
+# delay (about 230 ps in a tile, 320 ps in the store at SS), so the whole
+# tree of the top can come no earlier than the latest partition pin plus that
+# delay. Hung from the tree builder's general levels, the tiles' pins came
+# 250 to 300 ps after the port, and the top followed them. Each partition
+# pin, or each pair of tile pins that face each other, gets a held chain of
+# strong buffers of its own instead: along the strip, up the channel on the
+# port's side and along the channel to the pins. The tree builder then sees
+# each chain as one sink with its insertion delay, as for the spine.
+
+# Points at most a step apart along a path, its corners included
+proc trunk_points {corners step} {
+  set points [list [lindex $corners 0]]
+  for {set i 1} {$i < [llength $corners]} {incr i} {
+    lassign [lindex $corners [expr {$i - 1}]] x0 y0
+    lassign [lindex $corners $i] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$length < 1.0} continue
+    set parts [expr {int(ceil($length / $step))}]
+    for {set part 1} {$part <= $parts} {incr part} {
+      lappend points [list [expr {$x0 + ($x1 - $x0) * $part / double($parts)}] \
+                           [expr {$y0 + ($y1 - $y0) * $part / double($parts)}]]
+    }
+  }
+  return $points
+}
+
+if {[info exists ::env(CTS_TRUNK_MASTERS)]} {
+  set trunk_buffers {}
+  set port_box [[$block findBTerm clk] getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+  set strip_y $::env(CTS_SPINE_Y)
+  set step $::env(CTS_TRUNK_STEP)
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend blocks $inst
+    }
+  }
+
+  # Partition clock pins in columns, by the x of the pin
+  set columns [dict create]
+  foreach inst $blocks {
+    if {[[$inst getMaster] getName] ni $::env(CTS_TRUNK_MASTERS)} continue
+    set pin [$inst findITerm clk]
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    dict lappend columns [expr {round($x / 10.0)}] [list $inst $pin $x $y]
+  }
+
+  dict for {key members} $columns {
+    set pins {}
+    set pin_x 0.0
+    set pin_y 0.0
+    foreach member $members {
+      lassign $member inst pin x y
+      lappend pins [get_pins [$inst getName]/clk]
+      set pin_x [expr {$pin_x + $x / [llength $members]}]
+      set pin_y [expr {$pin_y + $y / [llength $members]}]
+    }
+
+    # Channel between the column and the nearest block towards the port
+    set west [expr {$pin_x < $port_x}]
+    set near ""
+    foreach member $members {
+      set box [[lindex $member 0] getBBox]
+      set edge [expr {($west ? [$box xMax] : [$box xMin]) / double($dbu)}]
+      if {$near eq "" || ($west ? $edge > $near : $edge < $near)} {
+        set near $edge
+      }
+    }
+    set far ""
+    foreach inst $blocks {
+      set box [$inst getBBox]
+      set edge [expr {($west ? [$box xMin] : [$box xMax]) / double($dbu)}]
+      if {($west ? $edge >= $near : $edge <= $near)
+          && ($far eq "" || ($west ? $edge < $far : $edge > $far))} {
+        set far $edge
+      }
+    }
+    set channel_x [expr {($near + $far) / 2.0}]
+
+    # A pin on the strip beside the port takes one buffer
+    set corners [list [list $pin_x $pin_y] [list $channel_x $pin_y] \
+                      [list $channel_x $strip_y] [list $port_x $strip_y]]
+    if {abs($pin_x - $port_x) + abs($pin_y - $strip_y) <= $step} {
+      set corners [list [list $pin_x $strip_y]]
+    }
+
+    # Buffers from the pins back to the port, each driving the one before
+    set loads $pins
+    set points [trunk_points $corners $step]
+    foreach point $points {
+      set buffer [insert_buffer -buffer_cell $::env(CTS_TRUNK_BUF) -load_pins $loads \
+        -location $point -buffer_name clock_trunk -net_name clock_trunk_net]
+      lappend trunk_buffers $buffer
+      set loads [get_pins [get_full_name $buffer]/A]
+    }
+    puts [format "Clock trunk: %d partition pins at %.1f %.1f, %d buffers" \
+      [llength $pins] $pin_x $pin_y [llength $points]]
+  }
+
+  # Held only now, because a held buffer takes no new driver
+  foreach buffer $trunk_buffers {
+    set_dont_touch $buffer
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
