@@ -205,14 +205,6 @@ set ::env(CTS_SPINE_BUF)         BUFx12f_ASAP7_75t_L
 set ::env(CTS_SPINE_LEVELS)      4
 set ::env(CTS_SPINE_Y)           11
 
-# Each column of tiles, and the store, hangs from a held trunk of its own
-# that starts beside the port. A step of 175 um puts buffers at the trunk's
-# corners alone, which reached the tiles' pins about 25 ps sooner than
-# buffers every 90 um.
-set ::env(CTS_TRUNK_MASTERS)     "wgu_tile wgu_store"
-set ::env(CTS_TRUNK_BUF)         BUFx16f_ASAP7_75t_L
-set ::env(CTS_TRUNK_STEP)        175
-
 # The row-pointer SRAM leaves the tree builder and joins the register tree
 # through a buffer of its own
 set ::env(CTS_SRAM_MASTERS)      fakeram_*
