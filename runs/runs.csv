@@ -78,3 +78,4 @@ run,level,stage,cells,registers,area_um2,slvt_pct,estimate_slack_ns,wns_ns,tns_n
 161,all levels (hold repair fixes),final,n/a,n/a,n/a,n/a,n/a,0.001,0.000,0.001,n/a,0,161_hold_buffer_fixes.rst
 162,wgu_tile-a1 and wgu_top-a1 (whole A1 sign-off; A1 on run 161 layouts; hand-off),signoff,n/a,n/a,n/a,n/a,n/a,0.005,0.000,0.010,n/a,0,162_a1_signoff_and_handoff.rst
 163,all levels (closing make signoff; clean rebuild; pass after clk reset),signoff,n/a,n/a,n/a,n/a,n/a,0.001,0.000,0.001,n/a,0,163_closing_signoff.rst
+165,wgu_top (partition clock trunks; sign-off hold miss),final,45302,9200,7092.7,19.7,n/a,0.020,0.000,-0.005,n/a,0,165_top_clock_trunks.rst
