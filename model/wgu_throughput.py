@@ -54,12 +54,17 @@ STORE_ROW_LATENCY   = 2   # store read to the push of the row into the walker's 
 STAGE_DEPTH         = 4   # rows between a lane's store and its walker
 STORE_SOURCES       = ("beats", "writes")
 
+# Every full pass must end within FULL_LIMIT. Samples of random columns are
+# held below it by the tail expected beyond them: the worst of 1,000 masks of
+# a family within FAMILY_LIMIT, the worst of 10,000 random masks within
+# RANDOM_LIMIT (Plan, section 12.8).
 FULL_LIMIT   = 1400
-RANDOM_LIMIT = 1370
+FAMILY_LIMIT = 1377
+RANDOM_LIMIT = 1384
 
 ARBITERS = ("round-robin", "most-left")
 # Further policies are studied on request only, so the default tables keep their rows
-ARBITER_CHOICES = ARBITERS + ("oldest-first",)
+ARBITER_CHOICES = ARBITERS + ("oldest-first", "oldest-registered", "oldest-head", "longest-queue")
 BANK_MAPS = ("modulo", "xor")
 PREFETCH = ("off", "on", "back-to-back")
 
@@ -95,6 +100,11 @@ class Settings:
     lane_store:       bool = False  # every lane keeps its table words, written in place
     lane_store_words: int = None  # words a lane store holds (default: the whole lane)
     store_source:     str = "beats"  # stores written from the load beats or the table writes
+    store_latency:    int = BEAT_STORE_LATENCY  # beat accepted to its words and flags in the stores
+    issue_latency:    int = STORE_ROW_LATENCY  # store issue to the row's push into the stage
+    stage_depth:      int = STAGE_DEPTH  # rows in the issue's stages and its stage
+    issue_start:      int = None  # command applied to the issue's first word (default: in step
+                                  # with the walkers' start)
 
 
 # ------------------------------------------------------------------------------
@@ -430,6 +440,9 @@ def run_passes(mask, lanes_per_tile, arbiter, settings, passes, trace=None):
     issued = [0] * nlanes
     requests = [passes * sum(len(row) for row in slots) for slots in mask]
     store_queue = [deque() for _ in range(nlanes)]
+    head_grant = [-1] * nlanes
+    previous_ready = [None] * nlanes
+    previous_granted = set()
     # A dropped row returns its credit earlier in its path than a popped one,
     # and the lane sends one credit a cycle, so returns are kept in a heap
     row_credit_returns = []
@@ -529,14 +542,17 @@ def run_passes(mask, lanes_per_tile, arbiter, settings, passes, trace=None):
             if word >= capacity:
                 continue
             if settings.store_source == "beats":
-                ready_at = accepted + BEAT_STORE_LATENCY
+                ready_at = accepted + settings.store_latency
             else:
                 tile = lane // lanes_per_tile
                 start = max(written + WRITE_ROW_LATENCY, port_free[tile])
                 port_free[tile] = start + STORE_PORT_CYCLES
                 ready_at = start + STORE_PORT_CYCLES + ROW_COMMAND_LATENCY
             store_complete = max(store_complete, ready_at)
-        issue_start = max(lane_start[0] - STORE_ROW_LATENCY - 1, store_complete)
+        if settings.issue_start is None:
+            issue_start = max(lane_start[0] - settings.issue_latency - 1, store_complete)
+        else:
+            issue_start = max(command[0] + settings.issue_start, store_complete)
         read_back_start = load.last_write + READ_BACK_LATENCY
 
         issue_rows = [deque((slot // ROWS_PER_WORD, row) for slot, row in enumerate(slots) if row)
@@ -595,6 +611,11 @@ def run_passes(mask, lanes_per_tile, arbiter, settings, passes, trace=None):
         # their place in the queue, each lane taking at most one grant a cycle.
         granted_banks = set()
         granted_lanes = set()
+        queued_before = [sum(1 for entry in queue if entry[0] < cycle) for queue in store_queue]
+        ready_now = [queue[0][0] if queue and queue[0][0] <= cycle else None
+                     for queue in store_queue]
+        ready_before = previous_ready
+        granted_before = previous_granted
         for place in range(settings.store_window):
             contenders = {}
             for lane in range(nlanes):
@@ -610,6 +631,25 @@ def run_passes(mask, lanes_per_tile, arbiter, settings, passes, trace=None):
                 elif arbiter == "oldest-first":
                     winner = min(lanes, key=lambda lane: (store_queue[lane][place][0],
                                                           (lane - bank_pointer[bank]) % nlanes))
+                elif arbiter == "oldest-registered":
+                    # Ages compared a cycle ahead from the heads that stood
+                    # then, so a head that is new in this cycle (its lane was
+                    # granted last cycle, or had no head) ranks after the rest
+                    winner = min(lanes, key=lambda lane: (
+                        (1, 0) if lane in granted_before or ready_before[lane] is None
+                        else (0, ready_before[lane]),
+                        (lane - bank_pointer[bank]) % nlanes))
+                elif arbiter == "longest-queue":
+                    # Most requests queued at the start of the cycle, as a
+                    # priority matrix from registered queue counts sees them
+                    winner = min(lanes, key=lambda lane: (-queued_before[lane],
+                                                          (lane - bank_pointer[bank]) % nlanes))
+                elif arbiter == "oldest-head":
+                    # Age from the cycle the request became its lane's head at
+                    # the bank, as an age matrix of the heads records it
+                    winner = min(lanes, key=lambda lane: (max(store_queue[lane][place][0],
+                                                              head_grant[lane] + 1),
+                                                          (lane - bank_pointer[bank]) % nlanes))
                 else:
                     winner = min(lanes, key=lambda lane: (-left[lane],
                                                           (lane - bank_pointer[bank]) % nlanes))
@@ -618,10 +658,13 @@ def run_passes(mask, lanes_per_tile, arbiter, settings, passes, trace=None):
                 del store_queue[winner][place]
                 granted_banks.add(bank)
                 granted_lanes.add(winner)
+                head_grant[winner] = cycle
                 request_credit_returns.append((cycle + CREDIT_LATENCY, winner))
                 left[winner] -= 1
                 last_grant[number][winner] = cycle
                 outstanding[number] -= 1
+        previous_ready = ready_now
+        previous_granted = granted_lanes
 
         # Store state of each lane for the stall breakdown
         # A losing head counts as blocked when a ready request behind it is
@@ -701,12 +744,12 @@ def run_passes(mask, lanes_per_tile, arbiter, settings, passes, trace=None):
                 for word in range(issue_word[lane], target):
                     word_passed[lane][word] = cycle
                 issue_word[lane] = max(issue_word[lane], target)
-                if len(row_queue[lane]) >= STAGE_DEPTH:
+                if len(row_queue[lane]) >= settings.stage_depth:
                     continue
                 if rows and rows[0][0] < known_words[lane]:
-                    row_queue[lane].append((cycle + STORE_ROW_LATENCY + 1, 0, rows.popleft()[1]))
+                    row_queue[lane].append((cycle + settings.issue_latency + 1, 0, rows.popleft()[1]))
                 elif not rows and known_words[lane] == lane_words and not token_issued[lane]:
-                    row_queue[lane].append((cycle + STORE_ROW_LATENCY + 1, 0, None))
+                    row_queue[lane].append((cycle + settings.issue_latency + 1, 0, None))
                     token_issued[lane] = True
 
         # Store read-back
@@ -939,7 +982,7 @@ def run_study(seed, random_masks, other_masks, sizes, families, settings, arbite
                     cycles[arbiter].append(simulate(mask, lanes_per_tile, arbiter, settings))
             for arbiter in arbiters:
                 values = cycles[arbiter]
-                limit = RANDOM_LIMIT if family == "random" else FULL_LIMIT
+                limit = RANDOM_LIMIT if family == "random" else FAMILY_LIMIT
                 results.append({
                     "size": lanes_per_tile,
                     "family": family,
@@ -949,6 +992,7 @@ def run_study(seed, random_masks, other_masks, sizes, families, settings, arbite
                     "mean": statistics.mean(values),
                     "max": max(values),
                     "limit": limit,
+                    "cycles": values,
                 })
     return results
 
@@ -972,9 +1016,9 @@ def format_table(results):
     return "\n".join(lines)
 
 
-def chosen_passes(results):
+def chosen_passes(results, arbiter="round-robin"):
     return all(entry["max"] <= entry["limit"] for entry in results
-               if entry["arbiter"] == "round-robin")
+               if entry["arbiter"] == arbiter)
 
 
 # ------------------------------------------------------------------------------
@@ -1022,6 +1066,18 @@ def main():
     parser.add_argument("--store-source", default=Settings.store_source, choices=STORE_SOURCES,
                         help="lane stores written from each accepted row-pointer beat, or from "
                              "the table writes over the row port")
+    parser.add_argument("--store-latency", type=int, default=Settings.store_latency,
+                        metavar="CYCLES",
+                        help="lane stores: beat accepted to its words and flags readable")
+    parser.add_argument("--issue-latency", type=int, default=Settings.issue_latency,
+                        metavar="CYCLES",
+                        help="lane stores: cycles from the issue's word choice to the row's "
+                             "push into the walker's stage")
+    parser.add_argument("--stage-depth", type=int, default=Settings.stage_depth, metavar="ROWS",
+                        help="lane stores: rows in the issue's stages and its stage together")
+    parser.add_argument("--issue-start", type=int, metavar="CYCLES",
+                        help="lane stores: command applied to the issue's first word choice "
+                             "(default: in step with the walkers' start)")
     parser.add_argument("--request-credits", type=int, default=Settings.request_credits)
     parser.add_argument("--store-window", type=int, default=Settings.store_window,
                         help="queued requests of a lane, from the head, that the banks may grant")
@@ -1034,6 +1090,11 @@ def main():
                         help="split the longest passes of the first family at the first size "
                              "and first arbiter into bound and stalls, and run nothing else")
     parser.add_argument("--table", help="write the result table to this file")
+    parser.add_argument("--verdict", default="round-robin", choices=ARBITER_CHOICES,
+                        help="arbiter whose passes decide the exit status")
+    parser.add_argument("--passes", metavar="FILE",
+                        help="write every pass length (size, family, arbiter, cycles) to this "
+                             "CSV file")
     parser.add_argument("--write-mask", metavar="DIRECTORY",
                         help="write the first mask of the first family and size at the seed, "
                              "and run nothing")
@@ -1052,7 +1113,13 @@ def main():
                         lanes_alternate=arguments.lanes_alternate,
                         lane_store=arguments.lane_store,
                         lane_store_words=arguments.lane_store_words,
-                        store_source=arguments.store_source)
+                        store_source=arguments.store_source,
+                        store_latency=arguments.store_latency,
+                        issue_latency=arguments.issue_latency,
+                        stage_depth=arguments.stage_depth,
+                        issue_start=arguments.issue_start)
+    if arguments.verdict not in arguments.arbiters:
+        parser.error("--verdict %s names an arbiter that is not run" % arguments.verdict)
     if settings.lead is not None and settings.prefetch != "on":
         parser.error("--lead models the prefetch of one pass and needs --prefetch on")
     if settings.stream_on_write and settings.lead is None:
@@ -1096,8 +1163,16 @@ def main():
         with open(arguments.table, "w") as handle:
             handle.write(table + "\n")
 
-    passed = chosen_passes(results)
-    print("round-robin arbiter: %s" % ("PASS" if passed else "FAIL"))
+    if arguments.passes:
+        with open(arguments.passes, "w") as handle:
+            handle.write("size,family,arbiter,cycles\n")
+            for result in results:
+                for cycles in result["cycles"]:
+                    handle.write("%d,%s,%s,%d\n" % (result["size"], result["family"],
+                                                     result["arbiter"], cycles))
+
+    passed = chosen_passes(results, arguments.verdict)
+    print("%s arbiter: %s" % (arguments.verdict, "PASS" if passed else "FAIL"))
     return 0 if passed else 1
 
 

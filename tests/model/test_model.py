@@ -753,6 +753,36 @@ class LaneStoreTest(unittest.TestCase):
             self.assertEqual(self.store(mask, 2, load_order=order, store_source="writes"),
                              rest + late, order)
 
+    def test_latencies_move_the_pass(self):
+        # One lane with one long row: each cycle from the beat to the store,
+        # and from the issue's choice to the stage, moves the pass without
+        # lead by exactly one cycle
+        mask = [[[] for _ in range(128)] for _ in range(8)]
+        mask[0][124] = [k % 16 for k in range(1024)]
+        base = self.store(mask, 2, store_latency=7, issue_latency=3)
+        self.assertEqual(self.store(mask, 2, store_latency=8, issue_latency=3), base + 1)
+        self.assertEqual(self.store(mask, 2, store_latency=7, issue_latency=4), base + 1)
+
+        # A command long after the load waits for the issue's own start
+        rest = self.store(mask, 2, lead=300, store_latency=7, issue_latency=3, issue_start=6)
+        self.assertEqual(self.store(mask, 2, lead=300, store_latency=7, issue_latency=3,
+                                    issue_start=8), rest + 2)
+
+
+class GrantTest(unittest.TestCase):
+
+    def test_oldest_first_shortens_random_masks(self):
+        # Over a few random masks the oldest-first grant is never slower on
+        # average than round robin, and gains at least 5 cycles
+        settings = Settings(row_queue_depth=64, prefetch="on")
+        rng = random.Random(13)
+        total = {"round-robin": 0, "oldest-first": 0}
+        for _ in range(6):
+            mask = make_mask("random", rng, 2)
+            for arbiter in total:
+                total[arbiter] += simulate(mask, 2, arbiter, settings)
+        self.assertGreaterEqual(total["round-robin"] - total["oldest-first"], 5 * 6)
+
 
 if __name__ == "__main__":
     unittest.main()
