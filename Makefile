@@ -707,20 +707,53 @@ signoff:
 # ----------------------------------------------------------------------------
 
 # The calibrated model of the design as built (round-robin grants, 64-row
-# queues, prefetch at rest) on 150 random full masks at both sizes, against
-# the specification's 1,370 cycles. The model exits 1 on a pass over the
-# limit, so the target fails while the miss stands.
+# queues, prefetch at rest) on 10,000 random full masks at each size, against
+# the specification's 1,384 cycles for that sample. The model exits 1 on a
+# pass over the limit, so the target fails while the miss stands.
 MODEL_RANDOM_LOG = $(CHECK_DIR)/model_random.txt
 
 .PHONY: model-random
 
 model-random:
 	@mkdir -p $(CHECK_DIR)
-	python3 model/wgu_throughput.py --seed 1 --random-masks 150 --sizes 2 1 --families random \
+	python3 model/wgu_throughput.py --seed 1 --random-masks 10000 --sizes 2 1 --families random \
 	  --arbiters round-robin --row-queue-depth 64 --prefetch on > $(MODEL_RANDOM_LOG) 2>&1; status=$$?; \
 	  tail -8 $(MODEL_RANDOM_LOG); \
 	  grep -q -E '^round-robin arbiter: (PASS|FAIL)$$' $(MODEL_RANDOM_LOG) || { echo "model-random: no verdict in $(MODEL_RANDOM_LOG)"; exit 1; }; \
-	  test $$status -eq 0 || { echo "model-random: FAIL, a random mask is over 1,370 cycles"; exit 1; }
+	  test $$status -eq 0 || { echo "model-random: FAIL, a random mask is over 1,384 cycles"; exit 1; }
+
+# The row stores and oldest-first grants of Plan section 12, with the command
+# at the last row-pointer beat: 1,000 masks of every full-mask family and
+# 10,000 random masks at each size, against 1,377 and 1,384 cycles. The four
+# runs go side by side, one process each.
+MODEL_STORES_DIR = $(CHECK_DIR)/model_stores
+MODEL_STORES_ARGS = --arbiters oldest-first --verdict oldest-first --row-queue-depth 64 \
+  --prefetch on --lane-store --lead 0 --store-latency 7 --issue-latency 3
+
+.PHONY: model-stores
+
+model-stores:
+	@mkdir -p $(MODEL_STORES_DIR)
+	@families=$$(python3 -c 'from model.wgu_throughput import FAMILY_CHOICES; \
+	  print("\n".join(f for f in FAMILY_CHOICES if f != "random"))'); \
+	  test -n "$$families" || { echo "model-stores: the model names no families"; exit 1; }; \
+	  pids=""; \
+	  for size in 2 1; do \
+	    echo "$$families" | tr '\n' '\0' | xargs -0 python3 model/wgu_throughput.py --seed 164 \
+	      --other-masks 1000 --sizes $$size $(MODEL_STORES_ARGS) --families \
+	      > $(MODEL_STORES_DIR)/families_$$size.txt 2>&1 & pids="$$pids $$!"; \
+	    python3 model/wgu_throughput.py --seed 164 --random-masks 10000 --sizes $$size \
+	      --families random $(MODEL_STORES_ARGS) > $(MODEL_STORES_DIR)/random_$$size.txt 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	  for file in $(MODEL_STORES_DIR)/families_2.txt $(MODEL_STORES_DIR)/families_1.txt \
+	              $(MODEL_STORES_DIR)/random_2.txt $(MODEL_STORES_DIR)/random_1.txt; do \
+	    grep -E '^[12] ' $$file; \
+	    grep -q -E '^oldest-first arbiter: (PASS|FAIL)$$' $$file || { echo "model-stores: no verdict in $$file"; exit 1; }; \
+	  done; \
+	  test $$failed -eq 0 || { echo "model-stores: FAIL, a sample is over its limit"; exit 1; }
+	@echo "model-stores: every sample within its limit"
 
 # ----------------------------------------------------------------------------
 # Short rows without prefetch lead
