@@ -724,7 +724,7 @@ model-random:
 
 # The row stores and oldest-first grants of Plan section 12, with the command
 # at the last row-pointer beat: 1,000 masks of every full-mask family and
-# 10,000 random masks at each size, against 1,377 and 1,384 cycles. The four
+# 10,000 random masks at each size, against 1,376 and 1,384 cycles. The four
 # runs go side by side, one process each.
 MODEL_STORES_DIR = $(CHECK_DIR)/model_stores
 MODEL_STORES_ARGS = --arbiters oldest-first --verdict oldest-first --row-queue-depth 64 \

@@ -371,17 +371,17 @@ the RTL.
 5 Review of the Lane Word Stores
 ================================
 
-This review covers the change of the Sieg-WGU Plan, section 12, in which
-lane word stores replace the row prefetch, with the changed sections 4.3,
-4.5, 8, 9.1, 10 and 11 of the Sieg-WGU Interface Specification. It read the
-customer's requirements, the changed plan, the changed interface
-specification and the differences of those two documents against their
-previous version. It read nothing else (no RTL, reference model or run
-record), so every figure below is either the plan's own or derived here
-from the plan's rates, and no finding has been run. The change was not
-adopted: the plan and the specification keep the row prefetch, and the
-proposed text of the change is kept on the branch ``wordstore`` (commit
-2369b6b).
+This review covers the lane word stores as run 159 proposed them, in a
+changed section 12 of the Sieg-WGU Plan and changed sections 4.3, 4.5, 8,
+9.1, 10 and 11 of the Sieg-WGU Interface Specification. It read the
+customer's requirements, the proposed plan and specification text and its
+differences against the documents of that time. It read nothing else (no
+RTL, reference model or run record), so every figure below is either the
+proposal's own or derived here from its rates, and no finding has been run.
+The proposal was not adopted. Its design is described in the record of run
+159, and the section numbers 12.3 to 12.6 below are those of the proposed
+text, which covered the refill, the pass start, the cost and the model
+results. Section 6 reviews the design that replaced it.
 
 A blocking finding breaks a requirement or a bound of the specification in
 a case that the plan itself describes, and the plan must resolve it before
@@ -628,3 +628,331 @@ The findings are listed in the following table.
 The RTL of the change should not be written until the plan resolves W1
 and W2 and states W4 to W8. W3 lies in the store's grant and holds the
 random-mask bound open as before, whatever the row supply.
+
+
+The design of Plan section 12 answers these findings as follows. W1: the
+stores are rebuilt from the table in about 272 cycles after ``rst_n``, and
+no command is applied before the rebuild ends, so no pass waits for the
+table (Plan 12.3). W2: the tile trial came to 59.9% at placement against
+59.6% for the built tile (Plan 12.9). W3: the oldest-first grant closes the
+random masks in the model (Plan 12.6 and 12.8). W4: the latencies are
+counted register by register and the families run on 1,000 masks each at
+both sizes (Plan 12.5 and 12.7). W5: the issue has three stages (Plan
+12.4). W6: F is defined by word number within the lane (Plan 12.2). W7 and
+the size-1 parts of W6 and W8: the store holds the whole lane at both
+sizes, so there are no half marks, upper-word reads or write-backs. W8: the
+stores are written only by loads, which wait for every pass, and by the
+rebuild, which ends before a command is applied. W9: the word gates are not
+held open during reset. W10: the table keeps the row pointers through any
+reset and is the rebuild's source. W11: the layouts, the A1 scripts and the
+checks named there are redone when the change is built.
+
+6 Review of the Row Stores and Oldest-First Grant
+==================================================
+
+This review covers section 12 of the Sieg-WGU Plan, in which row stores in
+the tiles replace the row prefetch and an oldest-first grant replaces the
+banks' round robin, with the changed sections 4.3, 4.5, 8, 9, 10 and 11 of
+the Sieg-WGU Interface Specification (run 164). The reviewer had no part in
+the change and read only the customer's requirements, the two changed
+documents and their differences against the previous version. Two checks
+were run for it: a cycle count of the rebuild's credit loop (R1) and a
+parse of both documents (R12). Nothing else was simulated or synthesized.
+The findings are given in the following table, blocking ones first, with
+what was changed in the documents for each. None of the covering tests has
+run yet, because the RTL of the change is not written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 9 28 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - A ``clk`` reset alone, at either size. The rebuild reads the table in
+       order (Plan, section 12.3), and section 3 of the Plan places word
+       {lane, slot[6:2]} at size 2 and {lane[1:0], slot[7:2]} at size 1, so
+       every tile receives 64 writes from consecutive reads, not one write
+       every fourth cycle. A tile has 4 load credits. A credit comes back no
+       sooner than 5 cycles after it is spent (column register, tile input
+       register, queue register, store write, then the credit's pin
+       register), and section 12.10 counts three cycles for the credit's
+       way back, which makes about 6. Counted cycle by cycle, the last
+       credit returns 320 cycles after the first read with a 5-cycle loop
+       and 381 with a 6-cycle loop. ``load_ready`` and a waiting
+       ``clk``-domain access therefore exceed the 300 cycles of Interface
+       Specification, section 9.2, and the Plan's 270.
+     - blocking
+     - Read the table with the lane as the low bits of the read counter
+       (word w of every lane before word w+1). A tile then takes 2 writes
+       in 8 cycles at size 2 and 1 in 4 at size 1, and the same count gives
+       the last credit back about 261 cycles after the first read for loops
+       of 5 to 8 cycles. State the credit loop in cycles.
+       Done: Plan 12.3 reads word w of every lane before word w+1 and states
+       the 5-cycle credit loop; the rebuild ends about 272 cycles after
+       ``rst_n`` rises.
+     - Testbench case of ``rst_n`` alone at minimum length at both sizes,
+       timing ``load_ready`` and the first STATUS acknowledge against the
+       bound, with the order of rebuild writes checked at the tile pins.
+   * - R2
+     - A pass applied while loads for the other buffers stream, which
+       Interface Specification, sections 4.5 and 8, allow. At size 2 the
+       512 activation beats for column buffer 1 are offered without gaps,
+       and a pass on column buffer 0 is applied at the edge that accepts
+       beat 10. Plan section 12.5 sends ``cfg_start`` only once the store
+       has returned every load credit and the load decoder holds no write
+       for a tile. At one beat a cycle some of the store's 6 credits are
+       out in every cycle until the packet ends, so ``cfg_start`` waits
+       about 500 cycles and PASS_CYCLES comes to about 1,840 against 1,400,
+       although no load that section 4.5 lists holds the pass. A
+       row-operand packet into the other row buffer holds the pass through
+       the decoder condition in the same way.
+     - blocking
+     - Wait only for writes from the packets that section 4.5 lists. Count
+       outstanding store writes per column buffer and wait for the pass's
+       buffer alone, and wait only for tile writes into the pass's memories
+       to leave the decoder, as Interface Specification, section 11,
+       already says. Holding other-buffer writes in the top until
+       ``cfg_start`` leaves would also do, at a cost of a few cycles of
+       load stream.
+       Done: Plan 12.5 waits only for the packets of Interface Specification
+       4.5, with store writes counted per column buffer and no wait for
+       tile load credits.
+     - Testbench case with the other buffers' row-operand and activation
+       packets offered without gaps and the pass command applied at several
+       points inside them, at both sizes. PASS_CYCLES is checked against
+       1,400, and every beat must be accepted before the pass ends.
+   * - R3
+     - The pass-start rule of Interface Specification, section 11, and Plan
+       section 12.5 requires the load path to a tile to have at least as
+       many registers as the path of ``cfg_start``. The ordering needs the
+       opposite. In section 12.5 the last row-store write leaves the column
+       register 2 cycles after the beat and is queued at 4, and
+       ``cfg_start`` reaches the lanes at 6. A load path with three more
+       registers still meets the stated rule, but then the write of a
+       reloaded beat 31 reaches the queue at 7, after the issue has found
+       the store quiet, and the pass reads the old word 31.
+     - must fix before RTL
+     - State that the path from the decoder's column register to the
+       tile's load queue has no more registers than the path of
+       ``cfg_start`` from its sending register to the lanes, and give both
+       counts (2 and 3 in section 12.5).
+       Done: Interface Specification 11 and Plan 12.5 state the rule as no more
+       registers on the write path (2) than on ``cfg_start``'s path (3).
+     - Assertion at the tile pins that no write for the pass arrives after
+       ``cfg_start``, run with the command at the edge that accepts the
+       last row-pointer beat, for each load order, at both sizes.
+   * - R4
+     - ``rst_n`` asserted just after the last row-pointer beat. The table
+       takes a beat's eight words one a cycle after the beat is accepted,
+       while the tiles hold the beat about 5 cycles after it. ``rst_n``
+       asserted 4 cycles after the edge that accepts beat 31 discards the
+       table writes not yet made, and the rebuild then gives those lanes'
+       slots 124 to 127 their previous ends. Interface Specification,
+       section 9.1, makes only an abandoned load's words undefined, and
+       this packet had closed, while section 8 promises a pass after the
+       reset on the table loaded before it. The outcome is not given.
+     - must fix before RTL
+     - State in section 9.1 that the table words of a row-pointer beat
+       accepted within the stated number of cycles (about 10) before
+       ``rst_n`` is asserted are undefined after the reset, and that the
+       testbench reloads them.
+       Done: Interface Specification 9.1 makes the row pointers of a beat
+       accepted less than 12 cycles before ``rst_n`` undefined after the
+       reset.
+     - Testbench case with ``rst_n`` asserted in each of the 12 cycles after
+       the last row-pointer beat, followed by a pass in the first allowed
+       cycle, checked against the stated outcome.
+   * - R5
+     - A STATUS read raised in the first ``reg_clk`` cycle after ``rst_n``
+       rises is outside reset, so Interface Specification, section 3.1,
+       bounds its acknowledge at 32 ``reg_clk`` cycles. It waits for the
+       rebuild, which section 9.2 allows up to 300 ``clk`` cycles (214 ns,
+       about 54 ``reg_clk`` cycles), and then for its own crossing. A
+       testbench time-out taken from section 3.1 fails.
+     - must fix before RTL
+     - Give the bound for accesses during the rebuild (300 ``clk`` cycles
+       after ``rst_n`` rises plus the bound of section 3.1), and say in
+       section 3.1 that the rebuild counts as reset for its bounds.
+       Done: Interface Specification 3.1 counts the rebuild as reset and bounds
+       such an access at 300 ``clk`` plus 36 ``reg_clk`` cycles after
+       ``rst_n`` rises.
+     - Testbench case with a STATUS read and a COMMAND write raised in the
+       first ``reg_clk`` cycle after ``rst_n`` rises, timed against the
+       stated bound.
+   * - R6
+     - The rebuild starts when ``rst_n`` has been released in the top (Plan,
+       section 12.3), while each partition releases its own reset later
+       through its own synchronizer (Plan, section 6, and Interface
+       Specification, section 9.1). No document orders the two. A first
+       rebuild write that reaches a tile still in reset is lost. Its credit
+       never returns, the rebuild, which ends on its last credit, never
+       ends, and ``load_ready`` stays low. If the credit is restored by the
+       reset instead, word 0 of lane 0 keeps F set and its rows are
+       skipped in every later pass until a reload.
+     - must fix before RTL
+     - Start the rebuild a stated number of cycles after the top's release
+       that covers every partition's synchronizer and pin registers, or
+       when every tile reports its reset released, and count that time in
+       the 300-cycle bound.
+       Done: Plan 12.3 and Interface Specification 11 start the rebuild 8
+       cycles after the top's own release.
+     - Testbench case of ``rst_n`` alone at minimum length from a random
+       start state, with an assertion that no load write reaches a tile
+       pin while that tile is in reset, and a check of every store word
+       after the rebuild.
+   * - R7
+     - Interface Specification, section 10, bounds a waiting request at
+       (NLANES - 1) x 8 grants to other lanes without naming the bank or
+       the start of the count. Over all banks the bound fails at once,
+       because 15 banks can grant other lanes in every cycle. At its own
+       bank from its entry, younger requests also pass it while it waits
+       behind its lane's head. At size 2, with lanes 1 to 6 holding 8
+       requests each for bank 5 and lane 0 holding 7 for bank 5 ahead of a
+       request for bank 3, bank 3 grants about 40 younger requests of
+       lane 7 before that request reaches its lane's head. The Plan's
+       argument in section 12.6 counts only older requests, at most 8 per
+       lane.
+     - must fix before RTL
+     - State the bound at the request's bank, counted from the cycle in
+       which it becomes its lane's head (at most 8 grants per other lane),
+       and state the whole wait from entry as under 64 cycles at size 2 and
+       32 at size 1, which section 12.6 shows.
+       Done: Interface Specification 10 and Plan 12.6 state the bound at the
+       request's bank from the cycle it is its lane's head, and the
+       whole wait as under 64 cycles.
+     - Testbench assertion on the store's grants in every pass at both
+       sizes, with the same check in the cycle model.
+   * - R8
+     - The oldest-first grant adds to the store about 680 flops (7-bit
+       stamps on 64 queued requests, 224 pair bits and the counter), 112
+       seven-bit age compares and an age-or-tie gate for each of 56 lane
+       pairs in each of 16 banks. That is about 4,600 cells, or 600 to
+       690 um² at the Plan's 0.13 to 0.15 um² a cell. Plan section 12.9
+       counts only the tile. The store routed at 54.7% against its 56%
+       target (section 4.1), which leaves about 750 um² of its 57,453 um²
+       outline, so the grant takes most of the store's margin without a
+       budget.
+     - must fix before RTL
+     - Give the grant's cells and the store's expected utilization in
+       section 12.9 from a trial of the store, as was done for the tile.
+       Done: Plan 12.9 budgets the grant at about 600 to 690 um² (store about
+       54.8% against 56%) and asks for a store trial before the grant's
+       RTL is frozen.
+     - Trial synthesis and placement of the store with the oldest-first
+       grant, utilization against 56%.
+   * - R9
+     - Interface Specification, section 8, holds the model to 1,377 cycles
+       over 1,000 masks of each full-mask family of Plan section 12.7, but
+       section 12.7 gives only the families' names (for example short rows
+       to slot 120, or 3 short rows per word). Neither document says how a
+       family's rows are drawn, so the criterion cannot be reproduced from
+       the specification.
+     - must fix before RTL
+     - Define each family's rows (lengths, band positions and widths, and
+       where the remaining nonzeros go) at both sizes in the Interface
+       Specification.
+       Done: Plan 12.7 defines every family, and Interface Specification 8
+       refers to that definition.
+     - Model run of the defined families at both sizes.
+   * - R10
+     - The limits of Interface Specification, section 8, are checked on
+       sample maxima, which are themselves random. With the tail of Plan
+       section 12.8 (mean excess 3.4 cycles, mean worst of 10,000 masks
+       1,374.3), a new sample of 10,000 random masks exceeds 1,384 about 3%
+       of the time. The family short rows to slot 120 reached 1,373 over
+       1,000 masks, so another seed exceeds 1,377 about one time in five if
+       its tail is the same, although the design meets the one-in-a-million
+       aim. The family limit is also half a cycle loose, because
+       1,400 - 3 x 3.4 x ln 10 = 1,376.5.
+     - must fix before RTL
+     - Check the limits on fixed mask sets whose seeds are kept with the
+       test cases, or state the criterion as the fitted estimate of the
+       one-in-a-million pass. Set the family limit to 1,376.
+       Done: The family limit is 1,376, and the check runs on fixed samples
+       (seed 164, ``make model-stores``), Plan 12.7 and 12.8.
+     - Model runs on the fixed sets at both sizes, repeated with the same
+       result.
+   * - R11
+     - Plan section 12.5 gives the model 7 cycles from the beat to a
+       readable store and 3 from the issue's first choice to the row in the
+       stage, "11 in all" and 2 cycles pessimistic against the RTL's 9. The
+       parts add to 10. Section 12.4 counts 3 cycles from the issue's start
+       to the first row, and the table of section 12.5 counts stage 1 and
+       then 2. The model's margin on this path is 1 or 2 cycles depending
+       on the reading, and the comparison of model and RTL needs the exact
+       offset.
+     - must fix before RTL
+     - Give the RTL's and the model's latencies once, from the same edge,
+       in one table.
+       Done: Plan 12.5 gives the RTL's and the model's latencies in one table
+       from the edge of the last beat (first row at edge 10 and 11).
+     - Model against RTL with the command at the edge that accepts the last
+       row-pointer beat, first row in the stage at the stated edge.
+   * - R12
+     - Plan sections 4.1 and 9 cite section 12.1 for the 64-row queues,
+       which are now in section 12.10. Section 12.10 compares random masks
+       with "the specification's 1,370", which the specification no longer
+       holds. The title of section 12.10 is underlined one character short,
+       and docutils 0.19 reports "Title underline too short" for it.
+     - must fix before RTL
+     - Point the citations to section 12.10, give the current limits, and
+       lengthen the underline.
+       Done: Citations point to section 12.10, which gives the current limits,
+       and its underline is fixed.
+     - Documentation build with warnings treated as errors.
+   * - R13
+     - Plan section 12.6 says the grant is formed as today, one AND-OR with
+       a matrix that comes from registers through one multiplexer. The tie
+       is broken by each bank's own round robin, so each matrix bit is a
+       4-to-1 multiplexer and an AO21 with the bank's round-robin bit
+       before the AND-OR. That is two to three gate levels more than round
+       robin, on the grant-to-address path that must end 55 ps before the
+       edge and already carries repair cells (section 9). The 56 pair bits
+       also fan out to 16 banks on the north and south edges, about 150 um
+       from the middle of the store.
+     - note
+     - Place a copy of the pair registers beside each bank row, and report
+       the grant-to-address slack before the grant's RTL is frozen.
+       Done: Plan 12.6 states the 4-to-1 multiplexer and AO21 in the matrix
+       path, a copy of the pair registers at each bank row, and the
+       store timing trial.
+     - Store timing at SS after routing, grant-to-address paths with the
+       SRAM's 55 ps setup.
+   * - R14
+     - The tile trial of run 164 has -20.6 ps at placement from the slot
+       limit register into the issue's look-ahead word (Plan, section
+       12.9). Stage 1 is a one-cycle loop (word index, start mask,
+       find-first over 32 F flags bounded by the limit, encode) of about 12
+       gate levels at size 2, and one to two more over 64 flags at size 1,
+       which was not tried. The routed tile is expected at about 61%
+       against 62%, which leaves about 250 um² for repair.
+     - note
+     - Register a word-limit mask when the slot limit is loaded, since it is
+       stable from 3 cycles before ``cfg_start``, so that the limit compare
+       leaves the loop. Run the tile trial at size 1 as well.
+       Done: Plan 12.4 registers a word mask from the slot limit before
+       ``cfg_start``, and Plan 12.9 asks for the tile trial at size 1.
+     - Tile timing at SS after routing at both sizes, with routed
+       utilization at most 62%.
+
+The review worked the following cases through without a fault. Every load
+order of the table leaves each F flag equal to its definition, because each write
+recomputes the flags of the written word and of the next word from the
+store after the write, at both sizes. This covers one packet of 32 beats,
+four packets of 8, the table loaded twice, beat 0 or beat 31 loaded again,
+and single-beat packets from beat 31 down, including writes in consecutive
+cycles. A reload between passes, a row-pointer header accepted during a
+pass, back-to-back passes, and passes of 8 and 1,023 rows before a full pass
+behave as specified. The skip rule agrees with the clamp rule and
+STATUS.pass_error for ends above 1,024, falling ends, all nonzeros in slot
+0 and all rows empty. The 7-bit stamp is exact, because no request waits 64
+cycles. A reset in mid-pass, a reset during the rebuild, ``reg_rst_n`` alone
+and both resets need no change beyond R1, R5 and R6. The earlier pass after
+a ``clk`` reset now starts on complete stores, subject to R1 and R5, and the
+tile's area holds at placement, subject to R14. The earlier rules W4 to
+W11 of section 5 were not checked, because their text was not among the
+review's inputs.

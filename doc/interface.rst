@@ -118,8 +118,12 @@ acknowledged only after the ``clk`` side has applied it and has sampled a
 status word after it, and that word has returned to ``reg_clk``. A read or
 ``reg_irq`` after the acknowledge therefore shows the effect of the write.
 
-The bounds in the following table hold outside reset. They are upper limits
-for a testbench time-out, not typical values.
+The bounds in the following table hold outside reset. The rebuild of the
+row stores after ``rst_n`` (section 9.2) counts as reset for them: a
+``clk``-domain access raised before it ends is acknowledged at most 32
+``reg_clk`` cycles after the rebuild ends, and so at most 300 ``clk`` cycles
+plus 36 ``reg_clk`` cycles after ``rst_n`` rises. They are upper limits for
+a testbench time-out, not typical values.
 
 ===================================================== ==================
 Event                                                 Bound
@@ -277,7 +281,7 @@ bits [16j+15:16j] of the beat, and a 128-bit row or column j at bits
 ================ ========= ============================================ ===================================
 Kind             Limit     Beat b holds                                 Target
 ================ ========= ============================================ ===================================
-row pointers     b < 32    end offsets of rows 32b to 32b+31            row-pointer table (one copy)
+row pointers     b < 32    end offsets of rows 32b to 32b+31            row-pointer table and row stores
 column indices   b < 32    entries 32b to 32b+31 of the lane's list     index list of the header's lane (one copy)
 row operands     b < 256   rows 4b to 4b+3                              row buffer named by the header
 activations      b < 512   columns 4b to 4b+3                           column buffer named by the header
@@ -285,13 +289,11 @@ activations      b < 512   columns 4b to 4b+3                           column b
 
 A row-pointer entry is the end offset of its row's nonzeros in its lane's
 index list. The valid range is 0 to 1,024, and section 5.2 gives the outcome
-of other values. The table can be loaded in parts and in any beat order. The
-record of empty rows that the block keeps while the table loads is exact for
-a group of four rows of a lane only when that lane's previous group was the
-last one written to it, and otherwise marks the group as not empty. Every
-write also marks the lane's next group as not empty. A partial or
-out-of-order row-pointer load therefore never makes a pass skip a row with
-nonzeros, and can only lengthen the pass. A column-index entry gives the
+of other values. Each beat is written into the row-pointer table and into
+the row stores, the copy of the table that the tiles keep for their lanes.
+Passes read only the row stores. The table can be loaded in parts and in
+any beat order, and a pass uses the table as it stands after the last beat
+written, whatever the order. A column-index entry gives the
 column in bits [10:0], and bits [15:11] are ignored. A row-operand row is
 delivered to the lane and slot of its row number (section 1). Writes to one
 memory word take effect in stream order, so the last packet written wins.
@@ -321,8 +323,8 @@ never waits for a pass.
 ------------------------
 
 A pass is active from the ``clk`` cycle its command is applied until the
-cycle its done bit is set. The pass reads the row-pointer table, every
-lane's index list, its row buffer and its column buffer. These rules keep
+cycle its done bit is set. The pass reads the row stores, every lane's index
+list, its row buffer and its column buffer. These rules keep
 every pass on a consistent set of inputs:
 
 * A header is never held by the interlock.
@@ -340,8 +342,9 @@ every pass on a consistent set of inputs:
 * A pass, once applied, reads nothing while any row-pointer or column-index
   packet is open, any row-operand packet into its row buffer is open, or
   any activation packet into its column buffer is open. It also waits until
-  every write accepted from such packets has reached its memory, including
-  beats that are still on their way to a tile or the store. The open
+  every write accepted from such packets has reached the row stores, index
+  lists and buffers, including beats that are still on their way to a tile
+  or the store. It does not wait for the table's own writes. The open
   packets go on while the pass waits, and STATUS.busy is 1 and PASS_CYCLES
   counts during the wait.
 
@@ -481,28 +484,29 @@ sets done, when every lane has finished.
 8 Throughput
 ============
 
-A full pass has 1,024 nonzeros in every lane. When no load holds it back,
-PASS_CYCLES of every full pass must be at most 1,400, whatever the
-distribution of rows. This includes masks with empty
-leading, middle or trailing bands of rows and masks with very short and very
-long rows. Over at least 100 full masks with random columns, the reference
-model's pass must be at most 1,370 cycles.
+A full pass has 1,024 nonzeros in every lane. Its rows may be distributed in
+any way, and its columns are drawn independently and uniformly from the
+2,048 (the column draw). When no load holds it back, PASS_CYCLES of every
+full pass must be at most 1,400, whatever the distribution of rows, the order
+in which the row-pointer table was loaded and the time of the command. This
+includes masks with empty leading, middle or trailing bands of rows, masks
+with very short and very long rows, a command applied at the edge that
+accepts the last row-pointer beat, and a command applied in the first cycle
+allowed after a ``clk`` reset, on the table loaded before the reset.
 
-Rows reach the lanes ahead of the pass. Once the row-pointer table has been
-written after a ``clk`` reset, and 12 cycles after its last write, the top
-streams each lane's rows into the lane's row queue of 64 entries without
-waiting for a pass command. The pass command cuts each lane's stream at the
-pass's row count, and rows already queued beyond it are dropped unused. After
-a lane's end token, the stream for the next pass starts behind it. A
-row-pointer write discards every queued row that no pass has taken, and the
-stream starts again after the write. The stream reads only table words
-written since the last ``clk`` reset, and a lane's stream waits at its first
-word that was not until the pass command arrives. The results of a pass
-never depend on how far its rows were prefetched.
+Because the columns are random, the bound is checked in the reference model
+on fixed samples, with the command applied at the edge that accepts the
+last row-pointer beat. At each size, the worst pass over 1,000 masks of each
+full-mask family that the Sieg-WGU Plan, section 12.7, defines must be at
+most 1,376 cycles, and the worst pass over 10,000 masks with random rows at
+most 1,384 cycles. Both keep room for the tail beyond the sample, so that
+fewer than one full pass in a million is expected over 1,400 cycles (Plan,
+section 12.8).
 
-Rows that are streamed before the command shorten the pass, but the bound
-does not depend on them. The 1,400-cycle bound holds for every full pass,
-whenever its command is applied after the last row-pointer write.
+Rows never wait for the row-pointer table during a pass. Each tile keeps the
+row ends of its lanes in its row store, written from every row-pointer beat,
+and a lane passes its rows to its walker from there at one row a cycle,
+skipping runs of empty rows without a cycle.
 
 Loads for the next pass hide behind a full pass. When the 256 row-operand
 beats and 512 activation beats for the other buffers are offered without
@@ -543,20 +547,29 @@ both                            Both effects apply, in any order and overlap.
 Memories keep their contents through any reset. A memory word that an
 abandoned load, pass, drain with clear after read, or clear would have
 written is undefined, so the testbench must load or clear it again before
-checking it. After a ``clk`` reset, the record of empty rows is reset to
-"not empty", which changes only the pass length until the row-pointer table
-is loaded again.
+checking it. The row stores are ``clk``-domain registers: ``rst_n`` clears
+them, and the top then rebuilds them from the row-pointer table (section
+9.2). The table takes a row-pointer beat's eight words one a cycle after the
+tiles have taken the beat, so the row pointers of a beat accepted less than
+12 ``clk`` cycles before ``rst_n`` is asserted are undefined after the reset,
+as if their packet had been abandoned, and must be loaded again. The row pointers therefore keep their contents through any reset, as
+every memory does, and a pass after a ``clk`` reset uses the table loaded
+before it.
 
 9.2 Accesses and transfers around a reset
 -----------------------------------------
 
-After ``rst_n`` rises, ``load_ready`` rises within 16 ``clk`` cycles. The
-first beat accepted after a ``clk`` reset is always taken as a header.
-``drain_valid`` stays 0 until a drain command.
+After ``rst_n`` rises, the top rebuilds the row stores from the row-pointer
+table, one table word a cycle. ``load_ready`` stays low until the rebuild
+ends and rises within 300 ``clk`` cycles of ``rst_n`` rising. The first beat
+accepted after a ``clk`` reset is always taken as a header. ``drain_valid``
+stays 0 until a drain command. A ``clk`` reset during the rebuild starts it
+again.
 
 An access to a ``clk``-domain register that meets ``rst_n`` waits with
-``reg_ack`` low until the ``reg_clk`` copy of ``rst_n`` is released, at most
-4 ``reg_clk`` cycles after ``rst_n`` rises. If its crossing trip was in
+``reg_ack`` low until the ``reg_clk`` copy of ``rst_n`` is released and the
+rebuild has ended, at most 300 ``clk`` cycles and 4 ``reg_clk`` cycles after
+``rst_n`` rises. If its crossing trip was in
 flight when ``rst_n`` was asserted, the trip is launched again. Either way
 the access takes effect once, after the reset, on the reset state. A read
 returns the state after the reset, and a COMMAND write starts its command
@@ -584,7 +597,9 @@ An access in the first ``reg_clk`` cycle after a reset ends sees the
 following. After ``reg_rst_n`` alone, ID and IRQ_ENABLE read their reset
 values and ``clk``-domain registers read their kept state. After ``rst_n``
 alone, ID and IRQ_ENABLE are served at once, and ``clk``-domain registers
-read their reset values unless a command or load has changed them since.
+wait for the rebuild and then read their reset values. A COMMAND write in
+that cycle is applied when the rebuild ends, so its pass reads complete row
+stores.
 
 
 10 Ordering and Conflicts
@@ -620,18 +635,24 @@ depends on it.
      - The pass reads nothing until the load is written (section 4.5).
    * - Two loads to one memory word
      - The later one in the stream wins.
-   * - Index and row-pointer memories, read against write
+   * - Index lists and row stores, read against write
      - Cannot meet, because loads into them wait for every pass.
+   * - Row-pointer table, rebuild read against load write
+     - Cannot meet, because no beat is accepted until the rebuild ends.
    * - Accumulator macros, read against write
      - Cannot meet outside the lane's own schedule. Accumulators k and k+512
        share a word and are never in flight together, and passes, drains and
        clears never overlap.
    * - Two lanes on one bank
-     - The bank grants one request a cycle and the other lanes wait. The
-       grants are fair: while a lane's request to a bank waits, the bank
-       grants every other lane at most once, so the request is granted
-       after at most NLANES - 1 grants to other lanes.
-       Each lane's requests are served in its own order.
+     - The bank grants one request a cycle and the other lanes wait. It
+       grants the request that entered the store partition first, and
+       requests that entered in the same cycle in round-robin order from
+       the lane after the bank's last winner. Each lane's requests are
+       served in its own order. From the cycle in which a request is its
+       lane's head, its bank grants other lanes at most (NLANES - 1) x 8
+       times before it, because each lane has at most 8 requests in the
+       store. A request leaves the store less than 64 cycles after it
+       entered.
    * - Drain or clear against a load
      - Independent. Loads never touch accumulators, and neither waits for
        the other.
@@ -675,22 +696,29 @@ output is registered inside the partition at its pin.
      - In request order per lane.
    * - Credits at reset
      - Each lane starts with 8 column-request credits and 8 drain credits.
-       The top starts with 32 row-command credits per lane, 4 load credits
-       per tile and 6 load credits for the store.
-   * - Row flush
-     - ``row_flush`` passes through the same registers as the row commands.
-       Every lane of the tile empties its row queue, and a row command in the
-       same cycle is discarded. No credit is returned for the discarded rows.
-       The top sends no row command and counts no row credit for at least 10
-       cycles after the flush, and then sets every lane's credits to 32. A
-       flush never arrives while a pass runs.
-   * - Row streams
-     - Rows can arrive before ``cfg_start``. The rows of a lane up to its end
-       token belong to the next pass, and rows after the token wait for the
-       pass after it. Within a stream, slots rise. The first row after an end
-       token, a flush or a reset is clamped against offset 0.
+       The top starts with 4 load credits per tile and 6 load credits for
+       the store.
+   * - Row-store writes
+     - A tile takes its share of each row-pointer beat as one write on its
+       load port (target 2, entry in ``load_addr[4:0]``, group mask in
+       ``load_addr[6:5]``, group g's four 16-bit ends in
+       ``load_data[64g+63:64g]``), and the rebuild sends one group a write.
+       Writes take load credits as every tile load write does.
+   * - Pass start
+     - A tile's lanes start at ``cfg_start`` once every write that reached
+       the tile before it has been written, including the row stores' flag
+       update. The top sends ``cfg_start`` no earlier than the cycle after its
+       last write to a tile for the pass leaves the load decoder. The path of
+       a load write from the decoder's column register to the tile's load
+       queue (2 registers) has no more registers than the path of
+       ``cfg_start`` from its register to the lanes (3 registers), so no
+       write for the pass arrives after ``cfg_start``.
+   * - Rebuild after reset
+     - The top sends its first rebuild write 8 ``clk`` cycles after its own
+       reset is released, when every partition's reset synchronizer has
+       released too, so no write reaches a tile in reset.
    * - Slot limit
      - Lane l of the tile takes ``cfg_row_limit`` + ``cfg_row_extra[l]``
        slots. Both are stable from 3 cycles before ``cfg_start`` until the
-       pass ends. A queued row whose slot is at or above the lane's limit is
-       dropped unused, and its clamp does not set STATUS.pass_error.
+       pass ends. No row at or above the lane's limit is passed to the
+       walker, and its clamp does not set STATUS.pass_error.

@@ -59,7 +59,7 @@ STORE_SOURCES       = ("beats", "writes")
 # a family within FAMILY_LIMIT, the worst of 10,000 random masks within
 # RANDOM_LIMIT (Plan, section 12.8).
 FULL_LIMIT   = 1400
-FAMILY_LIMIT = 1377
+FAMILY_LIMIT = 1376
 RANDOM_LIMIT = 1384
 
 ARBITERS = ("round-robin", "most-left")

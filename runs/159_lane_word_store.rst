@@ -481,8 +481,8 @@ reads, and takes about 1,600 cycles on the tightest family, against the
 tile's utilization comes to 62.0% to 63.4% against its 62% target in the
 frozen outline. It also found that the one-cycle issue does not fit the
 1.4 GHz cycle as planned, and that five rules must be stated before RTL.
-The change was therefore not adopted, and the proposed plan text and the
-review are kept on the branch ``wordstore`` (commit 2369b6b).
+The change was therefore not adopted, and the review is kept in the Sieg-WGU
+Design Review, section 5.
 
 This is the third attempt at the bound, after the row prefetch (runs 120
 to 122, which needs about 300 cycles of lead) and the stream from the table
