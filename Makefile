@@ -529,41 +529,12 @@ CI_STAGE_wgu_store = final
 CI_STAGE_wgu_top   = route
 CI_STAGE           = $(CI_STAGE_$(LEVEL))
 CI_DIR             = build/ci
+CI_PARTITIONS      = wgu_tile wgu_store
 
-# Partitions hand the top their views, so they finish first
-CI_VIEWS = $(if $(filter final,$(CI_STAGE)),$(if $(filter wgu_top,$(LEVEL)),,views))
-
-.PHONY: ci ci-model ci-function ci-function-level ci-flow ci-level
-
-ci: ci-model ci-function ci-flow
-	@echo "ci: every check passed"
-
-ci-model:
-	python3 -m unittest discover -s tests/model
-	python3 -m unittest discover -s tests/checks
-	$(MAKE) --no-print-directory xcheck
-	$(MAKE) --no-print-directory pins-bench
-
-# The three levels' function checks run side by side, each in its own folder
-ci-function:
-	@mkdir -p $(CI_DIR)
-	@pids=""; \
-	  for level in $(LEVELS); do \
-	    $(MAKE) --no-print-directory ci-function-level LEVEL=$$level > $(CI_DIR)/function-$$level.make.log 2>&1 & \
-	    pids="$$pids $$level:$$!"; \
-	  done; \
-	  failed=""; \
-	  for entry in $$pids; do \
-	    wait $${entry#*:} || failed="$$failed $${entry%%:*}"; \
-	    cat $(CI_DIR)/function-$${entry%%:*}.make.log; \
-	  done; \
-	  test -z "$$failed" || { echo "ci-function: failed at$$failed"; exit 1; }
-
-ci-function-level:
-	@mkdir -p $(CI_DIR)
-	signoff run $(SIGNOFF_CFG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function-$(LEVEL) \
-	  > $(CI_DIR)/function-$(LEVEL).log 2>&1 || { tail -40 $(CI_DIR)/function-$(LEVEL).log; exit 1; }
-	@tail -3 $(CI_DIR)/function-$(LEVEL).log
+# A partition hands the top its abstract and timing views. The top is built
+# only to routing and reads no GDS there, so the partition's GDS is merged
+# while the top is built.
+CI_VIEWS = $(if $(filter final,$(CI_STAGE)),$(TIMING_VIEWS))
 
 # Mutants and coverage run once, at the top, whose bench tests the
 # partitions where they stand. Coverage runs from the RTL freeze on.
@@ -571,26 +542,113 @@ CI_FUNCTION_CHECKS = lock,design,bench$(if $(filter wgu_top,$(LEVEL)),$(CI_MUTAN
 CI_MUTANTS ?= ,mutants
 CI_COVERAGE ?= ,coverage
 
-ci-flow:
-	@mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory ci-level LEVEL=wgu_tile > $(CI_DIR)/flow-wgu_tile.log 2>&1 & tile=$$!; \
-	  $(MAKE) --no-print-directory ci-level LEVEL=wgu_store > $(CI_DIR)/flow-wgu_store.log 2>&1 & store=$$!; \
-	  status=0; \
-	  wait $$tile || { tail -40 $(CI_DIR)/flow-wgu_tile.log; status=1; }; \
-	  wait $$store || { tail -40 $(CI_DIR)/flow-wgu_store.log; status=1; }; \
-	  test $$status = 0 || exit 1
-	@$(MAKE) --no-print-directory ci-level LEVEL=wgu_top > $(CI_DIR)/flow-wgu_top.log 2>&1 || \
-	  { tail -40 $(CI_DIR)/flow-wgu_top.log; exit 1; }
-	@grep -h -E '^wgu_[a-z]+ +[a-z]+ ' $(CI_DIR)/flow-*.log
+# Each sign-off run takes a fixed number of cores rather than the machine's,
+# so that a run repeats on any runner. A bench build takes four, and is split
+# into four groups as on any machine of four cores or more. The top builds its
+# bench three times (plain, for coverage and with mutants), and with fewer
+# than 12 cores these builds wait for each other. An early run times both
+# modes at all three corners at once.
+CI_FUNCTION_CORES = $(if $(filter wgu_top,$(LEVEL)),12,4)
+CI_EARLY_CORES    = 6
 
-ci-level:
+# ----------------------------------------------------------------------------
+# CI steps of one level
+# ----------------------------------------------------------------------------
+
+.PHONY: ci-model ci-function ci-build ci-gds ci-early ci-checks
+
+ci-model:
+	python3 -m unittest discover -s tests/model
+	python3 -m unittest discover -s tests/checks
+	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory pins-bench
+
+ci-function:
+	signoff run $(SIGNOFF_CFG) --only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_CORES) --out $(CI_DIR)/function-$(LEVEL)
+
+ci-build:
 	$(MAKE) --no-print-directory $(CI_STAGE) $(CI_VIEWS)
+
+ci-gds:
+	$(MAKE) --no-print-directory views
+
+ci-early:
+	signoff run $(SIGNOFF_CFG) --early $(BUILD_DIR)/3_place.def -j $(CI_EARLY_CORES) --out build/signoff-early-$(LEVEL)
+
+# Every level's scan check writes the partitions' netlists into one folder,
+# so the checks take turns
+ci-checks:
+	@mkdir -p $(CI_DIR)
 	python3 scripts/check_floorplan.py $(LEVEL)
 	$(MAKE) --no-print-directory spare-check
-	$(MAKE) --no-print-directory scan-check
-	signoff run $(SIGNOFF_CFG) --early $(BUILD_DIR)/3_place.def --out build/signoff-early-$(LEVEL)
+	flock $(CI_DIR)/scan.lock $(MAKE) --no-print-directory scan-check
 	python3 scripts/check_flow.py --level $(LEVEL) --stage $(CI_STAGE)
 	$(MAKE) --no-print-directory equiv
+
+# ----------------------------------------------------------------------------
+# CI schedule
+# ----------------------------------------------------------------------------
+
+# Every step starts as soon as the steps that it reads from have passed.
+# The layout stages keep their own thread count, so the schedule leaves the
+# flow's results as they are.
+CI_TESTS     = ci-tests
+CI_FUNCTIONS = $(LEVELS:%=ci-function-%)
+CI_BUILDS    = $(LEVELS:%=ci-build-%)
+CI_GDS       = $(CI_PARTITIONS:%=ci-gds-%)
+CI_EARLY     = $(LEVELS:%=ci-early-%)
+CI_CHECKS    = $(LEVELS:%=ci-checks-%)
+CI_STEPS     = $(CI_BUILDS) $(CI_FUNCTIONS) $(CI_TESTS) $(CI_GDS) $(CI_EARLY) $(CI_CHECKS)
+
+.PHONY: ci ci-steps $(CI_STEPS)
+
+ci:
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_STEPS:%=$(CI_DIR)/%.log)
+	@start=$$(date +%s); \
+	  $(MAKE) --no-print-directory -j $(words $(CI_STEPS)) -k --output-sync=target ci-steps; status=$$?; \
+	  echo "ci: $$(( $$(date +%s) - start )) s"; \
+	  grep -h -E '^SIGNOFF' $(CI_FUNCTIONS:%=$(CI_DIR)/%.log) $(CI_EARLY:%=$(CI_DIR)/%.log) 2>/dev/null; \
+	  grep -h -E '^wgu_[a-z]+ +[a-z]+ ' $(CI_CHECKS:%=$(CI_DIR)/%.log) 2>/dev/null; \
+	  test $$status = 0 || { echo "ci: failed"; exit 1; }
+	@echo "ci: every check passed"
+
+ci-steps: $(CI_STEPS)
+
+# The top is built on its partitions' abstracts and timing views. Its
+# sign-off configuration also names their GDS, so its checks wait for that.
+ci-build-wgu_top: $(CI_PARTITIONS:%=ci-build-%)
+ci-early-wgu_top ci-checks-wgu_top: $(CI_GDS)
+
+# A step runs in a make of its own, with its output kept in a log and its
+# time on the console, and the end of the log as well if it fails. -j1 keeps
+# the step's own targets one at a time, as in a plain make call.
+define ci_step
+	@start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory -j1 $(1) > $(CI_DIR)/$@.log 2>&1; then \
+	    echo "pass  $@  $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    tail -40 $(CI_DIR)/$@.log; echo "FAIL  $@  $$(( $$(date +%s) - start )) s"; exit 1; \
+	  fi
+endef
+
+$(CI_TESTS):
+	$(call ci_step,ci-model)
+
+$(CI_FUNCTIONS): ci-function-%:
+	$(call ci_step,ci-function LEVEL=$*)
+
+$(CI_BUILDS): ci-build-%:
+	$(call ci_step,ci-build LEVEL=$*)
+
+$(CI_GDS): ci-gds-%: ci-build-%
+	$(call ci_step,ci-gds LEVEL=$*)
+
+$(CI_EARLY): ci-early-%: ci-build-%
+	$(call ci_step,ci-early LEVEL=$*)
+
+$(CI_CHECKS): ci-checks-%: ci-build-%
+	$(call ci_step,ci-checks LEVEL=$*)
 
 # ----------------------------------------------------------------------------
 # Flat timing
