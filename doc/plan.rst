@@ -967,6 +967,6 @@ specification bounds every full pass at 1,400 cycles, so this case is an
 open miss of the design (1,658 cycles in the sign-off bench, run 138).
 Random masks
 are not helped by the depth. Their worst pass at size 2 was 1,376 cycles
-over 150 masks with prefetch and 1,387 without, and 1,388 over 10,000 masks
-with prefetch (run 164), against the 1,384 that the specification now sets
-for that sample (section 12.8).
+over 150 masks with prefetch and 1,387 without, and 1,400 over the 10,000
+masks of ``make model-random`` with prefetch (run 164), against the 1,384
+that the specification now sets for that sample (section 12.8).

@@ -129,8 +129,8 @@ one pass in a million over 1,400 cycles needs the worst of 10,000 masks at
 1,384 or less and the worst of 1,000 masks of a family at 1,376 or less
 (Plan, section 12.8). The specification, the model's limits, ``make
 model-random`` and ``make model-stores`` now use these figures.
-``model-random`` keeps the design as built, which gave 1,388 cycles over
-10,000 masks at size 2 (seed 14) and stays a listed miss.
+``model-random`` keeps the design as built, which gave 1,400 cycles over
+its 10,000 masks at size 2 (1,198 at size 1) and stays a listed miss.
 
 
 4 Tile Trial

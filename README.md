@@ -19,7 +19,12 @@ after a `clk` reset on the table loaded before it takes 1,665. Because the
 sign-off bench fails the first case, gate-level simulation fails it too, and
 coverage and mutants cannot be measured. Three attempts have missed the
 bound (runs 120 to 122, 148 and 159, the last stopped by its design review),
-so the miss stands in signoff/pending with its figures. The closing `make
+so the miss stands in signoff/pending with its figures. A fourth design, row
+stores in the tiles rebuilt from the table after each `clk` reset and an
+oldest-first bank grant, is planned, modelled and reviewed (Plan section 12,
+Design Review section 6, run 164): in the model every family stays within
+1,373 cycles with the command at the last beat. Its RTL is not built yet,
+so the figures below are still those of the built design. The closing `make
 signoff RECORD=1` of run 163 (commit db21ae2) judged the layouts of run 161,
 which a build of the same commit from an empty folder reproduced byte for
 byte. The tile, the store and the top are SIGNOFF OPEN on that miss with 24
@@ -38,8 +43,8 @@ flow/picture.tcl from its final DEF.
 | Hold at SS and FF | slack >= 0 | tile +5.8 ps, store +1.3 ps, top +5.2 ps at FF (sign-off); whole hierarchy +5.9 ps at FF | run 163 |
 | Port skew of `clk` at the top | 5% of the period (35.7 ps) | 8.9 / 11.5 / 13.3 ps at SS / TT / FF (35.0 / 38.0 / 40.4 before the spine) | runs 163, 144 |
 | Every full pass | <= 1,400 cycles | 1,658 with the command straight after the table load and 1,665 straight after a `clk` reset without a new load (miss; three attempts); 1,360 with 305 cycles of lead; workload 1,353 | runs 155, 159, 163 |
-| Random masks, model | <= 1,370 cycles | worst 1,376 with round-robin grants (miss, `make model-random`) | runs 122, 123, 163 |
-| Bank grant fairness | each other lane granted at most once while a lane waits | assertion in every bench run, fires on an unfair arbiter | run 155 |
+| Random masks, model | <= 1,384 cycles over 10,000 masks a size (1,376 over 1,000 of each family) | built design (round-robin grants, prefetch at rest): 1,400 over 10,000 at size 2, 1,198 at size 1 (miss, `make model-random`); planned row stores with oldest-first grants: 1,383 random and 1,373 families at size 2, 1,195 and 1,192 at size 1 (`make model-stores`) | runs 123, 164 |
+| Bank grant fairness | each other lane granted at most once while a lane waits (round robin, built) | assertion in every bench run, fires on an unfair arbiter; the planned oldest-first grant changes the rule (Interface Specification section 10) | runs 155, 164 |
 | Mutants | 85% overall, 70% control | not measured while the bench fails (before: tile 90.0%/85.0%, store 93.3%/90.0%, top 100%/95%); six survivors now fail directed tests at the partitions' pins, three stay undecided | runs 147, 085, 144, 160, 163 |
 | Coverage | 90% of lines and branches | not measured while the bench fails (before: 100%) | runs 147, 085 |
 | SLVT share | <= 35% of cells | tile 7.6%, store 20.4%, top 16.8%; 11.4% over the six instances | run 163 |
@@ -76,7 +81,9 @@ bench-size1` the workload at `LANES_PER_TILE` = 1, `make bench-no-lead` the
 short-rows pass commanded straight after the table load against 1,400
 cycles, `make bench-reset-no-reload` the same pass commanded straight after
 a `clk` reset without a new load, and `make model-random` the random masks
-in the cycle model against 1,370 (all three fail while those misses stand),
+of the built design in the cycle model against 1,384 (all three fail while
+those misses stand), `make model-stores` the planned row stores and
+oldest-first grants on the fixed samples of Plan section 12.7,
 `make flat-timing` the timing of the whole hierarchy, `make test-checks` the
 tests of the project's own checks, and `make signoff` every level's flow,
 views, whole sign-off and own checks in turn (`RECORD=1` keeps the figures
@@ -118,24 +125,31 @@ items are these.
   the table writes (run 148, model, misses after a reload) and lane word
   stores in the tiles (run 159, model meets it for every load order, but
   its design review found a pass after a `clk` reset at about 1,600 cycles
-  and the tile over its utilization target, so it was not built; the
-  proposed plan is kept on the branch `wordstore`).
+  and the tile over its utilization target, so it was not built). The
+  fourth design (Plan section 12, run 164) answers those findings and its
+  own review's; a trial of the tile placed at 59.9% utilization. Its RTL,
+  the store's grant and the re-closure of every level are the next work.
 - A pass commanded straight after a `clk` reset, on the table loaded before
   it, takes 1,665 cycles (`make bench-reset-no-reload`, run 163), since the
   reset marks every row group not empty and the row stream has no lead. The
   sign-off bench does not run this case, because its twelve runs are the
   most that the sign-off command takes. The closing run of run 163 predates
   the target, which `make signoff` runs from commit b8880a4 on.
-- Random masks take up to 1,376 cycles in the model against 1,370 (runs
-  122, 123). An oldest-first grant or a request window meets it in the
-  model; neither is built.
-- The testbench's reset task holds `rst_n` low for 63.9 `clk` periods, a
-  tenth of a period short of the 64 that the specification requires (found
-  in run 163). The reset tests run with it as before; only the new case
-  adds the tenth.
+- Random masks of the built design take up to 1,400 cycles over the
+  10,000 masks of `make model-random` at size 2 against 1,384, and with
+  round-robin grants 2 of 100,000 masks exceed 1,400 (run 164). The planned oldest-first grant meets the limits in the model; it is
+  not built, and its area and grant timing in the store are not tried.
 - The top's `clk` reaches its sinks later on the layouts of run 161 than
-  on those of run 156 (173.7 to 563.9 ps at SS, against 88.7 to 486.0). The
-  integration notes give the new figures, and the cause was not traced.
+  on those of run 156 (173.7 to 563.9 ps at SS, against 88.7 to 486.0),
+  because the tree builder hung the west tiles' clock pins a level deeper
+  (run 165). Clock trunks to the partitions brought it to 113.9 to 463.0 ps
+  but failed sign-off hold at FF by 5.2 ps on store-to-tile column
+  responses, so they were taken out again until that is closed.
+- The A1 testbench patch carries one reset 0.95 `clk` periods over the
+  minimum, the drain case of `reset_clk` holds its second reset 85 to 89
+  periods, and the scan shift simulation holds both resets 4 cycles at
+  100 MHz against the 640 ns minimum; none of them is a minimum-length
+  test, and none was changed.
 - Tile mutants 93 and 94 and store mutant 93 are argued equal at their
   partitions' ports and have neither a catching test nor a proof. Their
   proofs were undecided at 900 s (run 150) and again with a budget of
