@@ -26,34 +26,43 @@ module wgu_store
   output logic [NLANES-1:0][127:0] col_rsp_data
 );
 
-  logic                     reset_n;
-  logic [NLANES-1:0]        request_valid;
-  logic [NLANES-1:0][11:0]  request_address;
-  logic                     beat_valid;
-  logic [9:0]               beat_address;
-  logic [511:0]             beat_data;
-  logic [NLANES-1:0]        queue_empty;
-  logic [NLANES-1:0]        head_valid;
-  logic [NLANES-1:0][15:0]  head_request;
-  logic [NLANES-1:0][3:0]   head_bank;
-  logic [NLANES-1:0][7:0]   head_word;
-  logic [NLANES-1:0]        queue_overflow;
-  logic [15:0][NLANES-1:0]  bank_request;
-  logic [15:0][NLANES-1:0]  bank_grant;
-  logic [15:0]              bank_read;
-  logic [NLANES-1:0]        lane_granted;
-  logic [15:0]              write_valid;
-  logic [15:0][7:0]         write_word;
-  logic [15:0][127:0]       write_data;
-  logic [15:0][127:0]       bank_data;
-  logic                     load_credit_next;
-  logic                     load_idle_next;
-  logic                     load_overflow;
-  logic [NLANES-1:0]        response_valid_read;
-  logic [NLANES-1:0]        response_valid_data;
-  logic [NLANES-1:0][3:0]   response_bank_read;
-  logic [NLANES-1:0][3:0]   response_bank_data;
-  logic [NLANES-1:0][127:0] crossbar_data;
+  localparam int PAIRS = NLANES * (NLANES - 1) / 2;
+
+  logic                         reset_n;
+  logic [NLANES-1:0]            request_valid;
+  logic [NLANES-1:0][11:0]      request_address;
+  logic                         beat_valid;
+  logic [9:0]                   beat_address;
+  logic [511:0]                 beat_data;
+  logic [NLANES-1:0]            queue_empty;
+  logic [NLANES-1:0]            head_valid;
+  logic [NLANES-1:0][15:0]      head_request;
+  logic [NLANES-1:0][3:0]       head_bank;
+  logic [NLANES-1:0][7:0]       head_word;
+  logic [NLANES-1:0][6:0]       head_stamp;
+  logic [NLANES-1:0]            next_valid;
+  logic [NLANES-1:0][6:0]       next_stamp;
+  logic [NLANES-1:0]            queue_overflow;
+  logic [6:0]                   stamp_counter;
+  logic [1:0][NLANES-1:0]       lane_advanced;
+  logic [1:0][PAIRS-1:0][3:0]   pair_older;
+  logic [1:0][PAIRS-1:0][3:0]   pair_same;
+  logic [15:0][NLANES-1:0]      bank_request;
+  logic [15:0][NLANES-1:0]      bank_grant;
+  logic [15:0]                  bank_read;
+  logic [NLANES-1:0]            lane_granted;
+  logic [15:0]                  write_valid;
+  logic [15:0][7:0]             write_word;
+  logic [15:0][127:0]           write_data;
+  logic [15:0][127:0]           bank_data;
+  logic                         load_credit_next;
+  logic                         load_idle_next;
+  logic                         load_overflow;
+  logic [NLANES-1:0]            response_valid_read;
+  logic [NLANES-1:0]            response_valid_data;
+  logic [NLANES-1:0][3:0]       response_bank_read;
+  logic [NLANES-1:0][3:0]       response_bank_data;
+  logic [NLANES-1:0][127:0]     crossbar_data;
 
   // --------------------------------------------------------------------------
   // Reset and scan
@@ -89,6 +98,15 @@ module wgu_store
   // --------------------------------------------------------------------------
   // Lane request queues
   // --------------------------------------------------------------------------
+  // Every request takes the cycle count of its entry as its stamp
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stamp_counter <= '0;
+    end else begin
+      stamp_counter <= stamp_counter + 1'b1;
+    end
+  end
+
   for (genvar l = 0; l < NLANES; l++) begin : g_lane
     wgu_store_request_queue #(
       .DEPTH (COL_QUEUE_DEPTH)
@@ -97,12 +115,16 @@ module wgu_store
       .reset_n      (reset_n),
       .in_valid     (request_valid[l]),
       .in_address   (request_address[l]),
+      .in_stamp     (stamp_counter),
       .granted      (lane_granted[l]),
       .empty        (queue_empty[l]),
       .head_valid   (head_valid[l]),
       .head_request (head_request[l]),
       .head_bank    (head_bank[l]),
       .head_word    (head_word[l]),
+      .head_stamp   (head_stamp[l]),
+      .next_valid   (next_valid[l]),
+      .next_stamp   (next_stamp[l]),
       .overflow     (queue_overflow[l])
     );
 
@@ -115,6 +137,27 @@ module wgu_store
   end
 
   // --------------------------------------------------------------------------
+  // Lane age order
+  // --------------------------------------------------------------------------
+  // Banks 0 to 7 form the south row and 8 to 15 the north row, and each row
+  // reads its own copy of the order.
+  wgu_store_age #(
+    .LANES (NLANES),
+    .ROWS  (2)
+  ) u_age (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .head_valid (head_valid),
+    .head_stamp (head_stamp),
+    .next_valid (next_valid),
+    .next_stamp (next_stamp),
+    .granted    (lane_granted),
+    .advanced   (lane_advanced),
+    .older      (pair_older),
+    .same       (pair_same)
+  );
+
+  // --------------------------------------------------------------------------
   // Banks
   // --------------------------------------------------------------------------
   for (genvar b = 0; b < 16; b++) begin : g_bank
@@ -125,11 +168,14 @@ module wgu_store
     wgu_store_arbiter #(
       .LANES (NLANES)
     ) u_arbiter (
-      .clk     (clk),
-      .reset_n (reset_n),
-      .request (bank_request[b]),
-      .grant   (bank_grant[b]),
-      .busy    (bank_read[b])
+      .clk      (clk),
+      .reset_n  (reset_n),
+      .request  (bank_request[b]),
+      .advanced (lane_advanced[b / 8]),
+      .older    (pair_older[b / 8]),
+      .same     (pair_same[b / 8]),
+      .grant    (bank_grant[b]),
+      .busy     (bank_read[b])
     );
 
     wgu_store_bank #(
@@ -252,29 +298,72 @@ module wgu_store
     !load_overflow);
 
   // Bank fairness
-  // While a lane waits at a bank, each other lane may be granted there once,
-  // so the wait ends within NLANES - 1 grants to other lanes.
-  logic [15:0][NLANES-1:0][NLANES-1:0] granted_in_wait;
+  // Count the grants that a head's bank gives other lanes until the head is
+  // granted. Each other lane has at most COL_QUEUE_DEPTH requests older than
+  // it or of its own cycle.
+  localparam int MOST_PASSED = (NLANES - 1) * COL_QUEUE_DEPTH;
+
+  logic [NLANES-1:0][7:0] passed_count;
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 16; b++) begin
-      for (int l = 0; l < NLANES; l++) begin
-        if (!reset_n || !bank_request[b][l] || bank_grant[b][l]) begin
-          granted_in_wait[b][l] <= '0;
-        end else begin
-          granted_in_wait[b][l] <= granted_in_wait[b][l] | bank_grant[b];
+    for (int l = 0; l < NLANES; l++) begin
+      if (!reset_n || !head_valid[l] || lane_granted[l]) begin
+        passed_count[l] <= '0;
+      end else if (bank_grant[head_bank[l]] != '0) begin
+        passed_count[l] <= passed_count[l] + 1'b1;
+      end
+    end
+  end
+
+  for (genvar l = 0; l < NLANES; l++) begin : g_fair
+    assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
+      passed_count[l] <= 8'(MOST_PASSED))
+    else $error("bank %0d granted other lanes %0d times while lane %0d was at the head",
+                $sampled(head_bank[l]), $sampled(passed_count[l]), l);
+  end
+
+  // Time in the store
+  // Entry cycles are kept in request order for each lane, so the oldest
+  // request of a lane is its head.
+  localparam int MOST_CYCLES = 63;
+
+  /* verilator lint_off PROCASSINIT */
+  int unsigned check_cycle = 0;
+  /* verilator lint_on PROCASSINIT */
+  int unsigned            entry_cycle [NLANES][16];
+  logic [NLANES-1:0][3:0] entry_write;
+  logic [NLANES-1:0][3:0] entry_read;
+  int unsigned            head_age [NLANES];
+
+  always_ff @(posedge clk) begin
+    check_cycle <= check_cycle + 1;
+    for (int l = 0; l < NLANES; l++) begin
+      if (!reset_n) begin
+        entry_write[l] <= '0;
+        entry_read[l]  <= '0;
+      end else begin
+        if (request_valid[l]) begin
+          entry_cycle[l][entry_write[l]] <= check_cycle;
+          entry_write[l]                 <= entry_write[l] + 1'b1;
+        end
+        if (lane_granted[l]) begin
+          entry_read[l] <= entry_read[l] + 1'b1;
         end
       end
     end
   end
 
-  for (genvar b = 0; b < 16; b++) begin : g_fair_bank
-    for (genvar l = 0; l < NLANES; l++) begin : g_fair_lane
-      assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
-        (bank_request[b][l] && !bank_grant[b][l]) |-> (granted_in_wait[b][l] & bank_grant[b]) == '0)
-      else $error("bank %0d granted lane(s) %b a second time while lane %0d waited", b,
-                  granted_in_wait[b][l] & bank_grant[b], l);
+  // A head straight from the input register entered in this cycle
+  always_comb begin
+    for (int l = 0; l < NLANES; l++) begin
+      head_age[l] = entry_read[l] == entry_write[l] ? 0 : check_cycle - entry_cycle[l][entry_read[l]];
     end
+  end
+
+  for (genvar l = 0; l < NLANES; l++) begin : g_age
+    assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
+      head_valid[l] |-> head_age[l] <= MOST_CYCLES)
+    else $error("lane %0d head has been in the store for %0d cycles", l, $sampled(head_age[l]));
   end
 `endif
 

@@ -1,16 +1,20 @@
 // ============================================================================
 // wgu_store_arbiter.sv
-// Round-robin lane arbiter of one bank
+// Oldest-first lane arbiter of one bank
 // ============================================================================
 
 module wgu_store_arbiter #(
-  parameter int LANES = 8
+  parameter int LANES = 8,
+  localparam int PAIRS = LANES * (LANES - 1) / 2
 ) (
-  input  logic             clk,
-  input  logic             reset_n,
-  input  logic [LANES-1:0] request,
-  output logic [LANES-1:0] grant,
-  output logic             busy
+  input  logic                  clk,
+  input  logic                  reset_n,
+  input  logic [LANES-1:0]      request,
+  input  logic [LANES-1:0]      advanced,
+  input  logic [PAIRS-1:0][3:0] older,
+  input  logic [PAIRS-1:0][3:0] same,
+  output logic [LANES-1:0]      grant,
+  output logic                  busy
 );
 
   logic [LANES-1:0]            eligible;
@@ -19,25 +23,32 @@ module wgu_store_arbiter #(
   logic [LANES-1:0]            blocked;
 
   // --------------------------------------------------------------------------
-  // Grant
+  // Priority matrix
   // --------------------------------------------------------------------------
-  // Lanes above the last winner go first. The pointer is expanded into a
-  // priority matrix from registers alone, so the late requests only pass one
-  // AND-OR to become grants.
-  always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      for (int l = 0; l < LANES; l++) begin
-        if (k < l) begin
-          ahead[k][l] = eligible[k] || !eligible[l];
-        end else if (k > l) begin
-          ahead[k][l] = eligible[k] && !eligible[l];
-        end else begin
-          ahead[k][l] = 1'b0;
-        end
-      end
+  // The older request goes first, and requests that entered in the same
+  // cycle go in round-robin order from the lane above the last winner. Each
+  // lane's grant of the last cycle picks which of the pair's registered
+  // orders holds for its head now, so the matrix comes from registers alone
+  // and the late requests only pass one AND-OR to become grants.
+  for (genvar k = 0; k < LANES; k++) begin : g_first
+    assign ahead[k][k] = 1'b0;
+
+    for (genvar l = k + 1; l < LANES; l++) begin : g_second
+      localparam int P = k * (2 * LANES - k - 1) / 2 + l - k - 1;
+
+      logic [1:0] choice;
+      logic       rotation;
+
+      assign choice      = {advanced[k], advanced[l]};
+      assign rotation    = eligible[k] || !eligible[l];
+      assign ahead[k][l] = older[P][choice] || (same[P][choice] && rotation);
+      assign ahead[l][k] = !ahead[k][l];
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Grant
+  // --------------------------------------------------------------------------
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       blocked[l] = 1'b0;

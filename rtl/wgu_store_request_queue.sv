@@ -10,12 +10,16 @@ module wgu_store_request_queue #(
   input  logic        reset_n,
   input  logic        in_valid,
   input  logic [11:0] in_address,
+  input  logic [6:0]  in_stamp,
   input  logic        granted,
   output logic        empty,
   output logic        head_valid,
   output logic [15:0] head_request,
   output logic [3:0]  head_bank,
   output logic [7:0]  head_word,
+  output logic [6:0]  head_stamp,
+  output logic        next_valid,
+  output logic [6:0]  next_stamp,
   output logic        overflow
 );
 
@@ -24,7 +28,9 @@ module wgu_store_request_queue #(
   logic                 head_occupied;
   logic [11:0]          head_address;
   logic [15:0]          head_onehot;
+  logic [6:0]           head_entry;
   logic [11:0]          body [DEPTH];
+  logic [6:0]           body_stamp [DEPTH];
   logic [POINTER_W-1:0] read_pointer;
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W:0]   body_count;
@@ -52,6 +58,15 @@ module wgu_store_request_queue #(
   assign head_bank       = request_address[3:0];
   assign head_word       = request_address[11:4];
   assign head_request    = head_occupied ? head_onehot : (in_valid ? in_onehot : 16'b0);
+  assign head_stamp      = head_occupied ? head_entry : in_stamp;
+
+  // --------------------------------------------------------------------------
+  // Entry behind the head
+  // --------------------------------------------------------------------------
+  // This entry becomes the head if the lane is granted in this cycle. Without
+  // one, the next head can only be a request that enters in the next cycle.
+  assign next_valid = head_occupied && (!body_empty || in_valid);
+  assign next_stamp = body_empty ? in_stamp : body_stamp[read_pointer];
 
   // --------------------------------------------------------------------------
   // Queue control
@@ -101,9 +116,11 @@ module wgu_store_request_queue #(
     if (head_load) begin
       head_address <= head_from_body ? body_head : in_address;
       head_onehot  <= head_from_body ? body_onehot : in_onehot;
+      head_entry   <= head_from_body ? body_stamp[read_pointer] : in_stamp;
     end
     if (in_valid) begin
-      body[write_pointer] <= in_address;
+      body[write_pointer]       <= in_address;
+      body_stamp[write_pointer] <= in_stamp;
     end
   end
 
