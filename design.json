@@ -12,13 +12,16 @@
     "rtl/wgu_product_tree.sv",
     "rtl/wgu_accum_adder.sv",
     "rtl/wgu_accumulators.sv",
+    "rtl/wgu_row_issue.sv",
     "rtl/wgu_walker.sv",
     "rtl/wgu_lane.sv",
     "rtl/wgu_index_memory.sv",
     "rtl/wgu_row_buffer.sv",
     "rtl/wgu_tile_load.sv",
+    "rtl/wgu_row_store.sv",
     "rtl/wgu_tile.sv",
     "rtl/wgu_store_request_queue.sv",
+    "rtl/wgu_store_age.sv",
     "rtl/wgu_store_arbiter.sv",
     "rtl/wgu_store_bank.sv",
     "rtl/wgu_store_crossbar.sv",
@@ -69,7 +72,7 @@
     "data": [
       "tests/cases/tb_arith_vectors.hex"
     ],
-    "seconds": 10,
+    "seconds": 20,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=loads_backpressure +seed=2",

@@ -12,11 +12,13 @@
     "rtl/wgu_product_tree.sv",
     "rtl/wgu_accum_adder.sv",
     "rtl/wgu_accumulators.sv",
+    "rtl/wgu_row_issue.sv",
     "rtl/wgu_walker.sv",
     "rtl/wgu_lane.sv",
     "rtl/wgu_index_memory.sv",
     "rtl/wgu_row_buffer.sv",
     "rtl/wgu_tile_load.sv",
+    "rtl/wgu_row_store.sv",
     "rtl/wgu_tile.sv"
   ],
   "inc": [],
@@ -57,7 +59,7 @@
     "data": [
       "tests/cases/tb_arith_vectors.hex"
     ],
-    "seconds": 10,
+    "seconds": 20,
     "instance": "dut.u_tile0",
     "plusargs": [
       "+test=workload +seed=1",

@@ -6,8 +6,8 @@
    input  logic              load_error,
 +  input  logic              busy_column_load,
  
-   output logic              sequence_start,
    output logic [10:0]       sequence_rows,
+ 
 @@ -94,6 +95,7 @@
    logic              load_error_bit;
    logic              pass_error_bit;
@@ -66,7 +66,7 @@
  
    output logic                  pointer_valid,
    output logic [2:0]            pointer_lane,
-@@ -297,7 +298,6 @@
+@@ -316,7 +317,6 @@
  
    // Activation header taken during a pass into that pass's column buffer.
    // The A1 status bit needs this term kept apart from the wider hold.
@@ -81,22 +81,22 @@
    logic                     pass_end;
    logic                     load_error;
 +  logic                     busy_column_load;
-   logic                     sequence_start;
    logic [10:0]              sequence_rows;
    logic                     drain_start;
-@@ -227,6 +228,7 @@
+   logic [10:0]              drain_beats;
+@@ -229,6 +230,7 @@
      .pass_grant         (pass_grant),
      .pass_end           (pass_end),
      .load_error         (load_error),
 +    .busy_column_load   (busy_column_load),
-     .sequence_start     (sequence_start),
      .sequence_rows      (sequence_rows),
      .drain_start        (drain_start),
-@@ -266,6 +268,7 @@
-     .pass_grant         (pass_grant),
-     .pass_end           (pass_end),
-     .load_error         (load_error),
-+    .busy_column_load   (busy_column_load),
-     .pointer_valid      (pointer_valid),
-     .pointer_lane       (pointer_lane),
-     .pointer_word       (pointer_word),
+     .drain_beats        (drain_beats),
+@@ -267,6 +269,7 @@
+     .pass_grant          (pass_grant),
+     .pass_end            (pass_end),
+     .load_error          (load_error),
++    .busy_column_load    (busy_column_load),
+     .pointer_valid       (pointer_valid),
+     .pointer_lane        (pointer_lane),
+     .pointer_word        (pointer_word),

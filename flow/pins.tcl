@@ -97,7 +97,6 @@ switch $::env(DESIGN_NAME) {
       scan_in scan_en test_mode rst_n
       cfg_start cfg_row_buffer cfg_col_buffer cfg_drain_start cfg_drain_count
       cfg_drain_clear cfg_clear_start cfg_row_limit cfg_row_extra
-      row_valid row_lane row_last row_slot row_end row_credit row_flush
       load_valid load_target load_lane load_addr
     } {
       lappend north {*}[port_bits $port]

@@ -25,7 +25,6 @@ module wgu_control
   output logic              pass_end,
   input  logic              load_error,
 
-  output logic              sequence_start,
   output logic [10:0]       sequence_rows,
 
   output logic              drain_start,
@@ -64,6 +63,7 @@ module wgu_control
   } control_state_t;
 
   control_state_t    state;
+  logic              sequence_start;
   logic [1:0]        command_op;
   logic [10:0]       command_count;
   logic              command_valid;

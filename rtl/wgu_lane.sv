@@ -10,12 +10,10 @@ module wgu_lane
   input  logic                          reset_n,
   input  logic                          scan_en,
 
-  input  logic                          row_flush,
-  input  logic                          row_push,
-  input  logic                          row_last,
-  input  logic [7:0]                    row_slot,
-  input  logic [15:0]                   row_end,
-  output logic                          row_credit,
+  input  logic                          store_quiet,
+  input  logic [LANE_WORDS-1:0]         word_repeats,
+  output logic [LANE_WORD_BITS-1:0]     store_read_word,
+  input  logic [3:0][10:0]              store_read_ends,
 
   input  logic                          cfg_start,
   input  logic                          cfg_row_buffer,
@@ -70,7 +68,7 @@ module wgu_lane
   logic lane_event;
   logic gate_enable;
 
-  assign lane_event  = row_push || row_flush || cfg_start || cfg_drain_start || cfg_clear_start
+  assign lane_event  = cfg_start || cfg_drain_start || cfg_clear_start
                     || col_req_credit || col_rsp_valid || drain_credit;
   assign gate_enable = lane_busy || lane_event;
 
@@ -80,6 +78,33 @@ module wgu_lane
     .test_enable (scan_en),
     .force_on    (!reset_n),
     .gated_clk   (gated_clk)
+  );
+
+  // --------------------------------------------------------------------------
+  // Row issue
+  // --------------------------------------------------------------------------
+  logic        row_valid;
+  logic        row_last;
+  logic        row_clamped;
+  logic [7:0]  row_slot;
+  logic [10:0] row_end;
+  logic        row_pop;
+
+  wgu_row_issue u_row_issue (
+    .clk          (gated_clk),
+    .reset_n      (reset_n),
+    .start        (cfg_start),
+    .row_limit    (cfg_row_limit),
+    .store_quiet  (store_quiet),
+    .word_repeats (word_repeats),
+    .read_word    (store_read_word),
+    .read_ends    (store_read_ends),
+    .row_valid    (row_valid),
+    .row_last     (row_last),
+    .row_clamped  (row_clamped),
+    .row_slot     (row_slot),
+    .row_end      (row_end),
+    .row_pop      (row_pop)
   );
 
   // --------------------------------------------------------------------------
@@ -98,13 +123,12 @@ module wgu_lane
     .reset_n            (reset_n),
     .start              (cfg_start),
     .col_buffer         (cfg_col_buffer),
-    .row_limit          (cfg_row_limit),
-    .row_flush          (row_flush),
-    .row_push           (row_push),
+    .row_valid          (row_valid),
     .row_last           (row_last),
+    .row_clamped        (row_clamped),
     .row_slot           (row_slot),
     .row_end            (row_end),
-    .row_credit         (row_credit),
+    .row_pop            (row_pop),
     .index_read_enable  (index_read_enable),
     .index_read_address (index_read_address),
     .index_read_columns (index_read_columns),

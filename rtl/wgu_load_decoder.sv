@@ -29,8 +29,19 @@ module wgu_load_decoder
   output logic [5:0]            pointer_word,
   output logic [63:0]           pointer_data,
 
+  input  logic                  rebuild_done,
+  input  logic                  rebuild_read,
+  input  logic [1:0]            rebuild_read_tile,
+  output logic                  rebuild_read_grant,
+  input  logic                  rebuild_write,
+  input  logic [1:0]            rebuild_write_tile,
+  input  logic [4:0]            rebuild_write_entry,
+  input  logic                  rebuild_write_group,
+  input  logic [63:0]           rebuild_write_data,
+  output logic                  tile_credits_home,
+
   output logic [3:0]            tile_load_valid,
-  output logic [1:0]            column_target,
+  output logic [1:0][1:0]       column_target,
   output logic [1:0]            column_lane,
   output logic [1:0][8:0]       column_addr,
   output logic [1:0][127:0]     column_data,
@@ -49,10 +60,11 @@ module wgu_load_decoder
   localparam logic [1:0]  KIND_ROW     = 2'd2;
   localparam logic [1:0]  KIND_COLUMN  = 2'd3;
 
-  localparam logic        TARGET_INDEX = 1'b0;
-  localparam logic        TARGET_ROW   = 1'b1;
+  localparam logic [1:0]  TARGET_INDEX = 2'd0;
+  localparam logic [1:0]  TARGET_ROW   = 2'd1;
+  localparam logic [1:0]  TARGET_STORE = 2'd2;
 
-  // Write classes seen by a tile: column indices, row operands by buffer
+  // Write classes of the holders: column indices, row operands by buffer
   localparam logic [1:0]  CLASS_INDEX  = 2'b00;
 
   localparam int          STORE_CREDIT_W = $clog2(STORE_LOAD_CREDITS + 1);
@@ -60,14 +72,15 @@ module wgu_load_decoder
   // --------------------------------------------------------------------------
   // Declarations
   // --------------------------------------------------------------------------
-  logic [2:0]           settle_count;
-  logic                 settled;
   logic                 ready_q;
   logic                 ready_allowed;
   logic                 accept;
   logic                 expect_header;
   logic                 head_load;
   logic                 header_to_head;
+  logic                 payload_entering;
+  logic                 pointer_entering;
+  logic                 pointer_waiting;
 
   logic                 head_valid;
   logic [511:0]         head_data;
@@ -113,6 +126,14 @@ module wgu_load_decoder
 
   logic                 pointer_step;
   logic [2:0]           pointer_index;
+  logic [1:0]           shares_sent;
+  logic                 table_done;
+  logic                 pointer_side;
+  logic                 pointer_share_ready;
+  logic                 pointer_send;
+  logic                 pointer_shares_done;
+  logic                 pointer_shares_out;
+  logic [3:0][127:0]    tile_share;
 
   logic                 index_column;
   logic [1:0]           hold_needed;
@@ -127,12 +148,13 @@ module wgu_load_decoder
   logic                 store_buffer;
 
   logic [3:0][2:0]      tile_credits;
-  logic [3:0][1:0]      tile_class;
   logic [3:0]           tile_credit_q;
   logic [3:0]           tile_full;
   logic [3:0]           tile_has_credit;
   logic [3:0][2:0]      tile_credits_next;
   logic [3:0]           tile_sent;
+  logic [3:0]           tile_reserved;
+  logic [1:0]           rebuild_column;
 
   logic [1:0]           hold_clk;
   logic [1:0][3:0]      hold_pending;
@@ -142,29 +164,17 @@ module wgu_load_decoder
   logic [1:0][1:0]      chunk_pick;
   logic [1:0]           chunk_send;
   logic [1:0]           hold_finishing;
-  logic [1:0][1:0]      tile_open;
+  logic [1:0]           column_taken;
   logic [1:0][3:0]      chunk_side;
   logic [1:0][3:0]      chunk_local;
   logic [1:0][3:0][8:0] chunk_addr;
   logic [1:0][1:0]      hold_class;
-  logic [1:0][1:0]      column_class;
-  logic [1:0]           column_busy;
 
   // --------------------------------------------------------------------------
   // Port registers
   // --------------------------------------------------------------------------
-  // Held off after reset until the partitions, which synchronize this reset
-  // once more at their pins, are out of reset as well.
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      settle_count <= '0;
-    end else if (!settled) begin
-      settle_count <= settle_count + 1'b1;
-    end
-  end
-
-  assign settled       = &settle_count;
-  assign ready_allowed = settled || (settle_count == 3'd6);
+  // Nothing is taken until the row stores have been rebuilt after reset
+  assign ready_allowed = rebuild_done;
   assign accept        = load_valid && ready_q;
 
   // The payload of a packet may have to wait for a pass, which is known only
@@ -183,6 +193,15 @@ module wgu_load_decoder
     end
   end
 
+  // A row-pointer payload beat is taken only at an edge where the head
+  // register takes it at once, never into the skid register. Its table
+  // words are then written within 10 cycles of the edge that accepts it,
+  // which a clk reset relies on. The rate stays one beat in 8 cycles.
+  assign payload_entering = skid_valid ? (!skid_header && !skid_last) : (accept && !expect_header && !load_last);
+  assign pointer_entering = payload_entering && packet_open && (packet_kind == KIND_POINTER);
+  assign pointer_waiting  = payload_write && (packet_kind == KIND_POINTER) && !head_last
+                         && !(pointer_step && pointer_index == 3'd6 && pointer_shares_done);
+
   // ready_q repeats the free state of the skid register in a flop of its own,
   // to leave one gate between the port and a register.
   always_ff @(posedge clk) begin
@@ -193,10 +212,10 @@ module wgu_load_decoder
     end else if (head_load) begin
       head_valid <= skid_valid || accept;
       skid_valid <= 1'b0;
-      ready_q    <= ready_allowed && !header_to_head && !hold_next;
+      ready_q    <= ready_allowed && !header_to_head && !hold_next && !pointer_entering;
     end else begin
       skid_valid <= skid_valid || accept;
-      ready_q    <= !(skid_valid || accept) && ready_allowed && !hold_next;
+      ready_q    <= !(skid_valid || accept) && ready_allowed && !hold_next && !pointer_waiting;
     end
   end
 
@@ -340,6 +359,15 @@ module wgu_load_decoder
   assign store_allowed   = (store_credits != '0)
                         && (store_credits == STORE_CREDIT_W'(STORE_LOAD_CREDITS) || store_buffer == packet_buffer);
 
+  // Beside its eight table steps, a row-pointer beat sends the tiles their
+  // shares straight from the head register, tiles 0 and 2 and then tiles 1
+  // and 3, normally in the first two steps. A share short of a credit keeps
+  // the beat in the head register after its table steps, which go on at
+  // their own pace.
+  assign pointer_side        = shares_sent[0];
+  assign pointer_share_ready = tile_has_credit[{1'b0, pointer_side}] && tile_has_credit[{1'b1, pointer_side}]
+                            && (rebuild_column == 2'b00);
+
   always_comb begin
     head_take    = 1'b0;
     pointer_step = 1'b0;
@@ -350,8 +378,8 @@ module wgu_load_decoder
     end else if (payload_write) begin
       case (packet_kind)
         KIND_POINTER: begin
-          pointer_step = 1'b1;
-          head_take    = (pointer_index == 3'd7);
+          pointer_step = !table_done;
+          head_take    = (table_done || pointer_index == 3'd7) && pointer_shares_done;
         end
         KIND_INDEX: begin
           head_take = hold_load_ready;
@@ -436,10 +464,51 @@ module wgu_load_decoder
   end
 
   // --------------------------------------------------------------------------
+  // Row-store shares
+  // --------------------------------------------------------------------------
+  // Tile t takes table words 2t and 2t+1 of the beat as its groups 0 and 1,
+  // in the word order above. At size 2 these are the words of its lanes, at
+  // size 1 the two words of its one lane. The shares are wiring only.
+  for (genvar t = 0; t < 4; t++) begin : g_share
+    for (genvar g = 0; g < 2; g++) begin : g_group
+      for (genvar f = 0; f < 4; f++) begin : g_end
+        localparam int WORD  = 2 * t + g;
+        localparam int ENTRY = (L == 2) ? (WORD + 8 * f) : (WORD / 2 + 16 * (WORD % 2) + 4 * f);
+
+        assign tile_share[t][64 * g + 16 * f +: 16] = head_data[16 * ENTRY +: 16];
+      end
+    end
+  end
+
+  assign pointer_send        = payload_write && (packet_kind == KIND_POINTER) && (shares_sent != 2'b11) && pointer_share_ready;
+  assign pointer_shares_done = (shares_sent == 2'b11) || (pointer_send && pointer_side);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || head_take) begin
+      shares_sent <= 2'b00;
+      table_done  <= 1'b0;
+    end else begin
+      if (pointer_send) begin
+        shares_sent[pointer_side] <= 1'b1;
+      end
+      if (pointer_step && pointer_index == 3'd7) begin
+        table_done <= 1'b1;
+      end
+    end
+  end
+
+  // Once the last beat of a row-pointer packet has sent both shares, or
+  // sends the second in this cycle, the packet has nothing left for a pass.
+  // Its table words may still be on their way, but no pass reads the table.
+  assign pointer_shares_out = is_payload && head_last && (packet_kind == KIND_POINTER) && pointer_shares_done;
+
+  // --------------------------------------------------------------------------
   // Tile credits
   // --------------------------------------------------------------------------
-  // Send a tile writes of one class at a time. The credit count then tells
-  // alone whether a write for a given buffer is still queued in the tile.
+  // A rebuild read takes its tile's credit when it is granted, two cycles
+  // before its write reaches the column register. The write then has the
+  // column to itself, so it never waits. The grant gives way to a load write
+  // for the same tile, which keeps one credit from being spent twice.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       tile_credit_q <= '0;
@@ -448,25 +517,31 @@ module wgu_load_decoder
     end
   end
 
+  assign rebuild_read_grant = rebuild_read && tile_has_credit[rebuild_read_tile] && !tile_sent[rebuild_read_tile];
+
   for (genvar t = 0; t < 4; t++) begin : g_tile_credit
-    assign tile_sent[t]         = chunk_send[t / 2] && (chunk_side[t / 2][chunk_pick[t / 2]] == 1'(t % 2));
-    assign tile_credits_next[t] = tile_credits[t] + 3'(tile_credit_q[t]) - 3'(tile_sent[t]);
+    assign tile_sent[t]         = (chunk_send[t / 2] && (chunk_side[t / 2][chunk_pick[t / 2]] == 1'(t % 2)))
+                               || (pointer_send && (pointer_side == 1'(t % 2)));
+    assign tile_reserved[t]     = rebuild_read_grant && (rebuild_read_tile == 2'(t));
+    assign tile_credits_next[t] = tile_credits[t] + 3'(tile_credit_q[t]) - 3'(tile_sent[t]) - 3'(tile_reserved[t]);
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         tile_credits[t]    <= 3'(TILE_LOAD_CREDITS);
         tile_full[t]       <= 1'b1;
         tile_has_credit[t] <= 1'b1;
-        tile_class[t]      <= CLASS_INDEX;
       end else begin
         tile_credits[t]    <= tile_credits_next[t];
         tile_full[t]       <= (tile_credits_next[t] == 3'(TILE_LOAD_CREDITS));
         tile_has_credit[t] <= (tile_credits_next[t] != '0);
-        if (tile_sent[t]) begin
-          tile_class[t] <= hold_class[t / 2];
-        end
       end
     end
+  end
+
+  assign tile_credits_home = &tile_full;
+
+  for (genvar c = 0; c < 2; c++) begin : g_rebuild_column
+    assign rebuild_column[c] = rebuild_write && (rebuild_write_tile[1] == 1'(c));
   end
 
   // --------------------------------------------------------------------------
@@ -492,12 +567,8 @@ module wgu_load_decoder
 
     assign hold_class[c] = hold_target[c] ? {1'b1, hold_buffer[c]} : CLASS_INDEX;
 
-    for (genvar side = 0; side < 2; side++) begin : g_side
-      localparam int TILE = 2 * c + side;
-
-      assign tile_open[c][side] = tile_has_credit[TILE]
-                               && (tile_full[TILE] || tile_class[TILE] == hold_class[c]);
-    end
+    // A rebuild write or a row-pointer share has the column register first
+    assign column_taken[c] = rebuild_column[c] || pointer_send;
 
     // Tile side, local lane and address of each 128-bit chunk
     for (genvar j = 0; j < 4; j++) begin : g_chunk
@@ -519,7 +590,7 @@ module wgu_load_decoder
         end
       end
 
-      assign chunk_ready[c][j] = hold_pending[c][j] && tile_open[c][chunk_side[c][j]];
+      assign chunk_ready[c][j] = hold_pending[c][j] && !column_taken[c] && tile_has_credit[2 * c + 32'(chunk_side[c][j])];
     end
 
     always_comb begin
@@ -552,7 +623,7 @@ module wgu_load_decoder
 
     always_ff @(posedge clk) begin
       if (hold_free[c]) begin
-        hold_target[c] <= (packet_kind == KIND_ROW) ? TARGET_ROW : TARGET_INDEX;
+        hold_target[c] <= (packet_kind == KIND_ROW);
         hold_buffer[c] <= packet_buffer;
       end
     end
@@ -562,21 +633,31 @@ module wgu_load_decoder
       if (!reset_n) begin
         tile_load_valid[2 * c]     <= 1'b0;
         tile_load_valid[2 * c + 1] <= 1'b0;
-        column_busy[c]             <= 1'b0;
       end else begin
-        tile_load_valid[2 * c]     <= tile_sent[2 * c];
-        tile_load_valid[2 * c + 1] <= tile_sent[2 * c + 1];
-        column_busy[c]             <= chunk_send[c];
+        tile_load_valid[2 * c]     <= tile_sent[2 * c]     || (rebuild_column[c] && !rebuild_write_tile[0]);
+        tile_load_valid[2 * c + 1] <= tile_sent[2 * c + 1] || (rebuild_column[c] &&  rebuild_write_tile[0]);
       end
     end
 
+    // A row-store write carries the entry in address bits [4:0] and the
+    // group mask in bits [6:5]. A rebuild write fills one group, and its word
+    // is repeated in both halves of the data.
     always_ff @(posedge clk) begin
-      if (chunk_send[c]) begin
-        column_target[c] <= hold_target[c];
+      if (rebuild_column[c]) begin
+        column_target[c] <= TARGET_STORE;
+        column_lane[c]   <= 1'b0;
+        column_addr[c]   <= {2'b00, rebuild_write_group, !rebuild_write_group, rebuild_write_entry};
+        column_data[c]   <= {2{rebuild_write_data}};
+      end else if (pointer_send) begin
+        column_target[c] <= TARGET_STORE;
+        column_lane[c]   <= 1'b0;
+        column_addr[c]   <= {2'b00, 2'b11, packet_beat[4:0]};
+        column_data[c]   <= tile_share[2 * c + 32'(pointer_side)];
+      end else if (chunk_send[c]) begin
+        column_target[c] <= hold_target[c] ? TARGET_ROW : TARGET_INDEX;
         column_lane[c]   <= chunk_local[c][chunk_pick[c]];
         column_addr[c]   <= chunk_addr[c][chunk_pick[c]];
         column_data[c]   <= hold_data[128 * chunk_pick[c] +: 128];
-        column_class[c]  <= hold_class[c];
       end
     end
   end
@@ -584,7 +665,7 @@ module wgu_load_decoder
   // --------------------------------------------------------------------------
   // Store writes
   // --------------------------------------------------------------------------
-  // The store likewise takes writes of one buffer at a time. The credit is
+  // The store takes writes of one buffer at a time. The credit is
   // registered as it arrives, which keeps the wire from the store's pin and
   // the counter's adder in separate cycles. Six credits still cover the
   // longer loop at the activation load rate.
@@ -612,9 +693,13 @@ module wgu_load_decoder
   // --------------------------------------------------------------------------
   // Pass interlock
   // --------------------------------------------------------------------------
-  // A pass is granted only when nothing it reads is being written: no packet
-  // open for its memories, no write held here or on a column bus, and no
-  // write of its class still queued in a tile or in the store.
+  // A pass is granted once no packet for its memories is open and their
+  // writes have left the holders. Tile credits are not waited for, because a
+  // tile starts its lanes only after the writes queued ahead of cfg_start.
+  // The grant reaches cfg_start three registers later, so the last tile write
+  // has left its column register by then. The store takes one buffer at a
+  // time, so its credits count the outstanding writes of store_buffer alone,
+  // and only those of the pass's column buffer hold the grant.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       pass_request_q       <= 1'b0;
@@ -645,7 +730,10 @@ module wgu_load_decoder
     end
 
     // Open packets that go ahead of the pass
-    if (packet_open && !packet_held && (packet_kind == KIND_POINTER || packet_kind == KIND_INDEX)) begin
+    if (packet_open && !packet_held && packet_kind == KIND_POINTER && !pointer_shares_out) begin
+      pass_quiet = 1'b0;
+    end
+    if (packet_open && !packet_held && packet_kind == KIND_INDEX) begin
       pass_quiet = 1'b0;
     end
     if (packet_open && !packet_held && packet_kind == KIND_ROW && packet_buffer == pass_row_buffer_q) begin
@@ -654,21 +742,10 @@ module wgu_load_decoder
     if (packet_open && !packet_held && packet_kind == KIND_COLUMN && packet_buffer == pass_column_buffer_q) begin
       pass_quiet = 1'b0;
     end
-    if (pointer_valid) begin
-      pass_quiet = 1'b0;
-    end
 
+    // Holder writes for the pass, unless the last one leaves in this cycle
     for (int c = 0; c < 2; c++) begin
-      if (hold_pending[c] != '0 && pass_reads(hold_class[c], pass_row_buffer_q)) begin
-        pass_quiet = 1'b0;
-      end
-      if (column_busy[c] && pass_reads(column_class[c], pass_row_buffer_q)) begin
-        pass_quiet = 1'b0;
-      end
-    end
-
-    for (int t = 0; t < 4; t++) begin
-      if (!tile_full[t] && pass_reads(tile_class[t], pass_row_buffer_q)) begin
+      if (hold_pending[c] != '0 && !hold_finishing[c] && pass_reads(hold_class[c], pass_row_buffer_q)) begin
         pass_quiet = 1'b0;
       end
     end

@@ -19,11 +19,18 @@ package wgu_pkg;
   // ---------------------------------------------------------------------------
   // Queue depths and credits
   // ---------------------------------------------------------------------------
-  localparam int ROW_QUEUE_DEPTH    = 64;
+  localparam int ROW_STAGE_DEPTH    = 4;
   localparam int COL_QUEUE_DEPTH    = 8;
   localparam int DRAIN_FIFO_DEPTH   = 8;
   localparam int TILE_LOAD_CREDITS  = 4;
   localparam int STORE_LOAD_CREDITS = 6;
+
+  // ---------------------------------------------------------------------------
+  // Row store
+  // ---------------------------------------------------------------------------
+  localparam int ROW_STORE_ENTRIES  = 32;
+  localparam int LANE_WORDS         = 2 * ROW_STORE_ENTRIES / LANES_PER_TILE;
+  localparam int LANE_WORD_BITS     = $clog2(LANE_WORDS);
 
   // ---------------------------------------------------------------------------
   // Arithmetic

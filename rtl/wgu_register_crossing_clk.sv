@@ -6,6 +6,7 @@
 module wgu_register_crossing_clk (
   input  logic        clk,
   input  logic        crossing_reset_n,
+  input  logic        trip_enable,
 
   input  logic        trip_toggle,
   input  logic        trip_write,
@@ -48,7 +49,9 @@ module wgu_register_crossing_clk (
     .data_out (request_sync)
   );
 
-  assign new_trip = (request_sync != request_seen);
+  // Trips wait while trip_enable is low, as they wait during reset, and are
+  // taken once it rises
+  assign new_trip = trip_enable && (request_sync != request_seen);
 
   // --------------------------------------------------------------------------
   // Write apply
@@ -63,7 +66,9 @@ module wgu_register_crossing_clk (
       applied_q     <= 1'b0;
       sample_q      <= 1'b0;
     end else begin
-      request_seen  <= request_sync;
+      if (trip_enable) begin
+        request_seen <= request_sync;
+      end
       command_write <= new_trip && trip_write && (trip_select == SELECT_COMMAND);
       status_write  <= new_trip && trip_write && (trip_select == SELECT_STATUS);
       applied_q     <= new_trip;

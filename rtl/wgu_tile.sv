@@ -16,19 +16,11 @@ module wgu_tile
   output logic [3:0]                       scan_out,
 
   input  logic                             load_valid,
-  input  logic                             load_target,
+  input  logic [1:0]                       load_target,
   input  logic                             load_lane,
   input  logic [8:0]                       load_addr,
   input  logic [127:0]                     load_data,
   output logic                             load_credit,
-
-  input  logic                             row_flush,
-  input  logic                             row_valid,
-  input  logic                             row_lane,
-  input  logic                             row_last,
-  input  logic [7:0]                       row_slot,
-  input  logic [15:0]                      row_end,
-  output logic [LANES_PER_TILE-1:0]        row_credit,
 
   input  logic                             cfg_start,
   input  logic                             cfg_row_buffer,
@@ -78,16 +70,10 @@ module wgu_tile
   // Input pin registers
   // --------------------------------------------------------------------------
   logic                 load_valid_q;
-  logic                 load_target_q;
+  logic [1:0]           load_target_q;
   logic                 load_lane_q;
   logic [8:0]           load_addr_q;
   logic [127:0]         load_data_q;
-  logic                 row_flush_q;
-  logic                 row_valid_q;
-  logic                 row_lane_q;
-  logic                 row_last_q;
-  logic [7:0]           row_slot_q;
-  logic [15:0]          row_end_q;
   logic                 cfg_start_q;
   logic                 cfg_row_buffer_q;
   logic                 cfg_col_buffer_q;
@@ -105,8 +91,6 @@ module wgu_tile
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       load_valid_q      <= 1'b0;
-      row_flush_q       <= 1'b0;
-      row_valid_q       <= 1'b0;
       cfg_start_q       <= 1'b0;
       cfg_drain_start_q <= 1'b0;
       cfg_clear_start_q <= 1'b0;
@@ -115,8 +99,6 @@ module wgu_tile
       drain_credit_q    <= '0;
     end else begin
       load_valid_q      <= load_valid;
-      row_flush_q       <= row_flush;
-      row_valid_q       <= row_valid;
       cfg_start_q       <= cfg_start;
       cfg_drain_start_q <= cfg_drain_start;
       cfg_clear_start_q <= cfg_clear_start;
@@ -131,10 +113,6 @@ module wgu_tile
     load_lane_q       <= load_lane;
     load_addr_q       <= load_addr;
     load_data_q       <= load_data;
-    row_lane_q        <= row_lane;
-    row_last_q        <= row_last;
-    row_slot_q        <= row_slot;
-    row_end_q         <= row_end;
     cfg_row_buffer_q  <= cfg_row_buffer;
     cfg_col_buffer_q  <= cfg_col_buffer;
     cfg_row_limit_q   <= cfg_row_limit;
@@ -156,6 +134,12 @@ module wgu_tile
   logic [7:0]    row_write_address;
   logic [127:0]  row_write_data;
   logic [1:0]    row_write_ready;
+  logic          store_write_enable;
+  logic [4:0]    store_write_entry;
+  logic [1:0]    store_write_groups;
+  logic [127:0]  store_write_data;
+  logic          store_write_owed;
+  logic          lanes_start;
 
   wgu_tile_load u_load (
     .clk                 (clk),
@@ -167,6 +151,8 @@ module wgu_tile
     .load_addr           (load_addr_q),
     .load_data           (load_data_q),
     .load_credit         (load_credit_d),
+    .start               (cfg_start_q),
+    .lanes_start         (lanes_start),
     .index_write_enable  (index_write_enable),
     .index_write_address (index_write_address),
     .index_write_data    (index_write_data),
@@ -174,7 +160,35 @@ module wgu_tile
     .row_write_enable    (row_write_enable),
     .row_write_address   (row_write_address),
     .row_write_data      (row_write_data),
-    .row_write_ready     (row_write_ready)
+    .row_write_ready     (row_write_ready),
+    .store_write_enable  (store_write_enable),
+    .store_write_entry   (store_write_entry),
+    .store_write_groups  (store_write_groups),
+    .store_write_data    (store_write_data),
+    .store_write_owed    (store_write_owed)
+  );
+
+  // --------------------------------------------------------------------------
+  // Row store
+  // --------------------------------------------------------------------------
+  logic                             store_quiet;
+  logic [L-1:0][LANE_WORD_BITS-1:0] store_read_word;
+  logic [L-1:0][3:0][10:0]          store_read_ends;
+  logic [L-1:0][LANE_WORDS-1:0]     word_repeats;
+
+  wgu_row_store u_row_store (
+    .clk          (clk),
+    .reset_n      (reset_n),
+    .scan_en      (scan_en),
+    .write_enable (store_write_enable),
+    .write_entry  (store_write_entry),
+    .write_groups (store_write_groups),
+    .write_data   (store_write_data),
+    .write_owed   (store_write_owed),
+    .read_word    (store_read_word),
+    .read_ends    (store_read_ends),
+    .word_repeats (word_repeats),
+    .quiet        (store_quiet)
   );
 
   // --------------------------------------------------------------------------
@@ -221,7 +235,6 @@ module wgu_tile
   // --------------------------------------------------------------------------
   // Lanes
   // --------------------------------------------------------------------------
-  logic [L-1:0]       row_credit_d;
   logic [L-1:0]       stat_pass_end_d;
   logic [L-1:0]       stat_clear_end_d;
   logic [L-1:0]       stat_overflow_d;
@@ -234,13 +247,10 @@ module wgu_tile
   logic [L-1:0][31:0] drain_data_d;
 
   for (genvar l = 0; l < L; l++) begin : g_lane
-    logic        row_push;
     logic [8:0]  row_limit;
     logic        index_read_enable;
     logic [7:0]  index_read_address;
     logic [43:0] index_read_columns;
-
-    assign row_push = row_valid_q && ((L == 1) || (row_lane_q == l[0]));
 
     // Slot limit of the lane, static from before the pass start
     always_ff @(posedge clk) begin
@@ -262,13 +272,11 @@ module wgu_tile
       .clk                (clk),
       .reset_n            (reset_n),
       .scan_en            (scan_en),
-      .row_flush          (row_flush_q),
-      .row_push           (row_push),
-      .row_last           (row_last_q),
-      .row_slot           (row_slot_q),
-      .row_end            (row_end_q),
-      .row_credit         (row_credit_d[l]),
-      .cfg_start          (cfg_start_q),
+      .store_quiet        (store_quiet),
+      .word_repeats       (word_repeats[l]),
+      .store_read_word    (store_read_word[l]),
+      .store_read_ends    (store_read_ends[l]),
+      .cfg_start          (lanes_start),
       .cfg_row_buffer     (cfg_row_buffer_q),
       .cfg_col_buffer     (cfg_col_buffer_q),
       .cfg_row_limit      (row_limit),
@@ -307,7 +315,6 @@ module wgu_tile
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       load_credit    <= 1'b0;
-      row_credit     <= '0;
       stat_pass_end  <= '0;
       stat_clear_end <= '0;
       stat_overflow  <= '0;
@@ -318,7 +325,6 @@ module wgu_tile
       drain_valid    <= '0;
     end else begin
       load_credit    <= load_credit_d;
-      row_credit     <= row_credit_d;
       stat_pass_end  <= stat_pass_end_d;
       stat_clear_end <= stat_clear_end_d;
       stat_overflow  <= stat_overflow_d;

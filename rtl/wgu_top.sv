@@ -66,7 +66,6 @@ module wgu_top
   logic                     pass_grant;
   logic                     pass_end;
   logic                     load_error;
-  logic                     sequence_start;
   logic [10:0]              sequence_rows;
   logic                     drain_start;
   logic [10:0]              drain_beats;
@@ -84,8 +83,18 @@ module wgu_top
   logic [2:0]               pointer_lane;
   logic [5:0]               pointer_word;
   logic [63:0]              pointer_data;
+  logic                     rebuild_read;
+  logic [1:0]               rebuild_read_tile;
+  logic                     rebuild_read_grant;
+  logic                     rebuild_write;
+  logic [1:0]               rebuild_write_tile;
+  logic [4:0]               rebuild_write_entry;
+  logic                     rebuild_write_group;
+  logic [63:0]              rebuild_write_data;
+  logic                     rebuild_done;
+  logic                     tile_credits_home;
   logic [3:0]               tile_load_valid;
-  logic [1:0]               column_target;
+  logic [1:0][1:0]          column_target;
   logic [1:0]               column_lane;
   logic [1:0][8:0]          column_addr;
   logic [1:0][127:0]        column_data;
@@ -95,14 +104,6 @@ module wgu_top
   logic [511:0]             store_load_data;
   logic                     store_load_credit;
 
-  logic [3:0]               row_flush;
-  logic [3:0]               row_valid;
-  logic [3:0]               row_lane;
-  logic [3:0]               row_last;
-  logic [3:0][7:0]          row_slot;
-  logic [3:0][15:0]         row_end;
-
-  logic [NLANES-1:0]        row_credit;
   logic [3:0][8:0]          cfg_row_limit;
   logic [NLANES-1:0]        cfg_row_extra;
   logic [NLANES-1:0]        stat_pass_end;
@@ -196,6 +197,7 @@ module wgu_top
   wgu_register_crossing_clk u_register_crossing (
     .clk              (clk),
     .crossing_reset_n (crossing_reset_core_n),
+    .trip_enable      (rebuild_done),
     .trip_toggle      (trip_toggle),
     .trip_write       (trip_write),
     .trip_select      (trip_select),
@@ -227,7 +229,6 @@ module wgu_top
     .pass_grant         (pass_grant),
     .pass_end           (pass_end),
     .load_error         (load_error),
-    .sequence_start     (sequence_start),
     .sequence_rows      (sequence_rows),
     .drain_start        (drain_start),
     .drain_beats        (drain_beats),
@@ -251,58 +252,70 @@ module wgu_top
   // Load stream
   // --------------------------------------------------------------------------
   wgu_load_decoder u_load_decoder (
-    .clk                (clk),
-    .reset_n            (core_reset_n),
-    .port_reset_n       (port_reset_n),
-    .scan_en            (scan_en),
-    .load_valid         (load_valid),
-    .load_ready         (load_ready),
-    .load_data          (load_data),
-    .load_last          (load_last),
-    .pass_request       (pass_request),
-    .pass_active        (pass_active),
-    .pass_row_buffer    (pass_row_buffer),
-    .pass_column_buffer (pass_column_buffer),
-    .pass_grant         (pass_grant),
-    .pass_end           (pass_end),
-    .load_error         (load_error),
-    .pointer_valid      (pointer_valid),
-    .pointer_lane       (pointer_lane),
-    .pointer_word       (pointer_word),
-    .pointer_data       (pointer_data),
-    .tile_load_valid    (tile_load_valid),
-    .column_target      (column_target),
-    .column_lane        (column_lane),
-    .column_addr        (column_addr),
-    .column_data        (column_data),
-    .tile_load_credit   (tile_load_credit),
-    .store_load_valid   (store_load_valid),
-    .store_load_addr    (store_load_addr),
-    .store_load_data    (store_load_data),
-    .store_load_credit  (store_load_credit)
+    .clk                 (clk),
+    .reset_n             (core_reset_n),
+    .port_reset_n        (port_reset_n),
+    .scan_en             (scan_en),
+    .load_valid          (load_valid),
+    .load_ready          (load_ready),
+    .load_data           (load_data),
+    .load_last           (load_last),
+    .pass_request        (pass_request),
+    .pass_active         (pass_active),
+    .pass_row_buffer     (pass_row_buffer),
+    .pass_column_buffer  (pass_column_buffer),
+    .pass_grant          (pass_grant),
+    .pass_end            (pass_end),
+    .load_error          (load_error),
+    .pointer_valid       (pointer_valid),
+    .pointer_lane        (pointer_lane),
+    .pointer_word        (pointer_word),
+    .pointer_data        (pointer_data),
+    .rebuild_done        (rebuild_done),
+    .rebuild_read        (rebuild_read),
+    .rebuild_read_tile   (rebuild_read_tile),
+    .rebuild_read_grant  (rebuild_read_grant),
+    .rebuild_write       (rebuild_write),
+    .rebuild_write_tile  (rebuild_write_tile),
+    .rebuild_write_entry (rebuild_write_entry),
+    .rebuild_write_group (rebuild_write_group),
+    .rebuild_write_data  (rebuild_write_data),
+    .tile_credits_home   (tile_credits_home),
+    .tile_load_valid     (tile_load_valid),
+    .column_target       (column_target),
+    .column_lane         (column_lane),
+    .column_addr         (column_addr),
+    .column_data         (column_data),
+    .tile_load_credit    (tile_load_credit),
+    .store_load_valid    (store_load_valid),
+    .store_load_addr     (store_load_addr),
+    .store_load_data     (store_load_data),
+    .store_load_credit   (store_load_credit)
   );
 
   // --------------------------------------------------------------------------
   // Sequencer
   // --------------------------------------------------------------------------
   wgu_sequencer u_sequencer (
-    .clk            (clk),
-    .reset_n        (core_reset_n),
-    .pointer_valid  (pointer_valid),
-    .pointer_lane   (pointer_lane),
-    .pointer_word   (pointer_word),
-    .pointer_data   (pointer_data),
-    .sequence_start (sequence_start),
-    .sequence_rows  (sequence_rows),
-    .row_flush      (row_flush),
-    .row_valid      (row_valid),
-    .row_lane       (row_lane),
-    .row_last       (row_last),
-    .row_slot       (row_slot),
-    .row_end        (row_end),
-    .row_credit     (row_credit),
-    .row_limit      (cfg_row_limit),
-    .row_extra      (cfg_row_extra)
+    .clk                 (clk),
+    .reset_n             (core_reset_n),
+    .pointer_valid       (pointer_valid),
+    .pointer_lane        (pointer_lane),
+    .pointer_word        (pointer_word),
+    .pointer_data        (pointer_data),
+    .sequence_rows       (sequence_rows),
+    .rebuild_read        (rebuild_read),
+    .rebuild_read_tile   (rebuild_read_tile),
+    .rebuild_read_grant  (rebuild_read_grant),
+    .rebuild_write       (rebuild_write),
+    .rebuild_write_tile  (rebuild_write_tile),
+    .rebuild_write_entry (rebuild_write_entry),
+    .rebuild_write_group (rebuild_write_group),
+    .rebuild_write_data  (rebuild_write_data),
+    .tile_credits_home   (tile_credits_home),
+    .rebuild_done        (rebuild_done),
+    .row_limit           (cfg_row_limit),
+    .row_extra           (cfg_row_extra)
   );
 
   // --------------------------------------------------------------------------
@@ -341,13 +354,6 @@ module wgu_top
     .load_addr       (column_addr[0]),
     .load_data       (column_data[0]),
     .load_credit     (tile_load_credit[0]),
-    .row_flush       (row_flush[0]),
-    .row_valid       (row_valid[0]),
-    .row_lane        (row_lane[0]),
-    .row_last        (row_last[0]),
-    .row_slot        (row_slot[0]),
-    .row_end         (row_end[0]),
-    .row_credit      (row_credit[0 +: L]),
     .cfg_start       (cfg_start),
     .cfg_row_buffer  (cfg_row_buffer),
     .cfg_col_buffer  (cfg_col_buffer),
@@ -386,13 +392,6 @@ module wgu_top
     .load_addr       (column_addr[0]),
     .load_data       (column_data[0]),
     .load_credit     (tile_load_credit[1]),
-    .row_flush       (row_flush[1]),
-    .row_valid       (row_valid[1]),
-    .row_lane        (row_lane[1]),
-    .row_last        (row_last[1]),
-    .row_slot        (row_slot[1]),
-    .row_end         (row_end[1]),
-    .row_credit      (row_credit[L +: L]),
     .cfg_start       (cfg_start),
     .cfg_row_buffer  (cfg_row_buffer),
     .cfg_col_buffer  (cfg_col_buffer),
@@ -431,13 +430,6 @@ module wgu_top
     .load_addr       (column_addr[1]),
     .load_data       (column_data[1]),
     .load_credit     (tile_load_credit[2]),
-    .row_flush       (row_flush[2]),
-    .row_valid       (row_valid[2]),
-    .row_lane        (row_lane[2]),
-    .row_last        (row_last[2]),
-    .row_slot        (row_slot[2]),
-    .row_end         (row_end[2]),
-    .row_credit      (row_credit[2 * L +: L]),
     .cfg_start       (cfg_start),
     .cfg_row_buffer  (cfg_row_buffer),
     .cfg_col_buffer  (cfg_col_buffer),
@@ -476,13 +468,6 @@ module wgu_top
     .load_addr       (column_addr[1]),
     .load_data       (column_data[1]),
     .load_credit     (tile_load_credit[3]),
-    .row_flush       (row_flush[3]),
-    .row_valid       (row_valid[3]),
-    .row_lane        (row_lane[3]),
-    .row_last        (row_last[3]),
-    .row_slot        (row_slot[3]),
-    .row_end         (row_end[3]),
-    .row_credit      (row_credit[3 * L +: L]),
     .cfg_start       (cfg_start),
     .cfg_row_buffer  (cfg_row_buffer),
     .cfg_col_buffer  (cfg_col_buffer),
