@@ -33,7 +33,7 @@ module wgu_tb;
   localparam int ACK_FALL         = 4;
   localparam int REG_COPY_RELEASE = 4;
   localparam int IRQ_DELAY        = 32;
-  localparam int READY_AFTER      = 16;
+  localparam int READY_AFTER      = 300;
   localparam int PASS_LIMIT       = 1400;
   localparam int PREFETCH_LEAD    = 300;
 
@@ -347,7 +347,7 @@ module wgu_tb;
     wait (!load_lock);
   endtask
 
-  // Targets written lately, which a clk reset may leave undefined
+  // Targets written lately, which a clk reset may leave undefined (one beat each for row pointers)
   typedef struct {
     int     kind;
     int     buffer;
@@ -361,12 +361,12 @@ module wgu_tb;
     target_t entry;
     entry.kind   = packet_kind;
     entry.buffer = packet_buffer;
-    entry.lane   = packet_lane;
+    entry.lane   = (packet_kind == KIND_POINTERS) ? packet_offset + packet_count : packet_lane;
     entry.cycle  = clk_cycle;
     if (recent.size() > 0 && recent[$].kind == entry.kind && recent[$].buffer == entry.buffer
         && recent[$].lane == entry.lane) recent[$].cycle = entry.cycle;
     else recent.push_back(entry);
-    if (recent.size() > 16) void'(recent.pop_front());
+    if (recent.size() > 80) void'(recent.pop_front());
   endfunction
 
   // Load monitor
@@ -509,8 +509,8 @@ module wgu_tb;
       reg_req            = 1'b1;
       request_cycle      = clk_cycle;
       payload_at_request = payload_taken;
-      deadline           = ((reg_cycle > reg_release_cycle + longint'(REG_COPY_RELEASE)) ? reg_cycle
-                            : reg_release_cycle + longint'(REG_COPY_RELEASE)) + longint'(bound) + 2;
+      deadline           = rebuild_deadline(((reg_cycle > reg_release_cycle + longint'(REG_COPY_RELEASE)) ? reg_cycle
+                            : reg_release_cycle + longint'(REG_COPY_RELEASE)) + longint'(bound) + 2, access_address);
       low_samples        = 0;
       forever begin
         @(posedge reg_clk);
@@ -518,7 +518,7 @@ module wgu_tb;
         if (rst_n !== 1'b1) low_samples++;
         else low_samples = 0;
         if (clk_domain(access_address) && (rst_n !== 1'b1 || reg_cycle < reg_release_cycle + longint'(REG_COPY_RELEASE)))
-          deadline = reg_cycle + longint'(REG_COPY_RELEASE) + longint'(bound) + 2;
+          deadline = rebuild_deadline(reg_cycle + longint'(REG_COPY_RELEASE) + longint'(bound) + 2, access_address);
         if (reg_ack === 1'b1) begin
           access_result     = reg_rdata;
           acknowledge_cycle = clk_cycle;
@@ -751,8 +751,8 @@ module wgu_tb;
     if (core && drain_valid !== 1'b0) fail("drain_valid did not fall with rst_n");
     if (registers && reg_ack !== 1'b0) fail("reg_ack did not fall with reg_rst_n");
     if (core) begin
-      if (packet_open && !packet_drop) model_call(MODEL_TARGET, packet_kind, packet_buffer, packet_lane);
-      foreach (recent[i]) if (recent[i].cycle + 64 >= clk_cycle) model_call(MODEL_TARGET, recent[i].kind, recent[i].buffer, recent[i].lane);
+      if (packet_open && !packet_drop) model_call(MODEL_TARGET, packet_kind, packet_buffer, (packet_kind == KIND_POINTERS) ? -1 : packet_lane);
+      foreach (recent[i]) if (lost_by_reset(recent[i])) model_call(MODEL_TARGET, recent[i].kind, recent[i].buffer, recent[i].lane);
       if (accumulators_at_risk) model_call(MODEL_LOST, 0);
       reset_packet();
       clear_status();
@@ -1015,6 +1015,7 @@ module wgu_tb;
     // Row loads for the other buffer never hold a pass
     pass_behind_load(1);
     pass_behind_load(0);
+    passes_inside_loads();
     run_drain(DRAIN_MAX, 1'b0);
   endtask
 
@@ -1293,11 +1294,9 @@ module wgu_tb;
     if (cycles > PASS_LIMIT) fail($sformatf("%s: PASS_CYCLES %0d is over %0d", what, cycles, PASS_LIMIT));
   endtask
 
-  // The last row of every group of four slots is empty, so the table marks
-  // every group as holding nonzeros and the lanes receive the empty rows.
-  // A pass of two rows then leaves a full queue of prefetched rows to be
-  // dropped, while the next stream's rows, empty ones among them, arrive
-  // behind its end token.
+  // The last row of every group of four slots is empty, so no table word is
+  // skipped and every lane meets an empty row in each word. A pass of two
+  // rows comes before the whole mask on the same table.
   task automatic plan_gapped_mask();
     int per_row;
     int end_offset;
@@ -1338,13 +1337,13 @@ module wgu_tb;
   endtask
 
   // Every lane full: one nonzero in each of slots 0, 4, ..., 120 and the
-  // other 993 in slot 127
+  // other 993 in the last slot
   task automatic plan_short_rows();
     int slot;
     for (int r = 0; r < ROWS; r++) begin
       slot = r / NLANES;
       if (slot <= 120) plan_pointer[r] = 16'(slot / 4 + 1);
-      else if (slot < 127) plan_pointer[r] = 16'd31;
+      else if (slot < SLOTS - 1) plan_pointer[r] = 16'd31;
       else plan_pointer[r] = 16'(ENTRIES);
     end
     for (int lane = 0; lane < NLANES; lane++) begin
@@ -1353,10 +1352,10 @@ module wgu_tb;
     end
   endtask
 
-  // The table goes last with no lead ("late"), last with the least lead the
-  // bench can show ("least") or first ("early"). Every case is held to the
-  // pass limit. A plusarg can hold the late case, and the pass after rst_n of
-  // reset_no_reload, to a tighter one, never a looser one.
+  // The table goes last, with the command at its last beat ("late"), last
+  // with PREFETCH_LEAD cycles to spare ("least") or first ("early"). Every
+  // case is held to the pass limit. A plusarg can hold the late case, and the
+  // pass after rst_n of reset_no_reload, to a tighter one, never a looser one.
   int short_rows_limit;
 
   task automatic short_rows_pass(input string order, input string what);
@@ -1386,11 +1385,11 @@ module wgu_tb;
 
     // The apply is not seen at the ports, so a case with lead measures it to
     // the command's request and the late case to the acknowledge.
-    run_pass(ROWS, 0, 0);
+    if (order == "late") pass_at_last_beat(lead, limit);
+    else run_pass(ROWS, 0, 0);
     reg_read(ADDR_PASS_CYCLES, cycles);
     if (order == "late") begin
-      lead  = command_acknowledge - pointer_cycle;
-      limit = (short_rows_limit < PASS_LIMIT) ? short_rows_limit : PASS_LIMIT;
+      limit += (short_rows_limit < PASS_LIMIT) ? short_rows_limit : PASS_LIMIT;
     end else begin
       lead  = command_request - pointer_cycle;
       limit = PASS_LIMIT;
@@ -1505,7 +1504,8 @@ module wgu_tb;
     partial_pointer_pass("beat 0 reloaded into an empty word");
 
     // Short rows ahead of one long row
-    short_rows_pass("late", "table loaded just before the command");
+    short_rows_pass("late", "command at the last row-pointer beat");
+    run_drain(DRAIN_MAX, 1'b1);
     short_rows_pass("least", "table loaded 300 cycles before the command");
     short_rows_pass("early", "table loaded long before the command");
     run_drain(DRAIN_MAX, 1'b0);
@@ -1794,57 +1794,57 @@ module wgu_tb;
     wait (!load_lock);
     run_pass(256, 0, 0);
     run_drain(128, 1'b0);
+
+    // First accesses after rst_n, and full passes on the table loaded before it
+    reset_timing("rst_n alone");
+    short_rows_after_reset(1'b0);
+    reset_after_pointers();
   endtask
 
   // ==========================================================================
   // reset_no_reload
   // ==========================================================================
-  // rst_n clears the record of empty rows, and the row stream waits for the
-  // pass command at every table word written before the reset. A full pass
-  // commanded straight after rst_n, on the table loaded before it, therefore
-  // runs without prefetch lead. It is held to the pass limit like every full
-  // pass.
   task automatic test_reset_no_reload();
-    logic [31:0] cycles;
-    longint      lead;
-    longint      release_cycle;
-    int          limit;
     start_up();
     model_call(MODEL_OPERANDS, 0);
+    short_rows_after_reset(1'b1);
+  endtask
 
-    // Short rows first, table loaded long before the pass
+  // The short-rows mask is loaded long before rst_n, and a full pass is
+  // commanded in the first reg_clk cycle after rst_n rises. The command waits
+  // for the rebuild of the row stores, and the pass reads the table loaded
+  // before the reset. It is held to the pass limit like every full pass.
+  task automatic short_rows_after_reset(input bit pass_before);
+    logic [31:0] cycles;
+    longint      release_cycle;
     plan_short_rows();
     load_mask(ROWS);
     load_rows(0, ROWS);
     load_columns(0, COLUMNS);
     wait (!load_lock);
-    run_pass(ROWS, 0, 0);
-    reg_read(ADDR_PASS_CYCLES, cycles);
-    lead = command_request - pointer_cycle;
-    $display("NOTE reset_no_reload_first_pass_cycles %0d", cycles);
-    $display("NOTE reset_no_reload_first_lead %0d", lead);
-    if (cycles > PASS_LIMIT)
-      fail($sformatf("short rows first, pass before rst_n (lead %0d cycles): PASS_CYCLES %0d is over %0d", lead,
-                     cycles, PASS_LIMIT));
-    run_drain(DRAIN_MAX, 1'b1);
+    if (pass_before) begin
+      run_pass(ROWS, 0, 0);
+      reg_read(ADDR_PASS_CYCLES, cycles);
+      $display("NOTE reset_no_reload_first_pass_cycles %0d", cycles);
+      if (cycles > PASS_LIMIT)
+        fail($sformatf("short rows first, pass before rst_n: PASS_CYCLES %0d is over %0d", cycles, PASS_LIMIT));
+      run_drain(DRAIN_MAX, 1'b1);
+    end
+    clk_wait(64);
 
     // rst_n alone for the minimum length
-    @(posedge clk);
-    assert_resets(1'b1, 1'b0);
-    hold_reset();
-    release_resets(1'b1, 1'b0);
+    pulse_resets(1'b1, 1'b0);
     release_cycle = clk_cycle;
 
-    // Same pass at once, with no load since the reset
+    // Same pass in the first reg_clk cycle after the reset, with no new load
     run_pass(ROWS, 0, 0);
+    check_first_access(release_cycle, command_acknowledge, "short rows after rst_n, pass command");
     reg_read(ADDR_PASS_CYCLES, cycles);
     if (pointer_cycle > core_reset_cycle) fail("a row-pointer beat was taken after rst_n");
     $display("NOTE reset_no_reload_pass_cycles %0d", cycles);
-    $display("NOTE reset_no_reload_command_after_release %0d", command_acknowledge - release_cycle);
-    limit = (short_rows_limit < PASS_LIMIT) ? short_rows_limit : PASS_LIMIT;
-    if (cycles > limit)
+    if (cycles > PASS_LIMIT || cycles > short_rows_limit)
       fail($sformatf("short rows first, pass straight after rst_n with no reload: PASS_CYCLES %0d is over the limit of %0d",
-                     cycles, limit));
+                     cycles, (short_rows_limit < PASS_LIMIT) ? short_rows_limit : PASS_LIMIT));
     run_drain(DRAIN_MAX, 1'b0);
     check_status("STATUS after the pass that followed rst_n");
   endtask
@@ -2301,6 +2301,274 @@ module wgu_tb;
       run_pass(NLANES, 1, 1);
       check_lane_flags("flags of a directed vector step");
       run_drain(1, 1'b1);
+    end
+  endtask
+
+  // ==========================================================================
+  // Row stores: rebuild after rst_n, last row-pointer beat, loads beside a pass
+  // ==========================================================================
+  // Row-pointer beats taken less than this many clk cycles before rst_n may
+  // be lost from the table
+  localparam int TABLE_SETTLE = 12;
+
+  longint core_release_reg;
+
+  always @(posedge rst_n) core_release_reg = reg_cycle;
+
+  function automatic int clk_in_reg(input int cycles);
+    return int'(real'(cycles) * clk_period / reg_period) + 1;
+  endfunction
+
+  // A clk-domain access that meets rst_n, or the rebuild of the row stores
+  // that follows it, is acknowledged at most READY_AFTER clk cycles and
+  // REG_COPY_RELEASE + CLK_DOMAIN_ACK reg_clk cycles after rst_n rises. The
+  // end of the rebuild is not seen at the ports, so every access raised
+  // before it could have ended is given that limit.
+  function automatic longint rebuild_deadline(input longint deadline, input logic [15:0] address);
+    longint latest;
+    if (!clk_domain(address)) return deadline;
+    latest = (rst_n !== 1'b1) ? reg_cycle : core_release_reg;
+    latest += longint'(clk_in_reg(READY_AFTER) + REG_COPY_RELEASE + CLK_DOMAIN_ACK) + 2;
+    return (latest > deadline) ? latest : deadline;
+  endfunction
+
+  // A closed row-pointer beat is lost only while the table takes its words.
+  // Other loads count as lost for 64 cycles, because no depth is given for
+  // the queued writes that rst_n discards.
+  function automatic bit lost_by_reset(input target_t entry);
+    return entry.cycle + longint'((entry.kind == KIND_POINTERS) ? TABLE_SETTLE : 64) >= clk_cycle;
+  endfunction
+
+  // Acknowledge of an access raised in the first reg_clk cycle after rst_n
+  // rises. The bench sees reg_ack one reg_clk edge after it rises.
+  task automatic check_first_access(input longint release_cycle, input longint acknowledge, input string what);
+    longint limit;
+    limit = longint'(READY_AFTER + reg_in_clk(REG_COPY_RELEASE + CLK_DOMAIN_ACK + 1));
+    $display("NOTE %s: acknowledged %0d clk cycles after rst_n rose, limit %0d", what, acknowledge - release_cycle, limit);
+    if (acknowledge - release_cycle > limit)
+      fail($sformatf("%s: acknowledged %0d clk cycles after rst_n rose, over %0d", what, acknowledge - release_cycle,
+                     limit));
+  endtask
+
+  // rst_n alone at its minimum length, then a STATUS read raised in the
+  // first reg_clk cycle after it
+  task automatic reset_timing(input string what);
+    logic [31:0] status;
+    longint      release_cycle;
+    longint      ready_cycle;
+    pulse_resets(1'b1, 1'b0);
+    release_cycle = clk_cycle;
+    fork
+      begin
+        while (load_ready !== 1'b1 && clk_cycle <= release_cycle + longint'(READY_AFTER)) @(posedge clk);
+        ready_cycle = clk_cycle;
+      end
+      reg_read(ADDR_STATUS, status);
+    join
+    $display("NOTE %s: load_ready rose %0d clk cycles after rst_n rose, limit %0d", what, ready_cycle - release_cycle,
+             READY_AFTER);
+    check_first_access(release_cycle, acknowledge_cycle, $sformatf("%s, STATUS read", what));
+    if (status !== 32'd0) fail($sformatf("%s: STATUS %h in the first reg_clk cycle after rst_n, expected 0", what, status));
+    expect_read(ADDR_PASS_CYCLES, 32'd0, $sformatf("%s: PASS_CYCLES", what));
+  endtask
+
+  // Every lane full in the slots before the last LAST_BEATS row-pointer
+  // beats: one nonzero in every fourth slot and the rest in the slot before
+  // those beats. Their rows all end at 1,024, so a row that rst_n left
+  // undefined can set pass_error but change no accumulator.
+  localparam int LAST_BEATS = 2;
+
+  task automatic plan_full_before_last_beats();
+    int last_slot;
+    int slot;
+    last_slot = (ROWS - 32 * LAST_BEATS) / NLANES - 1;
+    for (int r = 0; r < ROWS; r++) begin
+      slot = r / NLANES;
+      plan_pointer[r] = (slot < last_slot) ? 16'(slot / 4 + 1) : 16'(ENTRIES);
+    end
+    for (int lane = 0; lane < NLANES; lane++) begin
+      plan_total[lane] = ENTRIES;
+      for (int k = 0; k < ENTRIES; k++) plan_index[lane][k] = 16'(below(STREAM_TEST, COLUMNS));
+    end
+  endtask
+
+  // rst_n asserted in each clk cycle up to TABLE_SETTLE after the last
+  // row-pointer beat, then a full pass commanded in the first reg_clk cycle
+  // after rst_n rises, on the table loaded before the reset
+  task automatic reset_after_pointers();
+    logic [31:0] cycles;
+    logic [31:0] status;
+    longint      release_cycle;
+    int          lost;
+    int          waited;
+    string       what;
+    plan_full_before_last_beats();
+    load_mask(ROWS);
+    wait (!load_lock);
+    clk_wait(64);
+
+    for (int delay = 0; delay <= TABLE_SETTLE; delay++) begin
+      what = $sformatf("rst_n %0d cycles after the last row-pointer beat", delay);
+      send_load(KIND_POINTERS, 0, 0, 32 - LAST_BEATS, LAST_BEATS);
+      clk_wait(delay);
+      assert_resets(1'b1, 1'b0);
+      if (clk_cycle != pointer_cycle + longint'(delay) + 1)
+        fail($sformatf("%s: rst_n was asserted %0d cycles after the beat", what, clk_cycle - pointer_cycle - 1));
+      hold_reset();
+      release_resets(1'b1, 1'b0);
+      release_cycle = clk_cycle;
+
+      // The rows that the reset left undefined end where their lanes end
+      lost = 0;
+      for (int r = ROWS - 32 * LAST_BEATS; r < ROWS; r++) begin
+        if (!pointer_known[r]) lost++;
+        pointer[r]       = plan_pointer[r];
+        pointer_known[r] = 1'b1;
+      end
+
+      start_pass(ROWS, 0, 0);
+      model_call(MODEL_PASS, ROWS, 0, 0);
+      check_model("pass");
+      check_first_access(release_cycle, command_acknowledge, {what, ", pass command"});
+      waited = 0;
+      while (lost > 0 && reg_irq !== 1'b1 && waited < 1000) begin
+        @(posedge reg_clk);
+        waited++;
+      end
+      if (lost > 0) begin
+        reg_read(ADDR_STATUS, status);
+        pass_error = status[3];
+      end
+      wait_done(1000, what);
+      reg_read(ADDR_PASS_CYCLES, cycles);
+      $display("NOTE %s: %0d rows undefined, PASS_CYCLES %0d", what, lost, cycles);
+      if (cycles > PASS_LIMIT) fail($sformatf("%s: the pass after it took PASS_CYCLES %0d, over %0d", what, cycles, PASS_LIMIT));
+    end
+    run_drain(DRAIN_MAX, 1'b1);
+  endtask
+
+  // Beat 31 of the short-rows mask in two versions: the long row of every
+  // lane in its last slot, or moved to its first slot of the beat
+  function automatic void last_beat_version(input bit moved);
+    for (int r = ROWS - 32; r < ROWS; r++)
+      plan_pointer[r] = (moved || r / NLANES == SLOTS - 1) ? 16'(ENTRIES) : 16'd31;
+  endfunction
+
+  // Late case of the short-rows mask. Beat 31 is sent again and again, each
+  // time as a packet of its own in the other version, while the pass command
+  // is raised. The first header taken after the apply holds its payload
+  // until the pass ends, so the last payload beat before the acknowledge is
+  // the table's last beat. Its header may have been taken at the apply, and
+  // then the pass waits for the payload, so the limit grows by the cycles
+  // from that header to its payload. The packets are PROBE_GAP cycles
+  // apart, so that a payload follows its header at once, and the command is
+  // raised at several offsets within that spacing. Every pass but the last
+  // is judged here, and the last one by the caller.
+  localparam int PROBE_GAP        = 16;
+  localparam int LATE_OFFSETS [6] = '{0, 3, 6, 9, 12, 15};
+
+  bit     repeat_stop;
+  bit     repeat_running;
+  bit     repeat_watch;
+  bit     repeat_was_open;
+  longint repeat_opened;
+  longint repeat_payload;
+  longint repeat_payload_opened;
+
+  always @(negedge clk) begin
+    if (repeat_watch && packet_open && !repeat_was_open) repeat_opened = clk_cycle - 1;
+    if (repeat_watch && pointer_cycle != repeat_payload) begin
+      repeat_payload        = pointer_cycle;
+      repeat_payload_opened = repeat_opened;
+    end
+    repeat_was_open = packet_open;
+  end
+
+  task automatic repeat_last_beat();
+    repeat_running = 1'b1;
+    for (int version = 1; !repeat_stop; version++) begin
+      clk_wait(PROBE_GAP);
+      if (repeat_stop) break;
+      last_beat_version(1'(version % 2));
+      send_load(KIND_POINTERS, 0, 0, 31, 1);
+    end
+    repeat_running = 1'b0;
+  endtask
+
+  task automatic pass_at_last_beat(output longint lead, output int held);
+    logic [31:0] cycles;
+    longint      table_end;
+    int          limit;
+    foreach (LATE_OFFSETS[i]) begin
+      table_end             = pointer_cycle;
+      repeat_stop           = 1'b0;
+      repeat_payload        = pointer_cycle;
+      repeat_payload_opened = pointer_cycle;
+      repeat_watch          = 1'b1;
+      fork repeat_last_beat(); join_none
+      wait (pointer_cycle != table_end);
+      clk_wait(LATE_OFFSETS[i]);
+      start_pass(ROWS, 0, 0);
+      repeat_stop  = 1'b1;
+      repeat_watch = 1'b0;
+      lead = command_acknowledge - repeat_payload;
+      held = int'(repeat_payload - repeat_payload_opened);
+      model_call(MODEL_PASS, ROWS, 0, 0);
+      check_model("pass");
+      wait_done(1000, "pass at the last row-pointer beat");
+      wait (!repeat_running);
+      if (i == $size(LATE_OFFSETS) - 1) break;
+
+      reg_read(ADDR_PASS_CYCLES, cycles);
+      limit = ((short_rows_limit < PASS_LIMIT) ? short_rows_limit : PASS_LIMIT) + held;
+      $display("NOTE short rows, command %0d cycles after a beat: PASS_CYCLES %0d, payload %0d after its header, %0d before the acknowledge",
+               LATE_OFFSETS[i], cycles, held, lead);
+      if (cycles > limit)
+        fail($sformatf("short rows, command %0d cycles after a beat: PASS_CYCLES %0d is over the limit of %0d",
+                       LATE_OFFSETS[i], cycles, limit));
+    end
+    $display("NOTE short_rows_late_beat_after_header %0d", held);
+  endtask
+
+  // Full passes commanded while row-operand and activation packets for the
+  // other buffers are offered without gaps, at the given payload beat of
+  // those loads. Each load beat must be taken before the pass ends, which
+  // is no later than PASS_CYCLES after the command's acknowledge.
+  localparam int INSIDE_BEATS [3] = '{100, 266, 700};
+
+  bit inside_loads_done;
+
+  task automatic passes_inside_loads();
+    logic [31:0] cycles;
+    longint      start;
+    int          buffer;
+    string       what;
+    foreach (INSIDE_BEATS[i]) begin
+      buffer = i % 2;
+      what   = $sformatf("pass on buffers %0d from load beat %0d of the other buffers", buffer, INSIDE_BEATS[i]);
+      model_call(MODEL_OPERANDS, 1 - buffer);
+      inside_loads_done = 1'b0;
+      start = payload_taken;
+      fork
+        begin
+          send_load(KIND_ROWS, 1 - buffer, 0, 0, 256);
+          send_load(KIND_COLUMNS, 1 - buffer, 0, 0, 512);
+          inside_loads_done = 1'b1;
+        end
+      join_none
+      wait (payload_taken >= start + longint'(INSIDE_BEATS[i]));
+      start_pass(ROWS, buffer, buffer);
+      model_call(MODEL_PASS, ROWS, buffer, buffer);
+      check_model("pass");
+      wait_done(1000, what);
+      wait (inside_loads_done);
+      reg_read(ADDR_PASS_CYCLES, cycles);
+      $display("NOTE %s: PASS_CYCLES %0d, last load beat %0d clk cycles after the acknowledge", what, cycles,
+               last_payload_cycle - command_acknowledge);
+      if (cycles > PASS_LIMIT) fail($sformatf("%s: PASS_CYCLES %0d is over %0d", what, cycles, PASS_LIMIT));
+      if (last_payload_cycle > command_acknowledge + longint'(cycles))
+        fail($sformatf("%s: the last load beat came %0d clk cycles after the pass ended", what,
+                       last_payload_cycle - command_acknowledge - longint'(cycles)));
     end
   endtask
 

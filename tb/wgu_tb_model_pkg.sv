@@ -187,10 +187,10 @@ package wgu_tb_model_pkg;
     end
   endfunction
 
-  // Target of a load, as left undefined by a reset that cut it off
+  // Target left undefined by a reset, with the beat or -1 as lane for row pointers
   function automatic void forget_target(input int kind, input int buffer, input int lane);
     for (int i = 0; i < COLUMNS; i++) begin
-      if (kind == KIND_POINTERS && i < ROWS) pointer_known[i] = 1'b0;
+      if (kind == KIND_POINTERS && i < ROWS && (lane < 0 || i / 32 == lane)) pointer_known[i] = 1'b0;
       if (kind == KIND_INDICES && i < ENTRIES && lane < NLANES) index_known[lane][i] = 1'b0;
       if (kind == KIND_ROWS && i < ROWS) row_known[buffer][i] = 1'b0;
       if (kind == KIND_COLUMNS) column_known[buffer][i] = 1'b0;
