@@ -746,6 +746,7 @@ signoff:
 	step bench-no-lead $(SIGNOFF_MAKE) bench-no-lead; \
 	step bench-reset-no-reload $(SIGNOFF_MAKE) bench-reset-no-reload; \
 	step model-random $(SIGNOFF_MAKE) model-random; \
+	step model-stores $(SIGNOFF_MAKE) model-stores; \
 	step a1-layout $(SIGNOFF_MAKE) a1-current; \
 	step a1-synth $(SIGNOFF_MAKE) a1-synth; \
 	for level in $(A1_LEVELS); do \
@@ -764,29 +765,28 @@ signoff:
 # Random masks in the cycle model
 # ----------------------------------------------------------------------------
 
-# The calibrated model of the design as built (round-robin grants, 64-row
-# queues, prefetch at rest) on 10,000 random full masks at each size, against
-# the specification's 1,384 cycles for that sample. The model exits 1 on a
-# pass over the limit, so the target fails while the miss stands.
+# The model of the design as built (row stores, oldest-first grants, command
+# at the last row-pointer beat) on the fixed 10,000 random full masks of each
+# size, against the specification's 1,384 cycles for that sample. The model
+# exits 1 on a pass over the limit.
 MODEL_RANDOM_LOG = $(CHECK_DIR)/model_random.txt
+MODEL_STORES_ARGS = --arbiters oldest-first --verdict oldest-first --row-queue-depth 64 \
+  --prefetch on --lane-store --lead 0 --store-latency 7 --issue-latency 3
 
 .PHONY: model-random
 
 model-random:
 	@mkdir -p $(CHECK_DIR)
-	python3 model/wgu_throughput.py --seed 1 --random-masks 10000 --sizes 2 1 --families random \
-	  --arbiters round-robin --row-queue-depth 64 --prefetch on > $(MODEL_RANDOM_LOG) 2>&1; status=$$?; \
+	python3 model/wgu_throughput.py --seed 164 --random-masks 10000 --sizes 2 1 --families random \
+	  $(MODEL_STORES_ARGS) > $(MODEL_RANDOM_LOG) 2>&1; status=$$?; \
 	  tail -8 $(MODEL_RANDOM_LOG); \
-	  grep -q -E '^round-robin arbiter: (PASS|FAIL)$$' $(MODEL_RANDOM_LOG) || { echo "model-random: no verdict in $(MODEL_RANDOM_LOG)"; exit 1; }; \
+	  grep -q -E '^oldest-first arbiter: (PASS|FAIL)$$' $(MODEL_RANDOM_LOG) || { echo "model-random: no verdict in $(MODEL_RANDOM_LOG)"; exit 1; }; \
 	  test $$status -eq 0 || { echo "model-random: FAIL, a random mask is over 1,384 cycles"; exit 1; }
 
-# The row stores and oldest-first grants of Plan section 12, with the command
-# at the last row-pointer beat: 1,000 masks of every full-mask family and
-# 10,000 random masks at each size, against 1,376 and 1,384 cycles. The four
-# runs go side by side, one process each.
+# The same design on the fixed samples of Plan section 12.7: 1,000 masks of
+# every full-mask family and 10,000 random masks at each size, against 1,376
+# and 1,384 cycles. The four runs go side by side, one process each.
 MODEL_STORES_DIR = $(CHECK_DIR)/model_stores
-MODEL_STORES_ARGS = --arbiters oldest-first --verdict oldest-first --row-queue-depth 64 \
-  --prefetch on --lane-store --lead 0 --store-latency 7 --issue-latency 3
 
 .PHONY: model-stores
 
@@ -814,13 +814,12 @@ model-stores:
 	@echo "model-stores: every sample within its limit"
 
 # ----------------------------------------------------------------------------
-# Short rows without prefetch lead
+# Short rows with the command at the last row-pointer beat
 # ----------------------------------------------------------------------------
 
-# mask_shapes at the sign-off size, with the pass commanded straight after
-# the row-pointer load held to 1,400 cycles as every full pass is. The
-# sign-off bench holds it there too. The target fails while the design
-# misses that bound.
+# mask_shapes at the sign-off size, with the pass commanded at the last
+# row-pointer beat held to 1,400 cycles as every full pass is. The sign-off
+# bench holds it there too.
 NO_LEAD_DIR      = $(CHECK_DIR)/no_lead
 NO_LEAD_LIMIT    = 1400
 NO_LEAD_TOP      = $(call top_description,bench.top)
@@ -854,8 +853,7 @@ bench-no-lead:
 
 # The short-rows mask of mask_shapes, passed once, then passed again straight
 # after rst_n on the table loaded before it. The pass after the reset is held
-# to 1,400 cycles as every full pass is. The target fails while the design
-# misses that bound.
+# to 1,400 cycles as every full pass is.
 RESET_NO_RELOAD_DIR   = $(CHECK_DIR)/reset_no_reload
 RESET_NO_RELOAD_LIMIT = 1400
 RESET_NO_RELOAD_LOG   = $(RESET_NO_RELOAD_DIR)/reset_no_reload.log
