@@ -98,18 +98,11 @@ every other pin on the north edge.
 Port                Dir   Width     Meaning
 =================== ===== ========= ===================================================
 ``load_valid``      in    1         one 128-bit load write for this tile
-``load_target``     in    1         0 column indices, 1 row operands
+``load_target``     in    2         0 column indices, 1 row operands, 2 row store
 ``load_lane``       in    1         local lane
-``load_addr``       in    9         indices: chunk a (entries 8a to 8a+7); row operands: {buffer, slot[7:0]}
-``load_data``       in    128       indices: entry e at [16e+15:16e]; row operands: one row
-``load_credit``     out   1         pulse for each load write retired into memory
-``row_flush``       in    1         pulse, every lane empties its row queue
-``row_valid``       in    1         one row command
-``row_lane``        in    1         local lane
-``row_last``        in    1         end token, no row
-``row_slot``        in    8         row slot (row / NLANES)
-``row_end``         in    16        raw row-pointer entry
-``row_credit``      out   L         pulse when a lane frees a row-queue entry
+``load_addr``       in    9         indices: chunk a (entries 8a to 8a+7); row operands: {buffer, slot[7:0]}; row store: {group mask[1:0], entry[4:0]} in [6:0]
+``load_data``       in    128       indices: entry e at [16e+15:16e]; row operands: one row; row store: group g's four ends at [64g+63:64g]
+``load_credit``     out   1         pulse for each load write retired into memory or the row store
 ``cfg_start``       in    1         pulse, pass begins
 ``cfg_row_buffer``  in    1         row buffer, static during a pass
 ``cfg_col_buffer``  in    1         column buffer, static during a pass
@@ -119,7 +112,7 @@ Port                Dir   Width     Meaning
 ``cfg_drain_count`` in    11        accumulators per lane to read from 0 (N at size 2, 2N at size 1)
 ``cfg_drain_clear`` in    1         write back +0 after each read
 ``cfg_clear_start`` in    1         pulse, zero every accumulator
-``stat_pass_end``   out   L         pulse, lane retired its end token and last write
+``stat_pass_end``   out   L         pulse, lane passed its last row and retired its last write
 ``stat_clear_end``  out   L         pulse, lane finished a clear
 ``stat_overflow``   out   L         pulse per overflow
 ``stat_invalid``    out   L         pulse per invalid operation
@@ -165,7 +158,6 @@ the following table.
 ======================================= ======= =========================
 Credit                                  Value   Held by
 ======================================= ======= =========================
-row commands                            64      top, per lane
 column requests                         8       lane
 drain words                             8       lane
 tile load writes                        4       top, per tile
@@ -254,11 +246,17 @@ static drop allowed in the block (3% per rail, of which 2.4% at the top and
 7 Delivery Status
 =================
 
-The block is delivered as not signed off, in both steppings. A full pass
-commanded straight after the row-pointer load takes 1,658 cycles against
-1,400, and one commanded straight after a ``clk`` reset on the table loaded
-before it takes 1,665. Sign-off lists that miss and what follows from it at
-every level. The closing sign-off of run 163 judged all three A0 levels on
+The block is delivered as not signed off, in both steppings. From run 166
+the RTL keeps the row pointers in row stores in the tiles, which changes
+the tile's ports (section 3.1) and the reset behaviour (Interface
+Specification, section 9.2): ``load_ready`` and ``clk``-domain register
+accesses wait up to 300 ``clk`` cycles after ``rst_n`` for the stores'
+rebuild. No whole sign-off and no hand-off have been made on the layouts
+of that RTL yet, and the A1 stepping has not been rebuilt on them. The rest
+of this section, and the insertion delays of section 4, describe the
+earlier design, in which a full pass commanded straight after the
+row-pointer load took 1,658 cycles against 1,400 and one commanded
+straight after a ``clk`` reset 1,665. The closing sign-off of run 163 judged all three A0 levels on
 the layouts of run 161, which a build from an empty folder reproduced byte
 for byte, and found nothing open beyond that miss. The views of ``make
 handoff`` come from whichever layouts the build folder holds, and run 163

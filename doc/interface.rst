@@ -568,8 +568,8 @@ again.
 
 An access to a ``clk``-domain register that meets ``rst_n`` waits with
 ``reg_ack`` low until the ``reg_clk`` copy of ``rst_n`` is released and the
-rebuild has ended, at most 300 ``clk`` cycles and 4 ``reg_clk`` cycles after
-``rst_n`` rises. If its crossing trip was in
+rebuild has ended, at most 300 ``clk`` cycles plus 4 ``reg_clk`` cycles
+after ``rst_n`` rises. If its crossing trip was in
 flight when ``rst_n`` was asserted, the trip is launched again. Either way
 the access takes effect once, after the reset, on the reset state. A read
 returns the state after the reset, and a COMMAND write starts its command
@@ -708,11 +708,11 @@ output is registered inside the partition at its pin.
      - A tile's lanes start at ``cfg_start`` once every write that reached
        the tile before it has been written, including the row stores' flag
        update. The top sends ``cfg_start`` no earlier than the cycle after its
-       last write to a tile for the pass leaves the load decoder. The path of
-       a load write from the decoder's column register to the tile's load
-       queue (2 registers) has no more registers than the path of
-       ``cfg_start`` from its register to the lanes (3 registers), so no
-       write for the pass arrives after ``cfg_start``.
+       last write to a tile for the pass leaves the load decoder. A load
+       write and ``cfg_start`` each take one register from their sending
+       register to the tile's input register, so no write for the pass
+       arrives after ``cfg_start``. Writes that arrive later are for other
+       buffers and do not delay the lanes.
    * - Rebuild after reset
      - The top sends its first rebuild write 8 ``clk`` cycles after its own
        reset is released, when every partition's reset synchronizer has

@@ -450,9 +450,16 @@ wgu_top     1           53,476       53,476       45,801       45,801
 total       6                        315,488                   279,000
 =========== =========== ============ ============ ============ ============
 
-The block therefore comes to about 279,000 routed cells, 4% under the first
+The block therefore came to about 279,000 routed cells, 4% under the first
 estimate of 290,000, and the earlier correction to 200,000 no longer
 applies. Hold cells are 4.1% of them (section 7), against 15% before.
+
+The row stores of section 12 replaced the lanes' 64-row queues and the
+top's row streams. The layouts of run 166 hold 44,318 cells in each tile,
+57,112 in the store and 34,735 in the top, about 269,000 in all, 7% under
+the first estimate. The sizing parameter is already at the top of its
+range and no logic is added to reach the estimate, so the planned size of
+the block is corrected to about 270,000 routed cells.
 
 
 10 Arithmetic Window
@@ -505,11 +512,8 @@ arbitration cycle by cycle. It was calibrated against the RTL's pass lengths
 Every full mask must pass within 1,400 cycles, whatever its rows, its load
 order and the time of its command. The results are recorded in runs/.
 
-Sections 12.2 to 12.6 give the row supply and the bank grant that replace
-the row prefetch and the round-robin grant after run 164. Until their RTL is
-built, the RTL and its layouts keep the design of section 12.10 and the
-round-robin grant, and the pass without lead misses the bound as listed in
-the README.
+Sections 12.2 to 12.6 give the row supply and the bank grant of the RTL
+from run 166 on. Section 12.10 records the row prefetch that they replaced.
 
 12.1 Row supply
 ---------------
@@ -657,15 +661,15 @@ it waits for no tile load credit. It sends ``cfg_start`` no earlier than the
 cycle after the last tile write of such a packet has left its column
 register. Writes into the other buffers go on during the pass.
 
-In the tile, such a write reaches the load queue two registers after the
-decoder's column register (tile input register, queue register), and
-``cfg_start`` reaches the lanes three registers after its own register
-(tile input register, lane start register, issue). A write for the pass
-therefore always reaches the tile's load queue before ``cfg_start`` reaches
-the lanes, and the issue then waits until the store is quiet. The rule that
-must hold is that the write path from the column register to the load queue
-has no more registers than ``cfg_start``'s path to the lanes. The walker
-waits for the index writes in the same way.
+A write reaches the tile's input register one register after the
+decoder's column register, and ``cfg_start`` one register after its own
+register, so a write for the pass always reaches the tile before
+``cfg_start`` does. The rule that must hold is that the write path has no
+more registers than ``cfg_start``'s path up to the tile's input register.
+The tile counts the writes that it holds when ``cfg_start`` arrives (input
+register, load queue and write register) and starts its lanes once they
+are written, and the issue then waits until the store is quiet. Writes that
+arrive later belong to the other buffers and do not delay the start.
 
 The following table counts both latencies from the edge that accepts the
 last row-pointer beat (edge 0), with the command applied at the same edge.
@@ -686,9 +690,8 @@ first row in the stage                            10           11
 ================================================  ===========  ===========
 
 The model is therefore one cycle pessimistic on this path. The command
-reaches ``cfg_start``'s register three cycles after it is applied (control
-state, grant and start, as in the built RTL), so ``cfg_start`` is never the
-later of the two.
+reaches ``cfg_start``'s register five cycles after it is applied, and the
+lanes start one cycle later, which the RTL of run 166 showed at both sizes.
 
 12.6 Bank grant
 ---------------
@@ -893,8 +896,27 @@ counter), 112 seven-bit age compares, and a multiplexer and AO21 for each
 of the 56 ordered lane pairs in each of the 16 banks, about 4,600 cells or
 600 to 690 um². The routed store of run 161 used 53.6% of its 57,453 um²
 against its 56% target, which leaves about 1,380 um², so the store is
-expected at about 54.8%. A trial of the store with the grant gives the
-figure and the grant-to-address slack before the grant's RTL is frozen.
+expected at about 54.8%.
+
+The layouts of run 166 give the following figures from the flow (sign-off
+has not judged them yet).
+
+=========================  ============  ============  ============
+Figure, routed             Tile          Store         Top
+=========================  ============  ============  ============
+Utilization (target)       61.3% (62%)   55.5% (56%)   n/a
+Cells                      44,318        57,112        34,735
+Setup at SS (flow)         +0.1 ps       +1.2 ps       +19.2 ps
+Hold at FF (flow)          +9.6 ps       +1.3 ps       +10.1 ps
+=========================  ============  ============  ============
+
+The grant took 1,073 um² of the store, more than estimated, because each
+lane's queue holds 9 requests (the head and 8 behind it) rather than 8 and
+the pair registers are kept once for each bank row. Its grant-to-address
+paths keep 12.6 ps at SS against 5.8 ps before, because the matrix bits are
+ready before the requests' bank decode. The tile keeps 0.7 points of its
+target, and its clock tree grew by about 100 um² for the store's 66 clock
+gates.
 
 12.10 Row prefetch of the built RTL
 -----------------------------------

@@ -138,10 +138,18 @@ its 10,000 masks at size 2 (1,198 at size 1) and stays a listed miss.
 
 The tile was written with the row stores, the issue and a walker without
 its queue, in a scratch copy of the repository, and run through the tile's
-flow (results in section 6). After placement it held 41,500 cells at 59.9%
-utilization against 43,761 cells and 59.6% for the tile of run 161, with
--20.6 ps of setup at SS from the slot limit register into the issue's
-look-ahead word.
+flow. After placement it held 41,500 cells at 59.9% utilization against
+43,761 cells and 59.6% for the tile of run 161, with -20.6 ps of setup at
+SS from the slot limit register into the issue's look-ahead word. With the
+limit's word mask registered at the start (review R14), it routed at 61.4%
+with +0.8 ps of setup at SS and 1.3 ps of hold at FF in the flow, 0 router
+violations, and 44,122 cells. The stores' 66 clock gates grew the clock
+tree by about 100 um². A self-made check at the tile's ports passed at both
+sizes and failed on five deliberate faults.
+
+The store was tried the same way with the oldest-first grant (see run 166):
+it routed at 55.5% against 56%, with its grant-to-address paths at +12.6 ps
+against +5.8 ps before.
 
 
 5 Review

@@ -79,3 +79,7 @@ run,level,stage,cells,registers,area_um2,slvt_pct,estimate_slack_ns,wns_ns,tns_n
 162,wgu_tile-a1 and wgu_top-a1 (whole A1 sign-off; A1 on run 161 layouts; hand-off),signoff,n/a,n/a,n/a,n/a,n/a,0.005,0.000,0.010,n/a,0,162_a1_signoff_and_handoff.rst
 163,all levels (closing make signoff; clean rebuild; pass after clk reset),signoff,n/a,n/a,n/a,n/a,n/a,0.001,0.000,0.001,n/a,0,163_closing_signoff.rst
 165,wgu_top (partition clock trunks; sign-off hold miss),final,45302,9200,7092.7,19.7,n/a,0.020,0.000,-0.005,n/a,0,165_top_clock_trunks.rst
+164,wgu_top wgu_tile wgu_store (row stores and oldest-first grant: model; tile trial; review),simulation,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,164_row_stores_plan.rst
+166,wgu_tile (row stores RTL; flow),final,44318,11219,7518.6,6.8,n/a,0.000,0.000,0.010,n/a,0,166_row_stores_rtl.rst
+166,wgu_store (oldest-first grant; flow),final,57112,9937,8442.6,20.5,n/a,0.001,0.000,0.001,n/a,0,166_row_stores_rtl.rst
+166,wgu_top (row stores RTL; flow),final,34735,7050,5250.9,25.7,n/a,0.019,0.000,0.010,n/a,0,166_row_stores_rtl.rst
