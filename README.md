@@ -24,8 +24,10 @@ violation (tile setup +0.1 ps at SS in the flow). No whole sign-off has run
 on the new layouts yet, and the A1 stepping has not been rebuilt on them,
 so the sign-off figures below marked run 163 belong to the earlier design
 (commit db21ae2), on which every level was SIGNOFF OPEN on the old miss
-alone. Figures that rest on the typical-only SRAM views are estimates. The
-picture shows the routed top of run 161, drawn by flow/picture.tcl from its
+alone. Local CI (`.ci/run` with an empty HOME and a fresh build folder, on
+12 cores) passed on commit 7f6e21e in 1,296 s. Figures that rest on the
+typical-only SRAM views are estimates. The picture shows the routed top of
+run 161, drawn by flow/picture.tcl from its
 final DEF.
 
 | Target | Specification | Measured | Run |
