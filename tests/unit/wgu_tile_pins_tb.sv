@@ -199,6 +199,14 @@ module wgu_tile_pins_tb;
     while (load_credits != TILE_LOAD_CREDITS) step();
   endtask
 
+  task automatic check_credits(input string what);
+    longint limit;
+    limit = clk_cycle + 64;
+    while (load_credits != TILE_LOAD_CREDITS && clk_cycle < limit) step();
+    if (load_credits != TILE_LOAD_CREDITS)
+      fail($sformatf("%s: %0d load credits did not return", what, TILE_LOAD_CREDITS - load_credits));
+  endtask
+
   function automatic void random_list(input int lane, input int first, input int count);
     for (int k = first; k < first + count; k++) column_list[lane][k] = 11'($urandom);
   endfunction
@@ -852,16 +860,22 @@ module wgu_tile_pins_tb;
     empty_pass_latency("later pass with no writes", latency);
     if (latency != reference) fail($sformatf("a later pass with no rows ended after %0d cycles, not %0d", latency, reference));
 
-    for (int lane = 0; lane < L; lane++) random_rows(lane, 300);
+    // Word 0 holds the last end and the rows of word 1 are clamped, so that a
+    // lost write of either changes the results
+    for (int lane = 0; lane < L; lane++) begin
+      flat_rows(lane, 60 + lane);
+      set_word(lane, 0, 75 + lane, 150 + lane, 225 + lane, 300 + lane);
+    end
     pulse_reset();
     step(2);
-    first_cycle  = clk_cycle;
+    first_cycle = clk_cycle;
     first_write = store_write_cycles.size();
     for (int word = 0; word < WORDS; word++) for (int lane = 0; lane < L; lane++) write_word(lane, word);
     if (store_write_cycles[first_write] != first_cycle)
       fail($sformatf("bench: the first write came %0d cycles after the first cycle after the reset",
                      store_write_cycles[first_write] - first_cycle));
     run_pass("pass on the rows written after the reset");
+    check_credits("rows written after the reset");
     $display("pass on the rows written after the reset: lane 0 %0d requests, %0d clamp pulses", request_count[0],
              clamp_counts[0]);
   endtask
