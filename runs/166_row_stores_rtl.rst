@@ -101,13 +101,41 @@ SLVT                       6.8%          20.5%         25.7%
 =========================  ============  ============  ============
 
 
-3 Not Checked
+3 Whole Sign-off of the Tile
+============================
+
+``signoff run signoff/wgu_tile.toml`` (without ``--record``) on the tile of
+these layouts passed 25 checks, among them slack (setup +3.4 ps at SS, hold
++8.4 ps at FF), clocks, electrical, IR, power (48.0 mW), drc (0 on 55 of
+272 windows), lvs, equivalence, crossings, bench and structure. It failed
+four:
+
+.. code-block:: none
+
+   FAIL  coverage     3 of 4 items passed
+           fail pending/*: nothing fails under the pending row wgu_tile:coverage: remove the row
+   FAIL  gatesim      24 of 25 items passed
+           fail pending/*/test=mask_shapes,seed=6: nothing fails under the pending row ...
+   FAIL  mutants      2 of 3 items passed
+           fail pending/*: nothing fails under the pending row wgu_tile:mutants: remove the row
+   FAIL  record       11 of 16 items passed
+           fail cell_area_um2: 7518.6, recorded as 7327.3 (within 147)
+
+Coverage, gate-level simulation and mutants therefore pass on the new RTL,
+and their pending rows were removed. Record compares against the figures of
+run 163's recorded run, which a run with ``--record`` replaces. Coverage by
+the design's own bench alone is 100.0% of lines and 99.6% of branches, and
+the mutant score by the design's own bench alone, which binds at a release,
+is 73.3% overall and 90.0% of control, under the 85% overall target; the
+survivors include 6, 12, 19, 28, 95 and 108 (row store, row issue, lane
+busy and the adder's lost-bit compare).
+
+
+4 Not Checked
 =============
 
-No whole sign-off ran on these layouts, so no level is judged, and the
-figures above are the flow's. The tile's setup margin in the flow is 0.1 ps.
-Gate-level simulation, DRC, LVS, IR and the scan shift simulation were not
-run. The A1 stepping was not rebuilt on the new A0
+No whole sign-off ran on the store's or the top's layouts, and the scan
+shift simulation was not run. The A1 stepping was not rebuilt on the new A0
 layouts, so its layouts, sign-off and pending rows still describe the A1 of
 run 163. The mutant survivors 92 (a row-store flag write address stuck at
 1), 98 (a reset stuck at 1 in the tile's start wait) and 105 (a bank's read

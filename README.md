@@ -20,8 +20,11 @@ beat takes 1,348 cycles (1,658 before) and one commanded straight after a
 stay within their limit (1,383 against 1,384 over 10,000 masks). The
 sign-off command's bench, coverage and mutant checks pass at the top on the
 new RTL, and the flow reaches its final stage at every level with no router
-violation (tile setup +0.1 ps at SS in the flow). No whole sign-off has run
-on the new layouts yet, and the A1 stepping has not been rebuilt on them,
+violation. The tile's whole sign-off on its new layout passed every check
+but record, whose figures are still those of run 163 (setup +3.4 ps at SS,
+hold +8.4 ps at FF, drc 0, LVS passed). The store and the top have not had
+a whole sign-off on the new layouts, and the A1 stepping has not been
+rebuilt on them,
 so the sign-off figures below marked run 163 belong to the earlier design
 (commit db21ae2), on which every level was SIGNOFF OPEN on the old miss
 alone. Local CI (`.ci/run` with an empty HOME and a fresh build folder, on
@@ -112,12 +115,14 @@ directed tests at the tile's and the store's own pins.
 Everything listed in signoff/pending is open, with its figure. The main
 items are these.
 
-- No whole sign-off has run on the layouts of run 166 at any level, and
-  gate-level simulation, flat timing, DRC, LVS, IR and the scan shift
-  simulation were not run on them. The tile closes setup in the flow with
-  0.1 ps to spare. The pending rows of coverage, mutants, gate-level
-  simulation and levels at the tile and the store still give the reasons of
-  the earlier design, and must be judged again by a whole run.
+- The store and the top have had no whole sign-off on the layouts of run
+  166, and the scan shift simulation was not run on them. The tile's whole
+  run (without `--record`) passed every check but record. The store's
+  pending rows of coverage, mutants and gate-level simulation, and the
+  top's, must be judged again by a whole run.
+- The tile's mutant score by its own bench alone, which binds at a release,
+  is 73.3% overall (90.0% of control) against 85%; survivors include 6, 12,
+  19, 28, 95 and 108. With the other benches the check passes.
 - The A1 stepping was not rebuilt on the new A0: its layouts, sign-off and
   pending rows are those of run 163. The A1 status patch was realigned to
   the new top files and applies.
