@@ -133,8 +133,9 @@ set ::env(CTS_SRAM_REACH)        40
 
 # The A1 rounding change reuses these nets, so repairs leave them as they
 # are. Each needs 110 ps of slack at SS after routing for two spare gates
-# and their detour.
-set ::env(ECO_NETS)              "*u_accum_adder.guard *u_accum_adder.round *u_accum_adder.sticky *u_accum_adder.round_or_sticky *u_accum_adder.result_lsb"
+# and their detour. Left free, the select lost its name to a placement
+# repair in one lane, and the change then had no net to take over.
+set ::env(ECO_NETS)              "*u_accum_adder.guard *u_accum_adder.round *u_accum_adder.sticky *u_accum_adder.round_or_sticky *u_accum_adder.result_lsb *u_accum_adder.round_up"
 set ::env(ECO_NET_SLACK)         110
 
 # Margins in ps. The flow's extraction and its choice of reference register
