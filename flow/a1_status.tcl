@@ -511,9 +511,10 @@ set merge_gate  [nearest_spare AO21 $crossing_point]
 # Repeaters, each the free buffer within reach of the last one that lies
 # nearest to the far end. Alone over the 380 um from the strip to the
 # column a BUFx2 gave 760 ps of slew at SS, over the Liberty limit of
-# 320 ps. A reach of 200 um kept it under 250 ps. At 120 um the extra
-# stages cost the clear path 145 ps.
-set repeater_reach [expr {200 * $dbu}]
+# 320 ps. With a reach of 200 um one hop was routed over 216 um and gave
+# 370 ps, so the reach is 150 um. Both paths had over 140 ps of setup
+# slack to pay for the extra stage.
+set repeater_reach [expr {150 * $dbu}]
 proc repeaters {from to} {
   set master [$::db findMaster [lsearch -inline $::env(SPARE_CELLS) BUF*]]
   set chain {}
