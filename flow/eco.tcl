@@ -148,20 +148,42 @@ proc kept_net_slack {nets} {
   return $least
 }
 
+# A net that the change drives from a later signal needs that much more
+# room, which ECO_NET_SLACK_OF gives as pattern and slack pairs.
 if {[info exists ::env(ECO_NET_SLACK)]} {
   set kept_nets [get_nets $::env(ECO_NETS)]
   set period [get_property [get_clocks clk] period]
+  set needed [dict create]
+  foreach net $kept_nets {
+    dict set needed [get_full_name $net] $::env(ECO_NET_SLACK)
+  }
+  if {[info exists ::env(ECO_NET_SLACK_OF)]} {
+    foreach {pattern slack} $::env(ECO_NET_SLACK_OF) {
+      foreach net [get_nets $pattern] {
+        dict set needed [get_full_name $net] $slack
+      }
+    }
+  }
   for {set round 0} {$round < 8} {incr round} {
-    set least [kept_net_slack $kept_nets]
-    if {$least >= $::env(ECO_NET_SLACK)} break
-    set aim [expr {min($::env(ECO_NET_SLACK), $least + 20)}]
-    set_max_delay [expr {$period - $aim}] -through $kept_nets
+    set short {}
+    foreach net $kept_nets {
+      set least [kept_net_slack [list $net]]
+      set need [dict get $needed [get_full_name $net]]
+      if {$least < $need} {
+        lappend short $net
+        set_max_delay [expr {$period - min($need, $least + 20)}] -through $net
+      }
+    }
+    if {[llength $short] == 0} break
     repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again
-    unset_path_exceptions -setup -through $kept_nets
+    foreach net $short {
+      unset_path_exceptions -setup -through $net
+    }
   }
   foreach net $kept_nets {
     set path [lindex [find_timing_paths -through $net -path_delay max -scenes slow] 0]
-    puts [format "ECO: kept net %s %.1f ps" [get_full_name $net] [expr {[$path slack] * 1e12}]]
+    puts [format "ECO: kept net %s %.1f ps of %s" [get_full_name $net] [expr {[$path slack] * 1e12}] \
+      [dict get $needed [get_full_name $net]]]
   }
 }
 

@@ -138,6 +138,11 @@ set ::env(CTS_SRAM_REACH)        40
 set ::env(ECO_NETS)              "*u_accum_adder.guard *u_accum_adder.round *u_accum_adder.sticky *u_accum_adder.round_or_sticky *u_accum_adder.result_lsb *u_accum_adder.round_up"
 set ::env(ECO_NET_SLACK)         110
 
+# In A1 the select comes from sticky through an OA21, about 250 ps later at
+# SS than from its A0 register, and still has its decode to the result
+# registers. At 242 ps of A0 slack one lane's select missed by 22.9 ps.
+set ::env(ECO_NET_SLACK_OF)      {*u_accum_adder.round_up 300}
+
 # Margins in ps. The flow's extraction and its choice of reference register
 # read the port paths up to 4.9 ps better than sign-off, so setup repair aims
 # for 6 ps. Hold inside a partition reads 4 to 6 ps worse in flat timing of
