@@ -1,32 +1,32 @@
 name,figure,value
-wgu_store,bench_pass_cycles,1353
-wgu_store,cell_area_um2,7369.13
+wgu_store,bench_pass_cycles,1338
+wgu_store,cell_area_um2,8442.56
 wgu_store,core_area_um2,56382.8
 wgu_store,die_area_um2,57453.4
 wgu_store,excepted_endpoints,8
 wgu_store,exceptions,8
-wgu_store,hold_slack_ns,0.001273
+wgu_store,hold_slack_ns,0.000867
 wgu_store,max_delays_ns,0.194
 wgu_store,period_ns,0.714
-wgu_store,power_mw,119.116
-wgu_store,setup_slack_ns,0.000563
-wgu_store,synth_cells,34558
-wgu_store,timed_endpoints,41416
-wgu_store,wire_length_um,1.13972e+06
-wgu_tile,bench_pass_cycles,1353
-wgu_tile,cell_area_um2,7327.32
+wgu_store,power_mw,122.276
+wgu_store,setup_slack_ns,0.002308
+wgu_store,synth_cells,40403
+wgu_store,timed_endpoints,45316
+wgu_store,wire_length_um,1.1781e+06
+wgu_tile,bench_pass_cycles,1338
+wgu_tile,cell_area_um2,7524.77
 wgu_tile,core_area_um2,23918.8
 wgu_tile,die_area_um2,24591.8
 wgu_tile,excepted_endpoints,8
 wgu_tile,exceptions,8
-wgu_tile,hold_slack_ns,0.005758
+wgu_tile,hold_slack_ns,0.00853
 wgu_tile,max_delays_ns,0.194
 wgu_tile,period_ns,0.714
-wgu_tile,power_mw,51.8322
-wgu_tile,setup_slack_ns,0.004981
-wgu_tile,synth_cells,39718
-wgu_tile,timed_endpoints,43090
-wgu_tile,wire_length_um,319914
+wgu_tile,power_mw,48.0531
+wgu_tile,setup_slack_ns,0.002638
+wgu_tile,synth_cells,37636
+wgu_tile,timed_endpoints,45874
+wgu_tile,wire_length_um,340547
 wgu_tile-a1,bench_pass_cycles,1353
 wgu_tile-a1,cell_area_um2,7327.32
 wgu_tile-a1,core_area_um2,23918.8
