@@ -92,6 +92,13 @@ if {[info exists ::env(INPUT_HOLD_EXTRA)]} {
     [get_ports $::env(INPUT_HOLD_PORTS)]
 }
 
+# Outputs that flat timing judges against an earlier reference are repaired
+# against a larger output delay
+if {[info exists ::env(OUTPUT_SETUP_DELAY)]} {
+  set_output_delay {*}[at_mean_arrival clk] -max $::env(OUTPUT_SETUP_DELAY) \
+    [get_ports $::env(OUTPUT_SETUP_PORTS)]
+}
+
 set before [slack_figures]
 puts "before the ECO: $before"
 

@@ -140,6 +140,13 @@ if {[info exists ::env(INPUT_HOLD_EXTRA)]} {
     [get_ports $::env(INPUT_HOLD_PORTS)]
 }
 
+# Outputs that flat timing judges against an earlier reference are repaired
+# against a larger output delay
+if {[info exists ::env(OUTPUT_SETUP_DELAY)]} {
+  set_output_delay {*}[at_mean_arrival clk] -max $::env(OUTPUT_SETUP_DELAY) \
+    [get_ports $::env(OUTPUT_SETUP_PORTS)]
+}
+
 # New and moved cells are routed again from what is left of their wires
 global_route -start_incremental
 unset_case_analysis [get_ports $::env(SHIFT_PORTS)]

@@ -224,13 +224,22 @@ set ::env(HOLD_MARGIN)           10
 # repaired on the extracted wires alone.
 set ::env(HOLD_AFTER_EXTRACTION) 1
 
-# Flat timing of the hierarchy takes the stream inputs' budget from the mean
-# clock arrival over the partitions' registers too, which stood 19.4 ps
-# earlier at FF than the top's own, and read load_data[85] at -11.3 ps of
-# hold where the top alone read +8.1 ps (run 161). The repairs on extracted
-# wires take these inputs' minimum delay 20 ps lower.
-set ::env(INPUT_HOLD_PORTS)      "load_valid load_last load_data* drain_ready"
-set ::env(INPUT_HOLD_EXTRA)      20
+# Flat timing of the hierarchy takes the port budgets from the mean clock
+# arrival over the partitions' registers too. With the row stores' tile
+# the top's own registers came out about 40 ps after the tiles' at SS and
+# FF once routed, so flat timing read the stream and scan inputs 33 ps
+# worse in hold and the stream outputs 30 ps worse in setup than the top
+# alone did (run 167). The repairs on extracted wires therefore take these
+# inputs' minimum delay 40 ps lower and these outputs' delay 50 ps higher
+# than the constraints, which sign-off reads as written.
+set core_scan_inputs {}
+for {set chain 0} {$chain < 23} {incr chain} {
+  lappend core_scan_inputs "scan_in\[$chain\]"
+}
+set ::env(INPUT_HOLD_PORTS)      "load_valid load_last load_data* drain_ready $core_scan_inputs"
+set ::env(INPUT_HOLD_EXTRA)      40
+set ::env(OUTPUT_SETUP_PORTS)    "load_ready drain_valid drain_last drain_data*"
+set ::env(OUTPUT_SETUP_DELAY)    340
 
 # The ECO on the routed top aims higher, because sign-off read the column
 # bus from the load decoder to the east tiles 12 ps slower than the flow's
