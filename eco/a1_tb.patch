@@ -146,7 +146,7 @@
      end
    endtask
  
-@@ -1575,6 +1601,335 @@
+@@ -1673,6 +1699,335 @@
    endtask
  
    // ==========================================================================
@@ -482,7 +482,7 @@
    // errors
    // ==========================================================================
    task automatic expect_load_error(input string what);
-@@ -1600,6 +1955,8 @@
+@@ -1722,6 +2077,8 @@
  
    task automatic test_errors();
      logic [15:0] saved;
@@ -491,7 +491,7 @@
      start_up();
      model_call(MODEL_OPERANDS, 0);
      plan_random(128, 48, 512);
-@@ -1716,6 +2073,9 @@
+@@ -1841,6 +2198,9 @@
      reg_write_word(ADDR_IRQ_ENABLE, 32'd1);
      clear_all_status();
      run_drain(DRAIN_MAX, 1'b0);
@@ -501,7 +501,7 @@
    endtask
  
    // ==========================================================================
-@@ -2253,6 +2613,124 @@
+@@ -2378,6 +2738,124 @@
      end
    endtask
  
@@ -626,7 +626,7 @@
    task automatic test_arith();
      int base;
      $readmemh("tests/cases/tb_arith_vectors.hex", vectors);
-@@ -2302,6 +2780,23 @@
+@@ -2427,6 +2905,23 @@
        check_lane_flags("flags of a directed vector step");
        run_drain(1, 1'b1);
      end

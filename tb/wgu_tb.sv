@@ -1406,6 +1406,98 @@ module wgu_tb;
                      lead, cycles, limit));
   endtask
 
+  // Word w of a lane is its slots 4w to 4w+3. In the stepped table every
+  // row holds one nonzero. Word w of the flat table ends at the stepped
+  // table's last end before the word in all four slots, so its first row
+  // holds four nonzeros.
+  function automatic void plan_stepped(input bit flat);
+    for (int r = 0; r < ROWS; r++) plan_pointer[r] = flat ? 16'(r / NLANES / 4 * 4) : 16'(r / NLANES + 1);
+  endfunction
+
+  task automatic load_pointers_backwards();
+    for (int beat = ROWS / 32 - 1; beat >= 0; beat--) send_load(KIND_POINTERS, 0, 0, beat, 1);
+    wait (!load_lock);
+  endtask
+
+  task automatic word_pass(input string what);
+    logic [31:0] cycles;
+    run_pass(ROWS, 0, 0);
+    reg_read(ADDR_PASS_CYCLES, cycles);
+    $display("%s: PASS_CYCLES %0d", what, cycles);
+    run_drain(SLOTS / PER_BEAT, 1'b0);
+  endtask
+
+  // Each flat word repeats the last end of the stepped word before it. When
+  // the stepped table is written in order over the flat one, every old flat
+  // word repeats the new word before it until it is written itself. When
+  // the flat table is written from the last beat down over the stepped one,
+  // every new flat word repeats the old word before it until that word is
+  // written too. Either way the last write must decide.
+  task automatic rewritten_tables();
+    plan_stepped(1'b1);
+    load_pointers(ROWS);
+    plan_stepped(1'b0);
+    load_pointers(ROWS);
+    wait (!load_lock);
+    word_pass("stepped rows written in order over flat words");
+
+    plan_stepped(1'b1);
+    load_pointers_backwards();
+    word_pass("flat words written from the last beat down over stepped rows");
+  endtask
+
+  // Word w is empty when w holds an odd number of ones, or an even number
+  // in every other pair of lanes, so every word next to it in one address
+  // bit has the other kind. Beat 0 is loaded again last, and in lanes of
+  // the first kind the word after it is empty.
+  task automatic parity_words();
+    int end_offset;
+    for (int lane = 0; lane < NLANES; lane++) begin
+      end_offset = 0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if ($countones(slot / 4) % 2 == (lane / 2) % 2) end_offset++;
+        plan_pointer[slot * NLANES + lane] = 16'(end_offset);
+      end
+    end
+    load_pointers(ROWS);
+    send_load(KIND_POINTERS, 0, 0, 0, 1);
+    wait (!load_lock);
+    word_pass("empty words by the parity of the word number");
+  endtask
+
+  // The same 32 nonzeros, one a row, first in consecutive slots and then
+  // each in the first slot of a word whose other three rows are empty.
+  // Rows reach the walker at one a cycle and empty rows take none, so the
+  // second pass takes no longer than the first. SPARSE_MARGIN is the
+  // testbench's own allowance for the cycle by which one pass varies
+  // between runs.
+  localparam int SPARSE_ROWS   = 32;
+  localparam int SPARSE_MARGIN = 4;
+
+  task automatic sparse_rows();
+    logic [31:0] dense;
+    logic [31:0] sparse;
+    for (int r = 0; r < ROWS; r++)
+      plan_pointer[r] = 16'((r / NLANES < SPARSE_ROWS) ? r / NLANES + 1 : SPARSE_ROWS);
+    load_pointers(ROWS);
+    wait (!load_lock);
+    run_pass(ROWS, 0, 0);
+    reg_read(ADDR_PASS_CYCLES, dense);
+
+    for (int r = 0; r < ROWS; r++)
+      plan_pointer[r] = 16'((r / NLANES < 4 * SPARSE_ROWS) ? r / NLANES / 4 + 1 : SPARSE_ROWS);
+    load_pointers(ROWS);
+    wait (!load_lock);
+    run_pass(ROWS, 0, 0);
+    reg_read(ADDR_PASS_CYCLES, sparse);
+    $display("NOTE rows of one nonzero: PASS_CYCLES %0d in consecutive slots, %0d with empty rows between them", dense,
+             sparse);
+    if (sparse > dense + SPARSE_MARGIN)
+      fail($sformatf("rows of one nonzero with empty rows between them: PASS_CYCLES %0d, over %0d without them", sparse,
+                     dense));
+    run_drain(SPARSE_ROWS / PER_BEAT, 1'b0);
+  endtask
+
   task automatic test_mask_shapes();
     logic [31:0] cycles;
     start_up();
@@ -1509,6 +1601,12 @@ module wgu_tb;
     short_rows_pass("least", "table loaded 300 cycles before the command");
     short_rows_pass("early", "table loaded long before the command");
     run_drain(DRAIN_MAX, 1'b0);
+
+    // Tables rewritten in either order, empty words by address and rows
+    // between empty rows
+    rewritten_tables();
+    parity_words();
+    sparse_rows();
   endtask
 
   // ==========================================================================
@@ -1587,6 +1685,30 @@ module wgu_tb;
     reg_write_word(ADDR_STATUS, 32'h0000_0004);
     write_status(32'h0000_0004);
     check_status($sformatf("%s: STATUS after clearing the load error", what));
+  endtask
+
+  // Every row ends above 1,024. The first row of each lane is clamped to
+  // the whole list and every later row to an empty one, so this is a full
+  // pass and is held to the pass limit. The table before it is loaded
+  // again, so that later passes clamp nothing.
+  task automatic clamped_full_pass();
+    logic [15:0] kept [ROWS];
+    logic [31:0] cycles;
+    kept = plan_pointer;
+    for (int r = 0; r < ROWS; r++) plan_pointer[r] = 16'(ENTRIES + 1 + below(STREAM_TEST, 256));
+    load_pointers(ROWS);
+    wait (!load_lock);
+    run_pass(ROWS, 0, 0);
+    reg_read(ADDR_PASS_CYCLES, cycles);
+    $display("NOTE every end above 1,024: PASS_CYCLES %0d", cycles);
+    if (cycles > PASS_LIMIT) fail($sformatf("every end above 1,024: PASS_CYCLES %0d is over %0d", cycles, PASS_LIMIT));
+    if (!pass_error) fail("the testbench's own plan should clamp");
+    reg_write_word(ADDR_STATUS, 32'h0000_0008);
+    write_status(32'h0000_0008);
+
+    plan_pointer = kept;
+    load_pointers(ROWS);
+    wait (!load_lock);
   endtask
 
   task automatic expect_command_error(input logic [31:0] word, input string what);
@@ -1696,6 +1818,9 @@ module wgu_tb;
     wait_done(1000, "pass with commands written while busy");
     reg_write_word(ADDR_STATUS, 32'h0000_0010);
     write_status(32'h0000_0010);
+
+    // Full pass on ends above 1,024
+    clamped_full_pass();
 
     // Register map corners
     reg_write_word(ADDR_STATUS, 32'h0000_0000);
