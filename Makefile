@@ -487,9 +487,11 @@ scan-check-all:
 # The runs that the partitions' sign-off configurations give these benches,
 # as test:seed
 PINS_DIR     = $(CHECK_DIR)/pins
-PINS_BENCHES = wgu_tile_pins_tb wgu_store_pins_tb
-PINS_RUNS_wgu_tile_pins_tb  = index_during_pass:1 index_after_last:2 pass_after_reset:3
-PINS_RUNS_wgu_store_pins_tb = reset_at_grant:1 reset_after_read:2
+PINS_BENCHES = wgu_tile_pins_tb wgu_store_pins_tb wgu_store_grant_tb
+PINS_RUNS_wgu_tile_pins_tb   = index_during_pass:1 index_after_last:2 pass_after_reset:3
+PINS_RUNS_wgu_store_pins_tb  = reset_at_grant:1 reset_after_read:2
+PINS_RUNS_wgu_store_grant_tb = ties:21 random:22 reset_in_traffic:23
+PINS_FILES_wgu_store_grant_tb = tests/unit/wgu_store_grant_check.sv
 PINS_BUILD_CMD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --build-jobs 2
 
 .PHONY: pins-bench
@@ -501,11 +503,12 @@ pins-bench:
 	    rm -rf $(PINS_DIR)/$$bench; mkdir -p $(PINS_DIR)/$$bench; \
 	    timeout 1800 $(PINS_BUILD_CMD) --top-module $$bench --Mdir $(PINS_DIR)/$$bench/obj -o bench \
 	      $(addprefix +incdir+,$(call top_description,inc)) $(addprefix +define+,$(call top_description,defines)) \
-	      $(call top_description,files) $(CHECK_MODELS) tests/unit/$$bench.sv > $(PINS_DIR)/$$bench/build.log 2>&1 || \
+	      $(call top_description,files) $(CHECK_MODELS) $(PINS_FILES_wgu_store_grant_tb) tests/unit/$$bench.sv > $(PINS_DIR)/$$bench/build.log 2>&1 || \
 	      { tail -20 $(PINS_DIR)/$$bench/build.log; failed="$$failed $$bench:build"; continue; }; \
 	    case $$bench in \
 	      wgu_tile_pins_tb) runs="$(PINS_RUNS_wgu_tile_pins_tb)";; \
 	      wgu_store_pins_tb) runs="$(PINS_RUNS_wgu_store_pins_tb)";; \
+	      wgu_store_grant_tb) runs="$(PINS_RUNS_wgu_store_grant_tb)";; \
 	    esac; \
 	    for run in $$runs; do \
 	      log=$(PINS_DIR)/$$bench/$${run%%:*}.log; \

@@ -61,6 +61,14 @@ top      = "wgu_store_pins_tb"
 files    = ["tests/unit/wgu_store_pins_tb.sv"]
 plusargs = ["+test=reset_at_grant +seed=1", "+test=reset_after_read +seed=2"]
 
+# In the block, the lanes' requests reach the store only as a pass allows, so
+# this bench drives colliding lanes at every bank and checks each response's
+# cycle and data against the specified grant order
+[[extra_bench]]
+top      = "wgu_store_grant_tb"
+files    = ["tests/unit/wgu_store_grant_check.sv", "tests/unit/wgu_store_grant_tb.sv"]
+plusargs = ["+test=ties +seed=21", "+test=random +seed=22", "+test=reset_in_traffic +seed=23"]
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
