@@ -83,3 +83,6 @@ run,level,stage,cells,registers,area_um2,slvt_pct,estimate_slack_ns,wns_ns,tns_n
 166,wgu_tile (row stores RTL; flow),final,44318,11219,7518.6,6.8,n/a,0.000,0.000,0.010,n/a,0,166_row_stores_rtl.rst
 166,wgu_store (oldest-first grant; flow),final,57112,9937,8442.6,20.5,n/a,0.001,0.000,0.001,n/a,0,166_row_stores_rtl.rst
 166,wgu_top (row stores RTL; flow),final,34735,7050,5250.9,25.7,n/a,0.019,0.000,0.010,n/a,0,166_row_stores_rtl.rst
+167,wgu_tile (rounding select kept; select slack for A1; whole sign-off),final,44299,11219,7524.8,7.5,n/a,0.006,0.000,0.010,n/a,0,167_row_stores_closure.rst
+167,wgu_store (whole sign-off; bank-grant bench),final,57112,9937,8442.6,20.5,n/a,0.001,0.000,0.001,n/a,0,167_row_stores_closure.rst
+167,wgu_top (ports repaired against the hierarchy's clock mean; whole sign-off),final,34546,7051,5160.9,22.2,n/a,0.009,0.000,0.010,n/a,0,167_row_stores_closure.rst

@@ -41,20 +41,20 @@ wgu_tile-a1,setup_slack_ns,0.00609
 wgu_tile-a1,synth_cells,39814
 wgu_tile-a1,timed_endpoints,43090
 wgu_tile-a1,wire_length_um,320053
-wgu_top,bench_pass_cycles,1353
-wgu_top,cell_area_um2,6775.44
+wgu_top,bench_pass_cycles,1338
+wgu_top,cell_area_um2,5160.9
 wgu_top,core_area_um2,194913
 wgu_top,die_area_um2,196882
 wgu_top,excepted_endpoints,388
 wgu_top,exceptions,22
-wgu_top,hold_slack_ns,0.005194
+wgu_top,hold_slack_ns,0.002674
 wgu_top,max_delays_ns,4.714
 wgu_top,period_ns,0.714
-wgu_top,power_mw,357.814
-wgu_top,setup_slack_ns,0.010648
-wgu_top,synth_cells,28481
-wgu_top,timed_endpoints,41814
-wgu_top,wire_length_um,688404
+wgu_top,power_mw,340.635
+wgu_top,setup_slack_ns,0.008068
+wgu_top,synth_cells,19449
+wgu_top,timed_endpoints,33170
+wgu_top,wire_length_um,621755
 wgu_top-a1,bench_pass_cycles,1353
 wgu_top-a1,cell_area_um2,6775.44
 wgu_top-a1,core_area_um2,194913
