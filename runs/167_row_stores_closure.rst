@@ -51,10 +51,10 @@ A1 change, setup at SS     lane 1 missing  +6.4 ps
 2 Top: Port Budgets Against the Hierarchy
 =========================================
 
-Built on the new tile, the top met its own timing only after a trim of its
-input hold cells (+14.7 ps at SS), but flat timing of the hierarchy failed:
-setup -18.5 ps at SS on ``drain_data`` outputs and hold -22.7 ps at FF on
-``scan_in`` and -4.0 ps on ``load_data`` inputs. The clock arrivals of the
+Built on the new tile, the top met its own timing (+15.0 ps at SS, +10.0 ps
+at FF), but flat timing of the hierarchy failed: setup -18.5 ps at SS on
+``drain_data`` outputs, and hold -22.7 ps at FF on ``scan_in`` and -4.0 ps
+on ``load_data`` inputs. The clock arrivals of the
 routed hierarchy, read by register group in flat timing, show the cause.
 
 ===============  ===========  ===========  ==========================
@@ -74,18 +74,23 @@ the top's own registers, and flat timing against every register, whose mean
 the tiles set. The route and ECO stages therefore repair the stream and
 scan inputs with their minimum delay 40 ps lower (20 before, scan inputs
 new) and the stream outputs against a 340 ps output delay (290 in the
-constraints). The trim of the input hold cells was tried and dropped. A
-rebuild of the top is byte for byte the trial's.
+constraints). The top built in the sign-off folder is byte for byte the
+trial's.
 
-=========================  ==============  ==============  ==============
-Top                        Run 166         Trim trial      Run 167
-=========================  ==============  ==============  ==============
-Cells                      34,735          36,601          34,546
-Flow setup at SS           +19.2 ps        +14.7 ps        +9.5 ps
-Flow hold at FF            +10.1 ps        +2.0 ps         +10.1 ps
-Flat setup at SS           +5.8 ps         -18.5 ps        +5.8 ps
-Flat hold at FF            +9.3 ps         -27.8 ps        +7.1 ps
-=========================  ==============  ==============  ==============
+An intermediate tile build (before the select's 300 ps) had left the top
+8.9 ps short of setup at SS on its inputs, and a trim of the inputs' hold
+cells down to 2 ps of margin was tried for it. On the final tile that trim
+made flat hold worse, so it was dropped.
+
+=====================  ==========  ==============  ==========  ==========
+Top                    Run 166     Before the fix  Trim        Run 167
+=====================  ==========  ==============  ==========  ==========
+Cells                  34,735      33,933          33,933      34,546
+Flow setup at SS       +19.2 ps    +15.0 ps        +14.7 ps    +9.5 ps
+Flow hold at FF        +10.1 ps    +10.0 ps        +2.0 ps     +10.1 ps
+Flat setup at SS       +5.8 ps     -18.5 ps        -18.0 ps    +5.8 ps
+Flat hold at FF        +9.3 ps     -22.7 ps        -27.8 ps    +7.1 ps
+=====================  ==========  ==============  ==========  ==========
 
 The cause, a top tree that reaches its own registers 40 ps after the
 partitions' once routed, is not removed. It is the top's clock insertion
@@ -103,7 +108,7 @@ cell, leave slack as it was (tile +6.4 ps SS, +10.1 ps FF; top +9.5 ps SS,
 +10.1 ps FF) and keep every layer below V1 (``make a1-masks``, both levels).
 ``make a1-equiv`` proves the tile's A1 netlist equal to the A1 RTL. For the
 top it ends undecided (INCONCLUSIVE, budget exhausted at 726 s of 900), on
-the layout of the trim trial and again on the final one, while the A0 top
+the top built before the port fix and again on the final one, while the A0 top
 proves in 15 s and the A1 synthesis proves. The checker pairs no register
 with the A1 status bit and reports paired registers that differ with no
 port showing it. Whether the change is wrong or the proof only harder is
