@@ -112,7 +112,16 @@ the top built before the port fix and again on the final one, while the A0 top
 proves in 15 s and the A1 synthesis proves. The checker pairs no register
 with the A1 status bit and reports paired registers that differ with no
 port showing it. Whether the change is wrong or the proof only harder is
-not known, so the A1 top is not proved. No A1 whole sign-off was run.
+not known, so the A1 top is not proved.
+
+The A1 tile's whole run (``--record``) passed 24 checks, among them slack
+(setup +3.2 ps at SS, hold +8.5 ps at FF), drc, LVS, IR and equivalence.
+Its bench, coverage, mutant and gate-level checks failed only on their
+pending rows, under which nothing failed, and those rows went. Frozen
+failed on its exception list, which named two complement nets of run 161's
+layout and missed one of this layout (``_01387_``, a new VIA12 cut on a
+cell pin). The list now names this layout's nets; the check was not run
+again, and its row stays pending. No A1 whole sign-off of the top was run.
 
 
 4 Mutant Survivors
@@ -223,7 +232,7 @@ and ``make pins-bench``.
 No ``make signoff`` from a clean checkout ran on these commits, and no
 run with ``--release``. ``make model-stores`` was started but had not ended
 when this record was written. The top's whole run was not repeated after
-its two stale items were answered. No A1 whole sign-off, A1 flat timing,
+its two stale items were answered. No A1 whole sign-off of the top, A1 flat timing,
 A1 scan or A1 four-state run was made on the new A0, and the A1 top's
 equivalence is not proved. ``make handoff`` was not rebuilt. The layout
 picture was not drawn again (the picture step wrote no image), and local

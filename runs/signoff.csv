@@ -27,20 +27,20 @@ wgu_tile,setup_slack_ns,0.002638
 wgu_tile,synth_cells,37636
 wgu_tile,timed_endpoints,45874
 wgu_tile,wire_length_um,340547
-wgu_tile-a1,bench_pass_cycles,1353
-wgu_tile-a1,cell_area_um2,7327.32
+wgu_tile-a1,bench_pass_cycles,1338
+wgu_tile-a1,cell_area_um2,7524.77
 wgu_tile-a1,core_area_um2,23918.8
 wgu_tile-a1,die_area_um2,24591.8
 wgu_tile-a1,excepted_endpoints,8
 wgu_tile-a1,exceptions,8
-wgu_tile-a1,hold_slack_ns,0.005722
+wgu_tile-a1,hold_slack_ns,0.00853
 wgu_tile-a1,max_delays_ns,0.194
 wgu_tile-a1,period_ns,0.714
-wgu_tile-a1,power_mw,51.8343
-wgu_tile-a1,setup_slack_ns,0.00609
-wgu_tile-a1,synth_cells,39814
-wgu_tile-a1,timed_endpoints,43090
-wgu_tile-a1,wire_length_um,320053
+wgu_tile-a1,power_mw,48.0559
+wgu_tile-a1,setup_slack_ns,0.003238
+wgu_tile-a1,synth_cells,37357
+wgu_tile-a1,timed_endpoints,45874
+wgu_tile-a1,wire_length_um,340862
 wgu_top,bench_pass_cycles,1338
 wgu_top,cell_area_um2,5160.9
 wgu_top,core_area_um2,194913

@@ -24,16 +24,17 @@ the top was not run again. Flat timing of the whole hierarchy and the own
 checks of the A0 stage of `make signoff` pass on these layouts (`make
 model-stores` was not rerun). The A1 layouts were rebuilt on them (spares
 only, nothing below V1 changed, the tile's proved equal to the A1 RTL), but
-the A1 top's equivalence proof ends undecided and no A1 whole sign-off has
-run. No `make signoff` from a clean checkout was made on these commits, and
-`signoff run --release` was not run: at a release the store's mutant score
-by the block's bench alone (76.7%) would fail. Figures come from run 167
-(layouts of commit eab61a2, benches of 33a6276) unless the table names
-another run. The picture shows the routed top of run 161 (same floorplan),
-drawn by flow/picture.tcl from its final DEF; it was not drawn again,
-because the picture step wrote no image on this machine in this run. Local
-CI (`.ci/run`) was not run on these commits; it last passed on commit
-7f6e21e (run 166).
+the A1 top's equivalence proof ends undecided, the A1 tile's whole run
+failed only on its frozen exception names (corrected, not rerun), and no A1
+whole sign-off of the top has run. No `make signoff` from a clean checkout
+was made on these commits, and `signoff run --release` was not run: at a
+release the store's mutant score by the block's bench alone (76.7%) would
+fail. Figures come from run 167 (layouts of commit eab61a2, benches of
+33a6276) unless the table names another run. The picture shows the routed
+top of run 161 (same floorplan), drawn by flow/picture.tcl from its final
+DEF; it was not drawn again, because the picture step wrote no image on
+this machine in this run. Local CI (`.ci/run`) was not run on these
+commits; it last passed on commit 7f6e21e (run 166).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -53,7 +54,7 @@ CI (`.ci/run`) was not run on these commits; it last passed on commit
 | Static IR drop | 0.6% each partition, 2.4% top | tile 0.21%, store 0.25%, top 1.96% from its M9 pins | run 167 |
 | Size | about 290,000 placed cells, 49 macros | 268,854 routed cells over the six instances (92.7%, flow), planned size corrected to about 270,000 (Plan section 9) | run 167 |
 | Hold buffers | no bound; their cause to be found | 11,447 (4.1% of cells) after the fixes, from 47,092 (15%); scan hops between clock leaves, padding beyond the margin, unused delay cells and repair against the global routes | runs 149, 161 |
-| A1 stepping | metal-only, signed off | rebuilt on the run 167 A0: tile 6 and top 14 spares, no cell changed, slack as in A0, nothing below V1 changed at either level; tile proved equal to the A1 RTL, top proof undecided; no A1 whole sign-off on these layouts (run 163's were on the earlier design) | run 167 |
+| A1 stepping | metal-only, signed off | rebuilt on the run 167 A0: tile 6 and top 14 spares, no cell changed, slack as in A0, nothing below V1 changed at either level; tile proved equal to the A1 RTL, top proof undecided; A1 tile whole run 24 passed (setup +3.2 ps SS, hold +8.5 ps FF), frozen failed on run 161's net names (list corrected, not rerun); no A1 top whole run | run 167 |
 
 **RTL freeze** is declared at commit f9741d6. Its logic last changed in
 df68f5f. After it, f9741d6, de62a03 and 06ced09 changed only simulation
