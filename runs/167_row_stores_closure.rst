@@ -222,16 +222,15 @@ spares, scan shift and equivalence at every level, flat timing (+5.8 ps SS,
 +7.1 ps FF hold), the tile's rounding slack (115.3 ps at worst against 110),
 kept nets, cells (268,854, 92.7% of 290,000; SLVT 12.2%), xcheck,
 ``bench-no-lead`` (1,348), ``bench-reset-no-reload`` (1,340),
-``bench-size1`` (1,170), ``model-random`` (1,383 and 1,193 against 1,384)
-and ``make pins-bench``.
+``bench-size1`` (1,170), ``model-random`` (1,383 and 1,193 against 1,384),
+``model-stores`` and ``make pins-bench``.
 
 
 6 Not Checked
 =============
 
 No ``make signoff`` from a clean checkout ran on these commits, and no
-run with ``--release``. ``make model-stores`` was started but had not ended
-when this record was written. The top's whole run was not repeated after
+run with ``--release``. The top's whole run was not repeated after
 its two stale items were answered. No A1 whole sign-off of the top, A1 flat timing,
 A1 scan or A1 four-state run was made on the new A0, and the A1 top's
 equivalence is not proved. ``make handoff`` was not rebuilt. The layout

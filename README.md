@@ -21,20 +21,20 @@ with `--record`). The top's whole run passed 27 checks and failed only on a
 pending row that it showed to be stale (its gate-level runs pass), with its
 levels item open on the store's earlier run; both rows are now removed, and
 the top was not run again. Flat timing of the whole hierarchy and the own
-checks of the A0 stage of `make signoff` pass on these layouts (`make
-model-stores` was not rerun). The A1 layouts were rebuilt on them (spares
-only, nothing below V1 changed, the tile's proved equal to the A1 RTL), but
-the A1 top's equivalence proof ends undecided, the A1 tile's whole run
-failed only on its frozen exception names (corrected, not rerun), and no A1
-whole sign-off of the top has run. No `make signoff` from a clean checkout
-was made on these commits, and `signoff run --release` was not run: at a
-release the store's mutant score by the block's bench alone (76.7%) would
-fail. Figures come from run 167 (layouts of commit eab61a2, benches of
-33a6276) unless the table names another run. The picture shows the routed
-top of run 161 (same floorplan), drawn by flow/picture.tcl from its final
-DEF; it was not drawn again, because the picture step wrote no image on
-this machine in this run. Local CI (`.ci/run`) was not run on these
-commits; it last passed on commit 7f6e21e (run 166).
+checks of the A0 stage of `make signoff` pass on these layouts, as do `make
+model-random` and `make model-stores`. The A1 layouts were rebuilt on them
+(spares only, nothing below V1 changed, the tile's proved equal to the A1
+RTL), but the A1 top's equivalence proof ends undecided, the A1 tile's
+whole run failed only on its frozen exception names (corrected, not rerun),
+and no A1 whole sign-off of the top has run. No `make signoff` from a clean
+checkout was made on these commits, and `signoff run --release` was not
+run: at a release the store's mutant score by the block's bench alone
+(76.7%) would fail. Figures come from run 167 (layouts of commit eab61a2,
+benches of 33a6276) unless the table names another run. The picture shows
+the routed top of run 161 (same floorplan), drawn by flow/picture.tcl from
+its final DEF; it was not drawn again, because the picture step wrote no
+image on this machine in this run. Local CI (`.ci/run`) was not run on
+these commits; it last passed on commit 7f6e21e (run 166).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
