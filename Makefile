@@ -526,16 +526,18 @@ pins-bench:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The last stage that CI builds at each level: as far as the level routes
+# The last stage that CI builds at each level. The top goes as far as its
+# routed ECO, which repairs the port hold that the route stage leaves
+# (the stream and scan inputs, -8.3 ps at FF after routing in run 167).
 CI_STAGE_wgu_tile  = final
 CI_STAGE_wgu_store = final
-CI_STAGE_wgu_top   = route
+CI_STAGE_wgu_top   = eco
 CI_STAGE           = $(CI_STAGE_$(LEVEL))
 CI_DIR             = build/ci
 CI_PARTITIONS      = wgu_tile wgu_store
 
 # A partition hands the top its abstract and timing views. The top is built
-# only to routing and reads no GDS there, so the partition's GDS is merged
+# only to its routed ECO and reads no GDS there, so the partition's GDS is merged
 # while the top is built.
 CI_VIEWS = $(if $(filter final,$(CI_STAGE)),$(TIMING_VIEWS))
 

@@ -30,6 +30,7 @@ STAGE_REPORTS = {
     "place": "3_place.txt",
     "cts":   "4_cts.txt",
     "route": "5_route.txt",
+    "eco":   "5_eco.txt",
     "final": "6_final.txt",
 }
 
@@ -101,7 +102,7 @@ def main():
 
     for key, templates in COUNTS:
         if key not in figures:
-            if args.stage in ("route", "final") and key == "router_violations":
+            if args.stage in ("route", "eco", "final") and key == "router_violations":
                 print(f"check_flow: {report} has no {key}")
                 failures += 1
             continue
