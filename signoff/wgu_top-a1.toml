@@ -166,9 +166,9 @@ keep   = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order"
 layers = ["V0", "M1"]
 except = ["spare*", "u_control.busy_load_*", "u_control.clear_busy_load*", "u_load_decoder.busy_column_load",
           "u_register_crossing.return_next_5", "u_register_crossing.return_sample", "u_register_crossing.return_status",
-          "clknet_leaf_42_clk", "net185", "net16326",
-          "_07814_", "_07815_", "_08012_", "_11868_"]
-reason = "the status bit's flop is a spare scan flop, which becomes one new sink of the leaf net clknet_leaf_42_clk, on which both of its scan neighbours hang, and the spare sets' tie nets lose the cuts of the pins that the change frees; VIA12 cuts come and go on the new nets of the change (u_control.busy_load_*, u_control.clear_busy_load*, u_register_crossing.return_*) and on the A0 nets that it taps (busy_column_load, the clock leaf, the scan enable net185, the core reset copy net16326, and _07814_, _07815_, _08012_, _11868_, which carry the complements of the crossing's select, the complement of its sample and the A0 next state of return_word_q[5]); these names are those of the layouts of run 161; signals route from M2 up, so each cut stands on a cell pin with its M1 enclosure inside that pin's M1 (run 162 found M1 and every layer below it equal in the top's GDS comparison)"
+          "port_spine_net9921", "net17374", "net4739",
+          "_06738_", "_06795_", "_06804_", "_00166_", "_09696_", "net16401", "net19554"]
+reason = "the status bit's flop is a spare scan flop, which becomes one new sink of the ungated clk leaf port_spine_net9921, on which both of its scan neighbours hang, and the spare sets' tie nets lose the cuts of the pins that the change frees; VIA12 cuts come and go on the new nets of the change (u_control.busy_load_*, u_control.clear_busy_load*, u_register_crossing.return_*) and on the A0 nets that it taps (busy_column_load, the clock leaf, the scan enable net17374, the core reset copy net4739, _06804_ and _00166_ into the clear term, and _06738_, _06795_, _09696_, which carry a complement of the crossing's select, the complement of its sample and the A0 next state of return_word_q[5]), and on two neighbouring nets that the router's incremental pass routed again (net16401, net19554); these names are those of the layouts of run 167; signals route from M2 up, so each cut stands on a cell pin with its M1 enclosure inside that pin's M1"
 
 [[goal]]
 figure = "cells_added"
