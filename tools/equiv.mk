@@ -45,8 +45,15 @@ EQUIV_HINTS_CMD = cp -r $(BUILD_DIR)/stages $(EQUIV_INPUTS)/stages && \
 # stricter reading.
 EQUIV_GOLDEN_X = $(if $(filter wgu_store,$(LEVEL)),dont_care,free)
 
+# The A1 status change builds its register from a spare flop. The proof on
+# that layout found no relation in 900 s while the flop kept its spare name,
+# and closed in about a minute once it carried the register's synthesized
+# name, which the search takes as a hint alone.
+EQUIV_SPARE_FLOP_a1_status = u_control.busy_load_bit$$_DFF_P_
+EQUIV_SPARE_FLOP           = $(EQUIV_SPARE_FLOP_$(basename $(notdir $(A1_NETLIST))))
+
 EQUIV_NETLIST_CMD = python3 tools/equiv/drop_ports.py --module $(LEVEL) \
-  $(addprefix --port ,$(EQUIV_SCAN_OUTPUTS))
+  $(addprefix --port ,$(EQUIV_SCAN_OUTPUTS)) $(if $(EQUIV_SPARE_FLOP),--spare-flop-name '$(EQUIV_SPARE_FLOP)')
 
 # Paths in the job count from the working folder
 EQUIV_JOB_CMD = python3 tools/equiv/make_job.py --design $(DESIGN_JSON) --top $(LEVEL) \

@@ -34,10 +34,32 @@ def drop_ports(text, module, ports):
     return text[:start] + body + text[end:]
 
 
+# A metal-only change builds a new register from a spare flop, whose name
+# says nothing of the register. The spare flop in use (its D off the spare
+# set's tie net) takes the register's synthesized name, which the checker
+# reads as a hint for its search and never as a proof.
+def name_spare_flop(text, name):
+    instance = re.compile(r"^\s*\w+\s+(spare\w*)\s*\((.*?)\);", re.M | re.S)
+    used = []
+    for match in instance.finditer(text):
+        data = re.search(r"\.D\(\s*([^)\s]+)\s*\)", match.group(2))
+        if data is None or "CLK(" not in match.group(2):
+            continue
+        if not data.group(1).endswith("tie_net"):
+            used.append(match)
+    if len(used) != 1:
+        found = ", ".join(match.group(1) for match in used) or "none"
+        sys.exit(f"drop_ports: one spare flop in use expected for {name}, found {found}")
+    start, end = used[0].span(1)
+    return text[:start] + "\\" + name + " " + text[end:]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Copy a netlist without some output ports.")
     parser.add_argument("--module", required=True)
     parser.add_argument("--port", action="append", required=True)
+    parser.add_argument("--spare-flop-name",
+                        help="synthesized name of the register that the spare flop in use implements")
     parser.add_argument("input")
     parser.add_argument("output")
     arguments = parser.parse_args()
@@ -45,6 +67,8 @@ def main():
     with open(arguments.input) as source:
         text = source.read()
     text = drop_ports(text, arguments.module, arguments.port)
+    if arguments.spare_flop_name:
+        text = name_spare_flop(text, arguments.spare_flop_name)
     with open(arguments.output, "w") as target:
         target.write(text)
 
