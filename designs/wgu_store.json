@@ -28,54 +28,26 @@
     "sync": false
   },
   "bench": {
-    "top": "wgu_tb",
+    "top": "wgu_store_tb",
     "files": [
-      "sim/fakeram_256x64.sv",
-      "rtl/wgu_sync.sv",
-      "rtl/wgu_fifo.sv",
-      "rtl/wgu_sram_256x64.sv",
-      "rtl/wgu_bf16_product.sv",
-      "rtl/wgu_product_tree.sv",
-      "rtl/wgu_accum_adder.sv",
-      "rtl/wgu_accumulators.sv",
-      "rtl/wgu_row_issue.sv",
-      "rtl/wgu_walker.sv",
-      "rtl/wgu_lane.sv",
-      "rtl/wgu_index_memory.sv",
-      "rtl/wgu_row_buffer.sv",
-      "rtl/wgu_tile_load.sv",
-      "rtl/wgu_row_store.sv",
-      "rtl/wgu_tile.sv",
-      "rtl/wgu_control.sv",
-      "rtl/wgu_drain_collector.sv",
-      "rtl/wgu_load_decoder.sv",
-      "rtl/wgu_register_block.sv",
-      "rtl/wgu_register_crossing_clk.sv",
-      "rtl/wgu_sequencer.sv",
-      "rtl/wgu_top.sv",
-      "tb/wgu_tb_arith_pkg.sv",
-      "tb/wgu_tb_model_pkg.sv",
-      "tb/wgu_tb.sv"
+      "tests/unit/wgu_store_grant_check.sv",
+      "tests/unit/wgu_store_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases/tb_arith_vectors.hex"
-    ],
-    "seconds": 20,
-    "instance": "dut.u_store",
+    "data": [],
+    "seconds": 3,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=loads_backpressure +seed=2",
-      "+test=back_to_back +seed=3",
-      "+test=busy_buffer +seed=4",
-      "+test=collisions +seed=5",
-      "+test=mask_shapes +seed=6",
-      "+test=drain_clear +seed=7",
-      "+test=errors +seed=8",
-      "+test=reset_clk +seed=9",
-      "+test=reset_reg +seed=10",
-      "+test=reset_both +seed=11",
-      "+test=arith +seed=12"
+      "+test=collisions +seed=3",
+      "+test=ties +seed=4",
+      "+test=random +seed=5",
+      "+test=reset_in_traffic +seed=6",
+      "+test=reset_at_grant +seed=7",
+      "+test=reset_after_read +seed=8",
+      "+test=back_to_back +seed=9",
+      "+test=credit_limits +seed=10",
+      "+test=rewrites +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

@@ -53,17 +53,14 @@ model = ["sim/fakeram_256x128.sv"]
 # Benches at the partition's pins
 # ----------------------------------------------------------------------------
 
-# The level's bench drives the whole block, whose ports cannot show a
-# partition's index credits, pass latency or response word under reset, so
-# these directed tests drive the partition alone
+# Earlier directed benches at the partition's pins, whose cases the level's
+# own bench now holds too. They stay as further seeds of those cases, and
+# make pins-bench runs them as well.
 [[extra_bench]]
 top      = "wgu_store_pins_tb"
 files    = ["tests/unit/wgu_store_pins_tb.sv"]
 plusargs = ["+test=reset_at_grant +seed=1", "+test=reset_after_read +seed=2"]
 
-# In the block, the lanes' requests reach the store only as a pass allows, so
-# this bench drives colliding lanes at every bank and checks each response's
-# cycle and data against the specified grant order
 [[extra_bench]]
 top      = "wgu_store_grant_tb"
 files    = ["tests/unit/wgu_store_grant_check.sv", "tests/unit/wgu_store_grant_tb.sv"]
