@@ -1,5 +1,5 @@
 name,figure,value
-wgu_store,bench_pass_cycles,1338
+wgu_store,bench_pass_cycles,1371
 wgu_store,cell_area_um2,8442.56
 wgu_store,core_area_um2,56382.8
 wgu_store,die_area_um2,57453.4
@@ -8,7 +8,7 @@ wgu_store,exceptions,8
 wgu_store,hold_slack_ns,0.000867
 wgu_store,max_delays_ns,0.194
 wgu_store,period_ns,0.714
-wgu_store,power_mw,122.276
+wgu_store,power_mw,143.662
 wgu_store,setup_slack_ns,0.002308
 wgu_store,synth_cells,40403
 wgu_store,timed_endpoints,45316
