@@ -164,6 +164,20 @@ tile load writes                        4       top, per tile
 store load beats                        6       top
 ======================================= ======= =========================
 
+The store's pins behave as follows, as its own testbench checks them. The
+top sends the store nothing until 8 cycles after its reset ends, and the
+bench keeps to that rule, so an earlier transfer is not covered.
+
+======================================= ==============================================
+Pin                                     Behaviour
+======================================= ==============================================
+``col_req_credit``                      pulses at the request's grant, at most 2 cycles before its response and never after it
+``col_rsp_data``                        not defined while ``col_rsp_valid`` is low
+``load_idle``                           high in reset; low from the third edge after a beat is driven, since each pin is registered
+``load_credit``                         beats that finish in one cycle share the pin, so credits still owed when ``load_idle`` rises follow one a cycle
+bank grant                              as in the Sieg-WGU Interface Specification, section 10; the last winner that orders the first tie after a reset is not specified
+======================================= ==============================================
+
 
 4 Clocks, Resets and Port Timing
 ================================
