@@ -226,6 +226,26 @@ $(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/6_views
 views: $(BUILD_DIR)/6_final.gds $(TIMING_VIEWS)
 
 # ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+# OpenROAD draws the final DEF offscreen, the top with its partitions as
+# abstracts. The image is written in the build folder first, so a run that
+# draws nothing leaves the committed picture as it was.
+PICTURE_TOOL ?= openroad
+PICTURE_FILE  = doc/figures/$(LEVEL)_layout.png
+
+.PHONY: picture
+picture:
+	@test -f $(BUILD_DIR)/6_final.def || { echo "picture: $(BUILD_DIR)/6_final.def is missing"; exit 1; }
+	@rm -f $(BUILD_DIR)/picture.png
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(BUILD_DIR)/6_final.def \
+	  PARTITION_LEF_FILES="$(filter-out $(PLATFORM_DIR)/%,$(CELL_LEF_FILES))" IMAGE_FILE=$(BUILD_DIR)/picture.png \
+	  $(PICTURE_TOOL) -no_init -exit -threads $(THREADS) flow/picture.tcl > $(BUILD_DIR)/logs/picture.log 2>&1
+	@test -s $(BUILD_DIR)/picture.png || { tail -20 $(BUILD_DIR)/logs/picture.log; echo "picture: no image written"; exit 1; }
+	cp $(BUILD_DIR)/picture.png $(PICTURE_FILE)
+
+# ----------------------------------------------------------------------------
 # Targets by stage
 # ----------------------------------------------------------------------------
 
