@@ -211,18 +211,18 @@ as loaded with 5 fF.
 The insertion delays of the routed clock trees, from each level's clock port
 to the earliest and the latest sink, are given in the following table in
 ps. They were read from the sessions that wrote the A0 timing models of the
-layouts of run 161 (``make handoff``, run 163). At the top the earliest sink
+layouts of run 167 (``make handoff``, run 168). At the top the earliest sink
 of ``clk`` is the store's clock pin, behind which the store's own tree
-follows. On the layouts of run 156 the top's ``clk`` read 88.7-486.0 ps at
-SS, and the cause of the later sinks of run 161 was not traced.
+follows. Once routed, the top's own registers are clocked about 40 ps after
+the tiles' (run 167), and the cause in the top's tree is not fixed.
 
 =========== ========= ============= ============= =============
 Level       Clock     SS            TT            FF
 =========== ========= ============= ============= =============
-wgu_top     clk       173.7-563.9   141.4-434.6   122.5-363.0
-wgu_top     reg_clk   139.6-165.4   105.7-124.8   86.6-101.8
-wgu_tile    clk       175.9-231.3   132.0-173.6   105.5-142.0
-wgu_store   clk       219.7-326.1   170.6-254.4   141.5-213.9
+wgu_top     clk       95.7-552.1    76.9-440.5    65.6-375.5
+wgu_top     reg_clk   116.7-140.7   88.1-105.8    72.0-86.2
+wgu_tile    clk       170.3-229.1   127.0-170.5   102.3-138.7
+wgu_store   clk       256.0-356.6   192.4-273.5   155.8-226.8
 =========== ========= ============= ============= =============
 
 
@@ -265,19 +265,14 @@ the RTL keeps the row pointers in row stores in the tiles, which changes
 the tile's ports (section 3.1) and the reset behaviour (Interface
 Specification, section 9.2): ``load_ready`` and ``clk``-domain register
 accesses wait up to 300 ``clk`` cycles after ``rst_n`` for the stores'
-rebuild. No whole sign-off and no hand-off have been made on the layouts
-of that RTL yet, and the A1 stepping has not been rebuilt on them. The rest
-of this section, and the insertion delays of section 4, describe the
-earlier design, in which a full pass commanded straight after the
-row-pointer load took 1,658 cycles against 1,400 and one commanded
-straight after a ``clk`` reset 1,665. The closing sign-off of run 163 judged all three A0 levels on
-the layouts of run 161, which a build from an empty folder reproduced byte
-for byte, and found nothing open beyond that miss. The views of ``make
-handoff`` come from whichever layouts the build folder holds, and run 163
-built them on those layouts. The same run judged the A1 tile and top,
-built from those layouts, and found nothing open beyond the same miss. The
-floorplan check holds the routed top's pins to the sides and the
-south-edge order of section 5.
+rebuild. On the layouts of run 167, every level gave SIGNOFF PASS in a
+whole sign-off run of its own, in A0 and in A1 (runs 167 and 168), and the
+project's own checks passed on them. These runs were made one level at a
+time, not by one ``make signoff`` from an empty build folder, and no
+release run was made, so the block is not yet signed off. The views of
+``make handoff`` come from whichever layouts the build folder holds, and
+run 168 built them on those of run 167. The floorplan check holds the
+routed top's pins to the sides and the south-edge order of section 5.
 
 
 8 A1 Stepping
@@ -291,10 +286,10 @@ are given in the following table, with the spare cells that each uses.
 =========== ================================================ ============= ==============
 Level       Change                                           Spares used   Spares left
 =========== ================================================ ============= ==============
-wgu_tile    accumulate rounding to nearest even, every lane  6             1,538
-wgu_top     sticky STATUS bit 5, set by an activation        13            1,331
+wgu_tile    accumulate rounding to nearest even, every lane  6             1,570
+wgu_top     sticky STATUS bit 5, set by an activation        14            994
             header for the column buffer of a running pass
-wgu_store   none                                             0             1,728
+wgu_store   none                                             0             1,960
 =========== ================================================ ============= ==============
 
 The A1 tile keeps the A0 tile's LEF abstract, pins and clock pin, and its
@@ -302,7 +297,7 @@ timing views are written again from the patched layout, one corner to a
 session. The top's A1 layout reads the partitions' A0 abstracts, and its GDS
 takes the A1 tile's layout and the A0 store's. The new status flop takes its
 clock from a leaf of the top's tree in the south strip and joins scan chain
-21, which grows by one flop. The STATUS word's bit 5 crosses to ``reg_clk``
+20, which grows by one flop. The STATUS word's bit 5 crosses to ``reg_clk``
 with the rest of the word.
 
 The hand-off files of A1 are those of section 2, written by ``make
@@ -310,9 +305,9 @@ handoff`` into ``build/handoff/a1/`` from the patched databases
 (``a1_rounding`` at the tile, ``a1_status`` at the top). The A1 store is
 the A0 store, and its files are the same byte for byte. At the tile and
 the top, the LEF abstract and the constraints of each mode equal A0's, and
-the netlist, SPEF and GDS differ. The tile's timing models differ at TT and
-FF and not at SS. The A1 top's timing models are written with the A1
+the netlist, SPEF and GDS differ. The tile's timing models differ at every
+corner. The A1 top's timing models are written with the A1
 tile's models and differ at every corner. The clock insertion delays of
 section 4 are the same for A1. The comparison of A0 and A1 GDS found no
-difference below V1 at the tile and the top, with 64 and 383 shapes
-changed on V1 (``make a1-masks``, run 163).
+difference below V1 at the tile and the top, with 59 and 328 shapes
+changed on V1 (``make a1-masks``, run 167).

@@ -86,3 +86,4 @@ run,level,stage,cells,registers,area_um2,slvt_pct,estimate_slack_ns,wns_ns,tns_n
 167,wgu_tile (rounding select kept; select slack for A1; whole sign-off),final,44299,11219,7524.8,7.5,n/a,0.006,0.000,0.010,n/a,0,167_row_stores_closure.rst
 167,wgu_store (whole sign-off; bank-grant bench),final,57112,9937,8442.6,20.5,n/a,0.001,0.000,0.001,n/a,0,167_row_stores_closure.rst
 167,wgu_top (ports repaired against the hierarchy's clock mean; whole sign-off),final,34546,7051,5160.9,22.2,n/a,0.009,0.000,0.010,n/a,0,167_row_stores_closure.rst
+168,all levels A0 and A1 (whole sign-off level by level; store's own bench; A1 top proof; CI at the top's ECO),signoff,n/a,n/a,n/a,n/a,n/a,0.002,0.000,0.001,n/a,0,168_whole_runs_a1.rst

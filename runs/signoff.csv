@@ -55,17 +55,17 @@ wgu_top,setup_slack_ns,0.008068
 wgu_top,synth_cells,19449
 wgu_top,timed_endpoints,33170
 wgu_top,wire_length_um,621755
-wgu_top-a1,bench_pass_cycles,1353
-wgu_top-a1,cell_area_um2,6775.44
+wgu_top-a1,bench_pass_cycles,1338
+wgu_top-a1,cell_area_um2,5160.9
 wgu_top-a1,core_area_um2,194913
 wgu_top-a1,die_area_um2,196882
 wgu_top-a1,excepted_endpoints,388
 wgu_top-a1,exceptions,22
-wgu_top-a1,hold_slack_ns,0.005299
+wgu_top-a1,hold_slack_ns,0.002674
 wgu_top-a1,max_delays_ns,4.714
 wgu_top-a1,period_ns,0.714
-wgu_top-a1,power_mw,357.826
-wgu_top-a1,setup_slack_ns,0.010857
-wgu_top-a1,synth_cells,28709
-wgu_top-a1,timed_endpoints,41818
-wgu_top-a1,wire_length_um,689231
+wgu_top-a1,power_mw,362.036
+wgu_top-a1,setup_slack_ns,0.007399
+wgu_top-a1,synth_cells,19229
+wgu_top-a1,timed_endpoints,33174
+wgu_top-a1,wire_length_um,622539

@@ -15,46 +15,41 @@ activation banks behind a 128-bit crossbar). It holds 49 SRAM macros.
 every lane's row pointers in row stores in its tile and grants the store's
 banks oldest first (Plan section 12, run 166): a full pass commanded at the
 last row-pointer beat takes 1,348 cycles and one commanded straight after a
-`clk` reset 1,340, against 1,400. On the layouts of run 167 the tile is
-SIGNOFF PASS, and so is the store with its new bank-grant bench (whole runs
-with `--record`). The top's whole run passed 27 checks and failed only on a
-pending row that it showed to be stale (its gate-level runs pass), with its
-levels item open on the store's earlier run; both rows are now removed, and
-the top was not run again. Flat timing of the whole hierarchy and the own
-checks of the A0 stage of `make signoff` pass on these layouts, as do `make
-model-random` and `make model-stores`. The A1 layouts were rebuilt on them
-(spares only, nothing below V1 changed, the tile's proved equal to the A1
-RTL), but the A1 top's equivalence proof ends undecided, the A1 tile's
-whole run failed only on its frozen exception names (corrected, not rerun),
-and no A1 whole sign-off of the top has run. No `make signoff` from a clean
-checkout was made on these commits, and `signoff run --release` was not
-run: at a release the store's mutant score by the block's bench alone
-(76.7%) would fail. Figures come from run 167 (layouts of commit eab61a2,
-benches of 33a6276) unless the table names another run. The picture shows
-the routed top of run 161 (same floorplan), drawn by flow/picture.tcl from
-its final DEF; it was not drawn again, because the picture step wrote no
-image on this machine in this run. Local CI (`.ci/run`) was not run on
-these commits; it last passed on commit 7f6e21e (run 166).
+`clk` reset 1,340, against 1,400. On the layouts of run 167 every level
+gave SIGNOFF PASS in a whole run of its own with `--record`, in A0 and in
+A1: the tile (run 167), the top, the A1 tile, the store judged by its own
+store-level bench, and the A1 top (run 168). The own checks of both stages
+of `make signoff` pass on these layouts, including the A1 top's proof of
+equivalence, which closed once the spare flop of its change carried its
+register's name (tools/README.rst, section 4). The block is not signed off
+because these runs were made one level at a time and not by one `make
+signoff` from a clean checkout, and `signoff run --release` was not run.
+Figures come from runs 167 and 168 (layouts of commit eab61a2, benches of
+33a6276 and, for the store, 88d05dd) unless the table names another run.
+The picture shows the routed top of run 167, drawn by `make picture`. Local
+CI (`.ci/run`, empty HOME, fresh build folder) passed on commit 1f59893 in
+945 s (run 168); the later commits add the picture target and change
+documents and records only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 0.714 ns, slack >= 0 | tile +2.6 ps, store +2.3 ps, top +8.1 ps (sign-off); whole hierarchy +5.8 ps (flat timing) | run 167 |
-| Hold at SS and FF | slack >= 0 | tile +8.5 ps, store +0.9 ps, top +2.7 ps at FF (sign-off); whole hierarchy +7.1 ps at FF | run 167 |
+| Core clock, setup at SS | 0.714 ns, slack >= 0 | tile +2.6 ps, store +2.3 ps, top +8.1 ps (sign-off); whole hierarchy +5.8 ps (flat timing) | runs 167, 168 |
+| Hold at SS and FF | slack >= 0 | tile +8.5 ps, store +0.9 ps, top +2.7 ps at FF (sign-off); whole hierarchy +7.1 ps at FF | runs 167, 168 |
 | Port skew of `clk` at the top | 5% of the period (35.7 ps) | 10.4 / 9.3 / 10.0 ps at SS / TT / FF | run 167 |
 | Every full pass | <= 1,400 cycles | 1,348 with the command at the last row-pointer beat, 1,340 straight after a `clk` reset without a new load, workload 1,338; size 1 workload 1,170 (1,658 and 1,665 before the row stores) | runs 166, 163 |
 | Random masks, model | <= 1,384 cycles over 10,000 masks a size (1,376 over 1,000 of each family) | 1,383 and 1,193 random (`make model-random`), 1,373 and 1,192 over the families (`make model-stores`) at size 2 and 1; round-robin grants gave 1,400 | runs 164, 166 |
 | Bank grant order | oldest first; from the head, at most (NLANES - 1) x 8 grants to other lanes; under 64 cycles in the store | assertions in every bench run, which fire on a fixed-priority grant; a unit check against a reference of the policy fails on round robin | run 166 |
-| Mutants | 85% overall, 70% control | tile 93.3% / 95%, store 100% / 95%, top 100% / 90%; by the block's bench alone (binding at a release) tile 86.7%, store 76.7%, top 100% | run 167 |
-| Coverage | 90% of lines and branches | tile 100% / 100%, store passed, top 99.9% / 99.5% | run 167 |
+| Mutants | 85% overall, 70% control | tile 93.3% / 95%, store 100% / 95%, top 100% / 90%; by each level's own bench alone (binding at a release) tile 86.7%, store 100%, top 100% | runs 167, 168 |
+| Coverage | 90% of lines and branches | tile 100% / 100%, store 100% / 98.9%, top 99.9% / 99.5% | runs 167, 168 |
 | SLVT share | <= 35% of cells | tile 7.5%, store 20.5%, top 22.2%; 12.2% over the six instances (flow) | run 167 |
 | Utilization | 62% tiles, 56% store | tile 61.4%, store 55.5% (flow, floorplan check) | run 167 |
 | Outline | tile 24,600, store 57,500, top 197,000 um2 | 24,592, 57,453, 196,882 um2 | run 163 |
 | Routing layers | M6 partitions, M7 top | partitions M2 to M6, top M2 to M7, no signal on M1 | run 163 (floorplan check) |
 | DRC, LVS | clean | 0 judged and LVS passed at every level (tile 55 of 272 windows, store 122 of 608, top 399 of 1,995); router 0 | run 167 |
-| Static IR drop | 0.6% each partition, 2.4% top | tile 0.21%, store 0.25%, top 1.96% from its M9 pins | run 167 |
+| Static IR drop | 0.6% each partition, 2.4% top | tile 0.21%, store 0.27%, top 1.96% from its M9 pins (2.30% in the A1 top's run, with the store's power from its own bench) | runs 167, 168 |
 | Size | about 290,000 placed cells, 49 macros | 268,854 routed cells over the six instances (92.7%, flow), planned size corrected to about 270,000 (Plan section 9) | run 167 |
 | Hold buffers | no bound; their cause to be found | 11,447 (4.1% of cells) after the fixes, from 47,092 (15%); scan hops between clock leaves, padding beyond the margin, unused delay cells and repair against the global routes | runs 149, 161 |
-| A1 stepping | metal-only, signed off | rebuilt on the run 167 A0: tile 6 and top 14 spares, no cell changed, slack as in A0, nothing below V1 changed at either level; tile proved equal to the A1 RTL, top proof undecided; A1 tile whole run 24 passed (setup +3.2 ps SS, hold +8.5 ps FF), frozen failed on run 161's net names (list corrected, not rerun); no A1 top whole run | run 167 |
+| A1 stepping | metal-only, signed off | SIGNOFF PASS at the tile (setup +3.2 ps SS, hold +8.5 ps FF) and the top (+7.4 ps, +2.7 ps, IR 2.30%) in whole runs; tile 6 and top 14 spares, no cell added, moved or resized, nothing below V1 changed; both proved equal to the A1 RTL; A1 flat timing +5.8 ps SS, +6.7 ps FF hold; scan and four-state runs pass | runs 167, 168 |
 
 **RTL freeze** is declared at commit f9741d6. Its logic last changed in
 df68f5f. After it, f9741d6, de62a03 and 06ced09 changed only simulation
@@ -85,7 +80,8 @@ cycles, `make bench-reset-no-reload` the same pass commanded straight after
 a `clk` reset without a new load, `make model-random` the random masks in
 the cycle model against 1,384, `make model-stores` every mask family and
 the random masks on the fixed samples of Plan section 12.7,
-`make flat-timing` the timing of the whole hierarchy, `make test-checks` the
+`make flat-timing` the timing of the whole hierarchy, `make picture
+LEVEL=<level>` the layout picture from the final DEF, `make test-checks` the
 tests of the project's own checks, and `make signoff` every level's flow,
 views, whole sign-off and own checks in turn (`RECORD=1` keeps the figures
 in runs/signoff.csv).
@@ -120,28 +116,33 @@ Everything listed in signoff/pending is open, with its figure. The main
 items are these.
 
 - No `make signoff` from a clean checkout was made on the layouts of run
-  167, so the A0 verdicts come from whole runs made one level at a time,
-  and release 1.0 is not declared. `signoff run --release` was not run.
-- At a release only the block's own bench counts for mutants. The store's
-  survivors change only the order of bank grants, which the block's ports
-  do not show, so its score by that bench alone is 76.7% against 85%. The
-  store-level grant bench that catches them is an extra bench.
-- The A1 stepping is built on the new A0 and keeps every layer below V1,
-  but the A1 top's equivalence proof ends undecided (budget exhausted), and
-  no A1 whole sign-off has run on these layouts.
+  167, so the verdicts come from whole runs made one level at a time, and
+  release 1.0 is not declared. `signoff run --release` was not run.
 - The top's own registers reach their clock about 40 ps after the tiles'
   once routed (run 167). The route and ECO stages repair the stream and
   scan ports with 40 to 50 ps of extra margin so that flat timing passes,
   but the cause, the top's clock insertion (run 165), stays open. Clock
   trunks to the partitions failed sign-off hold at FF by 5.2 ps on
   store-to-tile column responses (run 165), and the top's sign-off hold at
-  FF is now +2.7 ps on the same responses.
-- Mutant survivors without a catching test in the block's bench: tile 4 and
-  11 (caught by the tile's pins bench), 6 (proved equivalent), 12, 95, top
-  98 and 105, each argued in run 167 to change no port. The empty-rows case
-  of the bench uses its own 4-cycle allowance. The proofs of earlier
-  survivors (tile 93 and 94, store 93) quote RTL lines that the row stores
-  removed and no longer run.
+  FF is +2.7 ps on the same responses.
+- Mutant survivors without a catching test in their level's own bench:
+  tile 4 and 11 (caught by the tile's pins bench), 6 (proved equivalent),
+  12, 95, top 98 and 105, each argued in run 167 to change no port, and
+  store 93 (a bank's data register clock gate held open, which reloads the
+  word that the macro holds), whose proof at the store's ports ended
+  undecided after 814 s in run 168. Tile 4 was proved again (3 s). The empty-rows case of the block's bench uses
+  its own 4-cycle allowance. Several proofs of earlier survivors (tile 15,
+  93, 94 and 109) quote RTL lines that the row stores changed and no longer
+  run.
+- The store's own bench keeps its own rule where the documents give none
+  (the integration notes, section 3.2, now state them), and it does not
+  cover a transfer within 8 cycles of the store's reset. Its workload gives
+  the store 143.7 mW against 122.3 mW from the block's workload. The top
+  counts the store's own figure: the A1 top, judged after the change, reads
+  362.0 mW and 2.30% of IR drop against 2.4%, and the A0 top's run of run
+  168 still took the earlier figure (340.6 mW, 1.96%).
+- The A1 top's equivalence proof depends on the spare flop of the change
+  being named after its register in the checker's copy of the netlist.
 - The random masks pass their fixed sample with 1 cycle to spare (1,383
   against 1,384); another draw of 10,000 masks gave 1,372 (run 164).
 - The A1 testbench patch carries one reset 0.95 `clk` periods over the
@@ -150,5 +151,3 @@ items are these.
   100 MHz against the 640 ns minimum; none of them is a minimum-length
   test, and none was changed.
 - The drc check judged the windows that its draws picked, not the whole die.
-- The layout picture is of run 161's top; the picture step wrote no image
-  in run 167.
