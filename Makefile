@@ -731,7 +731,10 @@ test-checks:
 # the A0 layouts of the same run. The store has no A1 change, so the A1 top
 # reads the store's A0 run. A failed step does not stop the rest, and the
 # summary at the end lists every step.
-SIGNOFF_LOCK = /var/cache/wgu-build/signoff.lock
+
+# Whole runs take turns through a lock in the build folder. Checkouts that
+# share a machine can point SIGNOFF_LOCK at one file.
+SIGNOFF_LOCK ?= build/signoff.lock
 SIGNOFF_LOGS = build/checks/signoff
 
 # The steps call make by its command name, so that make -n lists the recipe
