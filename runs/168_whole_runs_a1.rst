@@ -156,6 +156,14 @@ store's ports, expected equivalent, ended undecided after 814 s. The proofs
 of tile 15, 93, 94 and 109 quote lines that the row stores changed, and
 were not run.
 
+Release bars were then applied with ``signoff run --release`` (without
+``--record``, its folder outside the build folder) at the tile and the
+store. The tile gave SIGNOFF PASS with 29 passed: by its own bench alone
+26 of 30 mutants (85% needed) and 19 of 20 in control, 100% of lines and
+99.6% of branches, and every figure within the record check's tolerance of
+runs/signoff.csv. The store gave SIGNOFF PASS with 29 passed: by its own bench alone 30 of 30 mutants and 19 of 20 in control, 100% of lines and 98.9% of branches, with its figures within the record check's tolerance. The top and the A1
+levels were not run with ``--release``.
+
 
 6 A1 Checks of the Project
 ==========================
@@ -170,10 +178,18 @@ levels.
 =============
 
 No ``make signoff`` from a clean checkout ran, so the runs above were made
-one level at a time on layouts built in run 167, and no ``--release`` run
-was made. The top was not judged again with the store's new power figure.
+one level at a time on layouts built in run 167, and ``--release`` ran
+at the tile and the store alone. The top was not judged again with the store's new power figure.
 The hand-off views were written again on these layouts (``make handoff-*``
 for both steppings and every level, each file check passing), but not
 through ``make handoff``, whose first step would have routed the tile and
 the store again in a build folder whose stamps predate the route script of
-run 167. The top's clock insertion was not changed.
+run 167. In a copy of that build folder, ``make final views`` ran the
+tile's and the store's route and ECO stages again with the committed
+scripts, and both gave the same databases byte for byte, so no later stage
+ran. The top's GDS was merged again there because its merge stamp names
+the partition abstracts by their full paths, and ``make a1-current`` then
+built both A1 layouts again, with the same databases and DEFs. The merged
+GDS files of the top and the A1 top differ in their bytes from those that
+were signed off, which was not traced further. The top's clock insertion was
+not changed.

@@ -23,7 +23,8 @@ of `make signoff` pass on these layouts, including the A1 top's proof of
 equivalence, which closed once the spare flop of its change carried its
 register's name (tools/README.rst, section 4). The block is not signed off
 because these runs were made one level at a time and not by one `make
-signoff` from a clean checkout, and `signoff run --release` was not run.
+signoff` from a clean checkout. `signoff run --release` gave the tile and
+the store SIGNOFF PASS (run 168), and was not run at the top or in A1.
 Figures come from runs 167 and 168 (layouts of commit eab61a2, benches of
 33a6276 and, for the store, 88d05dd) unless the table names another run.
 The picture shows the routed top of run 167, drawn by `make picture`. Local
@@ -117,7 +118,8 @@ items are these.
 
 - No `make signoff` from a clean checkout was made on the layouts of run
   167, so the verdicts come from whole runs made one level at a time, and
-  release 1.0 is not declared. `signoff run --release` was not run.
+  release 1.0 is not declared. `signoff run --release` ran at the tile
+  and the store only.
 - The top's own registers reach their clock about 40 ps after the tiles'
   once routed (run 167). The route and ECO stages repair the stream and
   scan ports with 40 to 50 ps of extra margin so that flat timing passes,
