@@ -29,8 +29,9 @@ Figures come from runs 167 and 168 (layouts of commit eab61a2, benches of
 33a6276 and, for the store, 88d05dd) unless the table names another run.
 The picture shows the routed top of run 167, drawn by `make picture`. Local
 CI (`.ci/run`, empty HOME, fresh build folder) passed on commit 1f59893 in
-945 s (run 168); the later commits add the picture target and change
-documents and records only.
+945 s (run 168); the later commits add the picture target, move the lock
+of `make signoff` into the build folder, and change documents and records,
+none of which CI runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
