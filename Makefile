@@ -907,3 +907,61 @@ bench-reset-no-reload:
 	  { echo "bench-reset-no-reload: FAIL, the pass straight after rst_n took PASS_CYCLES $$cycles, over the limit of $(RESET_NO_RELOAD_LIMIT)"; exit 1; }
 	@test "$$(grep -v '^- ' $(RESET_NO_RELOAD_LOG) | tail -1)" = "BENCH PASS" || { echo "bench-reset-no-reload: no BENCH PASS line"; exit 1; }
 	@! grep -q -E 'BENCH FAIL|%Error|^ERROR' $(RESET_NO_RELOAD_LOG) || { echo "bench-reset-no-reload: errors in $(RESET_NO_RELOAD_LOG)"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Loads behind a full pass and accesses across rst_n, at both sizes
+# ----------------------------------------------------------------------------
+
+# loads_hide and reset_access at LANES_PER_TILE 2 and 1, each from one bench
+# build per size. A run passes only with BENCH PASS as its last line.
+SIZES_DIR         = $(CHECK_DIR)/sizes
+SIZES_DEFINES_2   = $(NO_LEAD_DEFINES)
+SIZES_DEFINES_1   = $(SIZE1_DEFINES)
+RESET_ACCESS_SEED = 13
+LOADS_HIDE_SEED   = 14
+
+.PHONY: bench-sizes bench-loads-hide bench-reset-access
+
+bench-sizes:
+	@test -f design.json || { echo "bench-sizes: design.json is missing"; exit 1; }
+	@test -n "$(NO_LEAD_TOP)" || { echo "bench-sizes: design.json names no bench"; exit 1; }
+	@rm -rf $(SIZES_DIR)/size2/obj $(SIZES_DIR)/size1/obj
+	@mkdir -p $(SIZES_DIR)/size2 $(SIZES_DIR)/size1
+	timeout 1800 $(BENCH_SIZE1_CMD) --top-module $(NO_LEAD_TOP) --Mdir $(SIZES_DIR)/size2/obj -o bench \
+	  $(addprefix +incdir+,$(NO_LEAD_INCLUDES)) $(addprefix +define+,$(SIZES_DEFINES_2)) \
+	  $(NO_LEAD_FILES) > $(SIZES_DIR)/size2/build.log 2>&1 || \
+	  { tail -30 $(SIZES_DIR)/size2/build.log; echo "bench-sizes: build at size 2 failed"; exit 1; }
+	timeout 1800 $(BENCH_SIZE1_CMD) --top-module $(NO_LEAD_TOP) --Mdir $(SIZES_DIR)/size1/obj -o bench \
+	  $(addprefix +incdir+,$(NO_LEAD_INCLUDES)) $(addprefix +define+,$(SIZES_DEFINES_1)) \
+	  $(NO_LEAD_FILES) > $(SIZES_DIR)/size1/build.log 2>&1 || \
+	  { tail -30 $(SIZES_DIR)/size1/build.log; echo "bench-sizes: build at size 1 failed"; exit 1; }
+
+bench-loads-hide: bench-sizes
+	@failed=""; \
+	  for size in 2 1; do \
+	    log=$(SIZES_DIR)/size$$size/loads_hide.log; \
+	    timeout 600 $(SIZES_DIR)/size$$size/obj/bench +test=loads_hide +seed=$(LOADS_HIDE_SEED) +period_ns=0.714 > $$log 2>&1; \
+	    grep -E '^NOTE loads_hide_margin|^ERROR|^FIGURE' $$log | sed "s/^/size $$size  /"; \
+	    if grep -q "LANES_PER_TILE $$size," $$log && [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] \
+	       && ! grep -q -E 'BENCH FAIL|%Error|^ERROR' $$log; then \
+	      echo "pass  loads_hide at size $$size"; \
+	    else \
+	      echo "FAIL  loads_hide at size $$size, see $$log"; failed="$$failed $$size"; \
+	    fi; \
+	  done; \
+	  test -z "$$failed" || { echo "bench-loads-hide: failed at size$$failed"; exit 1; }
+
+bench-reset-access: bench-sizes
+	@failed=""; \
+	  for size in 2 1; do \
+	    log=$(SIZES_DIR)/size$$size/reset_access.log; \
+	    timeout 600 $(SIZES_DIR)/size$$size/obj/bench +test=reset_access +seed=$(RESET_ACCESS_SEED) +period_ns=0.714 > $$log 2>&1; \
+	    grep -E '^NOTE reset_access|^ERROR' $$log | sed "s/^/size $$size  /"; \
+	    if grep -q "LANES_PER_TILE $$size," $$log && [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] \
+	       && ! grep -q -E 'BENCH FAIL|%Error|^ERROR' $$log; then \
+	      echo "pass  reset_access at size $$size"; \
+	    else \
+	      echo "FAIL  reset_access at size $$size, see $$log"; failed="$$failed $$size"; \
+	    fi; \
+	  done; \
+	  test -z "$$failed" || { echo "bench-reset-access: failed at size$$failed"; exit 1; }

@@ -208,6 +208,8 @@ module wgu_tb;
   bit     load_stopped;
   int     load_gap_percent;
   longint headers_taken;
+  longint header_cycle;
+  longint previous_header_cycle;
   longint payload_taken;
   longint last_payload_cycle;
   longint pointer_cycle = -1;
@@ -381,6 +383,8 @@ module wgu_tb;
       if (load_valid && load_ready === 1'b1) begin
         if (!packet_open) begin
           headers_taken++;
+          previous_header_cycle = header_cycle;
+          header_cycle          = clk_cycle;
         end else begin
           payload_taken++;
           last_payload_cycle = clk_cycle;
@@ -524,10 +528,6 @@ module wgu_tb;
           acknowledge_cycle = clk_cycle;
           ack_in_core_reset = low_samples > 0;
           access_ok         = 1'b1;
-          // The reg_clk copy of rst_n takes two edges to assert, so an
-          // acknowledge up to then ends a trip that finished before the reset
-          if (clk_domain(access_address) && low_samples > 2)
-            fail($sformatf("access to %h acknowledged at the %0d-th reg_clk edge of rst_n", access_address, low_samples));
           break;
         end
         if (reg_cycle > deadline) begin
@@ -593,6 +593,35 @@ module wgu_tb;
     reg_read(address, data);
     if (data !== expected) fail($sformatf("%s: read %h from %h, expected %h", what, data, address, expected));
   endtask
+
+  // clk-domain acknowledge against rst_n
+  // reg_ack must not rise at any reg_clk edge from the assertion of rst_n up
+  // to the first edge after its release, because the reg_clk copy of rst_n
+  // releases at that edge at the earliest. The rise itself is timed, so an
+  // acknowledge driven just before the assertion and sampled after it passes.
+  bit      core_fell = 1'b0;
+  realtime core_fall_time;
+  realtime core_rise_time;
+  realtime ack_rise_time;
+
+  always @(negedge rst_n) begin
+    core_fell      = 1'b1;
+    core_fall_time = $realtime;
+  end
+
+  always @(posedge rst_n) core_rise_time = $realtime;
+
+  always @(posedge reg_ack) begin
+    ack_rise_time = $realtime;
+    if (core_fell && reg_rst_n === 1'b1 && clk_domain(reg_addr) && $realtime > core_fall_time) begin
+      if (core_rise_time <= core_fall_time)
+        fail($sformatf("access to %h acknowledged %0.3f ns after rst_n was asserted, with rst_n still low", reg_addr,
+                       $realtime - core_fall_time));
+      else if ($realtime < core_rise_time + reg_period)
+        fail($sformatf("access to %h acknowledged at the first reg_clk edge after rst_n rose, %0.3f ns after it", reg_addr,
+                       $realtime - core_rise_time));
+    end
+  end
 
   // Handshake and interrupt rules at every reg_clk edge
   always @(posedge reg_clk) begin
@@ -2698,6 +2727,561 @@ module wgu_tb;
   endtask
 
   // ==========================================================================
+  // reset_access
+  // ==========================================================================
+  // rst_n is asserted in each reg_clk cycle of a clk-domain access, at each
+  // clk edge of that cycle. An access acknowledged before the assertion has
+  // completed. Any other access must take effect once after the reset, on
+  // the reset state.
+  localparam int ACCESS_CLEAR       = 0;
+  localparam int ACCESS_STATUS      = 1;
+  localparam int ACCESS_PASS_CYCLES = 2;
+  localparam int ACCESS_KINDS       = 3;
+  localparam int ACCESS_ENTRIES     = 32;
+  localparam int EDGES_PER_CYCLE    = 6;
+
+  // A second clear would be applied right after the first one ends, so
+  // SECOND_CLEAR_WAIT clk cycles are enough to see its done bit
+  localparam int SECOND_CLEAR_WAIT = 600;
+
+  int accesses_met;
+  int accesses_completed;
+  int placements_missed;
+
+  function automatic string access_name(input int kind);
+    case (kind)
+      ACCESS_CLEAR:  return "clear written to COMMAND";
+      ACCESS_STATUS: return "STATUS read";
+      default:       return "PASS_CYCLES read";
+    endcase
+  endfunction
+
+  function automatic logic [15:0] access_register(input int kind);
+    case (kind)
+      ACCESS_CLEAR:  return ADDR_COMMAND;
+      ACCESS_STATUS: return ADDR_STATUS;
+      default:       return ADDR_PASS_CYCLES;
+    endcase
+  endfunction
+
+  // State that the access reads or changes, set away from the reset state
+  task automatic prepare_access(input int kind, output logic [31:0] kept);
+    kept = 32'd0;
+    case (kind)
+      ACCESS_CLEAR: begin
+        run_pass(ROWS, 0, 0);
+        accumulators_at_risk = 1'b1;
+      end
+      ACCESS_STATUS: begin
+        reg_write_word(ADDR_COMMAND, command_word(OP_NONE, 0, 0, 0, 1'b0));
+        command_error = 1'b1;
+        kept = expected_status(1'b0);
+      end
+      default: begin
+        run_pass(ROWS, 0, 0);
+        reg_read(ADDR_PASS_CYCLES, kept);
+        if (kept == 32'd0) fail("PASS_CYCLES reads 0 after a pass");
+      end
+    endcase
+  endtask
+
+  // The clear must show in STATUS once its write is acknowledged, end with
+  // done, and not run a second time
+  task automatic check_clear_once(input string what);
+    logic [31:0] status;
+    reg_read(ADDR_STATUS, status);
+    if (status[1:0] === 2'b00) begin
+      fail($sformatf("%s: STATUS %h after the acknowledge, so the clear did not run", what, status));
+      run_clear();
+      return;
+    end
+    model_call(MODEL_CLEAR, 0);
+    wait_done(1000, what);
+    clk_wait(SECOND_CLEAR_WAIT);
+    check_status({what, ", STATUS after waiting for a second done"});
+    run_drain(ACCESS_ENTRIES / PER_BEAT, 1'b0);
+  endtask
+
+  // reg_clk edges from the request to the edge that shows reg_ack
+  task automatic access_span(input int kind, output int span);
+    logic [31:0] kept;
+    logic [31:0] data;
+    bit          ok;
+    prepare_access(kind, kept);
+    fork reg_access(kind == ACCESS_CLEAR, access_register(kind), command_word(OP_CLEAR, 0, 0, 0, 1'b0), data, ok); join_none
+    wait (reg_req === 1'b1);
+    span = 0;
+    while (reg_ack !== 1'b1) begin
+      @(posedge reg_clk);
+      span++;
+    end
+    wait (!reg_lock);
+    if (kind == ACCESS_CLEAR) check_clear_once("clear without a reset");
+    else if (data !== kept)
+      fail($sformatf("%s without a reset: read %h, expected %h", access_name(kind), data, kept));
+    $display("NOTE %s: reg_ack seen %0d reg_clk edges after the request", access_name(kind), span);
+  endtask
+
+  task automatic access_across_reset(input int kind, input int cycle, input int edge_number);
+    logic [31:0] kept;
+    logic [31:0] data;
+    logic [31:0] expected;
+    bit          ok;
+    bit          placed;
+    bit          completed;
+    realtime     cycle_end;
+    realtime     asserted;
+    string       what;
+
+    what = $sformatf("%s, rst_n in reg_clk cycle %0d at clk edge %0d", access_name(kind), cycle, edge_number);
+    prepare_access(kind, kept);
+    fork reg_access(kind == ACCESS_CLEAR, access_register(kind), command_word(OP_CLEAR, 0, 0, 0, 1'b0), data, ok); join_none
+
+    // Cycle 0 runs from the request to the first reg_clk edge after it
+    wait (reg_req === 1'b1);
+    cycle_end = $realtime - hold_reg() + reg_period;
+    for (int i = 0; i < cycle; i++) begin
+      @(posedge reg_clk);
+      cycle_end = $realtime + reg_period;
+    end
+    repeat (edge_number + 1) @(posedge clk);
+
+    // assert_resets acts a tenth of a clk period after the edge
+    placed = $realtime + clk_period * 0.1 < cycle_end;
+    if (placed) begin
+      assert_resets(1'b1, 1'b0);
+      asserted = core_fall_time;
+      hold_reset();
+      release_resets(1'b1, 1'b0);
+    end
+    wait (!reg_lock);
+    if (!ok) begin
+      fail($sformatf("%s: the access was cut off by rst_n alone", what));
+      return;
+    end
+
+    completed = !placed || ack_rise_time < asserted;
+    if (!placed) placements_missed++;
+    else if (completed) accesses_completed++;
+    else accesses_met++;
+    if (kind == ACCESS_CLEAR) begin
+      if (completed && placed) begin
+        check_status({what, ", STATUS after a clear that the reset cut short"});
+        run_clear();
+      end else begin
+        check_clear_once(what);
+      end
+    end else begin
+      expected = completed ? kept : 32'd0;
+      if (data !== expected && completed)
+        fail($sformatf("%s: read %h, expected %h as acknowledged before the reset", what, data, expected));
+      else if (data !== expected)
+        fail($sformatf("%s: read %h, expected the state after the reset, %h", what, data, expected));
+    end
+    if (placed) expect_read(ADDR_PASS_CYCLES, 32'd0, {what, ", PASS_CYCLES after the reset"});
+  endtask
+
+  task automatic test_reset_access();
+    start_up();
+    reset_access_cases();
+  endtask
+
+  task automatic reset_access_cases();
+    int spans [ACCESS_KINDS];
+    int longest;
+    model_call(MODEL_OPERANDS, 0);
+    plan_random(ROWS, ACCESS_ENTRIES, COLUMNS);
+    reload_all(ROWS, COLUMNS);
+
+    accesses_met       = 0;
+    accesses_completed = 0;
+    placements_missed  = 0;
+    longest            = 0;
+    for (int kind = 0; kind < ACCESS_KINDS; kind++) begin
+      access_span(kind, spans[kind]);
+      if (spans[kind] > longest) longest = spans[kind];
+    end
+
+    // The kinds take turns, so a fault in the last cycles shows for each
+    for (int cycle = 0; cycle <= longest; cycle++)
+      for (int edge_number = 0; edge_number < EDGES_PER_CYCLE; edge_number++)
+        for (int kind = 0; kind < ACCESS_KINDS; kind++)
+          if (cycle <= spans[kind]) access_across_reset(kind, cycle, edge_number);
+    $display("NOTE reset_access: %0d accesses met rst_n, %0d were acknowledged before it, %0d clk edges fell past their reg_clk cycle",
+             accesses_met, accesses_completed, placements_missed);
+  endtask
+
+  // ==========================================================================
+  // loads_hide
+  // ==========================================================================
+  // Full masks of the families of the throughput study. Row lengths are drawn
+  // as the reference model draws them, and the columns of a row without
+  // repetition and in order, except in the short rows to slot 120, whose
+  // columns are drawn one by one as mask_shapes draws them.
+  localparam int FAMILY_RANDOM        = 0;
+  localparam int FAMILY_LEADING_BAND  = 1;
+  localparam int FAMILY_MIDDLE_BAND   = 2;
+  localparam int FAMILY_TRAILING_BAND = 3;
+  localparam int FAMILY_SHORT_LEADING = 4;
+  localparam int FAMILY_SHORT_MIXED   = 5;
+  localparam int FAMILY_LONG_ROW      = 6;
+  localparam int FAMILY_LONG_LAST_ROW = 7;
+  localparam int FAMILY_ONE_PER_WORD  = 8;
+  localparam int FAMILY_SLOT_120      = 12;
+
+  // Four and three short rows a word and the short rows first, then the rest
+  localparam int HIDE_FAMILIES [15] = '{11, 10, 4, 5, 0, 0, 0, 1, 2, 3, 6, 7, 8, 9, 12};
+
+  typedef int lengths_t [$];
+
+  function automatic string family_name(input int family);
+    case (family)
+      FAMILY_RANDOM:        return "random";
+      FAMILY_LEADING_BAND:  return "empty_leading_band";
+      FAMILY_MIDDLE_BAND:   return "empty_middle_band";
+      FAMILY_TRAILING_BAND: return "empty_trailing_band";
+      FAMILY_SHORT_LEADING: return "short_rows_leading";
+      FAMILY_SHORT_MIXED:   return "short_rows_mixed";
+      FAMILY_LONG_ROW:      return "long_row";
+      FAMILY_LONG_LAST_ROW: return "long_last_row";
+      FAMILY_SLOT_120:      return "short_rows_to_slot_120";
+      default:              return $sformatf("%0d_short_rows_per_word", family - FAMILY_ONE_PER_WORD + 1);
+    endcase
+  endfunction
+
+  function automatic lengths_t composition(input int total, input int parts);
+    int       cuts [$];
+    int       previous;
+    lengths_t lengths;
+    for (int i = 0; i + 1 < parts; i++) cuts.push_back(below(STREAM_TEST, total + 1));
+    cuts.sort();
+    cuts.push_back(total);
+    previous = 0;
+    foreach (cuts[i]) begin
+      lengths.push_back(cuts[i] - previous);
+      previous = cuts[i];
+    end
+    return lengths;
+  endfunction
+
+  function automatic bit in_band(input int family, input int slot);
+    int first;
+    first = (family == FAMILY_LEADING_BAND) ? 0 : (family == FAMILY_MIDDLE_BAND) ? ROWS / 4 : ROWS / 2;
+    return slot * NLANES >= first && slot * NLANES < first + ROWS / 2;
+  endfunction
+
+  // Row lengths of one lane, by slot
+  function automatic lengths_t family_lengths(input int family);
+    lengths_t lengths;
+    lengths_t parts;
+    int       count;
+    int       other;
+    int       swap;
+    for (int slot = 0; slot < SLOTS; slot++) lengths.push_back(0);
+    case (family)
+      FAMILY_RANDOM: lengths = composition(ENTRIES, SLOTS);
+      FAMILY_LEADING_BAND, FAMILY_MIDDLE_BAND, FAMILY_TRAILING_BAND: begin
+        count = 0;
+        for (int slot = 0; slot < SLOTS; slot++) if (!in_band(family, slot)) count++;
+        parts = composition(ENTRIES, count);
+        count = 0;
+        for (int slot = 0; slot < SLOTS; slot++) if (!in_band(family, slot)) lengths[slot] = parts[count++];
+      end
+      FAMILY_SHORT_LEADING, FAMILY_SHORT_MIXED: begin
+        parts = composition(ENTRIES - SLOTS * 7 / 8, SLOTS / 8);
+        for (int slot = 0; slot < SLOTS; slot++) lengths[slot] = (slot < SLOTS * 7 / 8) ? 1 : parts[slot - SLOTS * 7 / 8];
+        if (family == FAMILY_SHORT_MIXED) begin
+          for (int slot = SLOTS - 1; slot > 0; slot--) begin
+            other          = below(STREAM_TEST, slot + 1);
+            swap           = lengths[slot];
+            lengths[slot]  = lengths[other];
+            lengths[other] = swap;
+          end
+        end
+      end
+      FAMILY_LONG_ROW:      lengths[below(STREAM_TEST, SLOTS)] = ENTRIES;
+      FAMILY_LONG_LAST_ROW: lengths[SLOTS - 1] = ENTRIES;
+      FAMILY_SLOT_120: begin
+        for (int slot = 0; slot <= 120; slot += 4) lengths[slot] = 1;
+        lengths[SLOTS - 1] = ENTRIES - 31;
+      end
+      default: begin
+        count = family - FAMILY_ONE_PER_WORD + 1;
+        for (int slot = 0; slot < SLOTS - 4; slot++) if (slot % 4 < count) lengths[slot] = 1;
+        lengths[SLOTS - 1] = ENTRIES - (SLOTS / 4 - 1) * count;
+      end
+    endcase
+    return lengths;
+  endfunction
+
+  task automatic plan_family(input int family);
+    lengths_t lengths;
+    int       row [$];
+    bit       taken [COLUMNS];
+    int       column;
+    int       entry;
+    for (int lane = 0; lane < NLANES; lane++) begin
+      lengths = family_lengths(family);
+      entry   = 0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        row.delete();
+        while (row.size() < lengths[slot]) begin
+          column = below(STREAM_TEST, COLUMNS);
+          if (family == FAMILY_SLOT_120) begin
+            row.push_back(column);
+          end else if (!taken[column]) begin
+            taken[column] = 1'b1;
+            row.push_back(column);
+          end
+        end
+        if (family != FAMILY_SLOT_120) begin
+          foreach (row[i]) taken[row[i]] = 1'b0;
+          row.sort();
+        end
+        foreach (row[i]) plan_index[lane][entry + i] = 16'(row[i]);
+        entry += row.size();
+        plan_pointer[slot * NLANES + lane] = 16'(entry);
+      end
+      plan_total[lane] = entry;
+    end
+  endtask
+
+  // Apply edge of a pass command
+  // The apply is not seen at the ports, so it is found by calibration. A
+  // train of one-beat activation packets into the pass's own column buffer
+  // runs across the command. A header taken at or before the apply edge lets
+  // its payload through, and the first header taken after it holds its
+  // payload until the pass ends. Trains one clk cycle apart narrow the apply
+  // down to one edge.
+  //
+  // The crossing then has to take the same time for every timed command.
+  // Both clocks are periodic, so each timed command is written at the same
+  // phase of the two, and a reg_rst_n pulse just before it clears both sides
+  // of the crossing, whose own traffic would otherwise delay the command by
+  // whole reg_clk cycles. The acknowledge must then come as many clk cycles
+  // after the request as at the calibration.
+  localparam int APPLY_TRAINS = 4;
+
+  longint phase_reg_cycles;
+  longint phase_clk_cycles;
+  longint phase_reg_edge;
+  longint phase_clk_request;
+  int     apply_offset;
+  int     acknowledge_offset;
+  bit     train_stop;
+
+  function automatic longint common_divisor(input longint first, input longint second);
+    longint rest;
+    while (second != 0) begin
+      rest   = first % second;
+      first  = second;
+      second = rest;
+    end
+    return first;
+  endfunction
+
+  // reg_rst_n for the minimum length from a reg_clk edge at the calibrated
+  // phase, then the interrupt enabled again
+  task automatic crossing_reset();
+    wait (!reg_lock);
+    do @(posedge reg_clk); while ((reg_cycle - phase_reg_edge) % phase_reg_cycles != 0);
+    #(hold_reg());
+    reg_rst_n   = 1'b0;
+    irq_enabled = 1'b0;
+    hold_reset();
+    @(posedge reg_clk);
+    #(hold_reg());
+    reg_rst_n         = 1'b1;
+    reg_release_cycle = reg_cycle;
+    reg_write_word(ADDR_IRQ_ENABLE, 32'd1);
+  endtask
+
+  task automatic check_phase(input string what);
+    if (phase_clk_request < 0) phase_clk_request = command_request;
+    if ((command_request - phase_clk_request) % phase_clk_cycles != 0)
+      fail($sformatf("%s: the command was not raised at the calibrated clock phase", what));
+    else if (acknowledge_offset >= 0 && command_acknowledge - command_request != longint'(acknowledge_offset))
+      fail($sformatf("%s: acknowledged %0d clk cycles after the request, %0d at the calibration, so the apply edge is not known",
+                     what, command_acknowledge - command_request, acknowledge_offset));
+  endtask
+
+  task automatic apply_train(input int buffer, input int delay, output longint low, output longint high);
+    longint first;
+    longint last;
+    bit     found;
+    bit     watched;
+    string  what;
+    what    = $sformatf("apply train %0d", delay);
+    watched = 1'b0;
+    crossing_reset();
+    train_stop = 1'b0;
+    fork
+      begin
+        clk_wait(delay);
+        while (!train_stop) send_load(KIND_COLUMNS, buffer, 0, 0, 1);
+      end
+      begin
+        int held;
+        held = 0;
+        for (int cycle = 0; cycle < 2000 && held < PROBE_HELD; cycle++) begin
+          @(posedge clk);
+          if (load_valid && load_ready !== 1'b1 && packet_open && packet_kind == KIND_COLUMNS) held++;
+          else held = 0;
+        end
+        found      = held >= PROBE_HELD;
+        first      = previous_header_cycle;
+        last       = header_cycle - 1;
+        train_stop = 1'b1;
+        watched    = 1'b1;
+      end
+    join_none
+    start_pass(ROWS, buffer, buffer);
+    check_phase(what);
+    if (acknowledge_offset < 0) acknowledge_offset = int'(command_acknowledge - command_request);
+    model_call(MODEL_PASS, ROWS, buffer, buffer);
+    check_model("pass");
+    wait (watched);
+    wait_done(1000, what);
+    wait (!load_lock);
+    if (!found) fail($sformatf("%s: no activation payload was held, so the apply edge was not found", what));
+    low  = first - command_request;
+    high = last - command_request;
+    $display("NOTE %s: apply %0d to %0d clk cycles after the request, acknowledge %0d after it", what, low, high,
+             command_acknowledge - command_request);
+  endtask
+
+  task automatic locate_apply(input int buffer);
+    longint low;
+    longint high;
+    longint train_low;
+    longint train_high;
+    longint clk_ps;
+    longint reg_ps;
+    clk_ps             = 2 * longint'($rtoi(clk_period * 500.0 + 0.5));
+    reg_ps             = 2 * longint'($rtoi(reg_period * 500.0 + 0.5));
+    phase_reg_cycles   = clk_ps / common_divisor(clk_ps, reg_ps);
+    phase_clk_cycles   = reg_ps / common_divisor(clk_ps, reg_ps);
+    phase_clk_request  = -1;
+    acknowledge_offset = -1;
+    if (phase_reg_cycles > 4000) fail($sformatf("the clocks repeat their phase only every %0d reg_clk cycles", phase_reg_cycles));
+    @(posedge reg_clk);
+    phase_reg_edge = reg_cycle + 1;
+
+    low  = 0;
+    high = 1 << 20;
+    for (int delay = 0; delay < APPLY_TRAINS && low < high; delay++) begin
+      apply_train(buffer, delay, train_low, train_high);
+      if (train_low > low) low = train_low;
+      if (train_high < high) high = train_high;
+    end
+    if (low > high) fail("the apply trains disagree on the apply edge");
+    else if (low < high) $display("NOTE the apply edge is known to within %0d clk cycles, and the earliest is used", high - low + 1);
+    apply_offset = int'(low);
+    $display("NOTE apply edge %0d clk cycles after the request, acknowledge %0d after it", apply_offset,
+             acknowledge_offset);
+  endtask
+
+  // Row operands and activations for the other buffers, offered without
+  // gaps from the apply edge of a full pass (A), must all be taken no later
+  // than the edge that sets done (A + PASS_CYCLES)
+  localparam int HIDDEN_BEATS = 2 + 256 + 512;
+
+  bit     hidden_watch = 1'b0;
+  longint hidden_stalls;
+  longint hide_least_margin;
+
+  always @(posedge clk) if (hidden_watch && load_valid && load_ready !== 1'b1) hidden_stalls++;
+
+  task automatic hidden_loads(input int family, input bit columns_first, input int buffer);
+    logic [31:0] cycles;
+    longint      apply;
+    longint      rows_last;
+    longint      columns_last;
+    longint      last;
+    longint      gaps;
+    longint      margin;
+    bit          sent;
+    string       order;
+    string       what;
+    if (columns_first) order = "activations_first";
+    else order = "rows_first";
+    what = $sformatf("%s, %s, pass on buffers %0d", family_name(family), order, buffer);
+    model_call(MODEL_OPERANDS, 1 - buffer);
+    sent = 1'b0;
+    crossing_reset();
+    fork
+      begin
+        wait (reg_req === 1'b1);
+        apply = request_cycle + longint'(apply_offset);
+        do @(posedge clk); while (clk_cycle < apply);
+        hidden_stalls = 0;
+        hidden_watch  = 1'b1;
+        if (columns_first) begin
+          send_load(KIND_COLUMNS, 1 - buffer, 0, 0, 512);
+          columns_last = last_payload_cycle;
+          send_load(KIND_ROWS, 1 - buffer, 0, 0, 256);
+          rows_last = last_payload_cycle;
+        end else begin
+          send_load(KIND_ROWS, 1 - buffer, 0, 0, 256);
+          rows_last = last_payload_cycle;
+          send_load(KIND_COLUMNS, 1 - buffer, 0, 0, 512);
+          columns_last = last_payload_cycle;
+        end
+        hidden_watch = 1'b0;
+        sent         = 1'b1;
+      end
+    join_none
+    start_pass(ROWS, buffer, buffer);
+    check_phase(what);
+    model_call(MODEL_PASS, ROWS, buffer, buffer);
+    check_model("pass");
+    wait_done(1000, what);
+    wait (sent);
+    reg_read(ADDR_PASS_CYCLES, cycles);
+
+    last   = (rows_last > columns_last) ? rows_last : columns_last;
+    gaps   = last - apply - longint'(HIDDEN_BEATS) - hidden_stalls;
+    margin = apply + longint'(cycles) - last;
+    $display("NOTE %s: PASS_CYCLES %0d, last row-operand beat at A + %0d, last activation beat at A + %0d", what,
+             cycles, rows_last - apply, columns_last - apply);
+    $display("NOTE loads_hide_margin %s %s %0d", family_name(family), order, margin);
+    if (gaps != 0) fail($sformatf("%s: the testbench left %0d clk cycles without an offer", what, gaps));
+    if (margin < 0)
+      fail($sformatf("%s: the last load beat was taken at A + %0d, %0d clk cycles after the edge that set done (A + %0d)",
+                     what, last - apply, -margin, cycles));
+    if (margin < hide_least_margin) hide_least_margin = margin;
+  endtask
+
+  task automatic test_loads_hide();
+    start_up();
+    loads_hide_cases();
+  endtask
+
+  task automatic loads_hide_cases();
+    int buffer;
+    model_call(MODEL_OPERANDS, 0);
+    plan_family(FAMILY_RANDOM);
+    load_mask(ROWS);
+    load_rows(0, ROWS);
+    load_columns(0, COLUMNS);
+    wait (!load_lock);
+    locate_apply(0);
+
+    hide_least_margin = PASS_LIMIT;
+    buffer = 0;
+    foreach (HIDE_FAMILIES[i]) begin
+      plan_family(HIDE_FAMILIES[i]);
+      load_mask(ROWS);
+      wait (!load_lock);
+      for (int order = 0; order < 2; order++) begin
+        hidden_loads(HIDE_FAMILIES[i], 1'(order), buffer);
+        buffer = 1 - buffer;
+      end
+    end
+    $display("FIGURE loads_hide_margin %0d", hide_least_margin);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
   initial begin
@@ -2705,16 +3289,19 @@ module wgu_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 0.714;
     if (!$value$plusargs("reg_period_ns=%f", reg_period)) reg_period = 4.0;
-    if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = 200.0;
+    if (!$value$plusargs("watchdog_us=%f", watchdog_us))
+      watchdog_us = (test_name inside {"reset_access", "loads_hide", "back_to_back", "reset_both"}) ? 1000.0 : 200.0;
     if (!$value$plusargs("short_rows_limit=%d", short_rows_limit)) short_rows_limit = PASS_LIMIT;
     seed_streams(seed);
     $display("%s: seed %0d, LANES_PER_TILE %0d, clk %0.3f ns, reg_clk %0.3f ns", test_name, seed, LANES_PER_TILE,
              clk_period, reg_period);
 
+    // The runs of back_to_back and reset_both go on with the hidden loads and
+    // the accesses across rst_n, which keeps the bench at twelve runs
     case (test_name)
       "workload":           test_workload();
       "loads_backpressure": test_loads_backpressure();
-      "back_to_back":       test_back_to_back();
+      "back_to_back":       begin test_back_to_back(); loads_hide_cases(); end
       "busy_buffer":        test_busy_buffer();
       "collisions":         test_collisions();
       "mask_shapes":        test_mask_shapes();
@@ -2722,9 +3309,11 @@ module wgu_tb;
       "errors":             test_errors();
       "reset_clk":          test_reset_clk();
       "reset_reg":          test_reset_reg();
-      "reset_both":         test_reset_both();
+      "reset_both":         begin test_reset_both(); reset_access_cases(); end
       "reset_no_reload":    test_reset_no_reload();
       "arith":              test_arith();
+      "reset_access":       test_reset_access();
+      "loads_hide":         test_loads_hide();
       default:              fail($sformatf("unknown test %s", test_name));
     endcase
 
