@@ -157,9 +157,15 @@ module wgu_register_block
             access_state <= ACCESS_RESPOND;
           end
         end
+        // A core reset met in this cycle abandons what the trip applied or
+        // read, so the access goes back for a new trip after the reset.
         ACCESS_RESPOND: begin
-          access_state <= ACCESS_DONE;
-          ack_q        <= 1'b1;
+          if (remote && !crossing_reset_n) begin
+            access_state <= ACCESS_REMOTE;
+          end else begin
+            access_state <= ACCESS_DONE;
+            ack_q        <= 1'b1;
+          end
         end
         ACCESS_DONE: begin
           if (!request_q) begin
