@@ -41,10 +41,10 @@ module wgu_load_decoder
   output logic                  tile_credits_home,
 
   output logic [3:0]            tile_load_valid,
-  output logic [1:0][1:0]       column_target,
-  output logic [1:0]            column_lane,
-  output logic [1:0][8:0]       column_addr,
-  output logic [1:0][127:0]     column_data,
+  output logic [3:0][1:0]       tile_load_target,
+  output logic [3:0]            tile_load_lane,
+  output logic [3:0][8:0]       tile_load_addr,
+  output logic [3:0][127:0]     tile_load_data,
   input  logic [3:0]            tile_load_credit,
 
   output logic                  store_load_valid,
@@ -143,28 +143,27 @@ module wgu_load_decoder
 
   logic                 store_allowed;
   logic                 store_send;
-  logic                 store_credit_q;
   logic [STORE_CREDIT_W-1:0] store_credits;
   logic                 store_buffer;
 
   logic [3:0][2:0]      tile_credits;
-  logic [3:0]           tile_credit_q;
   logic [3:0]           tile_full;
   logic [3:0]           tile_has_credit;
   logic [3:0][2:0]      tile_credits_next;
   logic [3:0]           tile_sent;
   logic [3:0]           tile_reserved;
-  logic [1:0]           rebuild_column;
+  logic [3:0]           rebuild_tile;
 
   logic [1:0]           hold_clk;
   logic [1:0][3:0]      hold_pending;
   logic [1:0]           hold_target;
   logic [1:0]           hold_buffer;
   logic [1:0][3:0]      chunk_ready;
-  logic [1:0][1:0]      chunk_pick;
-  logic [1:0]           chunk_send;
+  logic [1:0][1:0][1:0] chunk_pick;
+  logic [1:0][1:0]      chunk_send;
+  logic [1:0][3:0]      chunk_sent;
   logic [1:0]           hold_finishing;
-  logic [1:0]           column_taken;
+  logic [3:0]           tile_taken;
   logic [1:0][3:0]      chunk_side;
   logic [1:0][3:0]      chunk_local;
   logic [1:0][3:0][8:0] chunk_addr;
@@ -366,7 +365,7 @@ module wgu_load_decoder
   // their own pace.
   assign pointer_side        = shares_sent[0];
   assign pointer_share_ready = tile_has_credit[{1'b0, pointer_side}] && tile_has_credit[{1'b1, pointer_side}]
-                            && (rebuild_column == 2'b00);
+                            && (rebuild_tile == 4'b0000);
 
   always_comb begin
     head_take    = 1'b0;
@@ -506,24 +505,18 @@ module wgu_load_decoder
   // Tile credits
   // --------------------------------------------------------------------------
   // A rebuild read takes its tile's credit when it is granted, two cycles
-  // before its write reaches the column register. The write then has the
-  // column to itself, so it never waits. The grant gives way to a load write
-  // for the same tile, which keeps one credit from being spent twice.
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      tile_credit_q <= '0;
-    end else begin
-      tile_credit_q <= tile_load_credit;
-    end
-  end
+  // before its write reaches the tile register. The write then has the
+  // register to itself, so it never waits. The grant gives way to a load
+  // write for the same tile, which keeps one credit from being spent twice.
+  // Returned credits count at once, because every cycle of the loop costs
+  // load rate.
 
   assign rebuild_read_grant = rebuild_read && tile_has_credit[rebuild_read_tile] && !tile_sent[rebuild_read_tile];
 
   for (genvar t = 0; t < 4; t++) begin : g_tile_credit
-    assign tile_sent[t]         = (chunk_send[t / 2] && (chunk_side[t / 2][chunk_pick[t / 2]] == 1'(t % 2)))
-                               || (pointer_send && (pointer_side == 1'(t % 2)));
+    assign tile_sent[t]         = chunk_send[t / 2][t % 2] || (pointer_send && (pointer_side == 1'(t % 2)));
     assign tile_reserved[t]     = rebuild_read_grant && (rebuild_read_tile == 2'(t));
-    assign tile_credits_next[t] = tile_credits[t] + 3'(tile_credit_q[t]) - 3'(tile_sent[t]) - 3'(tile_reserved[t]);
+    assign tile_credits_next[t] = tile_credits[t] + 3'(tile_load_credit[t]) - 3'(tile_sent[t]) - 3'(tile_reserved[t]);
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -540,8 +533,8 @@ module wgu_load_decoder
 
   assign tile_credits_home = &tile_full;
 
-  for (genvar c = 0; c < 2; c++) begin : g_rebuild_column
-    assign rebuild_column[c] = rebuild_write && (rebuild_write_tile[1] == 1'(c));
+  for (genvar t = 0; t < 4; t++) begin : g_rebuild_tile
+    assign rebuild_tile[t] = rebuild_write && (rebuild_write_tile == 2'(t));
   end
 
   // --------------------------------------------------------------------------
@@ -567,8 +560,10 @@ module wgu_load_decoder
 
     assign hold_class[c] = hold_target[c] ? {1'b1, hold_buffer[c]} : CLASS_INDEX;
 
-    // A rebuild write or a row-pointer share has the column register first
-    assign column_taken[c] = rebuild_column[c] || pointer_send;
+    // A rebuild write or a row-pointer share has the tile register first
+    for (genvar s = 0; s < 2; s++) begin : g_taken
+      assign tile_taken[2 * c + s] = rebuild_tile[2 * c + s] || (pointer_send && pointer_side == 1'(s));
+    end
 
     // Tile side, local lane and address of each 128-bit chunk
     for (genvar j = 0; j < 4; j++) begin : g_chunk
@@ -590,20 +585,30 @@ module wgu_load_decoder
         end
       end
 
-      assign chunk_ready[c][j] = hold_pending[c][j] && !column_taken[c] && tile_has_credit[2 * c + 32'(chunk_side[c][j])];
+      assign chunk_ready[c][j] = hold_pending[c][j] && !tile_taken[2 * c + 32'(chunk_side[c][j])]
+                              && tile_has_credit[2 * c + 32'(chunk_side[c][j])];
     end
 
+    // Each side takes its lowest ready chunk, so a holder sends up to two
+    // chunks a cycle, one to each tile of its column
     always_comb begin
-      chunk_pick[c] = 2'd0;
-      for (int j = 3; j >= 0; j--) begin
-        if (chunk_ready[c][j]) begin
-          chunk_pick[c] = 2'(j);
+      chunk_pick[c] = '0;
+      chunk_send[c] = '0;
+      chunk_sent[c] = '0;
+      for (int s = 0; s < 2; s++) begin
+        for (int j = 3; j >= 0; j--) begin
+          if (chunk_ready[c][j] && chunk_side[c][j] == 1'(s)) begin
+            chunk_pick[c][s] = 2'(j);
+            chunk_send[c][s] = 1'b1;
+          end
+        end
+        if (chunk_send[c][s]) begin
+          chunk_sent[c][chunk_pick[c][s]] = 1'b1;
         end
       end
     end
 
-    assign chunk_send[c]     = |chunk_ready[c];
-    assign hold_finishing[c] = chunk_send[c] && (hold_pending[c] == (4'b0001 << chunk_pick[c]));
+    assign hold_finishing[c] = (|chunk_send[c]) && ((hold_pending[c] & ~chunk_sent[c]) == 4'b0000);
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -616,8 +621,8 @@ module wgu_load_decoder
         end else begin
           hold_pending[c] <= (c == 0) ? 4'b0011 : 4'b1100;
         end
-      end else if (chunk_send[c]) begin
-        hold_pending[c][chunk_pick[c]] <= 1'b0;
+      end else begin
+        hold_pending[c] <= hold_pending[c] & ~chunk_sent[c];
       end
     end
 
@@ -628,36 +633,38 @@ module wgu_load_decoder
       end
     end
 
-    // Column bus registers, shared by the column's two tiles
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        tile_load_valid[2 * c]     <= 1'b0;
-        tile_load_valid[2 * c + 1] <= 1'b0;
-      end else begin
-        tile_load_valid[2 * c]     <= tile_sent[2 * c]     || (rebuild_column[c] && !rebuild_write_tile[0]);
-        tile_load_valid[2 * c + 1] <= tile_sent[2 * c + 1] || (rebuild_column[c] &&  rebuild_write_tile[0]);
-      end
-    end
+    // Tile bus registers, one set for each tile of the column
+    for (genvar s = 0; s < 2; s++) begin : g_side
+      localparam int T = 2 * c + s;
 
-    // A row-store write carries the entry in address bits [4:0] and the
-    // group mask in bits [6:5]. A rebuild write fills one group, and its word
-    // is repeated in both halves of the data.
-    always_ff @(posedge clk) begin
-      if (rebuild_column[c]) begin
-        column_target[c] <= TARGET_STORE;
-        column_lane[c]   <= 1'b0;
-        column_addr[c]   <= {2'b00, rebuild_write_group, !rebuild_write_group, rebuild_write_entry};
-        column_data[c]   <= {2{rebuild_write_data}};
-      end else if (pointer_send) begin
-        column_target[c] <= TARGET_STORE;
-        column_lane[c]   <= 1'b0;
-        column_addr[c]   <= {2'b00, 2'b11, packet_beat[4:0]};
-        column_data[c]   <= tile_share[2 * c + 32'(pointer_side)];
-      end else if (chunk_send[c]) begin
-        column_target[c] <= hold_target[c] ? TARGET_ROW : TARGET_INDEX;
-        column_lane[c]   <= chunk_local[c][chunk_pick[c]];
-        column_addr[c]   <= chunk_addr[c][chunk_pick[c]];
-        column_data[c]   <= hold_data[128 * chunk_pick[c] +: 128];
+      always_ff @(posedge clk) begin
+        if (!reset_n) begin
+          tile_load_valid[T] <= 1'b0;
+        end else begin
+          tile_load_valid[T] <= tile_sent[T] || rebuild_tile[T];
+        end
+      end
+
+      // A row-store write carries the entry in address bits [4:0] and the
+      // group mask in bits [6:5]. A rebuild write fills one group, and its
+      // word is repeated in both halves of the data.
+      always_ff @(posedge clk) begin
+        if (rebuild_tile[T]) begin
+          tile_load_target[T] <= TARGET_STORE;
+          tile_load_lane[T]   <= 1'b0;
+          tile_load_addr[T]   <= {2'b00, rebuild_write_group, !rebuild_write_group, rebuild_write_entry};
+          tile_load_data[T]   <= {2{rebuild_write_data}};
+        end else if (pointer_send && pointer_side == 1'(s)) begin
+          tile_load_target[T] <= TARGET_STORE;
+          tile_load_lane[T]   <= 1'b0;
+          tile_load_addr[T]   <= {2'b00, 2'b11, packet_beat[4:0]};
+          tile_load_data[T]   <= tile_share[T];
+        end else if (chunk_send[c][s]) begin
+          tile_load_target[T] <= hold_target[c] ? TARGET_ROW : TARGET_INDEX;
+          tile_load_lane[T]   <= chunk_local[c][chunk_pick[c][s]];
+          tile_load_addr[T]   <= chunk_addr[c][chunk_pick[c][s]];
+          tile_load_data[T]   <= hold_data[128 * chunk_pick[c][s] +: 128];
+        end
       end
     end
   end
@@ -665,19 +672,14 @@ module wgu_load_decoder
   // --------------------------------------------------------------------------
   // Store writes
   // --------------------------------------------------------------------------
-  // The store takes writes of one buffer at a time. The credit is
-  // registered as it arrives, which keeps the wire from the store's pin and
-  // the counter's adder in separate cycles. Six credits still cover the
-  // longer loop at the activation load rate.
+  // The store takes writes of one buffer at a time
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      store_credit_q   <= 1'b0;
       store_credits    <= STORE_CREDIT_W'(STORE_LOAD_CREDITS);
       store_buffer     <= 1'b0;
       store_load_valid <= 1'b0;
     end else begin
-      store_credit_q   <= store_load_credit;
-      store_credits    <= store_credits + STORE_CREDIT_W'(store_credit_q) - STORE_CREDIT_W'(store_send);
+      store_credits    <= store_credits + STORE_CREDIT_W'(store_load_credit) - STORE_CREDIT_W'(store_send);
       store_load_valid <= store_send;
       if (store_send) begin
         store_buffer <= packet_buffer;
@@ -697,7 +699,7 @@ module wgu_load_decoder
   // writes have left the holders. Tile credits are not waited for, because a
   // tile starts its lanes only after the writes queued ahead of cfg_start.
   // The grant reaches cfg_start three registers later, so the last tile write
-  // has left its column register by then. The store takes one buffer at a
+  // has left its tile register by then. The store takes one buffer at a
   // time, so its credits count the outstanding writes of store_buffer alone,
   // and only those of the pass's column buffer hold the grant.
   always_ff @(posedge clk) begin

@@ -22,7 +22,7 @@ package wgu_pkg;
   localparam int ROW_STAGE_DEPTH    = 4;
   localparam int COL_QUEUE_DEPTH    = 8;
   localparam int DRAIN_FIFO_DEPTH   = 8;
-  localparam int TILE_LOAD_CREDITS  = 4;
+  localparam int TILE_LOAD_CREDITS  = 5;
   localparam int STORE_LOAD_CREDITS = 6;
 
   // ---------------------------------------------------------------------------

@@ -94,10 +94,10 @@ module wgu_top
   logic                     rebuild_done;
   logic                     tile_credits_home;
   logic [3:0]               tile_load_valid;
-  logic [1:0][1:0]          column_target;
-  logic [1:0]               column_lane;
-  logic [1:0][8:0]          column_addr;
-  logic [1:0][127:0]        column_data;
+  logic [3:0][1:0]          tile_load_target;
+  logic [3:0]               tile_load_lane;
+  logic [3:0][8:0]          tile_load_addr;
+  logic [3:0][127:0]        tile_load_data;
   logic [3:0]               tile_load_credit;
   logic                     store_load_valid;
   logic [9:0]               store_load_addr;
@@ -282,10 +282,10 @@ module wgu_top
     .rebuild_write_data  (rebuild_write_data),
     .tile_credits_home   (tile_credits_home),
     .tile_load_valid     (tile_load_valid),
-    .column_target       (column_target),
-    .column_lane         (column_lane),
-    .column_addr         (column_addr),
-    .column_data         (column_data),
+    .tile_load_target    (tile_load_target),
+    .tile_load_lane      (tile_load_lane),
+    .tile_load_addr      (tile_load_addr),
+    .tile_load_data      (tile_load_data),
     .tile_load_credit    (tile_load_credit),
     .store_load_valid    (store_load_valid),
     .store_load_addr     (store_load_addr),
@@ -340,7 +340,6 @@ module wgu_top
   // --------------------------------------------------------------------------
   // Tiles
   // --------------------------------------------------------------------------
-  // Tiles 0 and 1 share the west column bus, tiles 2 and 3 the east one
   wgu_tile u_tile0 (
     .clk             (clk),
     .rst_n           (core_reset_n),
@@ -349,10 +348,10 @@ module wgu_top
     .scan_in         (scan_in[3:0]),
     .scan_out        (partition_scan_out[3:0]),
     .load_valid      (tile_load_valid[0]),
-    .load_target     (column_target[0]),
-    .load_lane       (column_lane[0]),
-    .load_addr       (column_addr[0]),
-    .load_data       (column_data[0]),
+    .load_target     (tile_load_target[0]),
+    .load_lane       (tile_load_lane[0]),
+    .load_addr       (tile_load_addr[0]),
+    .load_data       (tile_load_data[0]),
     .load_credit     (tile_load_credit[0]),
     .cfg_start       (cfg_start),
     .cfg_row_buffer  (cfg_row_buffer),
@@ -387,10 +386,10 @@ module wgu_top
     .scan_in         (scan_in[7:4]),
     .scan_out        (partition_scan_out[7:4]),
     .load_valid      (tile_load_valid[1]),
-    .load_target     (column_target[0]),
-    .load_lane       (column_lane[0]),
-    .load_addr       (column_addr[0]),
-    .load_data       (column_data[0]),
+    .load_target     (tile_load_target[1]),
+    .load_lane       (tile_load_lane[1]),
+    .load_addr       (tile_load_addr[1]),
+    .load_data       (tile_load_data[1]),
     .load_credit     (tile_load_credit[1]),
     .cfg_start       (cfg_start),
     .cfg_row_buffer  (cfg_row_buffer),
@@ -425,10 +424,10 @@ module wgu_top
     .scan_in         (scan_in[11:8]),
     .scan_out        (partition_scan_out[11:8]),
     .load_valid      (tile_load_valid[2]),
-    .load_target     (column_target[1]),
-    .load_lane       (column_lane[1]),
-    .load_addr       (column_addr[1]),
-    .load_data       (column_data[1]),
+    .load_target     (tile_load_target[2]),
+    .load_lane       (tile_load_lane[2]),
+    .load_addr       (tile_load_addr[2]),
+    .load_data       (tile_load_data[2]),
     .load_credit     (tile_load_credit[2]),
     .cfg_start       (cfg_start),
     .cfg_row_buffer  (cfg_row_buffer),
@@ -463,10 +462,10 @@ module wgu_top
     .scan_in         (scan_in[15:12]),
     .scan_out        (partition_scan_out[15:12]),
     .load_valid      (tile_load_valid[3]),
-    .load_target     (column_target[1]),
-    .load_lane       (column_lane[1]),
-    .load_addr       (column_addr[1]),
-    .load_data       (column_data[1]),
+    .load_target     (tile_load_target[3]),
+    .load_lane       (tile_load_lane[3]),
+    .load_addr       (tile_load_addr[3]),
+    .load_data       (tile_load_data[3]),
     .load_credit     (tile_load_credit[3]),
     .cfg_start       (cfg_start),
     .cfg_row_buffer  (cfg_row_buffer),
