@@ -66,7 +66,7 @@
  
    output logic                  pointer_valid,
    output logic [2:0]            pointer_lane,
-@@ -316,7 +317,6 @@
+@@ -315,7 +316,6 @@
  
    // Activation header taken during a pass into that pass's column buffer.
    // The A1 status bit needs this term kept apart from the wider hold.

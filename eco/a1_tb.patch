@@ -1,65 +1,3 @@
---- a/tb/wgu_tb_model_pkg.sv
-+++ b/tb/wgu_tb_model_pkg.sv
-@@ -15,6 +15,13 @@
-   localparam int PER_BEAT      = 8 / NLANES;
-   localparam int DRAIN_MAX     = ENTRIES / PER_BEAT;
- 
-+  // A1 rounds ties to even and has STATUS bit 5
-+`ifdef WGU_A1
-+  bit stepping_a1 = 1'b1;
-+`else
-+  bit stepping_a1 = 1'b0;
-+`endif
-+
-   // Load kinds and their beat limits
-   localparam int KIND_POINTERS = 0;
-   localparam int KIND_INDICES  = 1;
-@@ -167,6 +174,8 @@
-   bit           load_error;
-   bit           pass_error;
-   bit           command_error;
-+  bit           busy_buffer_load;
-+  bit           busy_buffer_load_unsure;
-   int           unknown_reads;
- 
-   function automatic void forget_memories();
-@@ -209,6 +218,8 @@
-     load_error    = 1'b0;
-     pass_error    = 1'b0;
-     command_error = 1'b0;
-+    busy_buffer_load        = 1'b0;
-+    busy_buffer_load_unsure = 1'b0;
-   endfunction
- 
-   function automatic void clear_accumulators();
-@@ -228,6 +239,7 @@
-     status[2] = load_error;
-     status[3] = pass_error;
-     status[4] = command_error;
-+    status[5] = stepping_a1 && busy_buffer_load;
-     status[15:8]  = overflow_lanes;
-     status[23:16] = invalid_lanes;
-     status[31:24] = inexact_lanes;
-@@ -239,6 +251,10 @@
-     if (value[2]) load_error = 1'b0;
-     if (value[3]) pass_error = 1'b0;
-     if (value[4]) command_error = 1'b0;
-+    if (value[5]) begin
-+      busy_buffer_load        = 1'b0;
-+      busy_buffer_load_unsure = 1'b0;
-+    end
-     overflow_lanes &= ~value[15:8];
-     invalid_lanes  &= ~value[23:16];
-     inexact_lanes  &= ~value[31:24];
-@@ -369,7 +385,7 @@
-             continue;
-           end
-           accumulator[lane][k] = dot_accumulate(accumulator[lane][k], row_operand[row_buffer][r],
--                                                column[column_buffer][c], 1'b0, flags);
-+                                                column[column_buffer][c], stepping_a1, flags);
-           overflow_lanes[lane] |= flags[FLAG_OVERFLOW];
-           invalid_lanes[lane]  |= flags[FLAG_INVALID];
-           inexact_lanes[lane]  |= flags[FLAG_INEXACT];
 --- a/tb/wgu_tb.sv
 +++ b/tb/wgu_tb.sv
 @@ -104,6 +104,13 @@
@@ -76,29 +14,27 @@
    task automatic fail(input string message);
      errors++;
      $display("ERROR %0.3f ns %s: %s", $realtime, test_name, message);
-@@ -213,6 +220,12 @@
-   longint pointer_cycle = -1;
+@@ -216,6 +223,11 @@
    longint core_reset_cycle = -1;
    longint offer_gaps;
-+  longint header_cycle;
-+
+ 
 +  // Column buffers of passes that may be running, from the request of their
 +  // command until done is seen. An activation header into one of them may
 +  // have set STATUS bit 5, so wait_done takes that bit from the unit.
 +  bit pass_may_run [2];
- 
++
    // Inputs change a tenth of a period after the edge, as from a register
    // with clock-to-output delay. Driving them at the edge itself lets a
-@@ -381,6 +394,8 @@
-       if (load_valid && load_ready === 1'b1) begin
-         if (!packet_open) begin
+   // simulator that orders gated clocks after plain ones sample the new value.
+@@ -385,6 +397,7 @@
            headers_taken++;
-+          header_cycle = clk_cycle;
+           previous_header_cycle = header_cycle;
+           header_cycle          = clk_cycle;
 +          if (load_data[3:0] == 4'(KIND_COLUMNS) && pass_may_run[load_data[4]]) busy_buffer_load_unsure = 1'b1;
          end else begin
            payload_taken++;
            last_payload_cycle = clk_cycle;
-@@ -642,6 +657,11 @@
+@@ -671,6 +684,11 @@
    longint command_acknowledge;
    bit     accumulators_at_risk;
  
@@ -110,7 +46,7 @@
    task automatic send_command(input logic [31:0] word);
      if (word[1:0] == 2'(OP_PASS) || word[1:0] == 2'(OP_CLEAR) || word[8]) accumulators_at_risk = 1'b1;
      reg_write_word(ADDR_COMMAND, word);
-@@ -650,7 +670,8 @@
+@@ -679,7 +697,8 @@
    endtask
  
    // Waits for reg_irq, checks STATUS and clears done
@@ -120,7 +56,7 @@
  
    task automatic wait_done(input int limit, input string what);
      logic [31:0] status;
-@@ -663,8 +684,12 @@
+@@ -692,8 +711,12 @@
          return;
        end
      end
@@ -134,7 +70,7 @@
      if (status !== expected_status(1'b1))
        fail($sformatf("%s: STATUS %h after done, expected %h", what, status, expected_status(1'b1)));
      accumulators_at_risk = 1'b0;
-@@ -756,8 +781,9 @@
+@@ -785,8 +808,9 @@
        if (accumulators_at_risk) model_call(MODEL_LOST, 0);
        reset_packet();
        clear_status();
@@ -146,7 +82,7 @@
      end
    endtask
  
-@@ -1673,6 +1699,335 @@
+@@ -1702,6 +1726,335 @@
    endtask
  
    // ==========================================================================
@@ -482,7 +418,7 @@
    // errors
    // ==========================================================================
    task automatic expect_load_error(input string what);
-@@ -1722,6 +2077,8 @@
+@@ -1751,6 +2104,8 @@
  
    task automatic test_errors();
      logic [15:0] saved;
@@ -491,7 +427,7 @@
      start_up();
      model_call(MODEL_OPERANDS, 0);
      plan_random(128, 48, 512);
-@@ -1841,6 +2198,9 @@
+@@ -1870,6 +2225,9 @@
      reg_write_word(ADDR_IRQ_ENABLE, 32'd1);
      clear_all_status();
      run_drain(DRAIN_MAX, 1'b0);
@@ -501,7 +437,7 @@
    endtask
  
    // ==========================================================================
-@@ -2378,6 +2738,124 @@
+@@ -2407,6 +2765,124 @@
      end
    endtask
  
@@ -626,7 +562,7 @@
    task automatic test_arith();
      int base;
      $readmemh("tests/cases/tb_arith_vectors.hex", vectors);
-@@ -2427,6 +2905,23 @@
+@@ -2456,6 +2932,23 @@
        check_lane_flags("flags of a directed vector step");
        run_drain(1, 1'b1);
      end
@@ -650,3 +586,65 @@
    endtask
  
    // ==========================================================================
+--- a/tb/wgu_tb_model_pkg.sv
++++ b/tb/wgu_tb_model_pkg.sv
+@@ -15,6 +15,13 @@
+   localparam int PER_BEAT      = 8 / NLANES;
+   localparam int DRAIN_MAX     = ENTRIES / PER_BEAT;
+ 
++  // A1 rounds ties to even and has STATUS bit 5
++`ifdef WGU_A1
++  bit stepping_a1 = 1'b1;
++`else
++  bit stepping_a1 = 1'b0;
++`endif
++
+   // Load kinds and their beat limits
+   localparam int KIND_POINTERS = 0;
+   localparam int KIND_INDICES  = 1;
+@@ -167,6 +174,8 @@
+   bit           load_error;
+   bit           pass_error;
+   bit           command_error;
++  bit           busy_buffer_load;
++  bit           busy_buffer_load_unsure;
+   int           unknown_reads;
+ 
+   function automatic void forget_memories();
+@@ -209,6 +218,8 @@
+     load_error    = 1'b0;
+     pass_error    = 1'b0;
+     command_error = 1'b0;
++    busy_buffer_load        = 1'b0;
++    busy_buffer_load_unsure = 1'b0;
+   endfunction
+ 
+   function automatic void clear_accumulators();
+@@ -228,6 +239,7 @@
+     status[2] = load_error;
+     status[3] = pass_error;
+     status[4] = command_error;
++    status[5] = stepping_a1 && busy_buffer_load;
+     status[15:8]  = overflow_lanes;
+     status[23:16] = invalid_lanes;
+     status[31:24] = inexact_lanes;
+@@ -239,6 +251,10 @@
+     if (value[2]) load_error = 1'b0;
+     if (value[3]) pass_error = 1'b0;
+     if (value[4]) command_error = 1'b0;
++    if (value[5]) begin
++      busy_buffer_load        = 1'b0;
++      busy_buffer_load_unsure = 1'b0;
++    end
+     overflow_lanes &= ~value[15:8];
+     invalid_lanes  &= ~value[23:16];
+     inexact_lanes  &= ~value[31:24];
+@@ -369,7 +385,7 @@
+             continue;
+           end
+           accumulator[lane][k] = dot_accumulate(accumulator[lane][k], row_operand[row_buffer][r],
+-                                                column[column_buffer][c], 1'b0, flags);
++                                                column[column_buffer][c], stepping_a1, flags);
+           overflow_lanes[lane] |= flags[FLAG_OVERFLOW];
+           invalid_lanes[lane]  |= flags[FLAG_INVALID];
+           inexact_lanes[lane]  |= flags[FLAG_INEXACT];
