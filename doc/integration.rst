@@ -160,7 +160,7 @@ Credit                                  Value   Held by
 ======================================= ======= =========================
 column requests                         8       lane
 drain words                             8       lane
-tile load writes                        4       top, per tile
+tile load writes                        5       top, per tile
 store load beats                        6       top
 ======================================= ======= =========================
 
@@ -191,8 +191,10 @@ of the south edge and ``reg_clk`` on the west edge.
 ``rst_n`` and ``reg_rst_n`` are asynchronous. They need no timing relation to
 either clock, because each is synchronized inside the block. Both clocks must
 run while either reset is asserted, and each reset must be held for the
-minimum length given in the Interface Specification, section 9. ``scan_en``
-and ``test_mode`` must be held at 0 in functional mode.
+minimum length given in the Interface Specification, section 9. Outside
+reset, ``reg_clk`` may stop while no register access is open, and ``clk``
+while no command runs and no load or drain beat is offered. ``scan_en`` and
+``test_mode`` must be held at 0 in functional mode.
 
 The budgets at the top's ports are given in the following table. They are
 the delays that the chip's logic outside the block takes from the period.

@@ -88,8 +88,10 @@ Clock       Functional mode  Scan shift mode  Domain
 
 In functional mode ``scan_en`` and ``test_mode`` must be 0. In scan shift
 mode both are 1 and no path crosses between the clocks. Both clocks must run
-whenever either reset is asserted, because each reset is applied
-synchronously and also clears the crossing logic in the other domain.
+whenever either reset is asserted, because each reset clears its registers
+at clock edges and also clears the crossing logic in the other domain.
+Outside reset, ``reg_clk`` may stop while no register access is open, and
+``clk`` while no command runs and no load or drain beat is offered.
 
 
 3 Register Port
@@ -223,6 +225,13 @@ In the A1 stepping, bit 5 is set when an activation header is accepted whose
 buffer field equals the column buffer of the active pass (section 4.5). Writes
 to bit 5 have no effect in A0.
 
+load_error and bit 5 are set within 3 ``clk`` cycles of the edge that accepts
+the beat that causes them, command_error at the edge that rejects the
+command, and the flags of a pass no later than the edge that sets its done
+bit. A beat that is accepted while the beat before it still waits in the
+load decoder for a tile, the store or the row-pointer table counts from the
+edge at which the earlier beat moves on.
+
 ``reg_irq`` is IRQ_ENABLE bit 0 AND STATUS.done. The ``reg_clk`` domain keeps
 a copy of STATUS that is refreshed continuously through the crossing, and
 ``reg_irq`` is driven from that copy.
@@ -316,16 +325,19 @@ which means that they are accepted and written nowhere:
 * a beat index at or above the kind's limit drops that beat and the rest of
   the packet, and the beats before it are written.
 
-These checks apply to a header with ``load_last`` set as well. A dropped beat
-never waits for a pass.
+The first three checks apply to a header with ``load_last`` set as well. A
+header-only packet has no beat index, so its start is never an error. A
+dropped beat never waits for a pass.
 
 4.5 Waits and interlocks
 ------------------------
 
 A pass is active from the ``clk`` cycle its command is applied until the
-cycle its done bit is set. The pass reads the row stores, every lane's index
-list, its row buffer and its column buffer. These rules keep
-every pass on a consistent set of inputs:
+cycle its done bit is set. For a header accepted at the edge that sets done,
+STATUS bit 5 is free and its payload is not held. A held payload is accepted
+after that edge. The pass reads the row stores, every lane's index list, its
+row buffer and its column buffer. These rules keep every pass on a
+consistent set of inputs:
 
 * A header is never held by the interlock.
 * A packet whose header is accepted while a pass is active, and which
@@ -338,7 +350,9 @@ every pass on a consistent set of inputs:
 * A packet that was already open when a pass command is applied goes ahead
   of the pass. A packet is open from the edge that accepts its header to the
   edge that accepts its beat with ``load_last``, and a header accepted at the
-  edge that applies the command counts as accepted before it.
+  edge that applies the command counts as accepted before it. A header
+  accepted after the ``reg_clk`` edge that samples ``reg_req`` of a COMMAND
+  write and before its acknowledge may fall on either side of the command.
 * A pass, once applied, reads nothing while any row-pointer or column-index
   packet is open, any row-operand packet into its row buffer is open, or
   any activation packet into its column buffer is open. It also waits until
@@ -552,9 +566,13 @@ them, and the top then rebuilds them from the row-pointer table (section
 9.2). The table takes a row-pointer beat's eight words one a cycle after the
 tiles have taken the beat, so the row pointers of a beat accepted less than
 12 ``clk`` cycles before ``rst_n`` is asserted are undefined after the reset,
-as if their packet had been abandoned, and must be loaded again. The row pointers therefore keep their contents through any reset, as
-every memory does, and a pass after a ``clk`` reset uses the table loaded
-before it.
+as if their packet had been abandoned, and must be loaded again. A beat of
+any other kind that was accepted at least 64 ``clk`` cycles before ``rst_n``
+is asserted is written, and a write that waits beside a pass is written
+within 64 cycles after the pass ends. Other words that a reset meets in a
+queue are undefined. The row pointers therefore keep their contents through
+any reset, as every memory does, and a pass after a ``clk`` reset uses the
+table loaded before it.
 
 9.2 Accesses and transfers around a reset
 -----------------------------------------
@@ -590,8 +608,8 @@ An access that ``reg_rst_n`` abandoned has these outcomes:
 * if ``reg_ack`` had already risen, the access is complete,
 * a write to a ``clk``-domain register that was not acknowledged may or may
   not have taken effect (the order is free). For COMMAND, STATUS.busy or
-  STATUS.done shows whether the command was applied. The write is never
-  applied twice.
+  STATUS.done shows whether the command was applied, provided that done was
+  cleared before the write. The write is never applied twice.
 
 An access in the first ``reg_clk`` cycle after a reset ends sees the
 following. After ``reg_rst_n`` alone, ID and IRQ_ENABLE read their reset
@@ -696,7 +714,7 @@ output is registered inside the partition at its pin.
      - In request order per lane.
    * - Credits at reset
      - Each lane starts with 8 column-request credits and 8 drain credits.
-       The top starts with 4 load credits per tile and 6 load credits for
+       The top starts with 5 load credits per tile and 6 load credits for
        the store.
    * - Row-store writes
      - A tile takes its share of each row-pointer beat as one write on its
