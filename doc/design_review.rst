@@ -47,9 +47,10 @@ The findings are listed in the following table.
        With all 512 load bits sent to every tile, about 660 wires met 583
        M4 and M6 tracks in a 16 um strip.
      - serious
-     - Tiles take 128-bit load writes on one bus per tile column, and only
-       the store takes 512 bits. The strip grows to about 22 um and carries
-       about 300 wires (60% of its tracks).
+     - Tiles take 128-bit load writes, each on a bus of its own, and only
+       the store takes 512 bits. The strip grows to about 28 um, and the
+       tile bus registers stand below their tiles' pins, so that the buses
+       climb over the tiles on M7.
      - top global route congestion map of the first floorplan
      - run 030: overflow cleared at global route, 630 nets cross the strip
    * - R2
@@ -122,10 +123,15 @@ The findings are listed in the following table.
        to 0.66 nonzeros a cycle.
      - serious
      - A row-operand beat carries four consecutive rows, which belong to four
-       lanes, so a pass's loads take about 1,030 cycles and hide behind the
-       previous pass.
-     - ``back_to_back``
-     - passed (``back_to_back``)
+       lanes. Each tile has its own 128-bit load bus and five credits, and
+       the top counts a returned credit in the cycle it arrives, so a beat
+       reaches its tiles in one cycle at size 1 and two at size 2 while the
+       two holders alternate. The row-operand packet takes about 300 cycles
+       beside a pass, against about 410 with one bus per tile column.
+     - ``loads_hide`` (in the run of ``back_to_back``, and ``make
+       bench-loads-hide`` at both sizes)
+     - passed: every full-pass family, both packet orders, least margin 248
+       cycles at size 2 and 126 at size 1 (run 169)
    * - R9
      - A lane's clock gate closes at reset, so valid bits and queue pointers
        behind it keep power-up values. A stale valid bit later writes a
@@ -291,8 +297,13 @@ fixed plan. Each is listed with its figure and its state.
        beats a cycle against a credit loop of about seven cycles.
      - serious
      - The store takes six beats in flight and each bank's write queue is
-       eight deep.
-     - passed (``back_to_back``, 143 to 184 cycles to spare)
+       eight deep. The top counts the store's credit in the cycle it
+       arrives, which shortens the loop to five cycles, so the activation
+       packet takes about 580 cycles beside a pass at size 1 and 700 at size
+       2, against 516 at rest.
+     - ``loads_hide``, ``back_to_back``
+     - passed: loads end 288 cycles before the pass at size 1 and 322 at
+       size 2 in ``back_to_back``; ``loads_hide`` as in R8 (run 169)
 
 
 4 Second Review of the Plan

@@ -213,8 +213,8 @@ tile routed at 61.8% and the store at 54.7%. The first plan gave the tile
 The widths add up as follows: a west column of 32 um, a tile of 160.9 um, a
 channel of 10.2 um, the store of 181.9 um, a channel of 9.9 um, a tile of
 160.9 um and 9.9 um to the east edge, which gives 565.7 um. The heights add
-up as a south strip of 21.6 um, two tiles of 152.8 um with a 10.8 um channel
-between them (the store's 315.9 um) and 10 um to the north edge, which gives
+up as a south strip of 28.1 um, two tiles of 152.8 um with a 10.8 um channel
+between them (the store's 315.9 um) and 3.5 um to the north edge, which gives
 348.0 um. Every corner lies on the top's routing tracks. Every gap between
 partitions, and between a partition and the north or east edge, is at most
 12 um.
@@ -224,18 +224,17 @@ partitions, and between a partition and the north or east edge, is at most
 
 The top's own logic sits in two regions. The west column, about 32 um wide,
 holds the register block, the clock-domain crossings, the sequencer, the
-row-pointer macro and the reset synchronizers. The south strip, about 22 um
+row-pointer macro and the reset synchronizers. The south strip, about 28 um
 tall, holds the load and drain port registers, the load decoder and the drain
 collector.
 
 The strip carries every top signal between the two tile columns, because
-the top has only M7 over a partition and M7 runs north and south. With one
-128-bit load bus per tile column, about 300 wires cross under the store. With
-the load and drain bits that run along the edge to their pin groups, they
-take about 60% of the strip's roughly 800 M4 and M6 tracks (48 nm and 64 nm
-pitch). A strip of 16 um, with all 512 load bits sent to every tile, needed
-about 660 wires against 583 tracks. The congestion map of the top's first
-global route confirms the figure.
+the top has only M7 over a partition and M7 runs north and south. Each tile
+has a 128-bit load bus of its own, so that a row-operand beat reaches its
+tiles in one cycle at size 1 and in two at size 2. About 580 wires then
+leave the decoder for the tiles, against about 300 with one bus per tile
+column. A strip of 16 um, with all 512 load bits sent to every tile, needed
+about 660 wires against 583 tracks.
 
 4.3 Orientation and pins
 ------------------------
@@ -246,9 +245,9 @@ The tiles are placed as follows: ``u_tile0`` R0 in the south-west,
 ``u_tile1`` MX in the north-west, ``u_tile2`` R180 in the north-east and
 ``u_tile3`` MY in the south-east. Every tile's lane ports then face the
 store near the die's horizontal centre line, and both tiles of a column face
-the channel between them. The top brings each column's load bus and row
-commands to that channel on M7 over the southern tile and takes drain words
-back the same way.
+the channel between them. The top brings both load buses of a column and
+the row commands to that channel on M7 over the southern tile and takes
+drain words back the same way.
 
 The store takes load beats on its south edge from the strip, and its lane
 ports sit on its west and east edges in the middle band. Its banks lie along
@@ -552,8 +551,8 @@ lanes at both sizes, and no word is read from the table during a pass.
 
 Row-pointer beat b carries entry b of every tile. The load decoder gathers
 each tile's 128 bits of the beat (rows 32b+i for every i whose lane lies in
-the tile) and sends them over the tile column's load bus as a row-store
-write, the two tiles of a column in consecutive cycles. The tile's load
+the tile) and sends them over the tile's load bus as a row-store write,
+tiles 0 and 2 in one cycle and tiles 1 and 3 in the next. The tile's load
 queue and credits carry these writes as they carry index and row-operand
 writes. The decoder writes the beat into the table as well, one word a
 cycle as before, so a row-pointer beat still takes eight cycles of the load
@@ -591,8 +590,8 @@ every partition's reset synchronizer has released too (two stages behind
 the same port). It reads the 256 table words one a cycle, word w of every
 lane before word w+1, and sends each to its tile as a row-store write of one
 group. A tile thus receives two writes in eight cycles at size 2 and one in
-four at size 1, which its four load credits cover for any credit loop of up
-to 8 cycles (5 cycles here: decoder column register, tile input register,
+four at size 1, which its five load credits cover for any credit loop of up
+to 10 cycles (5 cycles here: decoder tile register, tile input register,
 queue register, store write and the credit's pin register). The rebuild ends
 when the last write has returned its credit, about 261 cycles after it
 starts and 272 after ``rst_n`` rises.

@@ -50,6 +50,39 @@ if {[info exists ::env(ECO_NETS)]} {
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# Nets that the router's report names in a violation lose their wires and
+# are routed again beside the rest, for up to two rounds, because a crowded
+# corner can keep a few shorts that extraction refuses.
+proc reroute_violations {report} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= 2} {incr round} {
+    set names {}
+    set input [open $report]
+    foreach line [split [read $input] "\n"] {
+      if {[regexp {srcs:(.*)} $line -> sources]} {
+        foreach source $sources {
+          if {[regexp {^net:(.+)$} $source -> name]} {
+            lappend names $name
+          }
+        }
+      }
+    }
+    close $input
+    set names [lsort -unique $names]
+    if {[llength $names] == 0} {
+      return
+    }
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "reroute: round $round, [llength $names] nets routed again"
+    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
@@ -108,6 +141,7 @@ if {$antenna_violations > 0} {
 # ----------------------------------------------------------------------------
 
 detailed_route -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1
+reroute_violations $report.drc.rpt
 
 # ----------------------------------------------------------------------------
 # Repair on extracted parasitics
@@ -160,6 +194,7 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental
 detailed_route -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1
+reroute_violations $report.drc.rpt
 
 # The count comes from the router's report of what it left
 set router_violations 0

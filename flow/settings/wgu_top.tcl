@@ -38,9 +38,10 @@ set ::env(MAX_ROUTING_LAYER)     M7
 
 # Outline 565.704 x 348.03 um (1.63 to 1). The west column of 32 um holds the
 # register block, crossings, sequencer and row-pointer table, and the south
-# strip of 22 um the stream port registers, load decoder and drain collector.
-# Every channel between partitions, and to the north and east edges, is
-# about 10 um.
+# strip of 28 um the stream port registers, load decoder and drain collector.
+# The channels between partitions and to the east edge are about 10 um, and
+# the north edge lies 3.5 um above the partitions, which gives the strip the
+# tracks of the four tile load buses.
 set ::env(PLACE_SITE)            asap7sc7p5t
 set ::env(DIE_AREA)              "0 0 565.704 348.03"
 set ::env(CORE_AREA)             "1.08 1.08 564.624 346.95"
@@ -57,15 +58,17 @@ set ::env(CORE_AREA)             "1.08 1.08 564.624 346.95"
 # corner is therefore 1.296 um past a multiple of 0.432 um (sites and M5
 # together). A y corner is a multiple of 2.16 um (rows and M4), or 1.62 um
 # past one for the tiles that are mirrored top to bottom, whose height of
-# 152.82 um ends 0.036 um past an M4 pitch.
+# 152.82 um ends 0.036 um past an M4 pitch. The row-pointer table ends below
+# the channel between the west tiles, whose mouth the west column's wires to
+# those tiles pass through.
 set ::env(MACRO_HALO)            "1.08 1.08"
 set ::env(MACRO_PLACES) {
-  {wgu_tile        0 R0    31.968  21.60}
-  {wgu_tile        1 MX    31.968 185.22}
-  {wgu_tile        2 R180 394.848 185.22}
-  {wgu_tile        3 MY   394.848  21.60}
-  {wgu_store       0 R0   203.040  21.60}
-  {fakeram_256x64  0 R0    14.202 149.04}
+  {wgu_tile        0 R0    31.968  28.08}
+  {wgu_tile        1 MX    31.968 191.70}
+  {wgu_tile        2 R180 394.848 191.70}
+  {wgu_tile        3 MY   394.848  28.08}
+  {wgu_store       0 R0   203.040  28.08}
+  {fakeram_256x64  0 R0    14.202 136.08}
 }
 
 # Each partition enters by the abstract and slow view of its final stage,
@@ -138,9 +141,10 @@ set ::env(PLACE_DENSITY)         0.60
 # every tile shares, sit at the middle of the strip instead of in the west
 # column, 500 um from the east tiles. The sequencer's second row-command
 # register and first row-credit register exist to break the wire to the
-# tiles, so they stand below the tiles' pins too.
+# tiles, so they stand below the tiles' pins too, as do the load decoder's
+# tile bus registers, whose buses then climb over their tiles on M7.
 set ::env(PIN_REGISTERS)         "u_drain_collector.* u_control.cfg_* u_sequencer.row_* u_sequencer.credit_in_q*
-                                  u_load_decoder.tile_load_valid*"
+                                  u_load_decoder.tile_load_*"
 
 # test_mode runs from its port to every partition with no cell between
 set ::env(PIN_BUFFER_PORTS)      test_mode
