@@ -87,3 +87,6 @@ run,level,stage,cells,registers,area_um2,slvt_pct,estimate_slack_ns,wns_ns,tns_n
 167,wgu_store (whole sign-off; bank-grant bench),final,57112,9937,8442.6,20.5,n/a,0.001,0.000,0.001,n/a,0,167_row_stores_closure.rst
 167,wgu_top (ports repaired against the hierarchy's clock mean; whole sign-off),final,34546,7051,5160.9,22.2,n/a,0.009,0.000,0.010,n/a,0,167_row_stores_closure.rst
 168,all levels A0 and A1 (whole sign-off level by level; store's own bench; A1 top proof; CI at the top's ECO),signoff,n/a,n/a,n/a,n/a,n/a,0.002,0.000,0.001,n/a,0,168_whole_runs_a1.rst
+169,wgu_tile (five load credits; flow),final,44923,11362,7639.6,7.0,n/a,0.005,0.000,0.006,n/a,0,169_reset_ack_and_load_buses.rst
+169,wgu_store (unchanged RTL; flow),final,57112,9937,8442.6,20.5,n/a,0.001,0.000,0.001,n/a,0,169_reset_ack_and_load_buses.rst
+169,wgu_top (tile load buses; strip 28.1 um),final,41527,7337,5879.9,26.0,n/a,-0.021,-2.186,0.004,n/a,0,169_reset_ack_and_load_buses.rst

@@ -11,47 +11,47 @@ activation banks behind a 128-bit crossbar). It holds 49 SRAM macros.
 
 ![Routed top level](doc/figures/wgu_top_layout.png)
 
-**Status: not signed off; release 1.0 is not declared.** The design keeps
-every lane's row pointers in row stores in its tile and grants the store's
-banks oldest first (Plan section 12, run 166): a full pass commanded at the
-last row-pointer beat takes 1,348 cycles and one commanded straight after a
-`clk` reset 1,340, against 1,400. On the layouts of run 167 every level
-gave SIGNOFF PASS in a whole run of its own with `--record`, in A0 and in
-A1: the tile (run 167), the top, the A1 tile, the store judged by its own
-store-level bench, and the A1 top (run 168). The own checks of both stages
-of `make signoff` pass on these layouts, including the A1 top's proof of
-equivalence, which closed once the spare flop of its change carried its
-register's name (tools/README.rst, section 4). The block is not signed off
-because these runs were made one level at a time and not by one `make
-signoff` from a clean checkout. `signoff run --release` gave the tile and
-the store SIGNOFF PASS (run 168), and was not run at the top or in A1.
-Figures come from runs 167 and 168 (layouts of commit eab61a2, benches of
-33a6276 and, for the store, 88d05dd) unless the table names another run.
-The picture shows the routed top of run 167, drawn by `make picture`. Local
-CI (`.ci/run`, empty HOME, fresh build folder) passed on commit 1f59893 in
-945 s (run 168); the later commits add the picture target, move the lock
-of `make signoff` into the build folder, and change documents and records,
-none of which CI runs.
+**Status: not signed off; release 1.0 is not declared.** Run 169 changed
+the RTL after the freeze for two defects found by directed simulation: a
+register access was acknowledged after `rst_n` was asserted and its command
+lost, and the loads for the next pass did not hide behind a full pass. The
+register block now sends such an access back for a new trip, each tile has
+a load bus of its own with five credits, and the top counts returned
+credits in the cycle they arrive. Every bench run passes at both sizes,
+and the loads behind a full pass end at least 248 cycles before it at size
+2 and 126 at size 1. The top's floorplan changed for the four buses (a
+28.1 um strip, the row-pointer table lower), and the route stage routes
+the router's leftover nets again. The tile and the store are built to their
+final stage on the new RTL. The top routes with no violation, but its
+timing is open: setup at SS misses by 20.8 ps on the load ports at the
+final stage, and flat timing of the hierarchy misses by 14.1 ps setup at SS
+and 21.8 ps hold at FF. No whole sign-off, A1 layout, hand-off or CI run
+was made on these commits, so every sign-off figure in the table below
+that names run 167 or 168 belongs to the earlier layouts (commit eab61a2)
+and is given only for comparison. The picture shows the routed top of run
+169, with the four load buses climbing over the southern tiles.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 0.714 ns, slack >= 0 | tile +2.6 ps, store +2.3 ps, top +8.1 ps (sign-off); whole hierarchy +5.8 ps (flat timing) | runs 167, 168 |
-| Hold at SS and FF | slack >= 0 | tile +8.5 ps, store +0.9 ps, top +2.7 ps at FF (sign-off); whole hierarchy +7.1 ps at FF | runs 167, 168 |
-| Port skew of `clk` at the top | 5% of the period (35.7 ps) | 10.4 / 9.3 / 10.0 ps at SS / TT / FF | run 167 |
-| Every full pass | <= 1,400 cycles | 1,348 with the command at the last row-pointer beat, 1,340 straight after a `clk` reset without a new load, workload 1,338; size 1 workload 1,170 (1,658 and 1,665 before the row stores) | runs 166, 163 |
+| Core clock, setup at SS | 0.714 ns, slack >= 0 | run 169 (flow, final): tile +5.3 ps, store +1.2 ps, top -20.8 ps (open); whole hierarchy -14.1 ps (flat timing). Earlier layouts: tile +2.6 ps, store +2.3 ps, top +8.1 ps (sign-off), hierarchy +5.8 ps | runs 169, 167, 168 |
+| Hold at SS and FF | slack >= 0 | run 169 (flow, final, FF): tile +5.6 ps, store +1.3 ps, top +3.9 ps; whole hierarchy -21.8 ps (open). Earlier layouts: tile +8.5 ps, store +0.9 ps, top +2.7 ps (sign-off), hierarchy +7.1 ps | runs 169, 167, 168 |
+| Port skew of `clk` at the top | 5% of the period (35.7 ps) | not measured on the new top; 10.4 / 9.3 / 10.0 ps at SS / TT / FF on the earlier one | run 167 |
+| Every full pass | <= 1,400 cycles | 1,348 with the command at the last row-pointer beat, 1,340 straight after a `clk` reset without a new load, workload 1,338; size 1 workload 1,170 (1,658 and 1,665 before the row stores); the run 169 changes left `back_to_back`'s passes at 1,326 and 1,171 cycles at size 2 and 1 | runs 166, 163, 169 |
+| Loads behind a full pass | 256 row-operand and 512 activation beats offered from the pass's start are all accepted before it ends | least margin 248 cycles at size 2 and 126 at size 1, every mask family, both packet orders (`loads_hide`) | run 169 |
+| Register access across `rst_n` | no acknowledge after `rst_n` is asserted; the access takes effect once after the reset | `reset_access` passes at both sizes, `rst_n` in every `reg_clk` cycle of a COMMAND write, a STATUS read and a PASS_CYCLES read | run 169 |
 | Random masks, model | <= 1,384 cycles over 10,000 masks a size (1,376 over 1,000 of each family) | 1,383 and 1,193 random (`make model-random`), 1,373 and 1,192 over the families (`make model-stores`) at size 2 and 1; round-robin grants gave 1,400 | runs 164, 166 |
 | Bank grant order | oldest first; from the head, at most (NLANES - 1) x 8 grants to other lanes; under 64 cycles in the store | assertions in every bench run, which fire on a fixed-priority grant; a unit check against a reference of the policy fails on round robin | run 166 |
-| Mutants | 85% overall, 70% control | tile 93.3% / 95%, store 100% / 95%, top 100% / 90%; by each level's own bench alone (binding at a release) tile 86.7%, store 100%, top 100% | runs 167, 168 |
-| Coverage | 90% of lines and branches | tile 100% / 100%, store 100% / 98.9%, top 99.9% / 99.5% | runs 167, 168 |
-| SLVT share | <= 35% of cells | tile 7.5%, store 20.5%, top 22.2%; 12.2% over the six instances (flow) | run 167 |
-| Utilization | 62% tiles, 56% store | tile 61.4%, store 55.5% (flow, floorplan check) | run 167 |
+| Mutants | 85% overall, 70% control | tile 93.3% / 95%, store 100% / 95%, top 100% / 90%; by each level's own bench alone (binding at a release) tile 86.7%, store 100%, top 100% (RTL before run 169; not run on the new RTL) | runs 167, 168 |
+| Coverage | 90% of lines and branches | tile 100% / 100%, store 100% / 98.9%, top 99.9% / 99.5% (RTL before run 169; not run on the new RTL) | runs 167, 168 |
+| SLVT share | <= 35% of cells | tile 7.0%, store 20.5%, top 26.0% (flow) | run 169 |
+| Utilization | 62% tiles, 56% store | tile 61.8% (60.5% placed), store 55.5% (flow, floorplan check) | run 169 |
 | Outline | tile 24,600, store 57,500, top 197,000 um2 | 24,592, 57,453, 196,882 um2 | run 163 |
-| Routing layers | M6 partitions, M7 top | partitions M2 to M6, top M2 to M7, no signal on M1 | run 163 (floorplan check) |
-| DRC, LVS | clean | 0 judged and LVS passed at every level (tile 55 of 272 windows, store 122 of 608, top 399 of 1,995); router 0 | run 167 |
-| Static IR drop | 0.6% each partition, 2.4% top | tile 0.21%, store 0.27%, top 1.96% from its M9 pins (2.30% in the A1 top's run, with the store's power from its own bench) | runs 167, 168 |
-| Size | about 290,000 placed cells, 49 macros | 268,854 routed cells over the six instances (92.7%, flow), planned size corrected to about 270,000 (Plan section 9) | run 167 |
-| Hold buffers | no bound; their cause to be found | 11,447 (4.1% of cells) after the fixes, from 47,092 (15%); scan hops between clock leaves, padding beyond the margin, unused delay cells and repair against the global routes | runs 149, 161 |
-| A1 stepping | metal-only, signed off | SIGNOFF PASS at the tile (setup +3.2 ps SS, hold +8.5 ps FF) and the top (+7.4 ps, +2.7 ps, IR 2.30%) in whole runs; tile 6 and top 14 spares, no cell added, moved or resized, nothing below V1 changed; both proved equal to the A1 RTL; A1 flat timing +5.8 ps SS, +6.7 ps FF hold; scan and four-state runs pass | runs 167, 168 |
+| Routing layers | M6 partitions, M7 top | partitions M2 to M6, top M2 to M7, no signal on M1, channels at most 12 um | run 169 (floorplan check) |
+| DRC, LVS | clean | router 0 at every level (flow); drc and LVS not run on the new layouts. Earlier layouts: 0 judged and LVS passed at every level | runs 169, 167 |
+| Static IR drop | 0.6% each partition, 2.4% top | not run on the new layouts. Earlier layouts: tile 0.21%, store 0.27%, top 1.96% (2.30% in the A1 top's run) | runs 167, 168 |
+| Size | about 290,000 placed cells, 49 macros | 278,331 routed cells over the six instances (flow: tile 44,923, store 57,112, top 41,527), planned size corrected to about 270,000 (Plan section 9) | run 169 |
+| Hold buffers | no bound; their cause to be found | 11,447 (4.1% of cells) after the fixes, from 47,092 (15%); scan hops between clock leaves, padding beyond the margin, unused delay cells and repair against the global routes. The new top has about 19,200 buffers against 13,800 on the earlier RTL, most of them hold buffers on the load ports | runs 149, 161, 169 |
+| A1 stepping | metal-only, signed off | not carried onto the new A0 layouts. On the earlier ones: SIGNOFF PASS at the tile and the top in whole runs, tile 6 and top 14 spares, nothing below V1 changed, both proved equal to the A1 RTL | runs 167, 168 |
 
 **RTL freeze** is declared at commit f9741d6. Its logic last changed in
 df68f5f. After it, f9741d6, de62a03 and 06ced09 changed only simulation
@@ -62,7 +62,9 @@ needs a reason from a report, a review or a failing test, recorded in
 runs/. Run 166 changed the tile, the store and the top for the row stores
 and the oldest-first grant, on the failing `make bench-no-lead`, `make
 bench-reset-no-reload` and `make model-random` and the reviewed plan of run
-164.
+164. Run 169 changed the register block, the load decoder and the tile's
+credit count, on the failing `reset_access` and `loads_hide` cases of the
+block's bench.
 
 ## Use
 
@@ -82,7 +84,9 @@ cycles, `make bench-reset-no-reload` the same pass commanded straight after
 a `clk` reset without a new load, `make model-random` the random masks in
 the cycle model against 1,384, `make model-stores` every mask family and
 the random masks on the fixed samples of Plan section 12.7,
-`make flat-timing` the timing of the whole hierarchy, `make picture
+`make bench-loads-hide` and `make bench-reset-access` the loads behind a
+full pass and the register accesses across `rst_n` at both sizes, `make
+flat-timing` the timing of the whole hierarchy, `make picture
 LEVEL=<level>` the layout picture from the final DEF, `make test-checks` the
 tests of the project's own checks, and `make signoff` every level's flow,
 views, whole sign-off and own checks in turn (`RECORD=1` keeps the figures
@@ -117,10 +121,15 @@ bank-grant bench.
 Everything listed in signoff/pending is open, with its figure. The main
 items are these.
 
-- No `make signoff` from a clean checkout was made on the layouts of run
-  167, so the verdicts come from whole runs made one level at a time, and
-  release 1.0 is not declared. `signoff run --release` ran at the tile
-  and the store only.
+- The top's timing on the run 169 RTL and floorplan: setup -20.8 ps at SS
+  on `load_data` inputs to the decoder's head and skid registers, whose
+  clock arrives about 48 ps before the mean that the port budgets refer
+  to, while the hold repair for flat timing puts about 180 ps of buffers
+  on them. Flat timing reads -14.1 ps setup and -21.8 ps hold.
+- No whole sign-off, `--release` run, drc, LVS, IR drop, mutant or coverage
+  run, A1 layout, hand-off or CI run on the run 169 RTL and layouts. The
+  A1 changes are not yet carried onto the new A0 databases, and the A1
+  frozen lists name run 167's nets.
 - The top's own registers reach their clock about 40 ps after the tiles'
   once routed (run 167). The route and ECO stages repair the stream and
   scan ports with 40 to 50 ps of extra margin so that flat timing passes,
