@@ -168,9 +168,21 @@ output registers.) The port registers, on their spine, come about 50 ps
 after the hierarchy's mean at both corners (508 ps at SS, 311 at FF) and
 about 20 ps after the top's other registers, where run 167 had them level.
 Flat timing therefore needs the extra hold delay on these inputs, and the
-top's own budget has no room for it. An earlier spine, or a top tree
-nearer the tiles, is the change to try; a trial with one more spine level
-went the other way and was stopped.
+top's own budget has no room for it.
+
+Two trials on a copy of the checkout were not kept. One more spine level
+would have made the spine later still, and was stopped at routing. Moving
+the spine's root one buffer up the tree (above ``clkbuf_leaf_2_clk``) left
+651 endpoints short of setup after extraction at routing (1,041 without
+it) and took 1,704 hold buffers there (1,286 without it), and the second
+detailed route left 17 violations after two rounds of rerouting, so
+extraction refused the layout and its timing was not read. The decoder's paths into the tile bus registers, which
+now stand under the tiles, are the other half of the problem: at global
+route the worst of them ran from ``packet_beat`` to
+``tile_load_data[322]`` at -104 ps before repair, and the route stage
+repaired setup on 4,198 endpoints. An earlier spine, a top tree nearer the
+tiles and a register stage between the holders and the tile buses are the
+changes to weigh next.
 
 
 6 Not Run
@@ -181,4 +193,16 @@ went the other way and was stopped.
   their frozen lists name run 167's nets.
 - The top's timing is open (section 5). The port registers' clock and the
   top's insertion against the tiles are the cause to work on.
-- CI was not run on these commits.
+- CI (``.ci/run`` with an empty HOME and a fresh build folder, on commit
+  8d92678) failed in 1,361 s on ``ci-checks-wgu_top`` alone: the top's
+  ECO stage reads -20.8 ps setup at SS and -36.1 ps hold at FF against the
+  repair's constraints (minimum input delay 40 ps lower). Every other step
+  passed, the function checks of all three levels and the early sign-off
+  among them.
+
+  .. code-block:: none
+
+     wgu_top    eco    slow_setup_ps             -20.8  FAIL
+     wgu_top    eco    fast_hold_ps              -36.1  FAIL
+     FAIL  ci-checks-wgu_top  29 s
+     pass  ci-early-wgu_top  93 s
