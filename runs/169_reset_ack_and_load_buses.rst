@@ -143,6 +143,25 @@ Hold at FF             +5.6 ps       +1.3 ps       +3.9 ps
 Router violations      0             0             0
 =====================  ============  ============  ================
 
+``signoff run --only slack,electrical`` on the new tile and store passed
+(tile setup +7.0 ps, hold +5.5 ps; store +2.3 ps, +0.9 ps, as in run 168).
+``signoff run --only slack`` on the new top failed on setup alone, and
+hold passed (+5.4 ps):
+
+.. code-block:: none
+
+   FAIL  slack        47 of 48 items passed, 411 s
+         fail setup/func/SS: -0.0139 ns (at least 0), u_tile3/stat_inexact[0] to u_control.inexact_q[6]$_DFF_P_/D; 167 of 16804 endpoints miss, by 0.7955 ns in all
+
+The item stands in signoff/pending. ``make flat-timing`` on the committed
+build failed as the trial's did:
+
+.. code-block:: none
+
+   FAIL  func setup at SS               -14.1 ps
+   FAIL  func hold at FF                -21.8 ps
+   FAIL  shift hold at FF               -21.8 ps
+
 The top's setup misses on ``load_data`` inputs to the decoder's head and
 skid registers (TNS -2,186 ps). The route and ECO stages repair hold on
 these inputs with their minimum delay 40 ps lower, for the hierarchy's flat

@@ -23,8 +23,9 @@ and the loads behind a full pass end at least 248 cycles before it at size
 28.1 um strip, the row-pointer table lower), and the route stage routes
 the router's leftover nets again. The tile and the store are built to their
 final stage on the new RTL. The top routes with no violation, but its
-timing is open: setup at SS misses by 20.8 ps on the load ports at the
-final stage, and flat timing of the hierarchy misses by 14.1 ps setup at SS
+timing is open: sign-off's slack check misses setup at SS by 13.9 ps (167
+endpoints, signoff/pending), the flow's final stage reads -20.8 ps on the
+load ports, and flat timing of the hierarchy misses by 14.1 ps setup at SS
 and 21.8 ps hold at FF. Local CI (`.ci/run`, empty HOME, fresh build
 folder) on commit 8d92678 failed in 1,361 s on the top's flow check alone
 (-20.8 ps setup, -36.1 ps hold against the repair's constraints); its
@@ -36,8 +37,8 @@ and is given only for comparison. The picture shows the routed top of run
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 0.714 ns, slack >= 0 | run 169 (flow, final): tile +5.3 ps, store +1.2 ps, top -20.8 ps (open); whole hierarchy -14.1 ps (flat timing). Earlier layouts: tile +2.6 ps, store +2.3 ps, top +8.1 ps (sign-off), hierarchy +5.8 ps | runs 169, 167, 168 |
-| Hold at SS and FF | slack >= 0 | run 169 (flow, final, FF): tile +5.6 ps, store +1.3 ps, top +3.9 ps; whole hierarchy -21.8 ps (open). Earlier layouts: tile +8.5 ps, store +0.9 ps, top +2.7 ps (sign-off), hierarchy +7.1 ps | runs 169, 167, 168 |
+| Core clock, setup at SS | 0.714 ns, slack >= 0 | run 169 (`signoff --only slack`): tile +7.0 ps, store +2.3 ps, top -13.9 ps (open, 167 endpoints); whole hierarchy -14.1 ps (flat timing). Earlier layouts: tile +2.6 ps, store +2.3 ps, top +8.1 ps (sign-off), hierarchy +5.8 ps | runs 169, 167, 168 |
+| Hold at SS and FF | slack >= 0 | run 169 (`signoff --only slack`): tile +5.5 ps, store +0.9 ps, top +5.4 ps; whole hierarchy -21.8 ps at FF (open). Earlier layouts: tile +8.5 ps, store +0.9 ps, top +2.7 ps (sign-off), hierarchy +7.1 ps | runs 169, 167, 168 |
 | Port skew of `clk` at the top | 5% of the period (35.7 ps) | not measured on the new top; 10.4 / 9.3 / 10.0 ps at SS / TT / FF on the earlier one | run 167 |
 | Every full pass | <= 1,400 cycles | 1,348 with the command at the last row-pointer beat, 1,340 straight after a `clk` reset without a new load, workload 1,338; size 1 workload 1,170 (1,658 and 1,665 before the row stores); the run 169 changes left `back_to_back`'s passes at 1,326 and 1,171 cycles at size 2 and 1 | runs 166, 163, 169 |
 | Loads behind a full pass | 256 row-operand and 512 activation beats offered from the pass's start are all accepted before it ends | least margin 248 cycles at size 2 and 126 at size 1, every mask family, both packet orders (`loads_hide`) | run 169 |
