@@ -24,7 +24,7 @@ and the loads behind a full pass end at least 248 cycles before it at size
 the router's leftover nets again. The tile and the store are built to their
 final stage on the new RTL. The top routes with no violation, but its
 timing is open: sign-off's slack check misses setup at SS by 13.9 ps (167
-endpoints, signoff/pending), the flow's final stage reads -20.8 ps on the
+endpoints, listed in signoff/pending), the flow's final stage reads -20.8 ps on the
 load ports, and flat timing of the hierarchy misses by 14.1 ps setup at SS
 and 21.8 ps hold at FF. Local CI (`.ci/run`, empty HOME, fresh build
 folder) on commit 8d92678 failed in 1,361 s on the top's flow check alone
