@@ -135,6 +135,17 @@ items are these.
   run, A1 layout or hand-off on the run 169 RTL and layouts. The
   A1 changes are not yet carried onto the new A0 databases, and the A1
   frozen lists name run 167's nets.
+- Found by reading the RTL and not simulated: an activation header that is
+  accepted during a pass but still waits behind a stalled beat when the
+  pass ends never sets STATUS bit 5 in A1, while the Interface
+  Specification, section 3.4, says it is set. The A1 bench's `errors` run
+  fails at size 1 on its own timing assumption (a pass on one bank ended
+  within 4,435 cycles); it is run at size 2 only.
+- The 64-cycle bounds of the Interface Specification, section 9.1, come
+  from the queue depths ahead of a beat, not from a simulation.
+- Each tile now has a load bus of its own, where the original plan had one
+  bus for each tile column, shared by its two tiles; Plan section 4.2 gives
+  the change.
 - The top's own registers reach their clock about 40 ps after the tiles'
   once routed (run 167). The route and ECO stages repair the stream and
   scan ports with 40 to 50 ps of extra margin so that flat timing passes,
