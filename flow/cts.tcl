@@ -235,6 +235,52 @@ clock_tree_synthesis \
 report_cts -out_file $report.cts.txt
 
 # ----------------------------------------------------------------------------
+# Partition clock pins
+# ----------------------------------------------------------------------------
+
+# The tree builder reaches each partition's clock pin early by the insertion
+# delay that the partition's view gives, so that its registers see the top's
+# arrival. Once routed, the top's own tree came out slower than the
+# builder's estimate, and the partitions' registers arrived ahead of the
+# top's (CTS_PARTITION_DELAY in the settings gives the figures). Each pin
+# therefore gets a chain of buffers of its own, at the leaf buffer that
+# drives it, held so that repair leaves it as built.
+if {[info exists ::env(CTS_PARTITION_DELAY)]} {
+  foreach {master count} $::env(CTS_PARTITION_DELAY) {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $master} continue
+      set clock_pin [$inst findITerm clk]
+      if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        error "CTS_PARTITION_DELAY: [$inst getName] has no clock net"
+      }
+      set driver ""
+      foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        error "CTS_PARTITION_DELAY: no driver on the clock pin of [$inst getName]"
+      }
+      lassign [$driver getLocation] x y
+      for {set stage 0} {$stage < $count} {incr stage} {
+        set buffer [insert_buffer -buffer_cell $::env(CTS_PARTITION_DELAY_BUF) \
+          -load_pins [get_pins [$inst getName]/clk] \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name partition_clock_delay -net_name partition_clock_net]
+        set_dont_touch $buffer
+      }
+      puts [format "Partition clock pin %-8s %d buffers beside %s" [$inst getName] $count [$driver getName]]
+      incr found
+    }
+    if {$found == 0} {
+      error "CTS_PARTITION_DELAY: no instance of $master"
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins onto the register tree
 # ----------------------------------------------------------------------------
 

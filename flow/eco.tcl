@@ -85,17 +85,23 @@ foreach corner {slow fast} {
 }
 
 # Inputs whose hold flat timing judges against an earlier reference take
-# their minimum delay that much lower for the repairs. Sign-off reads the
-# constraints as written.
-if {[info exists ::env(INPUT_HOLD_EXTRA)]} {
-  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::env(INPUT_HOLD_EXTRA)}] \
+# their minimum delay that much lower for the repairs, and outputs that it
+# judges so are repaired against a larger output delay. The ECO takes its
+# own figures where the settings give them. Sign-off reads the constraints
+# as written.
+foreach {key fallback} {ECO_INPUT_HOLD_EXTRA INPUT_HOLD_EXTRA ECO_OUTPUT_SETUP_DELAY OUTPUT_SETUP_DELAY} {
+  if {[info exists ::env($key)]} {
+    set eco_figure($fallback) $::env($key)
+  } elseif {[info exists ::env($fallback)]} {
+    set eco_figure($fallback) $::env($fallback)
+  }
+}
+if {[info exists eco_figure(INPUT_HOLD_EXTRA)]} {
+  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$eco_figure(INPUT_HOLD_EXTRA)}] \
     [get_ports $::env(INPUT_HOLD_PORTS)]
 }
-
-# Outputs that flat timing judges against an earlier reference are repaired
-# against a larger output delay
-if {[info exists ::env(OUTPUT_SETUP_DELAY)]} {
-  set_output_delay {*}[at_mean_arrival clk] -max $::env(OUTPUT_SETUP_DELAY) \
+if {[info exists eco_figure(OUTPUT_SETUP_DELAY)]} {
+  set_output_delay {*}[at_mean_arrival clk] -max $eco_figure(OUTPUT_SETUP_DELAY) \
     [get_ports $::env(OUTPUT_SETUP_PORTS)]
 }
 

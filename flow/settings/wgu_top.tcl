@@ -209,6 +209,17 @@ set ::env(CTS_SPINE_BUF)         BUFx12f_ASAP7_75t_L
 set ::env(CTS_SPINE_LEVELS)      4
 set ::env(CTS_SPINE_Y)           11
 
+# Partition clock pins: buffers in front of each. With the tree builder's
+# balance alone the tiles' registers were level with the top's at the tree
+# (2 ps ahead) and the store's 44 ps ahead, but once routed the tiles' came
+# 24 ps ahead at SS and 17 at FF, and the store's 75 and 53 (run 169). A
+# BUFx4 adds about 28 ps at SS and 16 at FF. With them the routed tiles'
+# registers come 1 ps after the mean of the top's registers off the port
+# spine at SS and 5 ps ahead at FF, and the store's 4 ps after and 7 ps
+# ahead (run 170).
+set ::env(CTS_PARTITION_DELAY)     "wgu_tile 1 wgu_store 3"
+set ::env(CTS_PARTITION_DELAY_BUF) BUFx4_ASAP7_75t_L
+
 # The row-pointer SRAM leaves the tree builder and joins the register tree
 # through a buffer of its own
 set ::env(CTS_SRAM_MASTERS)      fakeram_*
@@ -229,21 +240,27 @@ set ::env(HOLD_MARGIN)           10
 set ::env(HOLD_AFTER_EXTRACTION) 1
 
 # Flat timing of the hierarchy takes the port budgets from the mean clock
-# arrival over the partitions' registers too. With the row stores' tile
-# the top's own registers came out about 40 ps after the tiles' at SS and
-# FF once routed, so flat timing read the stream and scan inputs 33 ps
-# worse in hold and the stream outputs 30 ps worse in setup than the top
-# alone did (run 167). The repairs on extracted wires therefore take these
-# inputs' minimum delay 40 ps lower and these outputs' delay 50 ps higher
-# than the constraints, which sign-off reads as written.
+# arrival over the partitions' registers too, which places its reference on
+# a tile register that shares no clock path with the port registers. It
+# then reads the stream inputs about 26 ps worse in hold at FF, and the
+# stream outputs worse in setup at SS, than sign-off does on the top alone
+# (run 170). The repairs after routing take these inputs' minimum delay 10 ps
+# lower and these outputs' delay 10 ps higher than the constraints, and the
+# ECO on the routed top takes the outputs' delay 50 ps higher and the
+# inputs' as written, since each ps of hold that it adds to an input costs
+# about two of setup. Sign-off reads the constraints as written. With 40
+# and 50 ps at every stage, and the partitions' clocks ahead, sign-off
+# found the stream inputs 40 ps over hold and 11 ps short of setup (run 169).
 set core_scan_inputs {}
 for {set chain 0} {$chain < 23} {incr chain} {
   lappend core_scan_inputs "scan_in\[$chain\]"
 }
 set ::env(INPUT_HOLD_PORTS)      "load_valid load_last load_data* drain_ready $core_scan_inputs"
-set ::env(INPUT_HOLD_EXTRA)      40
+set ::env(INPUT_HOLD_EXTRA)      10
 set ::env(OUTPUT_SETUP_PORTS)    "load_ready drain_valid drain_last drain_data*"
-set ::env(OUTPUT_SETUP_DELAY)    340
+set ::env(OUTPUT_SETUP_DELAY)    300
+set ::env(ECO_OUTPUT_SETUP_DELAY) 340
+set ::env(ECO_INPUT_HOLD_EXTRA)   0
 
 # The ECO on the routed top aims higher, because sign-off read the column
 # bus from the load decoder to the east tiles 12 ps slower than the flow's
