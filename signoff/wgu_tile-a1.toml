@@ -108,8 +108,8 @@ start  = "$a0_layout/6_final.def"
 keep   = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["V0", "M1"]
 except = ["*u_accum_adder.round_up*", "*u_accum_adder.round_or_lsb", "*u_accum_adder.sticky",
-          "_01387_", "_01389_", "_01527_", "spare_*_tie_net"]
-reason = "VIA12 cuts come and go on the rounding select and its new nets (round_up, round_up_3, round_up_fast, round_or_lsb), on sticky, on three of the four complement nets of the round and least significant bits that feed the new NAND2 gates (_01387_, _01389_, _01527_ on the layouts of run 167, where the router gave the fourth no new cut) and on the tie nets of the spare sets that the change frees; each new cut lands on a cell pin with its M1 enclosure inside that pin's M1, so no M1 shape is added or removed (run 146 compared the A0 and patched GDS layer by layer, and M1 and every layer below it matched)"
+          "_01387_", "_01389_", "_01525_", "_01527_", "spare_*_tie_net"]
+reason = "VIA12 cuts come and go on the rounding select and its new nets (round_up, round_up_3, round_up_fast, round_or_lsb), on sticky, on the four complement nets of the round and least significant bits that feed the new NAND2 gates (_01387_, _01389_, _01525_, _01527_ on the layouts of run 170) and on the tie nets of the spare sets that the change frees; each new cut lands on a cell pin with its M1 enclosure inside that pin's M1, so no M1 shape is added or removed (run 146 compared the A0 and patched GDS layer by layer, and M1 and every layer below it matched)"
 
 [[goal]]
 figure = "cells_added"

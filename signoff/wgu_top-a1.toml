@@ -164,11 +164,17 @@ workload = "test=workload,seed=1"
 start  = "$a0_layout/6_final.def"
 keep   = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["V0", "M1"]
-except = ["spare*", "u_control.busy_load_*", "u_control.clear_busy_load*", "u_load_decoder.busy_column_load",
-          "u_register_crossing.return_next_5", "u_register_crossing.return_sample", "u_register_crossing.return_status",
-          "port_spine_net9921", "net17374", "net4739",
-          "_06738_", "_06795_", "_06804_", "_00166_", "_09696_", "net16401", "net19554"]
-reason = "the status bit's flop is a spare scan flop, which becomes one new sink of the ungated clk leaf port_spine_net9921, on which both of its scan neighbours hang, and the spare sets' tie nets lose the cuts of the pins that the change frees; VIA12 cuts come and go on the new nets of the change (u_control.busy_load_*, u_control.clear_busy_load*, u_register_crossing.return_*) and on the A0 nets that it taps (busy_column_load, the clock leaf, the scan enable net17374, the core reset copy net4739, _06804_ and _00166_ into the clear term, and _06738_, _06795_, _09696_, which carry a complement of the crossing's select, the complement of its sample and the A0 next state of return_word_q[5]), and on two neighbouring nets that the router's incremental pass routed again (net16401, net19554); these names are those of the layouts of run 167; signals route from M2 up, so each cut stands on a cell pin with its M1 enclosure inside that pin's M1"
+except = ["spare*", "u_control.busy_load_*", "u_control.clear_busy_load*",
+          "u_register_crossing.return_next_5", "u_register_crossing.return_sample",
+          "u_register_crossing.return_status", "clknet_leaf_79_clk", "net20957", "net11162", "_07182_",
+          "_00166_", "_07082_", "_07073_", "_10250_", "_01529_", "_01703_", "_02119_", "_02174_", "_02296_",
+          "_02302_", "_02358_", "_02430_", "_07061_", "_07116_", "_07135_", "_07136_", "_07181_", "_09916_",
+          "_09986_", "_11198_", "_11509_", "_11564_", "_11566_", "_11596_", "_13231_", "_13232_", "_13258_",
+          "_13290_", "_21438_", "_21442_", "_21455_", "_21925_", "_21926_", "_22087_", "_22094_", "_22100_",
+          "_22101_", "_22103_", "_22104_", "_22105_", "_22107_", "_22108_", "_22145_", "net18372", "net202",
+          "net21351", "net21378", "net22019", "net22055", "net22063", "net22991", "net4261", "net5451",
+          "net5627", "net868"]
+reason = "the status bit's flop is a spare scan flop, which becomes one new sink of the ungated clk leaf clknet_leaf_79_clk, and the spare sets' tie nets lose the cuts of the pins that the change frees; VIA12 cuts come and go on the new nets of the change (u_control.busy_load_*, u_control.clear_busy_load*, u_register_crossing.return_*), on the A0 nets that it taps (the clock leaf, the scan enable net20957, the core reset copy net11162, the scan input _07182_, _07082_ and _00166_ into the clear term, and _07073_ and _10250_, which carry the crossing's sample and the A0 next state of return_word_q[5]; the taps of busy_column_load and of the crossing's select terms use cuts that A0 already has), and on 51 neighbouring nets whose pin access the router's incremental pass chose again (the remaining names, from _01529_ to net868); these names are those of the layouts of run 170; signals route from M2 up, so each cut stands on a cell pin with its M1 enclosure inside that pin's M1, and make a1-masks found every layer below V1 of the A1 GDS equal to the A0 GDS (run 170)"
 
 [[goal]]
 figure = "cells_added"
