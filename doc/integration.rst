@@ -215,8 +215,12 @@ to the earliest and the latest sink, are given in the following table in
 ps. They were read from the sessions that wrote the A0 timing models of the
 layouts of run 167 (``make handoff``, run 168). At the top the earliest sink
 of ``clk`` is the store's clock pin, behind which the store's own tree
-follows. Once routed, the top's own registers are clocked about 40 ps after
-the tiles' (run 167), and the cause in the top's tree is not fixed.
+follows. The table has not been read again on the layouts of run 170,
+whose top puts one buffer in front of each tile's clock pin and three in
+front of the store's; there the routed registers of every level lie within
+7 ps of the top's registers off the port spine, and the port registers of
+the south strip come about 33 ps (SS) and 46 ps (FF) after them, so the
+top's port skew is open (run 170).
 
 =========== ========= ============= ============= =============
 Level       Clock     SS            TT            FF

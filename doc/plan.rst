@@ -311,7 +311,10 @@ macros. The 2.7% and 0.2% figures above are estimates.
 ``clk`` enters at the centre of the south edge. The top's tree drives the
 port registers of the south strip through a low-skew trunk, and it drives
 each partition's clock pin early by that partition's own insertion delay, so
-that registers in every level see one arrival. SRAM clock pins may take a
+that registers in every level see one arrival. Because the routed top tree
+comes out slower than the tree builder's estimate, each partition's clock
+pin takes a short chain of buffers of its own after the tree is built (one
+BUFx4 for a tile, three for the store; run 170). SRAM clock pins may take a
 planned early skew to reduce hold buffers (section 7). Flat timing across the
 hierarchy confirms the balance.
 

@@ -242,7 +242,7 @@ set ::env(HOLD_AFTER_EXTRACTION) 1
 # Flat timing of the hierarchy takes the port budgets from the mean clock
 # arrival over the partitions' registers too, which places its reference on
 # a tile register that shares no clock path with the port registers. It
-# then reads the stream inputs about 26 ps worse in hold at FF, and the
+# then reads the stream inputs 12 to 26 ps worse in hold at FF, and the
 # stream outputs worse in setup at SS, than sign-off does on the top alone
 # (run 170). The repairs after routing take these inputs' minimum delay 10 ps
 # lower and these outputs' delay 10 ps higher than the constraints, and the
