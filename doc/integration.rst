@@ -271,13 +271,16 @@ the RTL keeps the row pointers in row stores in the tiles, which changes
 the tile's ports (section 3.1) and the reset behaviour (Interface
 Specification, section 9.2): ``load_ready`` and ``clk``-domain register
 accesses wait up to 300 ``clk`` cycles after ``rst_n`` for the stores'
-rebuild. On the layouts of run 167, every level gave SIGNOFF PASS in a
-whole sign-off run of its own, in A0 and in A1 (runs 167 and 168), and the
-project's own checks passed on them. These runs were made one level at a
-time, not by one ``make signoff`` from an empty build folder, and no
-release run was made, so the block is not yet signed off. The views of
-``make handoff`` come from whichever layouts the build folder holds, and
-run 168 built them on those of run 167. The floorplan check holds the
+rebuild. On the layouts of run 170, the tile, the store and the A1 tile
+gave SIGNOFF PASS in whole sign-off runs of their own; the top gave
+SIGNOFF FAIL, on a port buffer missing at ``reg_rst_n`` and with its port
+skew open, and the A1 top gave SIGNOFF OPEN on the same two items,
+which signoff/pending lists. The runs were made one level
+at a time, not by one ``make signoff`` from an empty build folder, and no
+release run was made, so the block is not signed off. The views of ``make
+handoff`` come from whichever layouts the build folder holds; run 168
+built them on those of run 167, and they were not built again on those of
+run 170. The floorplan check holds the
 routed top's pins to the sides and the south-edge order of section 5.
 
 
@@ -292,8 +295,8 @@ are given in the following table, with the spare cells that each uses.
 =========== ================================================ ============= ==============
 Level       Change                                           Spares used   Spares left
 =========== ================================================ ============= ==============
-wgu_tile    accumulate rounding to nearest even, every lane  6             1,570
-wgu_top     sticky STATUS bit 5, set by an activation        14            994
+wgu_tile    accumulate rounding to nearest even, every lane  6             1,594
+wgu_top     sticky STATUS bit 5, set by an activation        14            1,082
             header for the column buffer of a running pass
 wgu_store   none                                             0             1,960
 =========== ================================================ ============= ==============
@@ -303,7 +306,7 @@ timing views are written again from the patched layout, one corner to a
 session. The top's A1 layout reads the partitions' A0 abstracts, and its GDS
 takes the A1 tile's layout and the A0 store's. The new status flop takes its
 clock from a leaf of the top's tree in the south strip and joins scan chain
-20, which grows by one flop. The STATUS word's bit 5 crosses to ``reg_clk``
+21, which grows by one flop (run 170). The STATUS word's bit 5 crosses to ``reg_clk``
 with the rest of the word.
 
 The hand-off files of A1 are those of section 2, written by ``make
@@ -315,5 +318,5 @@ the netlist, SPEF and GDS differ. The tile's timing models differ at every
 corner. The A1 top's timing models are written with the A1
 tile's models and differ at every corner. The clock insertion delays of
 section 4 are the same for A1. The comparison of A0 and A1 GDS found no
-difference below V1 at the tile and the top, with 59 and 328 shapes
-changed on V1 (``make a1-masks``, run 167).
+difference below V1 at the tile and the top, with 74 and 534 shapes
+changed on V1 (``make a1-masks``, run 170).

@@ -19,44 +19,48 @@ register block now sends such an access back for a new trip, each tile has
 a load bus of its own with five credits, and the top counts returned
 credits in the cycle they arrive. Every bench run passes at both sizes,
 and the loads behind a full pass end at least 248 cycles before it at size
-2 and 126 at size 1. The top's floorplan changed for the four buses (a
-28.1 um strip, the row-pointer table lower), and the route stage routes
-the router's leftover nets again. The tile and the store are built to their
-final stage on the new RTL. The top routes with no violation, but its
-timing is open: sign-off's slack check misses setup at SS by 13.9 ps (167
-endpoints, listed in signoff/pending), the flow's final stage reads -20.8 ps on the
-load ports, and flat timing of the hierarchy misses by 14.1 ps setup at SS
-and 21.8 ps hold at FF. Local CI (`.ci/run`, empty HOME, fresh build
-folder) passed on commit cd30154 in 1,436 s, with the top's flow figures
-(-20.8 ps setup, -36.1 ps hold against the repair's constraints) taken as
-listed by that pending row; on 8d92678, before the row, it failed on them
-alone. No whole sign-off, A1 layout or hand-off was made on
-these commits, so every sign-off figure in the table below
-that names run 167 or 168 belongs to the earlier layouts (commit eab61a2)
-and is given only for comparison. The picture shows the routed top of run
-169, with the four load buses climbing over the southern tiles.
+2 and 126 at size 1. Run 170 balanced the top's clock against its
+partitions (a short chain of buffers in front of each partition's clock
+pin) and repaired the load ports with the margins that this leaves, which
+closed the top's slack check; it also carried both A1 changes onto the new
+databases and ran the whole sign-off of every level. The tile, the store
+and the A1 tile read SIGNOFF PASS. The top passes sign-off's slack check
+(setup +4.6 ps at SS, hold +3.5 ps at FF) but reads SIGNOFF FAIL in its
+whole run, on two items listed in signoff/pending: the port skew of `clk`
+(40.5 to 47.3 ps against 35.7 ps) and the `reg_rst_n` port, which meets an
+AND2 with no buffer between. The A1 top reads SIGNOFF OPEN on the same two items, which the list gives
+for it too. Flat timing of the hierarchy
+misses hold at FF by 2.5 ps on load inputs (setup +5.8 ps). Local CI
+(`.ci/run`, empty HOME, fresh build folder) passed on commit 834525b in
+1,823 s, and its build gave the top's routed and ECO databases byte for
+byte equal to those signed off. The top's layout was built from the files
+of commit b06837f, the tile's and the store's from those of d3e7ad8, which
+b06837f leaves unchanged, and the A1 frozen lists are those of 8b6a01f.
+Every figure below names the run that made it. The picture shows the routed top
+of run 170, with the four load buses climbing over the southern tiles.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 0.714 ns, slack >= 0 | run 169 (`signoff --only slack`): tile +7.0 ps, store +2.3 ps, top -13.9 ps (open, 167 endpoints); whole hierarchy -14.1 ps (flat timing). Earlier layouts: tile +2.6 ps, store +2.3 ps, top +8.1 ps (sign-off), hierarchy +5.8 ps | runs 169, 167, 168 |
-| Hold at SS and FF | slack >= 0 | run 169 (`signoff --only slack`): tile +5.5 ps, store +0.9 ps, top +5.4 ps; whole hierarchy -21.8 ps at FF (open). Earlier layouts: tile +8.5 ps, store +0.9 ps, top +2.7 ps (sign-off), hierarchy +7.1 ps | runs 169, 167, 168 |
-| Port skew of `clk` at the top | 5% of the period (35.7 ps) | not measured on the new top; 10.4 / 9.3 / 10.0 ps at SS / TT / FF on the earlier one | run 167 |
+| Core clock, setup at SS | 0.714 ns, slack >= 0 | whole sign-off runs: tile +7.0 ps, store +2.3 ps, top +4.6 ps, A1 tile +6.8 ps, A1 top +4.4 ps; whole hierarchy +5.8 ps (flat timing) | run 170 |
+| Hold at SS and FF | slack >= 0 | whole sign-off runs: tile +5.5 ps, store +0.9 ps, top +3.5 ps, A1 tile +5.5 ps, A1 top +3.5 ps; whole hierarchy -2.5 ps at FF on load inputs (open), A1 hierarchy -3.5 ps | run 170 |
+| Port skew of `clk` | 5% of the period (35.7 ps) | tile 8.0 ps, store 14.5 ps; top 40.5 / 44.5 / 47.3 ps at SS / TT / FF (open, in signoff/pending) | run 170 |
 | Every full pass | <= 1,400 cycles | 1,348 with the command at the last row-pointer beat, 1,340 straight after a `clk` reset without a new load, workload 1,338; size 1 workload 1,170 (1,658 and 1,665 before the row stores); the run 169 changes left `back_to_back`'s passes at 1,326 and 1,171 cycles at size 2 and 1 | runs 166, 163, 169 |
 | Loads behind a full pass | 256 row-operand and 512 activation beats offered from the pass's start are all accepted before it ends | least margin 248 cycles at size 2 and 126 at size 1, every mask family, both packet orders (`loads_hide`) | run 169 |
 | Register access across `rst_n` | no acknowledge after `rst_n` is asserted; the access takes effect once after the reset | `reset_access` passes at both sizes, `rst_n` in every `reg_clk` cycle of a COMMAND write, a STATUS read and a PASS_CYCLES read | run 169 |
-| Random masks, model | <= 1,384 cycles over 10,000 masks a size (1,376 over 1,000 of each family) | 1,383 and 1,193 random (`make model-random`), 1,373 and 1,192 over the families (`make model-stores`) at size 2 and 1; round-robin grants gave 1,400 | runs 164, 166 |
+| Random masks, model | <= 1,384 cycles over 10,000 masks a size (1,376 over 1,000 of each family) | 1,383 and 1,193 random (`make model-random`), 1,373 and 1,192 over the families (`make model-stores`) at size 2 and 1; round-robin grants gave 1,400 | runs 164, 166, 170 |
 | Bank grant order | oldest first; from the head, at most (NLANES - 1) x 8 grants to other lanes; under 64 cycles in the store | assertions in every bench run, which fire on a fixed-priority grant; a unit check against a reference of the policy fails on round robin | run 166 |
-| Mutants | 85% overall, 70% control | tile 93.3% / 95%, store 100% / 95%, top 100% / 90%; by each level's own bench alone (binding at a release) tile 86.7%, store 100%, top 100% (RTL before run 169; not run on the new RTL) | runs 167, 168 |
-| Coverage | 90% of lines and branches | tile 100% / 100%, store 100% / 98.9%, top 99.9% / 99.5% (RTL before run 169; not run on the new RTL) | runs 167, 168 |
-| SLVT share | <= 35% of cells | tile 7.0%, store 20.5%, top 26.0% (flow) | run 169 |
-| Utilization | 62% tiles, 56% store | tile 61.8% (60.5% placed), store 55.5% (flow, floorplan check) | run 169 |
-| Outline | tile 24,600, store 57,500, top 197,000 um2 | 24,592, 57,453, 196,882 um2 | run 163 |
-| Routing layers | M6 partitions, M7 top | partitions M2 to M6, top M2 to M7, no signal on M1, channels at most 12 um | run 169 (floorplan check) |
-| DRC, LVS | clean | router 0 at every level (flow); drc and LVS not run on the new layouts. Earlier layouts: 0 judged and LVS passed at every level | runs 169, 167 |
-| Static IR drop | 0.6% each partition, 2.4% top | not run on the new layouts. Earlier layouts: tile 0.21%, store 0.27%, top 1.96% (2.30% in the A1 top's run) | runs 167, 168 |
-| Size | about 290,000 placed cells, 49 macros | 278,331 routed cells over the six instances (flow: tile 44,923, store 57,112, top 41,527), planned size corrected to about 270,000 (Plan section 9) | run 169 |
-| Hold buffers | no bound; their cause to be found | 11,447 (4.1% of cells) after the fixes, from 47,092 (15%); scan hops between clock leaves, padding beyond the margin, unused delay cells and repair against the global routes. The new top has about 19,200 buffers against 13,800 on the earlier RTL, most of them hold buffers on the load ports | runs 149, 161, 169 |
-| A1 stepping | metal-only, signed off | not carried onto the new A0 layouts. On the earlier ones: SIGNOFF PASS at the tile and the top in whole runs, tile 6 and top 14 spares, nothing below V1 changed, both proved equal to the A1 RTL | runs 167, 168 |
+| Mutants | 85% overall, 70% control | tile 93.3% / 95%, store 100% / 95%, top 100% / 90%, A1 tile 86.7% / 95%, A1 top 100% / 90% | run 170 |
+| Coverage | 90% of lines and branches | tile 100% / 100%, store 100% / 98.9%, top 99.9% / 99.5%, A1 tile 100% / 99.6%, A1 top 99.9% / 99.5% | run 170 |
+| SLVT share | <= 35% of cells | tile 7.0%, store 20.5%, top 27.7% (flow) | runs 169, 170 |
+| Utilization | 62% tiles, 56% store | tile 61.8% (60.5% placed), store 55.5% (flow, floorplan check) | runs 169, 170 |
+| Outline | tile 24,600, store 57,500, top 197,000 um2 | 24,592, 57,453, 196,882 um2 | runs 163, 170 |
+| Routing layers | M6 partitions, M7 top | partitions M2 to M6, top M2 to M7, no signal on M1, channels at most 12 um (floorplan check) | run 170 |
+| DRC, LVS | clean | 0 judged and LVS passed at every level, A0 and A1 | run 170 |
+| Static IR drop | 0.6% each partition, 2.4% top | tile 0.29%, store 0.27%, top 2.36%, A1 tile 0.29%, A1 top 2.36% | run 170 |
+| Port buffers | a buffer at each port that switches | tile and store pass; top and A1 top fail on `reg_rst_n`, which meets an AND2 directly (open, in signoff/pending) | run 170 |
+| Size | about 290,000 placed cells, 49 macros | 277,898 routed cells over the six instances (tile 44,923, store 57,112, top 41,094), planned size corrected to about 270,000 (Plan section 9) | run 170 |
+| Hold buffers | no bound; their cause to be found | 11,447 (4.1% of cells) after the fixes, from 47,092 (15%); scan hops between clock leaves, padding beyond the margin, unused delay cells and repair against the global routes. The top of run 170 has about 18,600 buffers, against about 19,200 in run 169 and 13,800 on the RTL before it | runs 149, 161, 169, 170 |
+| A1 stepping | metal-only, signed off | A1 tile SIGNOFF PASS in its whole run (6 spares); A1 top SIGNOFF OPEN on the top's two pending items (14 spares, no cell added, removed, moved or resized); both have nothing below V1 changed and are proved equal to the A1 RTL | run 170 |
 
 **RTL freeze** is declared at commit f9741d6. Its logic last changed in
 df68f5f. After it, f9741d6, de62a03 and 06ced09 changed only simulation
@@ -126,15 +130,27 @@ bank-grant bench.
 Everything listed in signoff/pending is open, with its figure. The main
 items are these.
 
-- The top's timing on the run 169 RTL and floorplan: setup -20.8 ps at SS
-  on `load_data` inputs to the decoder's head and skid registers, whose
-  clock arrives about 48 ps before the mean that the port budgets refer
-  to, while the hold repair for flat timing puts about 180 ps of buffers
-  on them. Flat timing reads -14.1 ps setup and -21.8 ps hold.
-- No whole sign-off, `--release` run, drc, LVS, IR drop, mutant or coverage
-  run, A1 layout or hand-off on the run 169 RTL and layouts. The
-  A1 changes are not yet carried onto the new A0 databases, and the A1
-  frozen lists name run 167's nets.
+- The top's `reg_rst_n` port (signoff/pending, A0 and A1) meets the AND2
+  that drives the core and crossing reset synchronizers' asynchronous
+  resets with no buffer between. The tree stage gives such ports a held
+  buffer, but no stage after it checks the ports again, and the routed top
+  has the AND2 on the port's net (run 170).
+- The top's port skew (signoff/pending, A0 and A1): the port registers of
+  the south strip, on their spine, come 40.5, 44.5 and 47.3 ps from the
+  mean of the top's registers at SS, TT and FF against 35.7 ps. Once
+  routed the spine's long wires are about 30 ps slower than the tree
+  stage's estimate, and they do not scale with the corner as the tree's
+  cells do. Two builds that lifted the spine's root one buffer did not
+  route clean, and one that delayed the rest of the tree missed setup by
+  40 ps at the tree stage (run 170).
+- Flat timing of the hierarchy misses hold at FF by 2.5 ps on load inputs
+  into the decoder's head and skid registers (setup +5.8 ps at SS). Its
+  port budgets count from a tile register that shares no clock path with
+  the port registers, so it reads these inputs 12 to 19 ps worse in hold
+  than sign-off does; adding that hold in the ECO cost the inputs their
+  setup (run 170).
+- No `--release` run or hand-off on the run 170 layouts; the insertion
+  delays in the integration notes, section 4, are those of run 167.
 - Found by reading the RTL and not simulated: an activation header that is
   accepted during a pass but still waits behind a stalled beat when the
   pass ends never sets STATUS bit 5 in A1, while the Interface
@@ -146,29 +162,26 @@ items are these.
 - Each tile now has a load bus of its own, where the original plan had one
   bus for each tile column, shared by its two tiles; Plan section 4.2 gives
   the change.
-- The top's own registers reach their clock about 40 ps after the tiles'
-  once routed (run 167). The route and ECO stages repair the stream and
-  scan ports with 40 to 50 ps of extra margin so that flat timing passes,
-  but the cause, the top's clock insertion (run 165), stays open. Clock
-  trunks to the partitions failed sign-off hold at FF by 5.2 ps on
-  store-to-tile column responses (run 165), and the top's sign-off hold at
-  FF is +2.7 ps on the same responses.
-- Mutant survivors without a catching test in their level's own bench:
-  tile 4 and 11 (caught by the tile's pins bench), 6 (proved equivalent),
-  12, 95, top 98 and 105, each argued in run 167 to change no port, and
-  store 93 (a bank's data register clock gate held open, which reloads the
-  word that the macro holds), whose proof at the store's ports ended
-  undecided after 814 s in run 168. Tile 4 was proved again (3 s). The empty-rows case of the block's bench uses
-  its own 4-cycle allowance. Several proofs of earlier survivors (tile 15,
-  93, 94 and 109) quote RTL lines that the row stores changed and no longer
-  run.
+- Clock trunks to the partitions failed sign-off hold at FF by 5.2 ps on
+  store-to-tile column responses (run 165) and were not kept.
+- Mutant survivors of the run 170 whole runs without a catching test in
+  their level's own bench: tile 6 (proved equivalent), 12 and 95, A1 tile
+  4, 6, 11, 12 and 95 (4 and 11 are caught by the tile's pins bench), each
+  of 12 and 95 argued in run 167 to change no port; store 93 (a bank's data
+  register clock gate held open, which reloads the word that the macro
+  holds), whose proof at the store's ports ended undecided after 814 s in
+  run 168; top 100 (tile 3's reset synchronizer held released in the tile
+  load's `start_waiting`) and 107 (a store bank's `read_valid` held in its
+  SRAM enable), which run 170 did not analyse. The empty-rows case of the
+  block's bench uses its own 4-cycle allowance. Several proofs of earlier
+  survivors (tile 15, 93, 94 and 109) quote RTL lines that the row stores
+  changed and no longer run.
 - The store's own bench keeps its own rule where the documents give none
   (the integration notes, section 3.2, now state them), and it does not
   cover a transfer within 8 cycles of the store's reset. Its workload gives
   the store 143.7 mW against 122.3 mW from the block's workload. The top
-  counts the store's own figure: the A1 top, judged after the change, reads
-  362.0 mW and 2.30% of IR drop against 2.4%, and the A0 top's run of run
-  168 still took the earlier figure (340.6 mW, 1.96%).
+  counts the store's own figure: the A0 top reads 367.1 mW and 2.36% of
+  IR drop against its limit of 2.4% (run 170).
 - The A1 top's equivalence proof depends on the spare flop of the change
   being named after its register in the checker's copy of the netlist.
 - The random masks pass their fixed sample with 1 cycle to spare (1,383
