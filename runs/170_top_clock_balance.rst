@@ -221,7 +221,8 @@ A1 scan, A1 xcheck                           pass
 ===========================================  =============================================
 
 Local CI (``.ci/run`` in a fresh clone with an empty HOME and a fresh
-build folder) passed on commit 834525b in 1,823 s. Its build of the top
+build folder) passed on commit 834525b in 1,823 s, beside the top's whole
+run, and on a5e54e0, which adds this record, in 970 s. Both builds of the top
 gave route and ECO databases equal byte for byte to the signed-off ones,
 so the settings comment that changed after build 6 left the layout as it
 was.

@@ -31,9 +31,11 @@ whole run, on two items listed in signoff/pending: the port skew of `clk`
 AND2 with no buffer between. The A1 top reads SIGNOFF OPEN on the same two items, which the list gives
 for it too. Flat timing of the hierarchy
 misses hold at FF by 2.5 ps on load inputs (setup +5.8 ps). Local CI
-(`.ci/run`, empty HOME, fresh build folder) passed on commit 834525b in
-1,823 s, and its build gave the top's routed and ECO databases byte for
-byte equal to those signed off. The top's layout was built from the files
+(`.ci/run`, empty HOME, fresh build folder) passed on commit a5e54e0 in
+970 s (and on 834525b in 1,823 s beside a whole sign-off run), and both
+builds gave the top's routed and ECO databases byte for byte equal to
+those signed off; later commits change only this README and the run
+record. The top's layout was built from the files
 of commit b06837f, the tile's and the store's from those of d3e7ad8, which
 b06837f leaves unchanged, and the A1 frozen lists are those of 8b6a01f.
 Every figure below names the run that made it. The picture shows the routed top
