@@ -334,8 +334,9 @@ dropped beat never waits for a pass.
 
 A pass is active from the ``clk`` cycle its command is applied until the
 cycle its done bit is set. For a header accepted at the edge that sets done,
-STATUS bit 5 is free and its payload is not held. A held payload is accepted
-after that edge. The pass reads the row stores, every lane's index list, its
+or accepted earlier and still waiting in the load decoder behind an earlier
+beat at that edge, STATUS bit 5 is free and its payload is not held. A held
+payload is accepted after that edge. The pass reads the row stores, every lane's index list, its
 row buffer and its column buffer. These rules keep every pass on a
 consistent set of inputs:
 

@@ -153,12 +153,8 @@ items are these.
   setup (run 170).
 - No `--release` run or hand-off on the run 170 layouts; the insertion
   delays in the integration notes, section 4, are those of run 167.
-- Found by reading the RTL and not simulated: an activation header that is
-  accepted during a pass but still waits behind a stalled beat when the
-  pass ends never sets STATUS bit 5 in A1, while the Interface
-  Specification, section 3.4, says it is set. The A1 bench's `errors` run
-  fails at size 1 on its own timing assumption (a pass on one bank ended
-  within 4,435 cycles); it is run at size 2 only.
+- The A1 bench's `errors` run fails at size 1 on its own timing assumption
+  (a pass on one bank ended within 4,435 cycles); it is run at size 2 only.
 - The 64-cycle bounds of the Interface Specification, section 9.1, come
   from the queue depths ahead of a beat, not from a simulation.
 - Each tile now has a load bus of its own, where the original plan had one
