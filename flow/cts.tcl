@@ -178,11 +178,18 @@ if {[info exists ::env(CTS_SPINE_PORTS)]} {
 
   # Halve the strip's span until each part holds a few leaves. Every part
   # gets a buffer at its middle, at every level, so every leaf has the
-  # same cells and the same wire above it.
+  # same cells and the same wire above it. The levels stop at
+  # CTS_SPINE_ROOT_LEVEL: its 2^level buffers are the spine's roots, each
+  # a sink of the tree builder, which reaches them over the partitions
+  # instead of along the crowded strip.
   set span_x0 [lindex $sinks 0 0]
   set span_x1 [lindex $sinks end 0]
   set spine_y [expr {$::env(CTS_SPINE_Y) * $dbu}]
   set levels $::env(CTS_SPINE_LEVELS)
+  set root_level $::env(CTS_SPINE_ROOT_LEVEL)
+  if {$root_level < 0 || $root_level > $levels} {
+    error "CTS_SPINE_ROOT_LEVEL $root_level lies outside 0 to $levels"
+  }
   set parts [expr {1 << $levels}]
   set width [expr {double($span_x1 - $span_x0 + 1) / $parts}]
   set inputs {}
@@ -196,7 +203,7 @@ if {[info exists ::env(CTS_SPINE_PORTS)]} {
     }
     lappend inputs $pins
   }
-  for {set level $levels} {$level >= 0} {incr level -1} {
+  for {set level $levels} {$level >= $root_level} {incr level -1} {
     set parts [expr {1 << $level}]
     set width [expr {double($span_x1 - $span_x0 + 1) / $parts}]
     set outputs {}
@@ -219,8 +226,9 @@ if {[info exists ::env(CTS_SPINE_PORTS)]} {
   foreach buffer $::spine_buffers {
     set_dont_touch $buffer
   }
-  puts [format "Port register spine: %d registers, %d leaves, %d levels above them" \
-    [llength $sinks] [llength $leaves] [expr {$levels + 1}]]
+  puts [format "Port register spine: %d registers, %d leaves, %d levels above them, %d roots" \
+    [llength $sinks] [llength $leaves] [expr {$levels - $root_level + 1}] \
+    [llength [lsearch -all -inline -not $outputs {}]]]
 }
 
 # ----------------------------------------------------------------------------
@@ -395,6 +403,8 @@ set_case_analysis 0 [get_ports $::env(SHIFT_PORTS)]
 # The buffers go in ahead of timing repair, which then counts them, and are
 # held so that setup repair does not take them out again. Being held, they
 # are not resized, so the port buffer is strong enough for a long wire.
+# The port's own net is held too, at every port, so that no repair of a
+# later stage hangs logic on it beside the buffer that meets the port.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -418,6 +428,7 @@ foreach port [concat [all_inputs] [all_outputs]] {
     set_dont_touch [insert_buffer -net $net -buffer_cell $::env(PORT_BUF) \
       -buffer_name port_buf -net_name port_net]
   }
+  set_dont_touch [get_nets -of_objects $port]
 }
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)

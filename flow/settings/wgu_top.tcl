@@ -201,22 +201,30 @@ set ::env(CTS_ROOT_BUF)          BUFx16f_ASAP7_75t_L
 
 # The stream ports' registers hang from a spine of their own along the south
 # strip: 32 registers a leaf, 16 parts of the strip's span, on the strip's
-# middle row
+# middle row. The spine stops two levels below a single root, so that its
+# four roots are sinks of the tree builder. With one root, the spine's
+# upper nets ran 100 um each way along the crowded strip, where the router
+# gave them twice the resistance per um of the tree's nets over the
+# partitions, and its registers came 33 ps (SS) and 46 ps (FF) after the
+# top's others once routed, against 1 and 18 ps at the tree stage (run
+# 170). With four roots they come 1 ps after them at both corners (run 171).
 set ::env(CTS_SPINE_PORTS)       "load_valid load_last load_data* drain_ready load_ready drain_valid drain_last drain_data*"
 set ::env(CTS_SPINE_LEAF_SINKS)  32
 set ::env(CTS_SPINE_LEAF_BUF)    BUFx8_ASAP7_75t_L
 set ::env(CTS_SPINE_BUF)         BUFx12f_ASAP7_75t_L
 set ::env(CTS_SPINE_LEVELS)      4
+set ::env(CTS_SPINE_ROOT_LEVEL)  2
 set ::env(CTS_SPINE_Y)           11
 
 # Partition clock pins: buffers in front of each. With the tree builder's
 # balance alone the tiles' registers were level with the top's at the tree
 # (2 ps ahead) and the store's 44 ps ahead, but once routed the tiles' came
 # 24 ps ahead at SS and 17 at FF, and the store's 75 and 53 (run 169). A
-# BUFx4 adds about 28 ps at SS and 16 at FF. With them the routed tiles'
-# registers come 1 ps after the mean of the top's registers off the port
-# spine at SS and 5 ps ahead at FF, and the store's 4 ps after and 7 ps
-# ahead (run 170).
+# BUFx4 adds about 28 ps at SS and 16 at FF. With them and the spine's four
+# roots, the routed tiles' registers come 17 ps after the top's at SS and
+# 10 ps at FF, and the store's 29 and 17 ps (run 171). Two builds with one
+# buffer fewer at the store, one of them with none at the tiles, missed
+# setup by 5.5 ps or left the ECO's route with shorts (run 171).
 set ::env(CTS_PARTITION_DELAY)     "wgu_tile 1 wgu_store 3"
 set ::env(CTS_PARTITION_DELAY_BUF) BUFx4_ASAP7_75t_L
 
