@@ -166,15 +166,22 @@ keep   = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order"
 layers = ["V0", "M1"]
 except = ["spare*", "u_control.busy_load_*", "u_control.clear_busy_load*",
           "u_register_crossing.return_next_5", "u_register_crossing.return_sample",
-          "u_register_crossing.return_status", "clknet_leaf_79_clk", "net20957", "net11162", "_07182_",
-          "_00166_", "_07082_", "_07073_", "_10250_", "_01529_", "_01703_", "_02119_", "_02174_", "_02296_",
-          "_02302_", "_02358_", "_02430_", "_07061_", "_07116_", "_07135_", "_07136_", "_07181_", "_09916_",
-          "_09986_", "_11198_", "_11509_", "_11564_", "_11566_", "_11596_", "_13231_", "_13232_", "_13258_",
-          "_13290_", "_21438_", "_21442_", "_21455_", "_21925_", "_21926_", "_22087_", "_22094_", "_22100_",
-          "_22101_", "_22103_", "_22104_", "_22105_", "_22107_", "_22108_", "_22145_", "net18372", "net202",
-          "net21351", "net21378", "net22019", "net22055", "net22063", "net22991", "net4261", "net5451",
-          "net5627", "net868"]
-reason = "the status bit's flop is a spare scan flop, which becomes one new sink of the ungated clk leaf clknet_leaf_79_clk, and the spare sets' tie nets lose the cuts of the pins that the change frees; VIA12 cuts come and go on the new nets of the change (u_control.busy_load_*, u_control.clear_busy_load*, u_register_crossing.return_*), on the A0 nets that it taps (the clock leaf, the scan enable net20957, the core reset copy net11162, the scan input _07182_, _07082_ and _00166_ into the clear term, and _07073_ and _10250_, which carry the crossing's sample and the A0 next state of return_word_q[5]; the taps of busy_column_load and of the crossing's select terms use cuts that A0 already has), and on 51 neighbouring nets whose pin access the router's incremental pass chose again (the remaining names, from _01529_ to net868); these names are those of the layouts of run 170; signals route from M2 up, so each cut stands on a cell pin with its M1 enclosure inside that pin's M1, and make a1-masks found every layer below V1 of the A1 GDS equal to the A0 GDS (run 170)"
+          "u_register_crossing.return_status", "clknet_leaf_59_clk", "net257", "net28813", "_07082_",
+          "_00166_", "_07073_", "_07008_", "_10250_", "u_load_decoder.busy_column_load",
+          "_02041_", "_02104_", "_02170_", "_02240_", "_02298_", "_02304_", "_02358_", "_02427_", "_02507_",
+          "_07060_", "_07105_", "_09918_", "_09937_", "_09954_", "_09979_", "_09981_", "_10000_", "_10121_",
+          "_10124_", "_10126_", "_10127_", "_10128_", "_10129_", "_10130_", "_10132_", "_10134_", "_10728_",
+          "_10732_", "_10741_", "_10899_", "_10919_", "_11194_", "_11208_", "_11219_", "_11302_", "_11303_",
+          "_11318_", "_11534_", "_21923_", "_21925_", "_21928_", "_22018_", "clknet_2_0__f__08748_",
+          "clknet_leaf_2__08748_", "net11", "net11864", "net11939", "net11962", "net11963", "net14156",
+          "net14161", "net14184", "net14203", "net14745", "net18018", "net18034", "net18048", "net206",
+          "net21910", "net24201", "net24227", "net24470", "net24539", "net24561", "net24603", "net25054",
+          "net25071", "net25825", "net26081", "net26554", "net26566", "net27239", "net27372", "net27518",
+          "net27646", "net28619", "net28648", "net28657", "net28659", "net28696", "net28724", "net28728",
+          "net28825", "net28844", "net28859", "net28928", "net28929", "net28931", "net28951", "net28979",
+          "net28986", "net29067", "net29071", "net3054", "net4128", "net4765", "net5648", "net5877",
+          "net6292", "net6636", "net6750", "net949"]
+reason = "the status bit's flop is a spare scan flop, which becomes one new sink of the ungated clk leaf clknet_leaf_59_clk, and the spare sets' tie nets lose the cuts of the pins that the change frees; VIA12 cuts come and go on the new nets of the change (u_control.busy_load_*, u_control.clear_busy_load*, u_register_crossing.return_*), on the A0 nets that it taps (the clock leaf, the scan enable net257, the core reset copy net28813, _07082_ and _00166_ into the clear term, _07073_ and _07008_, which carry the crossing's sample and one of its select terms, _10250_, the A0 next state of return_word_q[5], and u_load_decoder.busy_column_load; the tap of the other select term, _07007_, uses a cut that A0 already has), and on 102 neighbouring nets whose pin access the router's incremental pass chose again (the remaining names, from _02041_ to net949); these names are those of the layouts of run 171; signals route from M2 up, so each cut stands on a cell pin with its M1 enclosure inside that pin's M1, and make a1-masks found every layer below V1 of the A1 GDS equal to the A0 GDS (run 171)"
 
 [[goal]]
 figure = "cells_added"
