@@ -403,8 +403,9 @@ set_case_analysis 0 [get_ports $::env(SHIFT_PORTS)]
 # The buffers go in ahead of timing repair, which then counts them, and are
 # held so that setup repair does not take them out again. Being held, they
 # are not resized, so the port buffer is strong enough for a long wire.
-# The port's own net is held too, at every port, so that no repair of a
-# later stage hangs logic on it beside the buffer that meets the port.
+# Where CTS_HOLD_PORT_NETS is 1, the port's own net is held too, at every
+# port, so that no repair of a later stage hangs logic on it beside the
+# buffer that meets the port.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -428,7 +429,9 @@ foreach port [concat [all_inputs] [all_outputs]] {
     set_dont_touch [insert_buffer -net $net -buffer_cell $::env(PORT_BUF) \
       -buffer_name port_buf -net_name port_net]
   }
-  set_dont_touch [get_nets -of_objects $port]
+  if {[info exists ::env(CTS_HOLD_PORT_NETS)] && $::env(CTS_HOLD_PORT_NETS)} {
+    set_dont_touch [get_nets -of_objects $port]
+  }
 }
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)

@@ -228,6 +228,12 @@ set ::env(CTS_SPINE_Y)           11
 set ::env(CTS_PARTITION_DELAY)     "wgu_tile 1 wgu_store 3"
 set ::env(CTS_PARTITION_DELAY_BUF) BUFx4_ASAP7_75t_L
 
+# Each port's own net is held from the tree stage on, so that no later
+# repair hangs logic on it beside the buffer that meets the port: on the
+# run 170 top a repair had put the core reset synchronizers' AND2 straight
+# on reg_rst_n. The partitions' ports met their buffers without it.
+set ::env(CTS_HOLD_PORT_NETS)      1
+
 # The row-pointer SRAM leaves the tree builder and joins the register tree
 # through a buffer of its own
 set ::env(CTS_SRAM_MASTERS)      fakeram_*
