@@ -92,3 +92,5 @@ run,level,stage,cells,registers,area_um2,slvt_pct,estimate_slack_ns,wns_ns,tns_n
 169,wgu_top (tile load buses; strip 28.1 um),final,41527,7337,5879.9,26.0,n/a,-0.021,-2.186,0.004,n/a,0,169_reset_ack_and_load_buses.rst
 170,wgu_top (partition clock buffers; port repair figures; flow),final,41094,7337,5860.4,27.7,n/a,0.007,0.000,0.010,n/a,0,170_top_clock_balance.rst
 170,all levels A0 and A1 (whole sign-off level by level; top open on port skew and the reg_rst_n port buffer),signoff,n/a,n/a,n/a,n/a,n/a,0.002,0.000,0.001,n/a,0,170_top_clock_balance.rst
+171,wgu_top (four spine roots; held port nets; flow),final,39162,7337,5795.5,33.6,n/a,0.012,0.000,0.010,n/a,0,171_top_spine_roots.rst
+171,all levels A0 and A1 (whole sign-off level by level: top; A1 tile and A1 top in run 171; tile and store of run 170; every level SIGNOFF PASS),signoff,n/a,n/a,n/a,n/a,n/a,0.002,0.000,0.001,n/a,0,171_top_spine_roots.rst
