@@ -215,12 +215,12 @@ to the earliest and the latest sink, are given in the following table in
 ps. They were read from the sessions that wrote the A0 timing models of the
 layouts of run 167 (``make handoff``, run 168). At the top the earliest sink
 of ``clk`` is the store's clock pin, behind which the store's own tree
-follows. The table has not been read again on the layouts of run 170,
+follows. The table has not been read again on the layouts of run 171,
 whose top puts one buffer in front of each tile's clock pin and three in
-front of the store's; there the routed registers of every level lie within
-7 ps of the top's registers off the port spine, and the port registers of
-the south strip come about 33 ps (SS) and 46 ps (FF) after them, so the
-top's port skew is open (run 170).
+front of the store's and hangs the port registers from four spine roots;
+there the port registers come within 1 ps of the top's other registers,
+and the partitions' registers 17 to 29 ps (SS) and 10 to 17 ps (FF) after
+them (run 171).
 
 =========== ========= ============= ============= =============
 Level       Clock     SS            TT            FF
@@ -271,16 +271,17 @@ the RTL keeps the row pointers in row stores in the tiles, which changes
 the tile's ports (section 3.1) and the reset behaviour (Interface
 Specification, section 9.2): ``load_ready`` and ``clk``-domain register
 accesses wait up to 300 ``clk`` cycles after ``rst_n`` for the stores'
-rebuild. On the layouts of run 170, the tile, the store and the A1 tile
-gave SIGNOFF PASS in whole sign-off runs of their own; the top gave
-SIGNOFF FAIL, on a port buffer missing at ``reg_rst_n`` and with its port
-skew open, and the A1 top gave SIGNOFF OPEN on the same two items,
-which signoff/pending lists. The runs were made one level
-at a time, not by one ``make signoff`` from an empty build folder, and no
-release run was made, so the block is not signed off. The views of ``make
-handoff`` come from whichever layouts the build folder holds; run 168
-built them on those of run 167, and they were not built again on those of
-run 170. The floorplan check holds the
+rebuild. On the layouts of run 171, whose tile and store are those of
+run 169, every level of both steppings gave SIGNOFF PASS in a whole
+sign-off run of its own (the tile and the store in run 170), and
+signoff/pending is empty. The runs were made
+one level at a time, not by one ``make signoff`` from an empty build
+folder, and no release run was made, so the block is not signed off.
+Flat timing of the hierarchy misses the drain port budgets by about 5 ps,
+since it takes them from the mean over every level's registers (section
+4). The views of ``make handoff`` come from whichever layouts the build
+folder holds; run 168 built them on those of run 167, and they were not
+built again on those of run 171. The floorplan check holds the
 routed top's pins to the sides and the south-edge order of section 5.
 
 
@@ -306,8 +307,8 @@ timing views are written again from the patched layout, one corner to a
 session. The top's A1 layout reads the partitions' A0 abstracts, and its GDS
 takes the A1 tile's layout and the A0 store's. The new status flop takes its
 clock from a leaf of the top's tree in the south strip and joins scan chain
-21, which grows by one flop (run 170). The STATUS word's bit 5 crosses to ``reg_clk``
-with the rest of the word.
+21, which grows by one flop (run 171). The STATUS word's bit 5 crosses to
+``reg_clk`` with the rest of the word.
 
 The hand-off files of A1 are those of section 2, written by ``make
 handoff`` into ``build/handoff/a1/`` from the patched databases
@@ -318,5 +319,5 @@ the netlist, SPEF and GDS differ. The tile's timing models differ at every
 corner. The A1 top's timing models are written with the A1
 tile's models and differ at every corner. The clock insertion delays of
 section 4 are the same for A1. The comparison of A0 and A1 GDS found no
-difference below V1 at the tile and the top, with 74 and 534 shapes
-changed on V1 (``make a1-masks``, run 170).
+difference below V1 at the tile and the top, with 74 and 614 shapes
+changed on V1 (``make a1-masks``, runs 170 and 171).

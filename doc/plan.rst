@@ -308,15 +308,18 @@ macros. The 2.7% and 0.2% figures above are estimates.
 6 Clocking
 ==========
 
-``clk`` enters at the centre of the south edge. The top's tree drives the
-port registers of the south strip through a low-skew trunk, and it drives
-each partition's clock pin early by that partition's own insertion delay, so
-that registers in every level see one arrival. Because the routed top tree
-comes out slower than the tree builder's estimate, each partition's clock
-pin takes a short chain of buffers of its own after the tree is built (one
-BUFx4 for a tile, three for the store; run 170). SRAM clock pins may take a
-planned early skew to reduce hold buffers (section 7). Flat timing across the
-hierarchy confirms the balance.
+``clk`` enters at the centre of the south edge. The port registers of the
+south strip hang from a spine of their own, with equal cells and wire above
+every leaf, whose four roots are sinks of the top's tree; the tree reaches
+them over the partitions, since long nets along the crowded strip route
+slower than the tree builder's estimate (run 171). The tree drives each
+partition's clock pin early by that partition's own insertion delay, so that
+registers in every level see one arrival, and each partition's clock pin
+takes a short chain of buffers of its own after the tree is built (one BUFx4
+for a tile, three for the store; run 170). SRAM clock pins may take a
+planned early skew to reduce hold buffers (section 7). Flat timing across
+the hierarchy checks the balance: on the layouts of run 171 the partitions'
+registers come 17 to 29 ps after the top's at SS.
 
 ``reg_clk`` enters on the west edge and serves only the west column.
 

@@ -17,52 +17,53 @@ register access was acknowledged after `rst_n` was asserted and its command
 lost, and the loads for the next pass did not hide behind a full pass. The
 register block now sends such an access back for a new trip, each tile has
 a load bus of its own with five credits, and the top counts returned
-credits in the cycle they arrive. Every bench run passes at both sizes,
-and the loads behind a full pass end at least 248 cycles before it at size
-2 and 126 at size 1. Run 170 balanced the top's clock against its
-partitions (a short chain of buffers in front of each partition's clock
-pin) and repaired the load ports with the margins that this leaves, which
-closed the top's slack check; it also carried both A1 changes onto the new
-databases and ran the whole sign-off of every level. The tile, the store
-and the A1 tile read SIGNOFF PASS. The top passes sign-off's slack check
-(setup +4.6 ps at SS, hold +3.5 ps at FF) but reads SIGNOFF FAIL in its
-whole run, on two items listed in signoff/pending: the port skew of `clk`
-(40.5 to 47.3 ps against 35.7 ps) and the `reg_rst_n` port, which meets an
-AND2 with no buffer between. The A1 top reads SIGNOFF OPEN on the same two items, which the list gives
-for it too. Flat timing of the hierarchy
-misses hold at FF by 2.5 ps on load inputs (setup +5.8 ps). Local CI
-(`.ci/run`, empty HOME, fresh build folder) passed on commit a5e54e0 in
-970 s (and on 834525b in 1,823 s beside a whole sign-off run), and both
-builds gave the top's routed and ECO databases byte for byte equal to
-those signed off; later commits change only this README and the run
-record. The top's layout was built from the files
-of commit b06837f, the tile's and the store's from those of d3e7ad8, which
-b06837f leaves unchanged, and the A1 frozen lists are those of 8b6a01f.
-Every figure below names the run that made it. The picture shows the routed top
-of run 170, with the four load buses climbing over the southern tiles.
+credits in the cycle they arrive. Every bench run passes at both sizes, and
+the loads behind a full pass end at least 248 cycles before it at size 2
+and 126 at size 1. Run 170 balanced the top's clock against its partitions
+with a short chain of buffers in front of each partition's clock pin. Run
+171 hung the port registers of the south strip from four spine roots that
+the tree builder reaches over the partitions, in place of one spine whose
+long nets along the crowded strip routed slower than their estimate, and
+made the tree stage hold each port's own net, so that no later repair puts
+logic on it. In whole sign-off runs of their own, one level at a time,
+every level of both steppings reads SIGNOFF PASS: the top, the A1 tile and
+the A1 top in run 171, the tile and the store, whose layouts are unchanged,
+in run 170. signoff/pending is empty. Flat timing of the hierarchy misses
+the drain port budgets by 4.9 ps (setup at SS) and 5.1 ps (hold at FF),
+because it takes them from the mean over every level's registers, which the
+partitions put 16 ps after the top's. No release run was made. Local CI
+(`.ci/run`, empty HOME, fresh build folder) passed on commit 59709ba in
+1,856 s, and its tile's and store's final databases and timing views and
+its top's tree, route and ECO databases were equal byte for byte to those
+signed off; later commits change only documents and run records. The top's
+layout was built from the files of commit c4e927c, the tile's and the
+store's from those of d3e7ad8, which 59709ba rebuilds as they were, and the
+A1 frozen lists are those of d2ff476. Every figure below names the run that
+made it. The picture shows the routed top of run 171, with the four load
+buses climbing over the southern tiles.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 0.714 ns, slack >= 0 | whole sign-off runs: tile +7.0 ps, store +2.3 ps, top +4.6 ps, A1 tile +6.8 ps, A1 top +4.4 ps; whole hierarchy +5.8 ps (flat timing) | run 170 |
-| Hold at SS and FF | slack >= 0 | whole sign-off runs: tile +5.5 ps, store +0.9 ps, top +3.5 ps, A1 tile +5.5 ps, A1 top +3.5 ps; whole hierarchy -2.5 ps at FF on load inputs (open), A1 hierarchy -3.5 ps | run 170 |
-| Port skew of `clk` | 5% of the period (35.7 ps) | tile 8.0 ps, store 14.5 ps; top 40.5 / 44.5 / 47.3 ps at SS / TT / FF (open, in signoff/pending) | run 170 |
+| Core clock, setup at SS | 0.714 ns, slack >= 0 | whole sign-off runs: tile +7.0 ps, store +2.3 ps (run 170), top +10.6 ps, A1 tile +6.8 ps, A1 top +10.3 ps; whole hierarchy -4.9 ps on `drain_ready` (flat timing, open), A1 hierarchy -4.7 ps | runs 170, 171 |
+| Hold at SS and FF | slack >= 0 | whole sign-off runs: tile +5.5 ps, store +0.9 ps (run 170), top +9.0 ps, A1 tile +5.5 ps, A1 top +9.0 ps; whole hierarchy -5.1 ps at FF on `drain_data` (flat timing, open), A1 hierarchy +0.8 ps | runs 170, 171 |
+| Port skew of `clk` | 5% of the period (35.7 ps) | tile 8.0 ps, store 14.5 ps (run 170); top 10.7 / 10.2 / 11.2 ps at SS / TT / FF | runs 170, 171 |
 | Every full pass | <= 1,400 cycles | 1,348 with the command at the last row-pointer beat, 1,340 straight after a `clk` reset without a new load, workload 1,338; size 1 workload 1,170 (1,658 and 1,665 before the row stores); the run 169 changes left `back_to_back`'s passes at 1,326 and 1,171 cycles at size 2 and 1 | runs 166, 163, 169 |
 | Loads behind a full pass | 256 row-operand and 512 activation beats offered from the pass's start are all accepted before it ends | least margin 248 cycles at size 2 and 126 at size 1, every mask family, both packet orders (`loads_hide`) | run 169 |
 | Register access across `rst_n` | no acknowledge after `rst_n` is asserted; the access takes effect once after the reset | `reset_access` passes at both sizes, `rst_n` in every `reg_clk` cycle of a COMMAND write, a STATUS read and a PASS_CYCLES read | run 169 |
 | Random masks, model | <= 1,384 cycles over 10,000 masks a size (1,376 over 1,000 of each family) | 1,383 and 1,193 random (`make model-random`), 1,373 and 1,192 over the families (`make model-stores`) at size 2 and 1; round-robin grants gave 1,400 | runs 164, 166, 170 |
 | Bank grant order | oldest first; from the head, at most (NLANES - 1) x 8 grants to other lanes; under 64 cycles in the store | assertions in every bench run, which fire on a fixed-priority grant; a unit check against a reference of the policy fails on round robin | run 166 |
-| Mutants | 85% overall, 70% control | tile 93.3% / 95%, store 100% / 95%, top 100% / 90%, A1 tile 86.7% / 95%, A1 top 100% / 90% | run 170 |
-| Coverage | 90% of lines and branches | tile 100% / 100%, store 100% / 98.9%, top 99.9% / 99.5%, A1 tile 100% / 99.6%, A1 top 99.9% / 99.5% | run 170 |
-| SLVT share | <= 35% of cells | tile 7.0%, store 20.5%, top 27.7% (flow) | runs 169, 170 |
+| Mutants | 85% overall, 70% control | tile 93.3% / 95%, store 100% / 95% (run 170), top 100% / 90%, A1 tile 86.7% / 95%, A1 top 100% / 90% | runs 170, 171 |
+| Coverage | 90% of lines and branches | tile 100% / 100%, store 100% / 98.9% (run 170), top 99.9% / 99.5%, A1 tile 100% / 99.6%, A1 top 99.9% / 99.5% | runs 170, 171 |
+| SLVT share | <= 35% of cells | tile 7.0%, store 20.5%, top 33.6% (flow) | runs 169, 171 |
 | Utilization | 62% tiles, 56% store | tile 61.8% (60.5% placed), store 55.5% (flow, floorplan check) | runs 169, 170 |
-| Outline | tile 24,600, store 57,500, top 197,000 um2 | 24,592, 57,453, 196,882 um2 | runs 163, 170 |
-| Routing layers | M6 partitions, M7 top | partitions M2 to M6, top M2 to M7, no signal on M1, channels at most 12 um (floorplan check) | run 170 |
-| DRC, LVS | clean | 0 judged and LVS passed at every level, A0 and A1 | run 170 |
-| Static IR drop | 0.6% each partition, 2.4% top | tile 0.29%, store 0.27%, top 2.36%, A1 tile 0.29%, A1 top 2.36% | run 170 |
-| Port buffers | a buffer at each port that switches | tile and store pass; top and A1 top fail on `reg_rst_n`, which meets an AND2 directly (open, in signoff/pending) | run 170 |
-| Size | about 290,000 placed cells, 49 macros | 277,898 routed cells over the six instances (tile 44,923, store 57,112, top 41,094), planned size corrected to about 270,000 (Plan section 9) | run 170 |
-| Hold buffers | no bound; their cause to be found | 11,447 (4.1% of cells) after the fixes, from 47,092 (15%); scan hops between clock leaves, padding beyond the margin, unused delay cells and repair against the global routes. The top of run 170 has about 18,600 buffers, against about 19,200 in run 169 and 13,800 on the RTL before it | runs 149, 161, 169, 170 |
-| A1 stepping | metal-only, signed off | A1 tile SIGNOFF PASS in its whole run (6 spares); A1 top SIGNOFF OPEN on the top's two pending items (14 spares, no cell added, removed, moved or resized); both have nothing below V1 changed and are proved equal to the A1 RTL | run 170 |
+| Outline | tile 24,600, store 57,500, top 197,000 um2 | 24,592, 57,453, 196,882 um2 | runs 163, 171 |
+| Routing layers | M6 partitions, M7 top | partitions M2 to M6, top M2 to M7, no signal on M1, channels at most 12 um (floorplan check) | runs 170, 171 |
+| DRC, LVS | clean | 0 judged and LVS passed at every level, A0 and A1 | runs 170, 171 |
+| Static IR drop | 0.6% each partition, 2.4% top | tile 0.29%, store 0.27% (run 170), top 2.36%, A1 tile 0.29%, A1 top 2.36% | runs 170, 171 |
+| Port buffers | a buffer at each port that switches | tile and store pass (run 170); top and A1 top pass | runs 170, 171 |
+| Size | about 290,000 placed cells, 49 macros | 275,966 routed cells over the six instances (tile 44,923, store 57,112, top 39,162), planned size corrected to about 270,000 (Plan section 9) | runs 170, 171 |
+| Hold buffers | no bound; their cause to be found | 11,447 (4.1% of cells) after the fixes, from 47,092 (15%); scan hops between clock leaves, padding beyond the margin, unused delay cells and repair against the global routes. The top of run 171 has 16,636 buffers, against about 18,600 in run 170, 19,200 in run 169 and 13,800 on the RTL before it | runs 149, 161, 169, 170, 171 |
+| A1 stepping | metal-only, signed off | A1 tile SIGNOFF PASS in its whole run (6 spares); A1 top SIGNOFF PASS (14 spares, no cell added, removed, moved or resized); both have nothing below V1 changed and are proved equal to the A1 RTL | run 171 |
 
 **RTL freeze** is declared at commit f9741d6. Its logic last changed in
 df68f5f. After it, f9741d6, de62a03 and 06ced09 changed only simulation
@@ -129,29 +130,21 @@ bank-grant bench.
 
 ## Open
 
-Everything listed in signoff/pending is open, with its figure. The main
-items are these.
+signoff/pending is empty: no sign-off item of any level is open. These
+points are open or were not run.
 
-- The top's `reg_rst_n` port (signoff/pending, A0 and A1) meets the AND2
-  that drives the core and crossing reset synchronizers' asynchronous
-  resets with no buffer between. The tree stage gives such ports a held
-  buffer, but no stage after it checks the ports again, and the routed top
-  has the AND2 on the port's net (run 170).
-- The top's port skew (signoff/pending, A0 and A1): the port registers of
-  the south strip, on their spine, come 40.5, 44.5 and 47.3 ps from the
-  mean of the top's registers at SS, TT and FF against 35.7 ps. Once
-  routed the spine's long wires are about 30 ps slower than the tree
-  stage's estimate, and they do not scale with the corner as the tree's
-  cells do. Two builds that lifted the spine's root one buffer did not
-  route clean, and one that delayed the rest of the tree missed setup by
-  40 ps at the tree stage (run 170).
-- Flat timing of the hierarchy misses hold at FF by 2.5 ps on load inputs
-  into the decoder's head and skid registers (setup +5.8 ps at SS). Its
-  port budgets count from a tile register that shares no clock path with
-  the port registers, so it reads these inputs 12 to 19 ps worse in hold
-  than sign-off does; adding that hold in the ECO cost the inputs their
-  setup (run 170).
-- No `--release` run or hand-off on the run 170 layouts; the insertion
+- Flat timing of the hierarchy misses the drain port budgets: `drain_ready`
+  into the drain collector's output registers by 4.9 ps of setup at SS,
+  and those registers into `drain_data` by 5.1 ps of hold at FF (A1: setup
+  -4.7 ps, hold +0.8 ps). It takes the port budgets from the mean over
+  every level's registers. The partitions' registers lie 17 to 29 ps
+  after the top's at SS, which puts that mean 16 ps after the top's own;
+  sign-off takes the budgets from the top's registers and finds these
+  ports met. Two builds with
+  fewer buffers in front of the partitions' clock pins, to bring the
+  partitions back, missed setup or left the ECO's route with shorts (run
+  171).
+- No `--release` run or hand-off on the run 171 layouts; the insertion
   delays in the integration notes, section 4, are those of run 167.
 - The A1 bench's `errors` run fails at size 1 on its own timing assumption
   (a pass on one bank ended within 4,435 cycles); it is run at size 2 only.
@@ -162,24 +155,24 @@ items are these.
   the change.
 - Clock trunks to the partitions failed sign-off hold at FF by 5.2 ps on
   store-to-tile column responses (run 165) and were not kept.
-- Mutant survivors of the run 170 whole runs without a catching test in
-  their level's own bench: tile 6 (proved equivalent), 12 and 95, A1 tile
+- Mutant survivors of the run 170 and 171 whole runs without a catching test
+  in their level's own bench: tile 6 (proved equivalent), 12 and 95, A1 tile
   4, 6, 11, 12 and 95 (4 and 11 are caught by the tile's pins bench), each
   of 12 and 95 argued in run 167 to change no port; store 93 (a bank's data
   register clock gate held open, which reloads the word that the macro
   holds), whose proof at the store's ports ended undecided after 814 s in
   run 168; top 100 (tile 3's reset synchronizer held released in the tile
   load's `start_waiting`) and 107 (a store bank's `read_valid` held in its
-  SRAM enable), which run 170 did not analyse. The empty-rows case of the
-  block's bench uses its own 4-cycle allowance. Several proofs of earlier
-  survivors (tile 15, 93, 94 and 109) quote RTL lines that the row stores
-  changed and no longer run.
+  SRAM enable), which runs 170 and 171 did not analyse. The empty-rows case
+  of the block's bench uses its own 4-cycle allowance. Several proofs of
+  earlier survivors (tile 15, 93, 94 and 109) quote RTL lines that the row
+  stores changed and no longer run.
 - The store's own bench keeps its own rule where the documents give none
   (the integration notes, section 3.2, now state them), and it does not
   cover a transfer within 8 cycles of the store's reset. Its workload gives
   the store 143.7 mW against 122.3 mW from the block's workload. The top
-  counts the store's own figure: the A0 top reads 367.1 mW and 2.36% of
-  IR drop against its limit of 2.4% (run 170).
+  counts the store's own figure: the A0 top reads 367.0 mW and 2.36% of
+  IR drop against its limit of 2.4% (run 171).
 - The A1 top's equivalence proof depends on the spare flop of the change
   being named after its register in the checker's copy of the netlist.
 - The random masks pass their fixed sample with 1 cycle to spare (1,383
