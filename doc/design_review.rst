@@ -301,9 +301,9 @@ fixed plan. Each is listed with its figure and its state.
        arrives, which shortens the loop to five cycles, so the activation
        packet takes about 580 cycles beside a pass at size 1 and 700 at size
        2, against 516 at rest.
-     - ``loads_hide``, ``back_to_back``
-     - passed: loads end 288 cycles before the pass at size 1 and 322 at
-       size 2 in ``back_to_back``; ``loads_hide`` as in R8 (run 169)
+     - passed in ``loads_hide`` and ``back_to_back``: loads end 288 cycles
+       before the pass at size 1 and 322 at size 2 in ``back_to_back``;
+       ``loads_hide`` as in R8 (run 169)
 
 
 4 Second Review of the Plan

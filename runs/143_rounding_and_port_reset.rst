@@ -33,18 +33,18 @@ every register of the hierarchy.
 The figures before and after are given in the following table, in ps at SS
 unless marked.
 
-===========================================  ==========  ==========
-Figure                                       Before      After
-===========================================  ==========  ==========
-result_lsb, lane 0 / lane 1 (tile alone)     66.8/108.5  120.9/117.9
-Worst kept net in the top's flat timing      66.8        117.9
-Tile setup / hold at FF (flow)               +6.0/+10.9  +6.0/+10.9
-Flat func setup / hold                       -6.3/+19.4  +4.4/+23.2
-Flat func hold at FF                         +6.9        +10.9
-Flat shift setup / shift hold at FF          +96.3/+6.9  +180.0/+10.9
-Top setup / hold at FF (flow)                +18.2/+12.5 +8.2/+11.6
-Top cells (flow)                             50,539      55,330
-===========================================  ==========  ==========
+===========================================  ===========  ============
+Figure                                       Before       After
+===========================================  ===========  ============
+result_lsb, lane 0 / lane 1 (tile alone)     66.8/108.5   120.9/117.9
+Worst kept net in the top's flat timing      66.8         117.9
+Tile setup / hold at FF (flow)               +6.0/+10.9   +6.0/+10.9
+Flat func setup / hold                       -6.3/+19.4   +4.4/+23.2
+Flat func hold at FF                         +6.9         +10.9
+Flat shift setup / shift hold at FF          +96.3/+6.9   +180.0/+10.9
+Top setup / hold at FF (flow)                +18.2/+12.5  +8.2/+11.6
+Top cells (flow)                             50,539       55,330
+===========================================  ===========  ============
 
 Every own check of ``make signoff`` passed on commit e79a5c1: floorplan,
 spares, scan and equivalence at each level, flat timing at SS and FF in both

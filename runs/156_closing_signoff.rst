@@ -43,19 +43,19 @@ Each item stands in signoff/pending with its figure.
 
 The figures of the three runs are given in the following table.
 
-===========================  ============  ============  ============
-Figure                       wgu_tile      wgu_store     wgu_top
-===========================  ============  ============  ============
-Setup at SS                  +4.1 ps       +1.8 ps       +11.1 ps
-Hold at FF                   +10.4 ps      +1.5 ps       +12.1 ps
-Port skew of clk, worst      8.2 ps        17.7 ps       9.5 ps
-Clock skew                   18.3 ps       37.3 ps       40.9 ps
-Static IR drop, VDD / VSS    0.17/0.18%    0.24/0.30%    1.91/1.71%
-Power                        52.0 mW       119.3 mW      359.1 mW
-Die area                     24,592 um2    57,453 um2    196,882 um2
-DRC windows judged           55 of 272     122 of 608    399 of 1,995
-Bench pass cycles (workload) 1,353         1,353         1,353
-===========================  ============  ============  ============
+============================  ============  ============  ============
+Figure                        wgu_tile      wgu_store     wgu_top
+============================  ============  ============  ============
+Setup at SS                   +4.1 ps       +1.8 ps       +11.1 ps
+Hold at FF                    +10.4 ps      +1.5 ps       +12.1 ps
+Port skew of clk, worst       8.2 ps        17.7 ps       9.5 ps
+Clock skew                    18.3 ps       37.3 ps       40.9 ps
+Static IR drop, VDD / VSS     0.17/0.18%    0.24/0.30%    1.91/1.71%
+Power                         52.0 mW       119.3 mW      359.1 mW
+Die area                      24,592 um2    57,453 um2    196,882 um2
+DRC windows judged            55 of 272     122 of 608    399 of 1,995
+Bench pass cycles (workload)  1,353         1,353         1,353
+============================  ============  ============  ============
 
 The top's drc and LVS ran in the same run as the rest, on the GDS merged
 from its final database by the views stamp.

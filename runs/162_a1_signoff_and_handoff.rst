@@ -141,13 +141,13 @@ Sign-off's layout checks were run with ``--only`` on the A0 layouts of run
 time of this record are given in the following table. A dash marks a check
 that was not asked for, and "running" one that had not ended.
 
-=========  ======  =======  ======  =======  ========
-Level      lvs     routing  ir      clocks   drc
-=========  ======  =======  ======  =======  ========
-wgu_tile   pass    pass     pass    pass     pass
-wgu_store  pass    pass     pass    pass     pass
-wgu_top    pass    pass     running running  -
-=========  ======  =======  ======  =======  ========
+=========  ======  =======  =======  =======  ========
+Level      lvs     routing  ir       clocks   drc
+=========  ======  =======  =======  =======  ========
+wgu_tile   pass    pass     pass     pass     pass
+wgu_store  pass    pass     pass     pass     pass
+wgu_top    pass    pass     running  running  -
+=========  ======  =======  =======  =======  ========
 
 At the tile, the static drop was 0.17% on VDD and 0.18% on VSS, the port
 skew of ``clk`` 7.8, 7.4 and 8.3 ps at SS, TT and FF, and the deck found 0

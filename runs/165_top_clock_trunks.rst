@@ -79,20 +79,20 @@ spine.
 CTS and routing were run with the change on a copy of the run 161
 placement, with the following results at the routing stage.
 
-=========================================  ===============  ===============
-Figure                                     Run 161          With trunks
-=========================================  ===============  ===============
-``clk`` range, SS                          191.2-584.8 ps   113.9-463.0 ps
-Top registers, mean, SS                    555.2 ps         453.7 ps
-Tile pins / store pin, SS                  297-311 / 218 ps 221-222 / 132 ps
-Latest register, FF                        371.5 ps         289.8 ps
-Spine spread, SS / FF                      7.9 / 5.6 ps     9.2 / 4.1 ps
-Setup SS / hold FF (flow)                  +9.5 / +9.9 ps   +9.2 / +9.9 ps
-Hold buffers, CTS + routing stages         909 + 2,831      525 + 2,230
-Cells / area / SLVT                        45,787 / 6,772   45,300 / 7,091
-                                           um² / 16.3%      um² / 19.7%
-Router violations                          0                0
-=========================================  ===============  ===============
+=========================================  ================  ================
+Figure                                     Run 161           With trunks
+=========================================  ================  ================
+``clk`` range, SS                          191.2-584.8 ps    113.9-463.0 ps
+Top registers, mean, SS                    555.2 ps          453.7 ps
+Tile pins / store pin, SS                  297-311 / 218 ps  221-222 / 132 ps
+Latest register, FF                        371.5 ps          289.8 ps
+Spine spread, SS / FF                      7.9 / 5.6 ps      9.2 / 4.1 ps
+Setup SS / hold FF (flow)                  +9.5 / +9.9 ps    +9.2 / +9.9 ps
+Hold buffers, CTS + routing stages         909 + 2,831       525 + 2,230
+Cells / area / SLVT                        45,787 / 6,772    45,300 / 7,091
+                                           um² / 16.3%       um² / 19.7%
+Router violations                          0                 0
+=========================================  ================  ================
 
 At the CTS stage the latest register fell from 546.6 to 471.1 ps. On the run
 156 placement the same change gave 484.9 and 482.0 ps with run 156's and
