@@ -62,7 +62,9 @@ own net: the routed database has both on it.
   longer than about 60 um.
 - The port loop of the tree stage holds each port's own net as well as the
   buffers it inserts, so that no repair of a later stage hangs logic on a
-  port's net beside the buffer that meets the port (commit c4e927c).
+  port's net beside the buffer that meets the port. Commit c4e927c did so
+  at every level; commit 59709ba limits it to the levels whose settings
+  set ``CTS_HOLD_PORT_NETS``, the top alone (section 6).
 
 The top was built five ways in scratch checkouts of commit 26a636c with
 the first change (and the second), each from synthesis, with 4 threads,

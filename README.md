@@ -24,8 +24,8 @@ with a short chain of buffers in front of each partition's clock pin. Run
 171 hung the port registers of the south strip from four spine roots that
 the tree builder reaches over the partitions, in place of one spine whose
 long nets along the crowded strip routed slower than their estimate, and
-made the tree stage hold each port's own net, so that no later repair puts
-logic on it. In whole sign-off runs of their own, one level at a time,
+made the top's tree stage hold each port's own net, so that no later repair
+puts logic on it. In whole sign-off runs of their own, one level at a time,
 every level of both steppings reads SIGNOFF PASS: the top, the A1 tile and
 the A1 top in run 171, the tile and the store, whose layouts are unchanged,
 in run 170. signoff/pending is empty. Flat timing of the hierarchy misses
