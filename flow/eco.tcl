@@ -45,6 +45,166 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
+# Detailed route of open nets
+# ----------------------------------------------------------------------------
+
+# Routes the nets that have no wires and returns the router's violations.
+# Where some remain, the signal nets that they name and every signal net of
+# a cell within ECO_ROUTE_WINDOW um of one lose their wires and are routed
+# again, up to twice; the rest keep their wires. The top's ECO route could
+# stop at 20 to 30 shorts in the crowded mouth of the channel between the
+# west tiles and the store, where routing only the nets that the shorts
+# named moved them, and routing every net again from the global routes
+# gave some long nets to the tiles 30 to 50 ps more delay.
+proc route_violations {drc_file} {
+  set violations {}
+  set input [open $drc_file]
+  set nets {}
+  foreach line [split [read $input] "\n"] {
+    set line [string trim $line]
+    if {[string match "srcs:*" $line]} {
+      set nets {}
+      foreach source [lrange [split $line] 1 end] {
+        if {[string match net:* $source]} {
+          lappend nets [string range $source 4 end]
+        }
+      }
+    }
+    if {[regexp {^bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend violations [list $x0 $y0 $x1 $y1 $nets]
+    }
+  }
+  close $input
+  return $violations
+}
+
+proc route_open_nets {drc_file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set window [expr {[info exists ::env(ECO_ROUTE_WINDOW)] ? $::env(ECO_ROUTE_WINDOW) : 3.0}]
+  for {set round 0} {1} {incr round} {
+    detailed_route -output_drc $drc_file -droute_end_iter 64 -verbose 1
+    set violations [route_violations $drc_file]
+    if {[llength $violations] == 0 || $round == 2} {
+      return [llength $violations]
+    }
+    set nets [dict create]
+    foreach violation $violations {
+      lassign $violation x0 y0 x1 y1 names
+      foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+          dict set nets [$net getName] $net
+        }
+      }
+      set box [list [expr {($x0 - $window) * $dbu}] [expr {($y0 - $window) * $dbu}] \
+                    [expr {($x1 + $window) * $dbu}] [expr {($y1 + $window) * $dbu}]]
+      foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set bbox [$inst getBBox]
+        if {[$bbox xMax] < [lindex $box 0] || [$bbox xMin] > [lindex $box 2]
+            || [$bbox yMax] < [lindex $box 1] || [$bbox yMin] > [lindex $box 3]} continue
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL"} {
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+    }
+    set count 0
+    dict for {name net} $nets {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr count
+      }
+    }
+    puts "ECO route: [llength $violations] violations, $count nets near them routed again"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Later clock at chosen registers
+# ----------------------------------------------------------------------------
+
+# The registers that ECO_LATE_CLOCK_REGISTERS names get their clock through
+# one more buffer (ECO_LATE_CLOCK_BUF) below the leaf that drives them, one
+# buffer for each leaf, at the middle of its registers. Only these buffers
+# are legalized, the leaves' nets are routed again, and the repairs below
+# then start from the extracted result.
+if {[info exists ::env(ECO_LATE_CLOCK_REGISTERS)]} {
+  set late_groups [dict create]
+  foreach pattern $::env(ECO_LATE_CLOCK_REGISTERS) {
+    set cells [get_cells -quiet $pattern]
+    if {[llength $cells] == 0} {
+      error "ECO_LATE_CLOCK_REGISTERS: no register matches $pattern"
+    }
+    foreach cell $cells {
+      set inst [$block findInst [get_full_name $cell]]
+      set clock_pin [$inst findITerm CLK]
+      if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        error "ECO_LATE_CLOCK_REGISTERS: [$inst getName] has no clock net"
+      }
+      dict lappend late_groups [[$clock_pin getNet] getName] $inst
+    }
+  }
+
+  global_route -start_incremental
+  set late_old [dict create]
+  foreach inst [$block getInsts] {
+    dict set late_old [$inst getName] 1
+  }
+  set late_nets {}
+  dict for {net_name insts} $late_groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $insts {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $insts] / $dbu}]
+    set y [expr {$sum_y / [llength $insts] / $dbu}]
+    set buffer [insert_buffer -buffer_cell $::env(ECO_LATE_CLOCK_BUF) \
+      -load_pins [lmap inst $insts {get_pins [$inst getName]/CLK}] \
+      -location [list $x $y] -buffer_name late_clock -net_name late_clock_net]
+    set_dont_touch $buffer
+    set buffer_inst [$block findInst [get_full_name $buffer]]
+    lappend late_nets [$block findNet $net_name] [[$buffer_inst findITerm Y] getNet]
+    puts [format "Later clock: %3d registers of %s behind %s" [llength $insts] $net_name [$buffer_inst getName]]
+  }
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $late_old [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  foreach net $late_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  set late_violations [route_open_nets $report.late_clock.drc.rpt]
+  if {$late_violations > 0} {
+    error "ECO_LATE_CLOCK_REGISTERS: $late_violations router violations after the leaves were routed again"
+  }
+  puts "Later clock: [dict size $late_groups] leaves, [llength $late_nets] nets routed again"
+}
+
+# ----------------------------------------------------------------------------
 # Parasitics and constraints
 # ----------------------------------------------------------------------------
 
@@ -425,14 +585,7 @@ global_route -end_incremental
 file delete -force $report.drc.rpt
 set router_violations 0
 if {[dict size $touched] > 0} {
-  detailed_route -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1
-  set input [open $report.drc.rpt]
-  foreach line [split [read $input] "\n"] {
-    if {[string match "violation type*" [string trim $line]]} {
-      incr router_violations
-    }
-  }
-  close $input
+  set router_violations [route_open_nets $report.drc.rpt]
 }
 
 # Written before extraction, which drops the router's patches

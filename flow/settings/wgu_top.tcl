@@ -281,6 +281,18 @@ set ::env(ECO_INPUT_HOLD_EXTRA)   0
 # own extraction (run 154)
 set ::env(ECO_SETUP_MARGIN)      25
 
+# The drain collector's output registers take their clock through one more
+# buffer below their spine leaves, set in by the ECO on the routed top.
+# Flat timing of the hierarchy takes the port budgets from the mean arrival
+# over every level's registers, which the partitions' registers put 16 ps
+# (SS) and 10 ps (FF) after the top's port registers; drain_ready into
+# these registers then missed setup at SS, and these registers into
+# drain_data missed hold at FF, by about 5 ps (run 171). The same buffer
+# placed at the tree stage changed the tree builder's result, which then
+# missed setup by 45 ps or more (run 172).
+set ::env(ECO_LATE_CLOCK_REGISTERS) "u_drain_collector.out_*"
+set ::env(ECO_LATE_CLOCK_BUF)       BUFx12f_ASAP7_75t_L
+
 # The SRAM asks 55 ps of hold on every input, which the delay cells cover
 # with far fewer instances than BUFx2. Hold repair picks its cells among the
 # RVT ones alone, so the LVT delay cells went unused.
