@@ -166,22 +166,16 @@ keep   = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order"
 layers = ["V0", "M1"]
 except = ["spare*", "u_control.busy_load_*", "u_control.clear_busy_load*",
           "u_register_crossing.return_next_5", "u_register_crossing.return_sample",
-          "u_register_crossing.return_status", "clknet_leaf_59_clk", "net257", "net28813", "_07082_",
+          "u_register_crossing.return_status", "clknet_leaf_59_clk", "net28787", "_07082_",
           "_00166_", "_07073_", "_07008_", "_10250_", "u_load_decoder.busy_column_load",
-          "_02041_", "_02104_", "_02170_", "_02240_", "_02298_", "_02304_", "_02358_", "_02427_", "_02507_",
-          "_07060_", "_07105_", "_09918_", "_09937_", "_09954_", "_09979_", "_09981_", "_10000_", "_10121_",
-          "_10124_", "_10126_", "_10127_", "_10128_", "_10129_", "_10130_", "_10132_", "_10134_", "_10728_",
-          "_10732_", "_10741_", "_10899_", "_10919_", "_11194_", "_11208_", "_11219_", "_11302_", "_11303_",
-          "_11318_", "_11534_", "_21923_", "_21925_", "_21928_", "_22018_", "clknet_2_0__f__08748_",
-          "clknet_leaf_2__08748_", "net11", "net11864", "net11939", "net11962", "net11963", "net14156",
-          "net14161", "net14184", "net14203", "net14745", "net18018", "net18034", "net18048", "net206",
-          "net21910", "net24201", "net24227", "net24470", "net24539", "net24561", "net24603", "net25054",
-          "net25071", "net25825", "net26081", "net26554", "net26566", "net27239", "net27372", "net27518",
-          "net27646", "net28619", "net28648", "net28657", "net28659", "net28696", "net28724", "net28728",
-          "net28825", "net28844", "net28859", "net28928", "net28929", "net28931", "net28951", "net28979",
-          "net28986", "net29067", "net29071", "net3054", "net4128", "net4765", "net5648", "net5877",
-          "net6292", "net6636", "net6750", "net949"]
-reason = "the status bit's flop is a spare scan flop, which becomes one new sink of the ungated clk leaf clknet_leaf_59_clk, and the spare sets' tie nets lose the cuts of the pins that the change frees; VIA12 cuts come and go on the new nets of the change (u_control.busy_load_*, u_control.clear_busy_load*, u_register_crossing.return_*), on the A0 nets that it taps (the clock leaf, the scan enable net257, the core reset copy net28813, _07082_ and _00166_ into the clear term, _07073_ and _07008_, which carry the crossing's sample and one of its select terms, _10250_, the A0 next state of return_word_q[5], and u_load_decoder.busy_column_load; the tap of the other select term, _07007_, uses a cut that A0 already has), and on 102 neighbouring nets whose pin access the router's incremental pass chose again (the remaining names, from _02041_ to net949); these names are those of the layouts of run 171; signals route from M2 up, so each cut stands on a cell pin with its M1 enclosure inside that pin's M1, and make a1-masks found every layer below V1 of the A1 GDS equal to the A0 GDS (run 171)"
+          "_01531_", "_01573_", "_01685_", "_02045_", "_02062_", "_07059_", "_09936_", "_09980_", "_10122_",
+          "_10127_", "_10130_", "_10134_", "_10139_", "_11143_", "_11938_", "_13286_", "_13290_", "_16049_",
+          "_21490_", "_21494_", "_21920_", "_22145_", "_22146_", "_22147_", "_22150_", "_22152_", "_22154_",
+          "clknet_leaf_57_clk", "net11270", "net11345", "net11774", "net11895", "net14156", "net14383",
+          "net18608", "net18609", "net19681", "net203", "net21127", "net21905", "net21975", "net22111",
+          "net22229", "net22540", "net23711", "net26032", "net26382", "net27557", "net28829", "net28842",
+          "net28893", "net28911", "net28936", "net28969", "net29081", "net6292"]
+reason = "the status bit's flop is a spare scan flop, which becomes one new sink of the ungated clk leaf clknet_leaf_59_clk, and the spare sets' tie nets lose the cuts of the pins that the change frees; VIA12 cuts come and go on the new nets of the change (u_control.busy_load_*, u_control.clear_busy_load*, u_register_crossing.return_*), on the A0 nets that it taps (the clock leaf, the core reset copy net28787, _07082_ and _00166_ into the clear term, _07073_ and _07008_, which carry the crossing's sample and one of its select terms, _10250_, the A0 next state of return_word_q[5], and u_load_decoder.busy_column_load; the taps of the scan enable net257 and of the other select term, _07007_, use cuts that A0 already has), and on 56 neighbouring nets whose pin access the router's incremental pass chose again (the remaining names, from _01531_ to net6292); these names are those of the layouts of run 172; signals route from M2 up, so each cut stands on a cell pin with its M1 enclosure inside that pin's M1, and make a1-masks found every layer below V1 of the A1 GDS equal to the A0 GDS (run 172)"
 
 [[goal]]
 figure = "cells_added"
