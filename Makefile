@@ -727,15 +727,22 @@ test-checks:
 # ----------------------------------------------------------------------------
 
 # Every level is built to its final views and judged by the sign-off command
-# and the project's own checks, tile and store before the top. A1 follows on
-# the A0 layouts of the same run. The store has no A1 change, so the A1 top
-# reads the store's A0 run. A failed step does not stop the rest, and the
-# summary at the end lists every step.
+# and the project's own checks. A1 follows on the A0 layouts of the same run.
+# The store has no A1 change, so the A1 top reads the store's A0 run. Each
+# step starts as soon as the steps that it reads from have ended, and a
+# failed step does not stop the rest: the summary at the end lists every
+# step. The whole runs take turns in a fixed order, tile, store, top, A1
+# tile, A1 top, since each level's run reads those of its partitions, while
+# builds and own checks go on beside them.
 
 # Whole runs take turns through a lock in the build folder. Checkouts that
 # share a machine can point SIGNOFF_LOCK at one file.
 SIGNOFF_LOCK ?= build/signoff.lock
 SIGNOFF_LOGS = build/checks/signoff
+
+# Cores of each whole run, and steps at a time beside it
+SIGNOFF_CORES ?= 10
+SIGNOFF_JOBS  ?= 4
 
 # The steps call make by its command name, so that make -n lists the recipe
 # without running any step
@@ -744,50 +751,109 @@ SIGNOFF_MAKE = $(MAKE_COMMAND) --no-print-directory THREADS=$(THREADS)
 # RECORD=1 keeps each level's figures in runs/signoff.csv
 SIGNOFF_RECORD = $(if $(filter 1,$(RECORD)),--record)
 
-.PHONY: signoff
+# Steps in the order of the summary
+SO_LEVEL_STEPS = $(foreach level,$(LEVELS),so-$(level)-build so-$(level)-signoff so-$(level)-floorplan \
+                   so-$(level)-spares so-$(level)-scan so-$(level)-equiv)
+SO_CHECK_STEPS = so-flat-timing so-tile-timing so-cells so-kept-nets so-xcheck so-bench-no-lead \
+                 so-bench-reset-no-reload so-model-random so-model-stores so-a1-layout so-a1-synth
+SO_A1_STEPS    = $(foreach level,$(A1_LEVELS),so-$(level)-a1-signoff so-$(level)-a1-equiv so-$(level)-a1-masks) \
+                 so-a1-flat-timing so-a1-scan so-a1-xcheck
+SO_STEPS       = $(SO_LEVEL_STEPS) $(SO_CHECK_STEPS) $(SO_A1_STEPS)
+
+.PHONY: signoff signoff-steps $(SO_STEPS)
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
-	@rm -f $(SIGNOFF_LOGS)/summary.txt
-	@step() { \
-	  name=$$1; shift; \
-	  echo "== $$name"; \
-	  if "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; then result=pass; else result=FAIL; tail -15 $(SIGNOFF_LOGS)/$$name.log; fi; \
-	  printf '%-28s %s\n' "$$name" "$$result" >> $(SIGNOFF_LOGS)/summary.txt; \
-	}; \
-	for level in $(LEVELS); do \
-	  step $$level-build $(SIGNOFF_MAKE) final views LEVEL=$$level; \
-	  step $$level-signoff bash -c "flock $(SIGNOFF_LOCK) signoff run signoff/$$level.toml $(SIGNOFF_RECORD) --out build/signoff-full-$$level \
-	    2>&1 | tee $(SIGNOFF_LOGS)/$$level-run.out; tail -1 $(SIGNOFF_LOGS)/$$level-run.out | grep -qx 'SIGNOFF PASS'"; \
-	  step $$level-floorplan python3 scripts/check_floorplan.py $$level --def build/$$level/6_final.def; \
-	  step $$level-spares $(SIGNOFF_MAKE) spare-check LEVEL=$$level; \
-	  step $$level-scan $(SIGNOFF_MAKE) scan-check LEVEL=$$level; \
-	  step $$level-equiv $(SIGNOFF_MAKE) equiv LEVEL=$$level; \
-	done; \
-	step flat-timing $(SIGNOFF_MAKE) flat-timing; \
-	step tile-timing $(SIGNOFF_MAKE) flat-timing-corner FLAT_TOP=wgu_tile FLAT_CORNER=ss; \
-	step cells python3 scripts/check_cells.py; \
-	step kept-nets python3 scripts/check_eco_nets.py --names \
+	@rm -f $(SIGNOFF_LOGS)/*.result
+	@start=$$(date +%s); \
+	  $(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) -k signoff-steps; \
+	  echo; echo "Sign-off summary ($$(( $$(date +%s) - start )) s)"; \
+	  : > $(SIGNOFF_LOGS)/summary.txt; \
+	  for step in $(SO_STEPS); do \
+	    name=$${step#so-}; \
+	    result=$$(cat $(SIGNOFF_LOGS)/$$name.result 2>/dev/null || echo "not run"); \
+	    printf '%-28s %s\n' "$$name" "$$result" >> $(SIGNOFF_LOGS)/summary.txt; \
+	  done; \
+	  cat $(SIGNOFF_LOGS)/summary.txt; \
+	  ! grep -q -v ' pass$$' $(SIGNOFF_LOGS)/summary.txt
+
+signoff-steps: $(SO_STEPS)
+
+# A step keeps its output in a log and its result in a file of its own, and
+# a failed step prints the end of its log. A failed build stops the steps
+# that read its layout; any other step lets the steps after it run.
+comma := ,
+define so_step
+	@echo "== $(@:so-%=%) $$(date +%H:%M:%S)"
+	@if $(1) > $(SIGNOFF_LOGS)/$(@:so-%=%).log 2>&1; then \
+	  echo pass > $(SIGNOFF_LOGS)/$(@:so-%=%).result; \
+	else \
+	  echo FAIL > $(SIGNOFF_LOGS)/$(@:so-%=%).result; tail -15 $(SIGNOFF_LOGS)/$(@:so-%=%).log; \
+	  $(if $(2),exit 1,true); \
+	fi
+endef
+
+# A whole run passes only on SIGNOFF PASS
+so_whole_run = bash -c "flock $(SIGNOFF_LOCK) signoff run signoff/$(1).toml $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES) \
+  --out build/signoff-full-$(1) 2>&1 | tee $(SIGNOFF_LOGS)/$(1)-run.out; tail -1 $(SIGNOFF_LOGS)/$(1)-run.out | grep -qx 'SIGNOFF PASS'"
+
+# Builds: the top reads its partitions' views
+so-wgu_top-build: so-wgu_tile-build so-wgu_store-build
+$(LEVELS:%=so-%-build): so-%-build:
+	$(call so_step,$(SIGNOFF_MAKE) final views LEVEL=$*,stop)
+
+# Whole runs in their order
+so-wgu_store-signoff: so-wgu_tile-signoff
+so-wgu_top-signoff: so-wgu_tile-signoff so-wgu_store-signoff
+$(LEVELS:%=so-%-signoff): so-%-signoff: so-%-build
+	$(call so_step,$(call so_whole_run,$*))
+
+# Own checks of each level. The scan checks write the partitions' netlists
+# into one folder, so they take turns.
+$(LEVELS:%=so-%-floorplan): so-%-floorplan: so-%-build
+	$(call so_step,python3 scripts/check_floorplan.py $* --def build/$*/6_final.def)
+$(LEVELS:%=so-%-spares): so-%-spares: so-%-build
+	$(call so_step,$(SIGNOFF_MAKE) spare-check LEVEL=$*)
+$(LEVELS:%=so-%-scan): so-%-scan: so-%-build
+	$(call so_step,flock build/scan.lock $(SIGNOFF_MAKE) scan-check LEVEL=$*)
+$(LEVELS:%=so-%-equiv): so-%-equiv: so-%-build
+	$(call so_step,$(SIGNOFF_MAKE) equiv LEVEL=$*)
+
+# Checks of the whole block and of the RTL and the model
+so-flat-timing: so-wgu_top-build
+	$(call so_step,$(SIGNOFF_MAKE) flat-timing)
+so-tile-timing: so-wgu_tile-build
+	$(call so_step,$(SIGNOFF_MAKE) flat-timing-corner FLAT_TOP=wgu_tile FLAT_CORNER=ss)
+so-cells: so-wgu_top-build
+	$(call so_step,python3 scripts/check_cells.py)
+so-kept-nets: so-flat-timing so-tile-timing
+	$(call so_step,python3 scripts/check_eco_nets.py --names \
 	  --slack-report $(FLAT_DIR)/wgu_tile_ss.txt \
-	  --slack-report $(FLAT_DIR)/wgu_top_ss.txt:u_tile0,u_tile1,u_tile2,u_tile3; \
-	step xcheck $(SIGNOFF_MAKE) xcheck; \
-	step bench-no-lead $(SIGNOFF_MAKE) bench-no-lead; \
-	step bench-reset-no-reload $(SIGNOFF_MAKE) bench-reset-no-reload; \
-	step model-random $(SIGNOFF_MAKE) model-random; \
-	step model-stores $(SIGNOFF_MAKE) model-stores; \
-	step a1-layout $(SIGNOFF_MAKE) a1-current; \
-	step a1-synth $(SIGNOFF_MAKE) a1-synth; \
-	for level in $(A1_LEVELS); do \
-	  step $$level-a1-signoff bash -c "flock $(SIGNOFF_LOCK) signoff run signoff/$$level-a1.toml $(SIGNOFF_RECORD) --out build/signoff-full-$$level-a1 \
-	    2>&1 | tee $(SIGNOFF_LOGS)/$$level-a1-run.out; tail -1 $(SIGNOFF_LOGS)/$$level-a1-run.out | grep -qx 'SIGNOFF PASS'"; \
-	  step $$level-a1-equiv $(SIGNOFF_MAKE) a1-equiv LEVEL=$$level; \
-	  step $$level-a1-masks $(SIGNOFF_MAKE) a1-masks LEVEL=$$level; \
-	done; \
-	step a1-flat-timing $(SIGNOFF_MAKE) a1-flat-timing; \
-	step a1-scan $(SIGNOFF_MAKE) a1-scan-check LEVEL=wgu_top; \
-	step a1-xcheck $(SIGNOFF_MAKE) a1-xcheck; \
-	echo; echo "Sign-off summary"; cat $(SIGNOFF_LOGS)/summary.txt; \
-	! grep -q 'FAIL$$' $(SIGNOFF_LOGS)/summary.txt
+	  --slack-report $(FLAT_DIR)/wgu_top_ss.txt:u_tile0$(comma)u_tile1$(comma)u_tile2$(comma)u_tile3)
+so-xcheck so-bench-no-lead so-bench-reset-no-reload so-model-random so-model-stores:
+	$(call so_step,$(SIGNOFF_MAKE) $(@:so-%=%))
+
+# A1 layouts on the A0 layouts of this run, and the A1 RTL's netlists
+so-a1-layout: so-wgu_top-build
+	$(call so_step,$(SIGNOFF_MAKE) a1-current,stop)
+so-a1-synth:
+	$(call so_step,$(SIGNOFF_MAKE) a1-synth,stop)
+
+# A1 whole runs after every A0 run, the tile first
+so-wgu_tile-a1-signoff: so-wgu_top-signoff
+so-wgu_top-a1-signoff: so-wgu_tile-a1-signoff so-wgu_store-signoff
+$(A1_LEVELS:%=so-%-a1-signoff): so-%-a1-signoff: so-a1-layout so-a1-synth
+	$(call so_step,$(call so_whole_run,$*-a1))
+$(A1_LEVELS:%=so-%-a1-equiv): so-%-a1-equiv: so-a1-layout so-a1-synth
+	$(call so_step,$(SIGNOFF_MAKE) a1-equiv LEVEL=$*)
+$(A1_LEVELS:%=so-%-a1-masks): so-%-a1-masks: so-a1-layout
+	$(call so_step,$(SIGNOFF_MAKE) a1-masks LEVEL=$*)
+so-a1-flat-timing: so-a1-layout
+	$(call so_step,$(SIGNOFF_MAKE) a1-flat-timing)
+so-a1-scan: so-a1-layout
+	$(call so_step,flock build/scan.lock $(SIGNOFF_MAKE) a1-scan-check LEVEL=wgu_top)
+so-a1-xcheck:
+	$(call so_step,$(SIGNOFF_MAKE) a1-xcheck)
 
 # ----------------------------------------------------------------------------
 # Random masks in the cycle model

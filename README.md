@@ -101,8 +101,11 @@ full pass and the register accesses across `rst_n` at both sizes, `make
 flat-timing` the timing of the whole hierarchy, `make picture
 LEVEL=<level>` the layout picture from the final DEF, `make test-checks` the
 tests of the project's own checks, and `make signoff` every level's flow,
-views, whole sign-off and own checks in turn (`RECORD=1` keeps the figures
-in runs/signoff.csv).
+views, whole sign-off and own checks as one graph of steps: the whole runs
+take turns (tile, store, top, A1 tile, A1 top, `SIGNOFF_CORES` cores each,
+10 unless set) while builds and own checks go on beside them
+(`SIGNOFF_JOBS` steps at a time, 4 unless set); `RECORD=1` keeps the
+figures in runs/signoff.csv.
 
 The A1 stepping is built from the A0 databases by the targets of `a1.mk`:
 `make a1-rtl` (the patches of eco/ on a copy of the RTL and testbench),
