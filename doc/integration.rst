@@ -212,22 +212,23 @@ as loaded with 5 fF.
 
 The insertion delays of the routed clock trees, from each level's clock port
 to the earliest and the latest sink, are given in the following table in
-ps. They were read from the sessions that wrote the A0 timing models of the
-layouts of run 167 (``make handoff``, run 168). At the top the earliest sink
-of ``clk`` is the store's clock pin, behind which the store's own tree
-follows. The table has not been read again on the layouts of run 171,
-whose top puts one buffer in front of each tile's clock pin and three in
-front of the store's and hangs the port registers from four spine roots;
-there the port registers come within 1 ps of the top's other registers,
-and the partitions' registers 17 to 29 ps (SS) and 10 to 17 ps (FF) after
-them (run 171).
+ps. The top's were read from the sessions of ``make handoff``'s per-level
+targets that wrote its timing models on the layouts of run 172, the tile's
+and the store's from the sessions of their flow that wrote theirs (run 169;
+their layouts are unchanged since). At the top the earliest sink of
+``clk`` is the store's clock pin, behind which the store's own tree
+follows, and the latest is one of the drain collector's output registers,
+which take their clock through one more buffer than the other port
+registers (Plan, section 6). The A1 top and the A1 tile read the same
+figures, but for 153.7 ps in place of 153.6 ps at the A1 tile's latest
+sink at FF.
 
 =========== ========= ============= ============= =============
 Level       Clock     SS            TT            FF
 =========== ========= ============= ============= =============
-wgu_top     clk       95.7-552.1    76.9-440.5    65.6-375.5
-wgu_top     reg_clk   116.7-140.7   88.1-105.8    72.0-86.2
-wgu_tile    clk       170.3-229.1   127.0-170.5   102.3-138.7
+wgu_top     clk       173.7-518.7   131.3-394.0   106.6-325.7
+wgu_top     reg_clk   119.4-145.8   89.9-110.1    73.3-90.0
+wgu_tile    clk       200.7-254.1   150.4-188.2   121.3-153.6
 wgu_store   clk       256.0-356.6   192.4-273.5   155.8-226.8
 =========== ========= ============= ============= =============
 
@@ -271,18 +272,18 @@ the RTL keeps the row pointers in row stores in the tiles, which changes
 the tile's ports (section 3.1) and the reset behaviour (Interface
 Specification, section 9.2): ``load_ready`` and ``clk``-domain register
 accesses wait up to 300 ``clk`` cycles after ``rst_n`` for the stores'
-rebuild. On the layouts of run 171, whose tile and store are those of
+rebuild. On the layouts of run 172, whose tile and store are those of
 run 169, every level of both steppings gave SIGNOFF PASS in a whole
-sign-off run of its own (the tile and the store in run 170), and
-signoff/pending is empty. The runs were made
-one level at a time, not by one ``make signoff`` from an empty build
-folder, and no release run was made, so the block is not signed off.
-Flat timing of the hierarchy misses the drain port budgets by about 5 ps,
-since it takes them from the mean over every level's registers (section
-4). The views of ``make handoff`` come from whichever layouts the build
-folder holds; run 168 built them on those of run 167, and they were not
-built again on those of run 171. The floorplan check holds the
-routed top's pins to the sides and the south-edge order of section 5.
+sign-off run of its own (the top and the A1 top in run 172, the A1 tile in
+run 171, the tile and the store in run 170), flat timing of the hierarchy
+passes at A0 and A1, and signoff/pending is empty. The runs were made one
+level at a time, not by one ``make signoff`` from an empty build folder,
+and no release run was made, so the block is not signed off. The views of
+this delivery are those that the per-level targets of ``make handoff``
+(``handoff-a0-wgu_tile`` to ``handoff-a1-wgu_top``) built on the layouts
+of run 172; ``make handoff`` itself was not run, because its first step
+lays the A1 changes out again. The floorplan check holds the routed top's
+pins to the sides and the south-edge order of section 5.
 
 
 8 A1 Stepping
@@ -307,17 +308,19 @@ timing views are written again from the patched layout, one corner to a
 session. The top's A1 layout reads the partitions' A0 abstracts, and its GDS
 takes the A1 tile's layout and the A0 store's. The new status flop takes its
 clock from a leaf of the top's tree in the south strip and joins scan chain
-21, which grows by one flop (run 171). The STATUS word's bit 5 crosses to
+21, which grows by one flop (run 172). The STATUS word's bit 5 crosses to
 ``reg_clk`` with the rest of the word.
 
-The hand-off files of A1 are those of section 2, written by ``make
-handoff`` into ``build/handoff/a1/`` from the patched databases
+The hand-off files of A1 are those of section 2, written by the A1 targets
+of ``make handoff`` into ``build/handoff/a1/`` from the patched databases
 (``a1_rounding`` at the tile, ``a1_status`` at the top). The A1 store is
 the A0 store, and its files are the same byte for byte. At the tile and
 the top, the LEF abstract and the constraints of each mode equal A0's, and
 the netlist, SPEF and GDS differ. The tile's timing models differ at every
 corner. The A1 top's timing models are written with the A1
 tile's models and differ at every corner. The clock insertion delays of
-section 4 are the same for A1. The comparison of A0 and A1 GDS found no
-difference below V1 at the tile and the top, with 74 and 614 shapes
-changed on V1 (``make a1-masks``, runs 170 and 171).
+section 4 hold for A1 too, but for one figure of the A1 tile that section 4
+gives. The comparison of A0 and A1 GDS found no difference below V1 at the
+tile and the top, with 74 and 509 shapes changed on V1 (``make a1-masks``,
+runs 170 and 172). These comparisons of the hand-off files were made on
+those of run 172.

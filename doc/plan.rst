@@ -318,8 +318,14 @@ registers in every level see one arrival, and each partition's clock pin
 takes a short chain of buffers of its own after the tree is built (one BUFx4
 for a tile, three for the store; run 170). SRAM clock pins may take a
 planned early skew to reduce hold buffers (section 7). Flat timing across
-the hierarchy checks the balance: on the layouts of run 171 the partitions'
-registers come 17 to 29 ps after the top's at SS.
+the hierarchy checks the balance: the partitions' registers come 17 to 29 ps
+after the top's at SS (run 171). The drain collector's 258 output registers,
+whose paths to ``drain_ready`` and ``drain_data`` have the least room, take
+their clock through one more buffer (a BUFx12f below each of their spine
+leaves), set in by the ECO on the routed top, which puts them later,
+toward the mean over every level's registers. The latest of them lies
+31.2 ps after the mean over the top's port registers at SS, within the
+35.7 ps that sign-off allows (run 172).
 
 ``reg_clk`` enters on the west edge and serves only the west column.
 

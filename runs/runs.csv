@@ -94,3 +94,5 @@ run,level,stage,cells,registers,area_um2,slvt_pct,estimate_slack_ns,wns_ns,tns_n
 170,all levels A0 and A1 (whole sign-off level by level; top open on port skew and the reg_rst_n port buffer),signoff,n/a,n/a,n/a,n/a,n/a,0.002,0.000,0.001,n/a,0,170_top_clock_balance.rst
 171,wgu_top (four spine roots; held port nets; flow),final,39162,7337,5795.5,33.6,n/a,0.012,0.000,0.010,n/a,0,171_top_spine_roots.rst
 171,all levels A0 and A1 (whole sign-off level by level: top; A1 tile and A1 top in run 171; tile and store of run 170; every level SIGNOFF PASS),signoff,n/a,n/a,n/a,n/a,n/a,0.002,0.000,0.001,n/a,0,171_top_spine_roots.rst
+172,wgu_top (drain collector's output registers a clock buffer later in the ECO; flow),final,39135,7337,5782.1,32.7,n/a,0.022,0.000,0.010,n/a,0,172_drain_register_clock.rst
+172,all levels A0 and A1 (whole sign-off level by level: top and A1 top in run 172; A1 tile of run 171; tile and store of run 170; every level SIGNOFF PASS),signoff,n/a,n/a,n/a,n/a,n/a,0.002,0.000,0.001,n/a,0,172_drain_register_clock.rst

@@ -45,31 +45,31 @@ wgu_tile-a1,timed_endpoints,46434
 wgu_tile-a1,wire_length_um,344084
 wgu_top,bench_loads_hide_margin,234
 wgu_top,bench_pass_cycles,1338
-wgu_top,cell_area_um2,5795.46
+wgu_top,cell_area_um2,5782.12
 wgu_top,core_area_um2,194913
 wgu_top,die_area_um2,196882
 wgu_top,excepted_endpoints,388
 wgu_top,exceptions,22
-wgu_top,hold_slack_ns,0.00904
+wgu_top,hold_slack_ns,0.007928
 wgu_top,max_delays_ns,4.714
 wgu_top,period_ns,0.714
-wgu_top,power_mw,367.026
-wgu_top,setup_slack_ns,0.010602
+wgu_top,power_mw,367.177
+wgu_top,setup_slack_ns,0.020135
 wgu_top,synth_cells,21040
 wgu_top,timed_endpoints,34270
-wgu_top,wire_length_um,821465
+wgu_top,wire_length_um,822562
 wgu_top-a1,bench_loads_hide_margin,234
 wgu_top-a1,bench_pass_cycles,1338
-wgu_top-a1,cell_area_um2,5795.46
+wgu_top-a1,cell_area_um2,5782.12
 wgu_top-a1,core_area_um2,194913
 wgu_top-a1,die_area_um2,196882
 wgu_top-a1,excepted_endpoints,388
 wgu_top-a1,exceptions,22
-wgu_top-a1,hold_slack_ns,0.00904
+wgu_top-a1,hold_slack_ns,0.007928
 wgu_top-a1,max_delays_ns,4.714
 wgu_top-a1,period_ns,0.714
-wgu_top-a1,power_mw,367.039
-wgu_top-a1,setup_slack_ns,0.01031
+wgu_top-a1,power_mw,367.191
+wgu_top-a1,setup_slack_ns,0.020768
 wgu_top-a1,synth_cells,21022
 wgu_top-a1,timed_endpoints,34274
-wgu_top-a1,wire_length_um,822309
+wgu_top-a1,wire_length_um,823423
