@@ -241,6 +241,9 @@ byte to those judged above.
 
 - No single ``make signoff`` run: the whole runs above were made one level
   at a time. ``make signoff`` now runs its steps as a graph (commit
-  a231bf3), which was tried on two steps only.
+  a231bf3). It was tried on the builds (which found every level current)
+  and five own checks (cells, the top's floorplan, xcheck, A1 xcheck,
+  model-random), three at a time: each passed, and the summary and exit
+  status were as expected. No whole run went through it.
 - No ``--release`` run.
 - ``make handoff`` itself (section 8).
