@@ -27,8 +27,14 @@ a1_design = $(A1_DIR)/$(if $(filter wgu_top,$(1)),design.json,designs/$(1).json)
 # against, so it stops the target like a hunk that fails.
 A1_STAGING = $(A1_DIR)/staging
 
-.PHONY: a1-rtl
+# Steps that run side by side each ask for the copy, so they take turns
+# through a lock: each then finds build/a1 whole.
+.PHONY: a1-rtl a1-rtl-copy
 a1-rtl:
+	@mkdir -p $(A1_DIR)
+	flock $(A1_DIR)/rtl.lock $(MAKE) --no-print-directory a1-rtl-copy
+
+a1-rtl-copy:
 	rm -rf $(A1_STAGING)
 	mkdir -p $(A1_STAGING)
 	cp -r rtl $(A1_STAGING)/rtl
