@@ -793,9 +793,10 @@ define so_step
 	fi
 endef
 
-# A whole run passes only on SIGNOFF PASS
+# A whole run passes only on SIGNOFF PASS. The verdict is the first two words
+# of the run's last line, which goes on with the design's name and counts.
 so_whole_run = bash -c "flock $(SIGNOFF_LOCK) signoff run signoff/$(1).toml $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES) \
-  --out build/signoff-full-$(1) 2>&1 | tee $(SIGNOFF_LOGS)/$(1)-run.out; tail -1 $(SIGNOFF_LOGS)/$(1)-run.out | grep -qx 'SIGNOFF PASS'"
+  --out build/signoff-full-$(1) 2>&1 | tee $(SIGNOFF_LOGS)/$(1)-run.out; tail -1 $(SIGNOFF_LOGS)/$(1)-run.out | cut -d ' ' -f 1,2 | grep -qx 'SIGNOFF PASS'"
 
 # Builds: the top reads its partitions' views
 so-wgu_top-build: so-wgu_tile-build so-wgu_store-build
