@@ -276,9 +276,10 @@ rebuild. On the layouts of run 172, whose tile and store are those of
 run 169, every level of both steppings gave SIGNOFF PASS in a whole
 sign-off run of its own (the top and the A1 top in run 172, the A1 tile in
 run 171, the tile and the store in run 170), flat timing of the hierarchy
-passes at A0 and A1, and signoff/pending is empty. The runs were made one
-level at a time, not by one ``make signoff`` from an empty build folder,
-and no release run was made, so the block is not signed off. The views of
+passes at A0 and A1, and signoff/pending is empty. One ``make signoff``
+from a clean checkout with an empty build folder (run 173) rebuilt every
+level and passed all its steps with the same figures. No release run was
+made, so the block is not signed off. The views of
 this delivery are those that the per-level targets of ``make handoff``
 (``handoff-a0-wgu_tile`` to ``handoff-a1-wgu_top``) built on the layouts
 of run 172; ``make handoff`` itself was not run, because its first step

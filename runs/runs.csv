@@ -96,3 +96,4 @@ run,level,stage,cells,registers,area_um2,slvt_pct,estimate_slack_ns,wns_ns,tns_n
 171,all levels A0 and A1 (whole sign-off level by level: top; A1 tile and A1 top in run 171; tile and store of run 170; every level SIGNOFF PASS),signoff,n/a,n/a,n/a,n/a,n/a,0.002,0.000,0.001,n/a,0,171_top_spine_roots.rst
 172,wgu_top (drain collector's output registers a clock buffer later in the ECO; flow),final,39135,7337,5782.1,32.7,n/a,0.022,0.000,0.010,n/a,0,172_drain_register_clock.rst
 172,all levels A0 and A1 (whole sign-off level by level: top and A1 top in run 172; A1 tile of run 171; tile and store of run 170; every level SIGNOFF PASS),signoff,n/a,n/a,n/a,n/a,n/a,0.002,0.000,0.001,n/a,0,172_drain_register_clock.rst
+173,all levels A0 and A1 (one make signoff from a clean checkout of 21de9b5; 38 steps pass; every level SIGNOFF PASS),signoff,n/a,n/a,n/a,n/a,n/a,0.002,0.000,0.001,n/a,0,173_clean_signoff.rst

@@ -11,14 +11,14 @@ activation banks behind a 128-bit crossbar). It holds 49 SRAM macros.
 
 ![Routed top level](doc/figures/wgu_top_layout.png)
 
-**Status: not signed off; release 1.0 is not declared.** On the layouts
-of run 172 every level of both steppings reads SIGNOFF PASS in a whole run
-of its own: the top and the A1 top in run 172, the A1 tile in run 171 and
-the tile and the store in run 170, whose layouts are unchanged. Flat
-timing of the hierarchy passes (+5.3 ps setup at SS, +4.0 ps hold at FF;
-A1 +5.2 and +3.6 ps), the project's own checks that read the top pass, and
-signoff/pending is empty. The block is not signed off: no single `make
-signoff` run has judged it, and no release run was made. The RTL holds the
+**Status: not signed off; release 1.0 is not declared.** One `make
+signoff` from a clean checkout of commit 21de9b5, with an empty build
+folder, passed every one of its 38 steps in 12,492 s (run 173): every level
+of both steppings reads SIGNOFF PASS in its whole run, flat timing of the
+hierarchy passes (+5.3 ps setup at SS, +4.0 ps hold at FF; A1 +5.2 and
++3.6 ps), every own check passes, and signoff/pending is empty. Its
+figures equal those of runs 170 to 172, which judged the same layouts
+level by level. The block is not signed off: no release run was made. The RTL holds the
 two mends of run 169 (a register access caught by `rst_n` is sent back for
 a new trip; each tile has a load bus of its own with five credits), every
 bench run passes at both sizes, and the loads behind a full pass end at
@@ -29,8 +29,9 @@ flat timing takes the port budgets from the mean over every level's
 registers (Plan section 6). Local CI (`.ci/run`, empty HOME, fresh build
 folder) passed on commit a231bf3 in 1,830 s, and its tile's and store's
 final databases and timing views and its top's ECO database were equal
-byte for byte to those judged; later commits change only documents and
-run records. The top's layout was built from the files of commit 3448b74,
+byte for byte to those judged; later commits change only documents, run
+records and the steps of `make signoff` and of the A1 RTL copy (867c9c3,
+21de9b5), which no CI step runs. The top's layout was built from the files of commit 3448b74,
 the tile's and the store's from those of d3e7ad8, which later commits
 rebuild as they were, and the A1 top's frozen list is that of 651d393.
 Every figure below names the run that made it. The picture shows the
@@ -131,9 +132,8 @@ bank-grant bench.
 signoff/pending is empty: no sign-off item of any level is open. These
 points are open or were not run.
 
-- No single `make signoff` run has judged the run 172 layouts: the whole
-  runs were made one level at a time, and the graph of steps that `make
-  signoff` now runs has not run as a whole. No `--release` run was made.
+- No `--release` run was made, and `make handoff` was not run on the
+  layouts of run 173.
 - `make handoff` itself was not run on the run 172 layouts, because its
   first step lays both A1 changes out again, which writes the A1 tile's
   GDS anew and would take it from under its whole run of run 171. Its
